@@ -1,0 +1,446 @@
+Bharal-KRU interface specification
+==================================
+
+Bharal-KRU computes exact FP32 dot products and FP32 vector updates on a tile of
+four vectors held in on-chip SRAM. It receives commands from the solver
+sequencer, takes and gives vector data on two 512-bit streams, returns dot
+products as FP64 scalars, and has a small AXI4-Lite register block for
+identification, control and status. This document specifies everything that is
+seen at the ports and registers. A testbench can be written from it alone.
+
+The unit is built as one top level, ``kru_top``, that holds eight copies of the
+hardened partition ``kru_slice``. The partition's own ports are given at the end
+of this document, because the slice is delivered and timed on its own.
+
+Clocks and resets
+-----------------
+
+``clk`` is the core clock (800 MHz, 1.25 ns). The control clock ``ctl_clk``
+(400 MHz) is made inside the unit by dividing ``clk`` by two, so it is
+synchronous to ``clk`` and its rising edges fall on every other rising edge of
+``clk``. The output ``ctl_clk_en`` is high in exactly the ``clk`` cycles that
+end on a rising edge of ``ctl_clk``. A master on ``clk`` that talks to the
+AXI4-Lite port must use ``ctl_clk_en`` as its clock enable: it changes the
+``s_axil_`` inputs and samples the ``s_axil_`` outputs only at the end of a
+cycle in which ``ctl_clk_en`` is high.
+
+There are two asynchronous, active-low resets.
+
+=============  ========================================================================
+Reset          Effect
+=============  ========================================================================
+``rst_n``      Core domain: command unit, streams, lanes, accumulators, return queue,
+               sticky flags and counters.
+``ctl_rst_n``  Control domain: the AXI4-Lite interface and the ``CONTROL`` register.
+=============  ========================================================================
+
+Each reset must be held low for at least four ``clk`` cycles. Assertion and
+release are both synchronized to ``clk`` inside the unit, so a domain enters
+and leaves reset on one clock edge. The domain's ports, however, close as soon
+as the reset input falls: every ready and valid output of the domain is forced
+low by a flip-flop with an asynchronous clear, and opens again only in the
+cycle in which the domain's logic leaves reset. No port therefore accepts or
+offers a transfer while the logic behind it is in reset. The domain leaves
+reset two to five ``clk`` cycles after its reset input rises. For the control
+domain this happens on a rising edge of ``ctl_clk``.
+
+While only ``rst_n`` is low:
+
+* ``cmd_ready``, ``ld_ready``, ``st_valid`` and ``ret_valid`` are low.
+* Commands in flight are abandoned, queued return beats are dropped, the
+  running dot-product sums are cleared and the ``keep`` chain ends.
+* The tile contents are kept. A command that was writing a vector when the
+  reset was asserted stops at a word boundary. Every bank word then holds
+  either its contents from before that command or its contents after it.
+* ``FLAGS``, ``CMD_COUNT``, ``DOT_COUNT`` and ``ERROR_COUNT`` read as zero.
+* The AXI4-Lite port keeps answering, and ``STATUS.CORE_RESET`` reads 1.
+* ``ctl_clk`` and ``ctl_clk_en`` keep their phase.
+
+While only ``ctl_rst_n`` is low:
+
+* Every AXI4-Lite ready and valid output is low. A transaction in flight is
+  abandoned and the master must issue it again after the reset.
+* ``CONTROL`` returns to its reset value. The core carries on with its
+  commands and streams.
+* ``ctl_clk`` and ``ctl_clk_en`` keep their phase.
+
+While both resets are low, the clock divider is reset and ``ctl_clk`` follows
+``clk``, so that both domains see clock edges during reset. ``ctl_clk_en`` is
+then high in every cycle. After both resets have been released the divider runs
+again, and a reset of either domain alone never moves the phase of ``ctl_clk``.
+
+Ports
+-----
+
+All ports other than ``ctl_rst_n`` and the ``s_axil_`` group belong to ``clk``.
+The ``s_axil_`` group belongs to ``ctl_clk``. Every output is driven from a
+register, and no path runs from an input port to an output port without one.
+
+=====================  =====  =====  ===================================================
+Port                   Dir    Width  Description
+=====================  =====  =====  ===================================================
+``clk``                in     1      core clock
+``rst_n``              in     1      core reset, asynchronous, active low
+``ctl_rst_n``          in     1      control reset, asynchronous, active low
+``ctl_clk_en``         out    1      high in the ``clk`` cycle that ends on a ``ctl_clk`` edge
+``cmd_data``           in     64     command, see Commands
+``cmd_valid``          in     1      command valid
+``cmd_ready``          out    1      command accepted when both are high
+``ld_data``            in     512    load stream beat (16 FP32 elements)
+``ld_valid``           in     1
+``ld_ready``           out    1
+``st_data``            out    512    store stream beat (16 FP32 elements)
+``st_valid``           out    1
+``st_ready``           in     1
+``ret_data``           out    64     scalar return beat
+``ret_valid``          out    1
+``ret_ready``          in     1
+``s_axil_awaddr``      in     12     AXI4-Lite write address
+``s_axil_awvalid``     in     1
+``s_axil_awready``     out    1
+``s_axil_wdata``       in     32
+``s_axil_wstrb``       in     4
+``s_axil_wvalid``      in     1
+``s_axil_wready``      out    1
+``s_axil_bresp``       out    2      always OKAY (0)
+``s_axil_bvalid``      out    1
+``s_axil_bready``      in     1
+``s_axil_araddr``      in     12     AXI4-Lite read address
+``s_axil_arvalid``     in     1
+``s_axil_arready``     out    1
+``s_axil_rdata``       out    32
+``s_axil_rresp``       out    2      always OKAY (0)
+``s_axil_rvalid``      out    1
+``s_axil_rready``      in     1
+``test_mode``          in     1      0 in functional operation
+``scan_en``            in     1      0 in functional operation
+``scan_in``            in     16     scan chain inputs
+``scan_out``           out    16     scan chain outputs
+=====================  =====  =====  ===================================================
+
+Every valid/ready interface follows the usual rules. A transfer happens at the
+end of a cycle in which both valid and ready are high. A source that raises
+valid keeps valid high and its data stable until the transfer. A sink may raise
+or lower ready at any time, and ready may wait for valid.
+
+Data layout
+-----------
+
+The tile holds four vectors of 4,096 FP32 elements each.
+
+======  ======  =====================================
+Vector  Number  Use in the solver
+======  ======  =====================================
+``x``   0       solution
+``r``   1       residual
+``p``   2       search direction
+``q``   3       the product A*p
+======  ======  =====================================
+
+On both streams, beat ``b`` of a transfer carries elements ``16b`` to
+``16b+15``, and element ``16b+k`` lies in bits ``[32k+31:32k]``. Inside the
+unit, element ``e`` is held by slice ``(e >> 1) & 7``, lane ``e & 1``, at local
+index ``e >> 4``. This placement is invisible at the ports, except that the
+operations below run at 16 elements per cycle.
+
+Commands
+--------
+
+A command is one 64-bit beat on ``cmd_data``.
+
+=========  =========  ============================================================
+Bits       Field      Meaning
+=========  =========  ============================================================
+[63:60]    opcode     1 LOAD, 2 STORE, 3 DOT, 4 AXPY, 5 XPAY; every other value is illegal
+[59:58]    dst        LOAD and STORE: the vector. DOT: vector a. AXPY, XPAY: vector y
+[57:56]    src        DOT: vector b. AXPY, XPAY: vector x. Ignored otherwise
+[55]       keep       DOT only: start from the running sum of the previous DOT
+[54]       raw        DOT only: return the resolved segments instead of an FP64
+[53:45]    reserved   ignored
+[44:32]    length     number of elements, 0 to 4,096
+[31:0]     scalar     AXPY and XPAY: the FP32 scalar s. Ignored otherwise
+=========  =========  ============================================================
+
+A command operates on elements ``0`` to ``length-1`` of its vectors. Elements
+at and beyond the length are never changed.
+
+===========  =======================================================================
+Operation    Effect
+===========  =======================================================================
+LOAD v       ``v[i]`` = element ``i`` of the next ``ceil(length/16)`` load beats
+STORE v      sends ``v[i]`` on ``ceil(length/16)`` store beats; elements of the last
+             beat at or beyond the length are sent as zero
+DOT a, b     returns the exact sum of ``a[i]*b[i]``, rounded once to FP64, or its raw form
+AXPY y, x    ``y[i] = fma(s, x[i], y[i])``
+XPAY y, x    ``y[i] = fma(s, y[i], x[i])``, used for ``p = r + beta*p``
+===========  =======================================================================
+
+A command is illegal when its opcode is not listed above, when its length is
+greater than 4,096, or when ``keep`` or ``raw`` is set on a command other than
+DOT. Every illegal command is accepted, sets ``FLAGS.ERROR`` and increments
+``ERROR_COUNT``. An illegal DOT returns exactly the beats of its form (see
+Scalar return) with an error value. Any other illegal command then has no
+effect: it takes no load beat, sends no store beat, changes no vector and does
+not touch the running sum.
+
+A command of length 0 is legal. A LOAD or STORE of length 0 takes or sends no
+beat, an AXPY or XPAY of length 0 changes nothing, and a DOT of length 0
+returns zero, or the running sum with ``keep``.
+
+Ordering
+~~~~~~~~
+
+Commands take effect in the order in which they are accepted, and every command
+sees the results of every earlier command, exactly as if each command ran alone
+after the one before it had finished. In particular:
+
+* A command that reads or writes vector ``v`` waits until every earlier write of
+  ``v`` has reached the bank. An AXPY into ``x`` followed by a LOAD of ``x``
+  therefore leaves the loaded data in ``x``, at any length.
+* A LOAD takes the load beats in order. The beats of consecutive LOADs follow
+  each other with no separator, and a LOAD takes no beat of the next one.
+* STORE beats leave in command order. Return beats leave in DOT order.
+* The store stream and the scalar return are separate ports, and the order
+  between a store beat and a return beat is free.
+
+``ld_ready`` is high only while an accepted LOAD still has beats to take and the
+unit has room for them. ``cmd_ready`` falls while the unit cannot take the next
+command, for example while a LOAD waits for its beats or ``CONTROL.PAUSE`` is
+set. A command that needs load beats that never arrive waits for ever, and
+every later command waits behind it.
+
+Back-pressure on the store stream (``st_ready`` low) stops only the STORE that
+is sending and the commands behind it. Dot-product arithmetic, collection and
+the scalar return, and AXPY and XPAY writes of earlier commands carry on while
+``st_ready`` is low, so a consumer that waits for a scalar before it drains the
+store stream never deadlocks. Back-pressure on the return port stops the DOTs
+behind the ones whose beats wait, but no other command.
+
+Dot products
+------------
+
+A DOT computes ``sum(a[i]*b[i])`` for ``i`` below the length with no rounding of
+the products or of the sum. Every finite product of two FP32 values, subnormals
+included, is added exactly into a 576-bit two's-complement accumulator whose
+least significant bit weighs ``2^-298``. The result is then rounded once to
+FP64, round to nearest, ties to even. The sum of the finite products always
+lies within the normal FP64 range or is zero, so the rounding raises no
+overflow or underflow. An exact sum of zero returns ``+0``, whatever the signs
+of the products, including a sum of negative zeros.
+
+Special values never enter the accumulator. They are tracked by three sticky
+flags that are kept beside it.
+
+=================  ================================================================
+Flag               Set by an element product that is
+=================  ================================================================
+``nan``            a NaN operand, or infinity times zero
+``pos_inf``        plus infinity (infinity times a nonzero value, positive result)
+``neg_inf``        minus infinity
+=================  ================================================================
+
+If ``nan`` is set, or both ``pos_inf`` and ``neg_inf`` are set, the DOT returns
+the canonical FP64 NaN ``0x7FF8000000000000``. Otherwise, if one infinity flag
+is set, it returns that infinity (``0x7FF0000000000000`` or
+``0xFFF0000000000000``). Otherwise it returns the rounded exact sum.
+
+With ``keep`` set, the DOT starts from the running sum and flags left by the
+previous legal DOT instead of zero, so a vector spread over several DOTs, or
+several tiles, is still summed exactly. The first DOT without ``keep`` starts a
+new chain. The chain counts its terms (the lengths of its DOTs). The
+accumulator has 21 bits of headroom above the largest product, so when a chain
+has more than 2^21 terms the sum is no longer guaranteed exact, and the result
+is the rounded value of the accumulator modulo ``2^576``.
+``FLAGS.DOT_OVERFLOW`` is then set, and the ``overflow`` bit is set in the raw
+flag beat of that DOT and of every later DOT of the chain. An illegal DOT
+neither ends nor extends a chain.
+
+Scalar return
+~~~~~~~~~~~~~
+
+Every DOT returns exactly as many beats as its form has, in DOT order, legal or
+not.
+
+=====  ======  ========================================================================
+Form   Beats   Content
+=====  ======  ========================================================================
+FP64   1       the rounded result, or an error value
+raw    10      beats 0 to 8: segments 0 to 8 of the exact 576-bit two's-complement sum,
+               least significant first, carries resolved; beat 9: the flag word
+=====  ======  ========================================================================
+
+The flag word is ``{59'b0, error, overflow, neg_inf, pos_inf, nan}``, so bit 0
+is ``nan`` and bit 4 is ``error``. An illegal DOT returns ``0x7FF8000000000000``
+in the FP64 form, and nine zero segments and the flag word ``0x11`` in the raw
+form. The exact value of a raw result is ``S * 2^-298``, where ``S`` is the
+signed 576-bit integer made of the nine segments. Results from several units
+can therefore be added outside as integers.
+
+A DOT starts only when the return path has room for all of its beats, and its
+latency bound (see Performance) holds while ``ret_ready`` is high.
+
+Vector updates
+--------------
+
+AXPY and XPAY compute a fused multiply-add on each element with a single
+rounding as IEEE 754 binary32 ``fusedMultiplyAdd``: round to nearest, ties to
+even, with subnormal inputs and results kept. A NaN result is always the
+canonical quiet NaN ``0x7FC00000``. An exact zero result has the sign that IEEE
+754 gives for round to nearest. The flags of every element below the length are
+collected into four sticky bits of ``FLAGS``.
+
+==============  ==========================================================================
+Flag            Set when an element
+==============  ==========================================================================
+FMA_INVALID     multiplies infinity by zero (even when the addend is a quiet NaN), adds
+                infinities of opposite signs, or has a signaling NaN operand
+FMA_OVERFLOW    rounds to infinity from finite operands
+FMA_UNDERFLOW   is tiny and inexact. Tiny means that the exact result, rounded to 24
+                significant bits with an unbounded exponent, is nonzero and below
+                ``2^-126`` in magnitude (IEEE 754 tininess after rounding)
+FMA_INEXACT     is not exact after rounding
+==============  ==========================================================================
+
+Registers
+---------
+
+The AXI4-Lite port has a 12-bit byte address and 32-bit data. Registers are
+word aligned, and address bits [1:0] are ignored. An address that is not listed
+reads as zero, and a write to it is ignored. Every response is OKAY. The port
+takes one write and one read at a time: a write completes with its B response
+before the next write address is accepted, and a read completes with its R beat
+before the next read address is accepted. Write address and write data may
+arrive in either order or together. ``s_axil_wstrb`` selects the bytes that a
+write changes.
+
+======  ===============  ======  ==========  ================================================
+Offset  Name             Access  Reset       Content
+======  ===============  ======  ==========  ================================================
+0x000   ``ID``           RO      0x4B525501  identification
+0x004   ``CONTROL``      RW      0           bit 0 PAUSE: while 1, ``cmd_ready`` is low
+0x008   ``STATUS``       RO      --          bit 0 CORE_RESET, bit 1 BUSY, bit 2 PAUSED
+0x00C   ``FLAGS``        RW1C    0           sticky flags, see below
+0x010   ``CMD_COUNT``    RO      0           commands accepted, legal or not, modulo 2^32
+0x014   ``DOT_COUNT``    RO      0           DOTs, legal or not, whose last beat has left, modulo 2^32
+0x018   ``ERROR_COUNT``  RO      0           illegal commands accepted, modulo 2^32
+======  ===============  ======  ==========  ================================================
+
+``STATUS.CORE_RESET`` is 1 while the core domain is in reset. ``STATUS.BUSY`` is
+1 while an accepted command has not finished or a return beat waits to leave.
+``STATUS.PAUSED`` is 1 when ``CONTROL.PAUSE`` is 1 and no command is in flight.
+
+=====  ================  =============================================================
+Bit    FLAGS bit         Set when
+=====  ================  =============================================================
+0      ERROR             an illegal command is accepted
+1      DOT_NAN           a legal DOT's result is NaN, in either form (``nan`` set, or both infinities)
+2      DOT_INF           a legal DOT's result is an infinity, in either form
+3      DOT_OVERFLOW      a ``keep`` chain passes 2^21 terms
+4      FMA_INVALID       see Vector updates
+5      FMA_OVERFLOW
+6      FMA_UNDERFLOW
+7      FMA_INEXACT
+=====  ================  =============================================================
+
+``FLAGS`` and the three counters belong to the core domain. They are kept on
+``clk``, so no one-cycle event is missed, and are cleared only by ``rst_n``. A
+write of 1 to a ``FLAGS`` bit clears it. When an event sets a bit in the same
+cycle in which a write clears it, the bit stays set. ``CONTROL`` belongs to the
+control domain and returns to zero with ``ctl_rst_n``. Setting PAUSE stops new
+commands from being accepted. Commands already accepted finish.
+
+A read and a write of the same register that are in flight at the same time may
+be ordered either way: the read returns the value from before or from after the
+write.
+
+Performance
+-----------
+
+The unit processes one element per lane per cycle, 16 elements per cycle in
+all, and keeps that rate over back-to-back commands. Over a run of ``K``
+back-to-back DOTs of 4,096 elements with ``ret_ready`` high, the return beats of
+the DOTs leave exactly 256 cycles apart.
+
+The latency of a DOT is counted from the cycle in which its last element is
+read from the SRAM to the cycle in which its first return beat is on
+``ret_data`` with ``ret_valid`` high, and it is at most 48 ``clk`` cycles with
+``ret_ready`` high. At the ports the read of the last element is not seen. It
+takes place no earlier than ``t_acc + 4*ceil(length/64) - 2``, where ``t_acc``
+is the cycle of the DOT's command transfer, and no earlier than
+``4*ceil(length/64)`` cycles after the last element read of the DOT before it.
+A testbench that counts from the later of these two bounds measures at least
+the true latency.
+
+Test
+----
+
+``test_mode`` and ``scan_en`` are 0 in functional operation. With
+``test_mode`` high, the reset synchronizers are bypassed, the clock divider's
+gate is held open and every clock gate is enabled, so every flip-flop is
+clocked by ``clk``. With ``scan_en`` also high, the sixteen scan chains shift
+from ``scan_in`` to ``scan_out`` at up to 100 MHz. The chains and their lengths
+are listed in the integration notes.
+
+Slice partition
+---------------
+
+``kru_slice`` holds two lanes, their eight SRAM macros and one superaccumulator.
+The eight slices run in lockstep on one broadcast operation. Every output of
+the slice is driven from a register.
+
+====================  =====  =====  =============================================================
+Port                  Dir    Width  Description
+====================  =====  =====  =============================================================
+``clk``               in     1      core clock
+``rst_n``             in     1      core reset from the top's synchronizer, synchronous, active low
+``test_mode``         in     1
+``scan_en``           in     1
+``scan_in``           in     4
+``scan_out``          out    4
+``slice_index``       in     3      the slice's number ``s``, tied at the top
+``op_valid``          in     1      start of an operation, one cycle
+``op_code``           in     3      0 LOAD, 1 STORE, 2 DOT, 3 AXPY, 4 XPAY
+``op_dst``            in     2      as the command's dst
+``op_src``            in     2      as the command's src
+``op_keep``           in     1      DOT: continue the running sum
+``op_length``         in     13     0 to 4,096
+``op_scalar``         in     32     AXPY, XPAY: the scalar
+``op_ready``          out    1      the slice takes ``op_valid`` in this cycle
+``op_hold``           in     1      freeze STORE reads and every store stage
+``wr_pending``        out    4      bit ``v``: a write of vector ``v`` has not reached the bank
+``ld_data``           in     64     the slice's two elements of a load beat, lane 0 in [31:0]
+``ld_valid``          in     1
+``ld_ready``          out    1
+``st_data``           out    64     the slice's two elements of a store beat, lane 0 in [31:0]
+``st_valid``          out    1
+``acc_valid``         out    1      nine consecutive cycles for each DOT
+``acc_data``          out    64     segment ``k`` of the collected sum, segment 0 first
+``acc_carry``         out    3      deferred carry out of segment ``k``
+``acc_flags``         out    3      ``{neg_inf, pos_inf, nan}`` with the ninth beat
+``fma_flags``         out    4      ``{inexact, underflow, overflow, invalid}`` of this cycle's FMA results
+====================  =====  =====  =============================================================
+
+The slice takes an operation in a cycle in which ``op_valid`` and ``op_ready``
+are both high. It may take the next operation while the previous one is still
+running, and starts it without a gap when the previous one has issued its last
+read. A slice masks its own elements by the length, since its element ``i`` of
+lane ``l`` is element ``16i + 2s + l`` of the vector.
+
+``wr_pending[v]`` is high from the cycle after a LOAD, AXPY or XPAY with
+``op_dst = v`` is taken until the cycle after its last word reaches the bank.
+The top issues no operation that reads or writes ``v`` while ``wr_pending[v]``
+is high or in the cycle after it has taken such an operation.
+
+While ``op_hold`` is high, the slice issues no STORE read, and every store
+stage, the ``st_valid`` and ``st_data`` outputs included, keeps its value.
+Nothing else in the slice stops. The top takes a beat from every slice in each
+cycle in which ``st_valid`` is high and ``op_hold`` is low.
+
+For a LOAD the top presents a beat to every slice in the same cycle, and only
+in a cycle in which every slice has ``ld_ready`` high. The slice takes the beat
+in every cycle in which ``ld_valid`` and ``ld_ready`` are both high.
+
+Each DOT leaves its collected sum on the ``acc_`` bus as nine beats in
+consecutive cycles. The exact value that a slice contributes is
+``sum_k (acc_data_k + acc_carry_k * 2^64) * 2^(64k)`` modulo ``2^576``, where
+``acc_carry_8`` is always zero.
