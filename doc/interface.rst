@@ -213,8 +213,8 @@ Back-pressure on the store stream (``st_ready`` low) stops only the STORE that
 is sending and the commands behind it. Dot-product arithmetic, collection and
 the scalar return, and AXPY and XPAY writes of earlier commands carry on while
 ``st_ready`` is low, so a consumer that waits for a scalar before it drains the
-store stream never deadlocks. Back-pressure on the return port stops the DOTs
-behind the ones whose beats wait, but no other command.
+store stream never deadlocks. Back-pressure on the return port stops the first DOT that finds no room
+for its beats and every command behind it, but no command ahead of it.
 
 Dot products
 ------------
@@ -364,12 +364,17 @@ the DOTs leave exactly 256 cycles apart.
 The latency of a DOT is counted from the cycle in which its last element is
 read from the SRAM to the cycle in which its first return beat is on
 ``ret_data`` with ``ret_valid`` high, and it is at most 48 ``clk`` cycles with
-``ret_ready`` high. At the ports the read of the last element is not seen. It
-takes place no earlier than ``t_acc + 4*ceil(length/64) - 2``, where ``t_acc``
-is the cycle of the DOT's command transfer, and no earlier than
-``4*ceil(length/64)`` cycles after the last element read of the DOT before it.
-A testbench that counts from the later of these two bounds measures at least
-the true latency.
+``ret_ready`` high. Each slice sends a DOT's sum to the top in ten cycles, so
+DOTs of 128 elements or fewer follow each other at most once every ten
+cycles.
+
+At the ports the read of the last element is not seen, so a testbench measures
+an upper bound of the latency over a run of DOTs that begins while no command
+is in flight and contains no other command. For the DOT of length ``L``
+accepted in cycle ``t_acc``, the last element read takes place no earlier than
+``t_acc + 4*ceil(L/64) - 2``, and no earlier than ``max(4*ceil(L/64), 10)``
+cycles after the last element read of the DOT before it in the run. The bound
+is counted from the later of these two cycles.
 
 Test
 ----
