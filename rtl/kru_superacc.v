@@ -58,7 +58,10 @@ module kru_superacc #(
     for (l = 0; l < LANES; l = l + 1) begin : g_lane
       wire       present = rst_n & win_valid[l];
       wire [2:0] index = win_segment[3*l +: 3];
-      wire [SEGMENTS-1:0] low = {{(SEGMENTS-1){1'b0}}, present} << index;
+      wire [SEGMENTS-1:0] position = {{(SEGMENTS-1){1'b0}}, 1'b1} << index;
+
+      // Mask after the shift, so an unknown index of an empty lane stays out of the sum in four-state simulation
+      wire [SEGMENTS-1:0] low = position & {SEGMENTS{present}};
 
       assign low_select[SEGMENTS*l +: SEGMENTS] = low;
       assign high_select[SEGMENTS*l +: SEGMENTS] = {low[SEGMENTS-2:0], 1'b0};
