@@ -1,0 +1,247 @@
+# Bharal-KRU implementation flow
+
+THREADS ?= 8
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+BUILD_DIR ?= build
+PLATFORM_DIR := $(CURDIR)/build/platform/asap7
+STAMPS := $(BUILD_DIR)/stamps
+STAGE := sh scripts/stage.sh
+
+include tools/tools.mk
+
+RTL_FILES = $(sort $(wildcard rtl/*.v rtl/*.sv))
+SLICE_DIR := $(BUILD_DIR)/kru_slice
+LANES1_DIR := $(BUILD_DIR)/kru_slice_lanes1
+TOP_DIR := $(BUILD_DIR)/kru_top
+
+# Slow-corner cells for synthesis and counts, macro last
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+SLOW_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+              OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group)))
+MACRO_LIB = $(LIB_DIR)/fakeram7_128x64.lib
+
+# Floorplan settings
+SLICE_UTILIZATION ?= 0.52
+SLICE_ASPECT_RATIO ?= 0.90
+TOP_CHANNEL ?= 10.0
+TOP_BAND_UTILIZATION ?= 0.40
+MACRO_HALO ?= 2.0
+PLACE_DENSITY ?= 0.65
+SLVT_MAX_PCT := 32
+
+# Settings shared by every layout stage
+PNR_ENV = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(THREADS) MACRO_HALO=$(MACRO_HALO) \
+          PLACE_DENSITY=$(PLACE_DENSITY) LIB_CORNER=SS
+SLICE_ENV = $(PNR_ENV) DESIGN_NAME=kru_slice SDC_FILE=$(CURDIR)/constraints/kru_slice.sdc RESULTS_DIR=$(CURDIR)/$(SLICE_DIR) \
+            MAX_ROUTING_LAYER=M6 SCAN_CHAINS=4
+TOP_ENV = $(PNR_ENV) DESIGN_NAME=kru_top SDC_FILE=$(CURDIR)/constraints/kru_top.sdc RESULTS_DIR=$(CURDIR)/$(TOP_DIR) \
+          MAX_ROUTING_LAYER=M7 SCAN_CHAINS=16 SCAN_BLOCK_CHAINS=2 SCAN_DIVIDED_GATE='u_clock_divider*' \
+          SCAN_EXCLUDE='*first_stage* *second_stage*' \
+          BLOCK_LEFS=$(CURDIR)/$(SLICE_DIR)/views/kru_slice.lef BLOCK_LIBS=$(CURDIR)/$(SLICE_DIR)/views/kru_slice_slow.lib
+
+.PHONY: ci check-model check-function setup synth-slice synth-slice-lanes1 synth-top count-cells check-macros check-macros-bad \
+        floorplan-slice global-place-slice place-slice abstract-slice floorplan-top place-top \
+        check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-bad check-placed-slice check-placed-bad \
+        early early-slice early-top equiv-slice ci-flow times clean-flow
+
+# Run-time platform without the withdrawn memories
+setup:
+	@$(STAGE) setup $(STAMPS) "scripts/setup_platform.sh $(FLOW_HOME)/platforms/asap7" "$(PLATFORM_DIR)/fakeram.cfg" \
+	    sh scripts/setup_platform.sh $(PLATFORM_DIR)
+
+# Synthesis
+synth-slice: setup
+	@$(STAGE) synth-slice $(STAMPS) "tools/synth.tcl constraints/kru_slice.sdc $(RTL_FILES) $(SLOW_LIBS) $(MACRO_LIB)" \
+	    "$(SLICE_DIR)/synth/netlist.v" \
+	    env PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SYNTH_TOP=kru_slice SYNTH_OUT=$(SLICE_DIR)/synth \
+	    SYNTH_SDC=constraints/kru_slice.sdc SYNTH_RTL="$(RTL_FILES)" $(SYNTH_RUN)
+
+synth-slice-lanes1: setup
+	@$(STAGE) synth-slice-lanes1 $(STAMPS) "tools/synth.tcl constraints/kru_slice.sdc $(RTL_FILES) $(SLOW_LIBS) $(MACRO_LIB)" \
+	    "$(LANES1_DIR)/synth/netlist.v" \
+	    env PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SYNTH_TOP=kru_slice SYNTH_OUT=$(LANES1_DIR)/synth \
+	    SYNTH_SDC=constraints/kru_slice.sdc SYNTH_RTL="$(RTL_FILES)" SYNTH_PARAMETERS=LANES=1 $(SYNTH_RUN)
+	@$(PYTHON) scripts/count_cells.py $(LANES1_DIR)/synth/netlist.v --label "kru_slice LANES=1" \
+	    $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIB))
+
+synth-top: setup
+	@$(STAGE) synth-top $(STAMPS) "tools/synth.tcl constraints/kru_top.sdc $(RTL_FILES) $(SLOW_LIBS) $(MACRO_LIB)" \
+	    "$(TOP_DIR)/synth/netlist.v" \
+	    env PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SYNTH_TOP=kru_top SYNTH_OUT=$(TOP_DIR)/synth \
+	    SYNTH_SDC=constraints/kru_top.sdc SYNTH_RTL="$(RTL_FILES)" SYNTH_BLACKBOX=kru_slice $(SYNTH_RUN)
+
+# Cell counts and threshold mix
+count-cells: synth-slice synth-top
+	@$(PYTHON) scripts/count_cells.py $(SLICE_DIR)/synth/netlist.v --label kru_slice --max-slvt-pct $(SLVT_MAX_PCT) \
+	    $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIB))
+	@$(PYTHON) scripts/count_cells.py $(TOP_DIR)/synth/netlist.v --label kru_top --max-slvt-pct $(SLVT_MAX_PCT) \
+	    $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIB))
+
+# Withdrawn macros in every netlist
+check-macros: synth-slice synth-top
+	@$(PYTHON) scripts/check_macros.py $(wildcard $(SLICE_DIR)/synth/netlist.v $(TOP_DIR)/synth/netlist.v \
+	    $(SLICE_DIR)/*.v $(TOP_DIR)/*.v $(LANES1_DIR)/synth/netlist.v)
+
+# The check must fail on a netlist that holds a withdrawn macro
+check-macros-bad:
+	@if $(PYTHON) scripts/check_macros.py tests/cases/withdrawn_macro.v; then \
+	    echo "check-macros-bad: FAIL the check passed a withdrawn macro"; exit 1; \
+	else echo "check-macros-bad: PASS the check failed as expected"; fi
+
+# Slice layout
+floorplan-slice: synth-slice
+	@$(STAGE) floorplan-slice $(STAMPS) "$(SLICE_DIR)/synth/netlist.v constraints/kru_slice.sdc flow/load.tcl \
+	    flow/slice_floorplan.tcl flow/slice_grid.tcl flow/scan_swap.tcl" "$(SLICE_DIR)/2_floorplan.odb $(SLICE_DIR)/2_floorplan.def" \
+	    env $(SLICE_ENV) NETLIST=$(CURDIR)/$(SLICE_DIR)/synth/netlist.v CORE_UTILIZATION=$(SLICE_UTILIZATION) \
+	    CORE_ASPECT_RATIO=$(SLICE_ASPECT_RATIO) CORE_MARGIN=1.08 $(PNR_RUN) flow/slice_floorplan.tcl
+
+global-place-slice: floorplan-slice
+	@$(STAGE) global-place-slice $(STAMPS) "$(SLICE_DIR)/2_floorplan.odb constraints/kru_slice.sdc flow/load.tcl \
+	    flow/global_place.tcl flow/scan_stitch.tcl" "$(SLICE_DIR)/3_1_global_place.odb $(SLICE_DIR)/3_1_global_place.def" \
+	    env $(SLICE_ENV) INPUT_DB=$(CURDIR)/$(SLICE_DIR)/2_floorplan.odb $(PNR_RUN) flow/global_place.tcl
+
+place-slice: global-place-slice
+	@$(STAGE) place-slice $(STAMPS) "$(SLICE_DIR)/3_1_global_place.odb constraints/kru_slice.sdc flow/load.tcl \
+	    flow/detail_place.tcl" "$(SLICE_DIR)/3_2_detail_place.odb $(SLICE_DIR)/3_2_detail_place.def" \
+	    env $(SLICE_ENV) INPUT_DB=$(CURDIR)/$(SLICE_DIR)/3_1_global_place.odb $(PNR_RUN) flow/detail_place.tcl
+	@mkdir -p $(SLICE_DIR)/place && cp $(SLICE_DIR)/3_2_detail_place.def $(SLICE_DIR)/place/placed.def
+	@grep -E "^(wns|tns|worst slack|Design area)" $(STAMPS)/place-slice.log
+
+# Slice views for the top, from the placed slice, one corner a session
+# Each corner's view is written in a session of its own, because a session with several corners gives every view
+# the slow corner's clock to output.
+VIEW_CORNERS := slow:SS fast:FF typical:TT
+abstract-slice: place-slice
+	@mkdir -p $(SLICE_DIR)/views
+	@for pair in $(VIEW_CORNERS); do \
+	    $(STAGE) abstract-slice-$${pair%%:*} $(STAMPS) "$(SLICE_DIR)/3_2_detail_place.odb constraints/kru_slice.sdc flow/load.tcl \
+	        flow/abstract.tcl" "$(SLICE_DIR)/views/kru_slice_$${pair%%:*}.lib $(SLICE_DIR)/views/kru_slice.lef" \
+	        env $(SLICE_ENV) INPUT_DB=$(CURDIR)/$(SLICE_DIR)/3_2_detail_place.odb KRU_NO_DRIVER=1 LIB_CORNER=$${pair#*:} \
+	        VIEW_NAME=$${pair%%:*} VIEWS_DIR=$(CURDIR)/$(SLICE_DIR)/views $(PNR_RUN) flow/abstract.tcl || exit 1; \
+	done
+
+# Top layout
+floorplan-top: synth-top abstract-slice
+	@$(STAGE) floorplan-top $(STAMPS) "$(TOP_DIR)/synth/netlist.v $(SLICE_DIR)/views/kru_slice.lef $(SLICE_DIR)/views/kru_slice_slow.lib \
+	    constraints/kru_top.sdc flow/load.tcl flow/top_floorplan.tcl flow/top_grid.tcl flow/scan_swap.tcl" \
+	    "$(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/2_floorplan.def" \
+	    env $(TOP_ENV) NETLIST=$(CURDIR)/$(TOP_DIR)/synth/netlist.v CHANNEL_WIDTH=$(TOP_CHANNEL) \
+	    BAND_UTILIZATION=$(TOP_BAND_UTILIZATION) CORE_MARGIN=2.16 $(PNR_RUN) flow/top_floorplan.tcl
+
+place-top: floorplan-top
+	@$(STAGE) global-place-top $(STAMPS) "$(TOP_DIR)/2_floorplan.odb constraints/kru_top.sdc flow/load.tcl \
+	    flow/global_place.tcl flow/scan_stitch.tcl" "$(TOP_DIR)/3_1_global_place.odb" \
+	    env $(TOP_ENV) INPUT_DB=$(CURDIR)/$(TOP_DIR)/2_floorplan.odb $(PNR_RUN) flow/global_place.tcl
+	@$(STAGE) place-top $(STAMPS) "$(TOP_DIR)/3_1_global_place.odb constraints/kru_top.sdc flow/load.tcl flow/detail_place.tcl" \
+	    "$(TOP_DIR)/3_2_detail_place.odb $(TOP_DIR)/3_2_detail_place.def" \
+	    env $(TOP_ENV) INPUT_DB=$(CURDIR)/$(TOP_DIR)/3_1_global_place.odb $(PNR_RUN) flow/detail_place.tcl
+	@mkdir -p $(TOP_DIR)/place && cp $(TOP_DIR)/3_2_detail_place.def $(TOP_DIR)/place/placed.def
+	@grep -E "^(wns|tns|worst slack|Design area)" $(STAMPS)/place-top.log
+
+# Floorplan and scan targets on the layouts
+# Each run keeps its full log and prints the check's own lines.
+CHECK_FLOORPLAN = env PLATFORM_DIR=$(PLATFORM_DIR) LIMITS_DIR=$(CURDIR)/signoff MACRO_HALO=$(MACRO_HALO) \
+                  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+define check_floorplan
+	@mkdir -p $(STAMPS)
+	@env CHECK_STAGE=$(2) CHECK_DEF=$(3) MAX_ROUTING_LAYER=$(4) $(5) $(CHECK_FLOORPLAN) > $(STAMPS)/$(1).log 2>&1; \
+	    status=$$?; grep "check-floorplan" $(STAMPS)/$(1).log || tail -n 20 $(STAMPS)/$(1).log; exit $$status
+endef
+
+check-floorplan-slice: place-slice
+	$(call check_floorplan,check-floorplan-slice-start,floorplan,$(SLICE_DIR)/2_floorplan.def,M6)
+	$(call check_floorplan,check-floorplan-slice,detail,$(SLICE_DIR)/3_2_detail_place.def,M6)
+
+check-floorplan-top: place-top
+	$(call check_floorplan,check-floorplan-top,detail,$(TOP_DIR)/3_2_detail_place.def,M7,BLOCK_LEFS=$(CURDIR)/$(SLICE_DIR)/views/kru_slice.lef SCAN_EXCLUDE='*first_stage* *second_stage*')
+
+check-floorplan: check-floorplan-slice check-floorplan-top
+
+# The check must fail on a floorplan with faults
+check-floorplan-bad: setup
+	@if env CHECK_STAGE=detail CHECK_DEF=tests/cases/bad_slice_floorplan.def MAX_ROUTING_LAYER=M6 $(CHECK_FLOORPLAN) \
+	        > $(STAMPS)/check-floorplan-bad.log 2>&1; then \
+	    grep check-floorplan $(STAMPS)/check-floorplan-bad.log; \
+	    echo "check-floorplan-bad: FAIL the check passed a faulty floorplan"; exit 1; \
+	else grep check-floorplan $(STAMPS)/check-floorplan-bad.log; \
+	    echo "check-floorplan-bad: PASS the check failed as expected"; fi
+
+# Constraints, macros and supplies after global placement, in both modes
+# A constraint that names nothing shows as a warning of the timer while the SDC is read.
+check-placed-slice: global-place-slice
+	@for mode in func shift; do \
+	    log=$(STAMPS)/check-placed-slice-$$mode.log; \
+	    echo "check-placed: mode $$mode"; \
+	    env $(SLICE_ENV) INPUT_DB=$(CURDIR)/$(SLICE_DIR)/3_1_global_place.odb CHECK_STAGE=global SIGNOFF_MODE=$$mode \
+	        $(PNR_RUN) scripts/check_placed.tcl > $$log 2>&1; status=$$?; \
+	    grep "check-placed" $$log; \
+	    if grep -E "WARNING STA-.*(not found|does nothing|matches nothing|no match)" $$log; then \
+	        echo "check-placed: FAIL a constraint names nothing or does nothing"; exit 1; fi; \
+	    [ $$status -eq 0 ] || exit $$status; \
+	done
+
+# The check must fail on constraints that leave outputs open and name a port that does not exist
+check-placed-bad: global-place-slice
+	@if env $(SLICE_ENV) SDC_FILE=$(CURDIR)/tests/cases/bad_slice.sdc INPUT_DB=$(CURDIR)/$(SLICE_DIR)/3_1_global_place.odb \
+	        CHECK_STAGE=global $(PNR_RUN) scripts/check_placed.tcl > $(STAMPS)/check-placed-bad.log 2>&1 && \
+	        ! grep -qE "WARNING STA-.*(not found|does nothing|matches nothing|no match)" $(STAMPS)/check-placed-bad.log; then \
+	    echo "check-placed-bad: FAIL the check passed faulty constraints"; exit 1; \
+	else grep -E "check-placed|WARNING STA-" $(STAMPS)/check-placed-bad.log | head -n 8; \
+	    echo "check-placed-bad: PASS the check failed as expected"; fi
+
+# Early sign-off of constraints and taps
+early-slice: global-place-slice
+	signoff run signoff/kru_slice.toml --early $(SLICE_DIR)/3_1_global_place.def
+
+early-top: synth-top
+	signoff run signoff/kru_top.toml --early $(TOP_DIR)/synth/netlist.v
+
+early: early-slice early-top
+
+# Equivalence of the slice's placed netlist with the RTL
+equiv-slice: global-place-slice
+	@mkdir -p $(SLICE_DIR)/equiv
+	@$(STAGE) equiv-ref-slice $(STAMPS) "$(RTL_FILES) $(SLOW_LIBS) $(MACRO_LIB)" "$(SLICE_DIR)/equiv/reference.v" \
+	    $(EQUIV_REF_RUN) --top kru_slice $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIB)) --remove-port scan_out \
+	    -o $(SLICE_DIR)/equiv/reference.v $(RTL_FILES)
+	@$(STAGE) equiv-netlist-slice $(STAMPS) "$(SLICE_DIR)/3_1_global_place.v scripts/prepare_netlist.py" \
+	    "$(SLICE_DIR)/equiv/netlist.v" \
+	    $(PYTHON) scripts/prepare_netlist.py $(SLICE_DIR)/3_1_global_place.v $(SLICE_DIR)/equiv/netlist.v --remove-port scan_out
+	@$(STAGE) equiv-slice $(STAMPS) "$(SLICE_DIR)/equiv/reference.v $(SLICE_DIR)/equiv/netlist.v tools/equiv.sh" \
+	    "$(SLICE_DIR)/equiv/job/report.json" \
+	    $(EQUIV_RUN) $(SLICE_DIR)/equiv/job kru_slice $(SLICE_DIR)/equiv/netlist.v $(SLICE_DIR)/equiv/reference.v \
+	    $(SLICE_DIR)/synth/stages $(THREADS) $(SLOW_LIBS) $(MACRO_LIB)
+	@tail -n 5 $(STAMPS)/equiv-slice.log
+
+# Continuous integration: the slice through global placement and its checks
+ci-flow: check-macros-bad check-floorplan-bad check-placed-bad check-placed-slice check-macros
+	$(call check_floorplan,check-floorplan-slice-global,global,$(SLICE_DIR)/3_1_global_place.def,M6)
+	@$(PYTHON) scripts/count_cells.py $(SLICE_DIR)/synth/netlist.v --label kru_slice --max-slvt-pct $(SLVT_MAX_PCT) \
+	    $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIB))
+	@echo "ci-flow: PASS"
+
+# Reference model and its generated cases
+check-model:
+	@echo "check-model: model self-test"
+	@$(PYTHON) model/test_model.py
+	@echo "check-model: committed cases against a fresh generation"
+	@$(PYTHON) model/gen_cases.py --check
+
+# Testbench and design checks of both levels by the sign-off command
+FUNCTION_CHECKS ?= lock,design,bench
+check-function:
+	signoff run signoff/kru_slice.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD_DIR)/signoff/function_kru_slice
+	signoff run signoff/kru_top.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD_DIR)/signoff/function_kru_top
+
+# Continuous integration
+ci: check-model check-function ci-flow equiv-slice early
+	@echo "ci: PASS"
+
+# Run time of each stage
+times:
+	@cat $(STAMPS)/*.time 2>/dev/null || echo "times: no stage has run"
+
+clean-flow:
+	rm -rf $(BUILD_DIR)/kru_slice $(BUILD_DIR)/kru_slice_lanes1 $(BUILD_DIR)/kru_top $(STAMPS)

@@ -1,0 +1,64 @@
+# Slice constraints
+source /opt/signoff/sdc.tcl
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {![info exists ::clock_tree_built]} {
+    set ::clock_tree_built 0
+}
+
+# Core clock
+if {$mode eq "shift"} {
+    create_clock -name clk -period 10000 [get_ports clk]
+} else {
+    create_clock -name clk -period 1250 [get_ports clk]
+}
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+set_clock_uncertainty -setup 40 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# Test controls
+# Hold the scan enable low in the functional mode, because shift paths belong to the shift mode only.
+# Hold it high in the shift mode, so that only the chains and the clock gates' test enable are timed there.
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
+}
+
+# Port loads and drivers
+set_load 10 [all_outputs]
+if {![info exists ::env(KRU_NO_DRIVER)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+
+# Port budgets
+set inputs [all_inputs -no_clocks]
+set outside [at_mean_arrival clk]
+if {$mode eq "shift"} {
+    set_input_delay {*}$outside -max 4000 $inputs
+    set_input_delay {*}$outside -min 0 $inputs
+    set_output_delay {*}$outside -max 4000 [all_outputs]
+    set_output_delay {*}$outside -min 0 [all_outputs]
+} else {
+    set_input_delay {*}$outside -max 350 $inputs
+    set_input_delay {*}$outside -min 0 $inputs
+    set_output_delay {*}$outside -max 450 [all_outputs]
+    set_output_delay {*}$outside -min 0 [all_outputs]
+}
+
+# Variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The macro has a typical view only, so it takes 10% of derate in place of 5%
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]

@@ -1,0 +1,117 @@
+# Top constraints
+source /opt/signoff/sdc.tcl
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {![info exists ::clock_tree_built]} {
+    set ::clock_tree_built 0
+}
+
+proc ports_named {direction patterns {excluded {}}} {
+    set ports [expr {$direction eq "in" ? [all_inputs -no_clocks] : [all_outputs]}]
+    set found {}
+    foreach port $ports {
+        set name [get_full_name $port]
+        if {$name in $excluded} continue
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend found $port
+                break
+            }
+        }
+    }
+    return $found
+}
+
+# Core clock
+if {$mode eq "shift"} {
+    create_clock -name clk -period 10000 [get_ports clk]
+} else {
+    create_clock -name clk -period 1250 [get_ports clk]
+}
+
+# Divided control clock
+# The divider's clock gate passes every other core pulse in the functional mode, and every pulse in the shift mode,
+# where test_mode holds it open.
+set divider_gate [get_pins {u_clock_divider*/GCLK}]
+if {$mode eq "shift"} {
+    create_generated_clock -name ctl_clk -source [get_ports clk] -divide_by 1 $divider_gate
+} else {
+    create_generated_clock -name ctl_clk -source [get_ports clk] -edges {1 2 5} $divider_gate
+}
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+set_clock_uncertainty -setup 40 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# Test controls
+# Hold the scan enable and test mode low in the functional mode and high in the shift mode, so that each mode
+# times only its own paths through the scan multiplexers, reset bypasses and clock gates.
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
+}
+
+# Port loads and drivers
+set_load 10 [all_outputs]
+if {![info exists ::env(KRU_NO_DRIVER)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+
+# Port budgets
+set core_outside [at_mean_arrival clk]
+set control_outside [at_mean_arrival ctl_clk]
+set resets [get_ports {rst_n ctl_rst_n}]
+set axi_inputs [ports_named in s_axil_*]
+set axi_outputs [ports_named out s_axil_*]
+if {$mode eq "shift"} {
+    set_input_delay {*}$core_outside -max 4000 [ports_named in * {rst_n ctl_rst_n}]
+    set_input_delay {*}$core_outside -min 0 [ports_named in * {rst_n ctl_rst_n}]
+    set_output_delay {*}$core_outside -max 4000 [ports_named out *]
+    set_output_delay {*}$core_outside -min 0 [ports_named out *]
+} else {
+    set stream_inputs [ports_named in {ld_* st_*}]
+    set stream_outputs [ports_named out {ld_* st_*}]
+    set_input_delay {*}$core_outside -max 680 $stream_inputs
+    set_input_delay {*}$core_outside -min 0 $stream_inputs
+    set_output_delay {*}$core_outside -max 625 $stream_outputs
+    set_output_delay {*}$core_outside -min 0 $stream_outputs
+
+    set command_inputs [ports_named in {cmd_* ret_*}]
+    set command_outputs [ports_named out {cmd_* ret_*}]
+    set_input_delay {*}$core_outside -max 500 $command_inputs
+    set_input_delay {*}$core_outside -min 0 $command_inputs
+    set_output_delay {*}$core_outside -max 500 $command_outputs
+    set_output_delay {*}$core_outside -min 0 $command_outputs
+
+    set_input_delay {*}$control_outside -max 1125 $axi_inputs
+    set_input_delay {*}$control_outside -min 0 $axi_inputs
+    set_output_delay {*}$control_outside -max 1125 $axi_outputs
+    set_output_delay {*}$control_outside -min 0 $axi_outputs
+
+    set other_inputs [ports_named in {scan_* test_mode}]
+    set other_outputs [ports_named out {scan_* ctl_clk_en}]
+    set_input_delay {*}$core_outside -max 500 $other_inputs
+    set_input_delay {*}$core_outside -min 0 $other_inputs
+    set_output_delay {*}$core_outside -max 500 $other_outputs
+    set_output_delay {*}$core_outside -min 0 $other_outputs
+}
+
+# Asynchronous resets
+# Both resets are asserted asynchronously and released through two-stage synchronizers, so their paths get a bound
+# on the delay to the synchronizers in place of a setup check, and no hold check. The bound counts from the pin.
+set_input_delay {*}$core_outside 0 $resets
+set_max_delay 1250 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
+
+# Variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05

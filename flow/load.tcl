@@ -1,0 +1,46 @@
+# Design and library loading
+
+set platform $::env(PLATFORM_DIR)
+set_thread_count $::env(NUM_CORES)
+
+# Read the technology, cells and macro views
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeram7_128x64.lef
+foreach lef [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : {}}] {
+    read_lef $lef
+}
+
+# Read one corner in both thresholds, the slow one unless named
+set corner [expr {[info exists ::env(LIB_CORNER)] ? $::env(LIB_CORNER) : "SS"}]
+foreach vt {L SL} {
+    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${corner}_nldm_*.lib*]] {
+        if {![string match *FAKE* $lib]} {
+            read_liberty $lib
+        }
+    }
+}
+read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
+foreach lib [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : {}}] {
+    read_liberty $lib
+}
+
+# Read the netlist, or the database of the stage before
+if {[info exists ::env(INPUT_DB)]} {
+    read_db $::env(INPUT_DB)
+} else {
+    read_verilog $::env(NETLIST)
+    link_design $::env(DESIGN_NAME)
+}
+read_sdc $::env(SDC_FILE)
+
+# Set wire values, with clock wires on M5
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL*}
+
+# Route signals from M2 up to the level's top layer, once the tracks exist
+if {[info exists ::env(INPUT_DB)]} {
+    set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+}

@@ -1,0 +1,308 @@
+# Floorplan and scan check
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeram7_128x64.lef
+foreach lef [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : {}}] {
+    read_lef $lef
+}
+puts "check-floorplan: reading $::env(CHECK_DEF)"
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set level [$block getName]
+set failures 0
+proc fail {text} {
+    global failures
+    puts "check-floorplan: FAIL $text"
+    incr failures
+}
+proc um {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+
+# Read the routing limits of the level
+set limits_file $::env(LIMITS_DIR)/$level.limits.toml
+if {![file exists $limits_file]} {
+    fail "no limits file $limits_file"
+    exit 1
+}
+set limits [read [open $limits_file]]
+if {![regexp -line {^top_layer\s*=\s*"(M[0-9])"} $limits -> top_layer]} {
+    fail "no top_layer in $limits_file"
+    exit 1
+}
+switch $level {
+    kru_slice {
+        set chains_wanted 4
+        set utilization_range {0.50 0.54}
+    }
+    kru_top {
+        set chains_wanted 16
+        set utilization_range {0.0 0.80}
+    }
+    default {
+        fail "unknown level $level"
+        exit 1
+    }
+}
+if {$::env(CHECK_STAGE) ne "floorplan"} {
+    lset utilization_range 0 0.0
+    lset utilization_range 1 0.75
+}
+
+# Check the utilization of the core
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set used 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set used [expr {$used + $area}]
+    }
+}
+
+# The slice counts its macros with its cells; the top counts its own cells over the core that the slices leave
+if {$level eq "kru_slice"} {
+    set utilization [expr {($used + $macro_area) / $core_area}]
+    set free_area $core_area
+} else {
+    set free_area [expr {$core_area - $macro_area}]
+    set utilization [expr {$used / $free_area}]
+}
+puts "check-floorplan: $level utilization [format %.3f $utilization] of [format %.1f $free_area] um2"
+if {$utilization < [lindex $utilization_range 0] || $utilization > [lindex $utilization_range 1]} {
+    fail "utilization [format %.3f $utilization] is outside $utilization_range"
+}
+
+# Check the macro orientations and edges
+set die [$block getDieArea]
+foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set orient [$inst getOrient]
+    if {$level eq "kru_slice"} {
+        if {![regexp {(?:lane|bank)_?([0-9]+)} $name -> lane]} {
+            fail "$name has no lane in its name"
+            continue
+        }
+        set west [expr {[$box xMin] == [$core xMin]}]
+        if {$lane == 0 && ($orient ne "MY" || !$west)} {
+            fail "$name of lane 0 is $orient at x [um [$box xMin]], not MY on the west edge"
+        }
+        if {$lane == 1 && ($orient ne "R0" || [um [expr {[$core xMax] - [$box xMax]}]] > 0.054)} {
+            fail "$name of lane 1 is $orient at x [um [$box xMin]], not R0 on the east edge"
+        }
+    } elseif {$orient ne "R0"} {
+        fail "$name is $orient, not R0"
+    }
+}
+puts "check-floorplan: [llength $macros] macros checked for orientation"
+
+# Check the channels between neighbouring macros or blocks
+set channel_max 12.0
+foreach a $macros {
+    set box_a [$a getBBox]
+    set nearest_x ""
+    set nearest_y ""
+    foreach b $macros {
+        if {$a eq $b} continue
+        set box_b [$b getBBox]
+        set overlap_y [expr {min([$box_a yMax], [$box_b yMax]) - max([$box_a yMin], [$box_b yMin])}]
+        set overlap_x [expr {min([$box_a xMax], [$box_b xMax]) - max([$box_a xMin], [$box_b xMin])}]
+        if {$overlap_y > 0 && [$box_b xMin] >= [$box_a xMax]} {
+            set gap [um [expr {[$box_b xMin] - [$box_a xMax]}]]
+            if {$nearest_x eq "" || $gap < $nearest_x} { set nearest_x $gap }
+        }
+        if {$overlap_x > 0 && [$box_b yMin] >= [$box_a yMax]} {
+            set gap [um [expr {[$box_b yMin] - [$box_a yMax]}]]
+            if {$nearest_y eq "" || $gap < $nearest_y} { set nearest_y $gap }
+        }
+    }
+    foreach gap [list $nearest_x $nearest_y] {
+        if {$gap ne "" && $gap > $channel_max && !($level eq "kru_slice" && $gap > 40.0)} {
+            fail "[$a getName] has a channel of [format %.2f $gap] um to its neighbour, over $channel_max um"
+        }
+    }
+}
+
+# Check the keep-outs round each macro
+set halo $::env(MACRO_HALO)
+foreach inst $macros {
+    set box [$inst getBBox]
+    set pad [expr {round($halo * $dbu)}]
+    set covered 0
+    foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        if {[$area xMin] <= max([$core xMin], [$box xMin] - $pad) && [$area yMin] <= max([$core yMin], [$box yMin] - $pad) &&
+            [$area xMax] >= min([$core xMax], [$box xMax] + $pad) && [$area yMax] >= min([$core yMax], [$box yMax] + $pad)} {
+            set covered 1
+        }
+    }
+    if {!$covered} {
+        fail "[$inst getName] has no placement keep-out of $halo um"
+    }
+    # Global placement may leave cells in a keep-out until legalization
+    if {$::env(CHECK_STAGE) eq "global"} continue
+    foreach other [$block getInsts] {
+        if {[[$other getMaster] isBlock] || ![$other isPlaced]} continue
+        if {[string match TAPCELL* [[$other getMaster] getName]]} continue
+        set cell [$other getBBox]
+        if {[$cell xMax] > [$box xMin] - $pad + 1 && [$cell xMin] < [$box xMax] + $pad - 1 &&
+            [$cell yMax] > [$box yMin] - $pad + 1 && [$cell yMin] < [$box yMax] + $pad - 1} {
+            fail "[$other getName] lies inside the keep-out of [$inst getName]"
+            break
+        }
+    }
+}
+
+# Check the pin sides and layers
+proc pin_side {bterm} {
+    global die
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    if {[$box yMin] <= [$die yMin]} { return south }
+    if {[$box yMax] >= [$die yMax]} { return north }
+    if {[$box xMin] <= [$die xMin]} { return west }
+    if {[$box xMax] >= [$die xMax]} { return east }
+    return inside
+}
+set layer_limit [[[[ord::get_db] getTech] findLayer $top_layer] getRoutingLevel]
+set pins 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![llength [$bterm getBPins]]} {
+        fail "pin $name is not placed"
+        continue
+    }
+    incr pins
+    set side [pin_side $bterm]
+    set layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
+    if {[$layer getRoutingLevel] > $layer_limit} {
+        fail "pin $name is on [$layer getName], above $top_layer"
+    }
+    if {$level eq "kru_slice"} {
+        set wanted south
+    } elseif {[regexp {^(ld|st)_} $name]} {
+        set wanted south
+    } elseif {[regexp {^(cmd|ret)_|^clk$|^rst_n$} $name]} {
+        set wanted west
+    } else {
+        set wanted north
+    }
+    if {$side ne $wanted} {
+        fail "pin $name is on the $side edge, not $wanted"
+    }
+}
+puts "check-floorplan: $pins signal pins checked for edge and layer"
+
+# Check the routing layer setting of the flow
+if {[info exists ::env(MAX_ROUTING_LAYER)] && $::env(MAX_ROUTING_LAYER) ne $top_layer} {
+    fail "the flow routes up to $::env(MAX_ROUTING_LAYER), the limit is $top_layer"
+}
+
+# Trace each scan chain from its input to its output, through buffers, lockup latches and blocks
+proc next_in_chain {net chain {depth 0}} {
+    if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_out\[$chain\]"] >= 0} {
+        return [list 0 $net]
+    }
+    foreach iterm [$net getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set inst [$iterm getInst]
+        if {$pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+            return [list 1 [[$inst findITerm QN] getNet]]
+        }
+        if {[regexp {^scan_in\[([0-9]+)\]$} $pin -> index] && [[$inst getMaster] isBlock]} {
+            return [list 0 [[$inst findITerm "scan_out\[$index\]"] getNet]]
+        }
+    }
+    if {$depth > 8} {
+        return {}
+    }
+    foreach iterm [$net getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set output ""
+        if {$pin eq "A" && [regexp {^(BUF|INV|HB)} $master]} {
+            set output [[$inst findITerm Y] getNet]
+        } elseif {$pin eq "D" && [string match DLL* $master]} {
+            set output [[$inst findITerm Q] getNet]
+        }
+        if {$output ne "" && $output ne "NULL"} {
+            set found [next_in_chain $output $chain [expr {$depth + 1}]]
+            if {[llength $found]} {
+                return $found
+            }
+        }
+    }
+    return {}
+}
+set chains 0
+set flops_in_chains 0
+for {set chain 0} {$chain < $chains_wanted} {incr chain} {
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    set output [$block findBTerm "scan_out\[$chain\]"]
+    if {$input eq "NULL" || $output eq "NULL"} {
+        fail "no scan_in or scan_out port $chain"
+        continue
+    }
+    set net [$input getNet]
+    set length 0
+    set reached 0
+    for {set step 0} {$net ne "NULL" && $step < 1000000} {incr step} {
+        if {$step > 0 && [lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_out\[$chain\]"] >= 0} {
+            set reached 1
+            break
+        }
+        set next [next_in_chain $net $chain]
+        if {![llength $next]} break
+        incr length [lindex $next 0]
+        set net [lindex $next 1]
+    }
+    if {$reached && $length > 0} {
+        incr chains
+        incr flops_in_chains $length
+        puts "check-floorplan: chain $chain holds $length scan flip-flops of this level"
+    } elseif {$::env(CHECK_STAGE) ne "floorplan"} {
+        fail "chain $chain does not run from scan_in\[$chain\] to scan_out\[$chain\]"
+    }
+}
+set scan_flops [llength [lmap inst [$block getInsts] {expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]}}]]
+if {$::env(CHECK_STAGE) ne "floorplan"} {
+    if {$chains != $chains_wanted} {
+        fail "$chains scan chains, $chains_wanted wanted"
+    }
+    if {$flops_in_chains != $scan_flops} {
+        fail "$flops_in_chains of $scan_flops scan flip-flops are in chains"
+    }
+}
+# Every flip-flop but the synchronizer stages named in SCAN_EXCLUDE is a scan flip-flop
+set excluded [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : {}}]
+set plain_flops 0
+foreach inst [$block getInsts] {
+    if {![string match DFFH* [[$inst getMaster] getName]]} continue
+    if {[llength [lmap pattern $excluded {expr {[string match $pattern [$inst getName]] ? 1 : [continue]}}]]} continue
+    incr plain_flops
+}
+if {$plain_flops} {
+    fail "$plain_flops flip-flops without scan"
+}
+puts "check-floorplan: $chains of $chains_wanted chains hold $flops_in_chains of $scan_flops scan flip-flops"
+
+if {$failures} {
+    puts "check-floorplan: FAIL $failures findings"
+    exit 1
+}
+puts "check-floorplan: PASS"
