@@ -357,7 +357,9 @@ Performance
 -----------
 
 The unit processes one element per lane per cycle, 16 elements per cycle in
-all, and keeps that rate over back-to-back commands. Over a run of ``K``
+all, and keeps that rate over back-to-back commands of one kind whose lengths
+are multiples of 64. The slice partition section lists the sequences that cost
+a frame. Over a run of ``K``
 back-to-back DOTs of 4,096 elements with ``ret_ready`` high, the return beats of
 the DOTs leave exactly 256 cycles apart.
 
@@ -365,8 +367,9 @@ The latency of a DOT is counted from the cycle in which its last element is
 read from the SRAM to the cycle in which its first return beat is on
 ``ret_data`` with ``ret_valid`` high, and it is at most 48 ``clk`` cycles with
 ``ret_ready`` high. Each slice sends a DOT's sum to the top in ten cycles, so
-DOTs of 128 elements or fewer follow each other at most once every ten
-cycles.
+short DOTs follow each other at most once every ten cycles. DOTs of 64 elements
+or fewer run ten cycles apart, and DOTs of 65 to 128 elements twelve cycles
+apart.
 
 At the ports the read of the last element is not seen, so a testbench measures
 an upper bound of the latency over a run of DOTs that begins while no command
@@ -427,8 +430,14 @@ Port                  Dir    Width  Description
 
 The slice takes an operation in a cycle in which ``op_valid`` and ``op_ready``
 are both high. It may take the next operation while the previous one is still
-running, and starts it without a gap when the previous one has issued its last
-read. A slice masks its own elements by the length, since its element ``i`` of
+running. It starts a DOT after a DOT, a STORE after a STORE, and any operation
+after a LOAD whose length is a multiple of 64, without a gap once the previous
+operation has issued its last read. Other sequences cost one or more frames of
+four cycles, because the bank slots of the two operations would collide. A DOT,
+AXPY or XPAY after a STORE waits for the store buffers to drain, an operation
+after a LOAD, AXPY or XPAY that ends inside a word leaves a frame for the
+read-modify-write of that word, and a LOAD after an AXPY or XPAY waits until no
+FMA word is left to write. A slice masks its own elements by the length, since its element ``i`` of
 lane ``l`` is element ``16i + 2s + l`` of the vector.
 
 ``wr_pending[v]`` is high from the cycle after a LOAD, AXPY or XPAY with
