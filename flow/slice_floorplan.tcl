@@ -49,11 +49,12 @@ proc macro_lane {name} {
     }
     error "floorplan: no lane in the macro name $name"
 }
+# Rank the macros so that both depths of one wide half stand together, with their depth mux between them
 proc macro_rank {name} {
     if {![regexp {u_ram_d([0-9])_w([0-9])} $name -> depth half]} {
         error "floorplan: no depth and half in the macro name $name"
     }
-    return [expr {2 * $depth + $half}]
+    return [expr {2 * $half + $depth}]
 }
 set columns [dict create]
 foreach inst $macros {

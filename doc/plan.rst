@@ -1,0 +1,800 @@
+Bharal-KRU design plan
+======================
+
+Bharal-KRU is built as one top level, ``kru_top``, that holds eight copies of
+the hardened partition ``kru_slice``. Each slice keeps a 512-element share of
+the tile in eight ``fakeram7_128x64`` macros and runs two FP32 lanes that feed
+one superaccumulator. The top buffers the load and store streams, decodes
+commands, merges the eight partial sums, rounds the result and holds the
+AXI4-Lite register block. Everything that is seen at the ports and registers
+is specified in :doc:`interface`, and this document does not repeat it. The
+faults found in an earlier form of this plan, and the runs that cover them, are
+listed in :doc:`design_review`.
+
+Partition
+---------
+
+The eight slices run in lockstep on one operation that the top broadcasts.
+
+=============  ==============================  ==================================================
+Level          Instances                       Contents
+=============  ==============================  ==================================================
+``kru_top``    one                             load buffer, store skid buffer, command unit,
+                                               merge tree, finisher, return queue, flags and
+                                               counters, AXI4-Lite block, clock divider, reset
+                                               synchronizers
+``kru_slice``  ``u_slice0`` to ``u_slice7``    slice control, two lanes with a bank of four
+                                               macros each, superaccumulator, collection register
+=============  ==============================  ==================================================
+
+The throughput target is 16 elements per cycle, one element per lane per cycle.
+Eight slices therefore need two lanes each, and ``LANES`` is fixed at 2. Lane 0
+is ``u_lane0`` with bank ``u_bank0``, and lane 1 is ``g_lane1.u_lane1`` with
+bank ``u_bank1``. The parameter also accepts 1. One lane then takes the
+elements of both lanes as a single sequence, two local indices to a bank word,
+and its words alternate between the two banks, so the slice runs at half rate.
+That setting is synthesized only to record the size (see Sizing), and is not
+built into the unit.
+
+SRAM
+----
+
+Macro
+~~~~~
+
+The new SRAM release withdraws the 256-word single-port shapes, so only
+``fakeram7_128x64`` serves as a tile macro. The platform set-up script removes
+the withdrawn views from the run-time copy of the kit, and a project script
+checks that no netlist instantiates one. The figures below are read from the
+macro's LEF and Liberty views.
+
+==================  ===============================================================
+Item                Value
+==================  ===============================================================
+Size                16.72 x 21.60 um (361 um2)
+Organization        128 words of 64 bits, one port, no write mask
+Signal pins         ``clk``, ``ce_in``, ``we_in``, ``addr_in[6:0]``,
+                    ``wd_in[63:0]``, ``rd_out[63:0]``, all on M4 along the left edge
+Supply pins         ``VDD`` and ``VSS`` as M4 stripes across the macro
+Clock to output     218 ps
+Setup and hold      50 ps and 50 ps on each input
+Timing view         typical only (0.7 V, 25 C)
+==================  ===============================================================
+
+Bank and address map
+~~~~~~~~~~~~~~~~~~~~
+
+Each frozen 256x128 bank becomes four 128x64 macros, two wide (``w0``, ``w1``)
+and two deep (``d0``, ``d1``). A lane owns one bank. Capacity and the one-cycle
+read stay as frozen.
+
+=========  ====================================================  ==========
+Scope      Capacity                                              Macros
+=========  ====================================================  ==========
+Lane       4 vectors x 256 elements x 32 bits = 4 KiB             4
+Slice      two lanes, 8 KiB                                      8
+Unit       4 vectors x 4,096 elements x 32 bits = 64 KiB         64 x 1 KiB
+=========  ====================================================  ==========
+
+A bank word is 128 bits and holds four consecutive local elements of one
+vector. With ``i`` the local index of an element (see the interface
+specification, section Data layout), the word address is
+``{vector[1:0], i[7:2]}``, and it is split over the four macros as follows.
+
+=========================  ====================================================
+Address bits               Use
+=========================  ====================================================
+``vector[1]``              depth, macro ``u_ram_d0_*`` or ``u_ram_d1_*``
+``{vector[0], i[7:2]}``    7-bit macro address
+``i[1]``                   wide half, ``w0`` for elements ``4j`` and ``4j+1``,
+                           ``w1`` for ``4j+2`` and ``4j+3``
+``i[0]``                   element within the macro word, bits [31:0] when 0,
+                           bits [63:32] when 1
+=========================  ====================================================
+
+Access frame
+~~~~~~~~~~~~
+
+Each bank runs a fixed frame of four slots with one word access per slot. The
+slice control counts the slots with a 2-bit counter, and the bank's access
+register passes each access to the macros one cycle later. A word access drives
+both wide halves of one depth. Reads fill the bank's two 128-bit operand
+registers, A and B, and writes come from the lane's write buffer.
+
+==============  ===============  ===============  ===========  ===================
+Operation       Slot 0           Slot 1           Slot 2       Slot 3
+==============  ===============  ===============  ===========  ===================
+LOAD v                                            write v      read v, last word
+STORE v         read v into A
+                or B
+DOT a, b        read a into A    read b into B
+AXPY y, x       read x into A    read y into B    write y      read y, last word
+XPAY y, x       read y into A    read x into B    write y      read y, last word
+==============  ===============  ===============  ===========  ===================
+
+A STORE reads into A and B in turn, which serve as its two store buffers. A
+lane takes one element per cycle, four per frame, so no operation stalls on the
+single port. Reads and writes have slots of their own, so a command can start
+its reads while the writes of the command before it are still in flight.
+
+The macro has no write mask, so a word that holds elements at and beyond the
+length must be read before it is written. Word ``j`` of the lane of slice ``s``
+holds elements ``64j + 16p + 2s + l`` for ``p`` from 0 to 3, so only the last
+word of a command whose length is not a multiple of 64 can hold such elements.
+For a LOAD, AXPY or XPAY of such a length, the lane reads that word in slot 3,
+takes the elements at and beyond the length from it into the write word, and
+writes the word in the next slot 2. Every other word is written without a read.
+
+LOAD words complete as their beats arrive, at any point of the frame. The
+lane's write buffer holds one complete word until its slot 2, and a LOAD word
+that completes while the buffer is still full waits in the lane's assembly
+register until the buffer is free.
+
+Start of an operation
+~~~~~~~~~~~~~~~~~~~~~
+
+The slice takes the next operation into a waiting register while the current
+one runs. It starts it in the slot 3 that ends the current operation's last
+frame, or at once when the slice is idle, with its first access three cycles
+after ``op_valid``. A LOAD that follows a LOAD whose length is a multiple of 64
+starts with the first LOAD's last beat. The following cases delay a start.
+
+=========================================  ==================================================
+Next operation                             Starts when
+=========================================  ==================================================
+DOT, AXPY or XPAY after a STORE            both store buffers have drained
+LOAD, AXPY or XPAY after a LOAD, AXPY or   one frame later, after the merged last word
+XPAY whose length is not a multiple of 64
+LOAD after an AXPY or XPAY                 all FMA words have been written
+DOT after a DOT                            the collection allows it (see Collection)
+=========================================  ==================================================
+
+``wr_pending[v]`` rises in the cycle after the slice takes a LOAD, AXPY or XPAY
+of ``v`` with a length of 1 or more, and falls in the cycle after the macros
+write its last word.
+
+Read path
+~~~~~~~~~
+
+The bank registers the chip enables, write enable, address and depth select in
+the cycle of the slot, and the macros take them at the next edge. In the
+following cycle the macro output passes the depth mux and is captured in
+operand register A or B. Each operand register has a separate clock gate that
+opens only for its reads. Per lane the depth mux reduces 256 ``rd_out`` pins
+from four macros to 128 bits, twice the pins of the frozen bank. The access
+register likewise drives four macros instead of one.
+
+The budget below uses the slow-corner Liberty of the cells and the macro's
+typical view. It is an estimate, because the macro has no slow view.
+
+==============================================================================  ======
+Part of the read path (SS, 1.25 ns)                                             ps
+==============================================================================  ======
+Macro clock to ``rd_out``, 218 ps with the 10% derate for a typical-only view   240
+25 um of M4 to the depth mux, and the mux (AO22x1, 5% derate)                   38
+Operand register setup (SDFHx1)                                                 35
+Clock skew between the macro and its operand register, one leaf branch          30
+Setup uncertainty                                                               40
+Total                                                                           383
+==============================================================================  ======
+
+This leaves about 0.85 ns of the 1.25 ns period. The depth select fans out to
+128 mux inputs per lane through three buffer levels, which takes about 0.3 ns
+in all. Each macro input also needs 50 ps of hold, so each input net will
+take a short chain of hold buffers, and the rows between a macro stack and its
+lane's datapath leave room for them.
+
+Datapath
+--------
+
+Lane
+~~~~
+
+The lane selects one element pair from the operand words in each cycle. For a
+frame whose slot 0 falls in cycle ``S``, element ``k`` is selected in cycle
+``S+4+k``. The next frame's A word lands in cycle ``S+7``, the cycle in which
+element 3 of the current frame is selected, so a 32-bit register keeps A's
+element 3 from the cycle before.
+
+The selected elements pass an input register to the lane's arithmetic. One
+24x24 multiplier, built from four 12x12 partial products in three stages,
+serves both kinds of operation. For DOT it multiplies ``a`` by ``b``. The
+alignment stage places the exact 48-bit product at bit ``ea + eb - 2`` of the
+accumulator (effective exponents, 1 for subnormals), negates it when the sign
+is set, and shifts it within its 64-bit segment. Its output is a 128-bit
+two's-complement window, a segment index, a sign flag and the special-value
+flags of the product. For AXPY and XPAY the multiplier forms ``s`` times A, and
+the FMA adds B and rounds once. The FMA detects underflow with tininess after
+rounding. Its results fill the 128-bit write buffer every four cycles.
+
+=============  ===============================  ===================================================
+Result         Cycles after the input register  Stages
+=============  ===============================  ===================================================
+DOT window     5                                multiplier 3, negation 1, shift 1
+FMA result     7                                multiplier and addend alignment 3, addition 1,
+                                                leading-zero count 1, normalization 1, rounding 1
+=============  ===============================  ===================================================
+
+Superaccumulator
+~~~~~~~~~~~~~~~~
+
+The slice holds one 576-bit accumulator of nine 64-bit segments. Each cycle,
+each segment adds four operands: its value, one 64-bit word from each lane, and
+the carry that the segment below left in the previous cycle. A lane's word is
+the half of its window that falls in the segment, or all ones when the window
+is negative and lies wholly below the segment, or zero. The low 64 bits stay,
+and the two bits above them become the segment's deferred carry, which never
+exceeds 3. The carry out of segment 8 is dropped, so the sum is kept modulo
+``2^576``. The update is a single stage, estimated at about 0.65 ns at the slow
+corner. The first update of a DOT without ``keep`` clears the segments through
+the operand gates, and reset clears them the same way. Sign handling stays at
+the input, as in the two's-complement accumulator of *Design-space exploration
+for the Kulisch accumulator*, section 3.
+
+Collection
+~~~~~~~~~~
+
+Let ``T`` be the cycle of a DOT's last update. At the end of cycle ``T+1`` the
+slice copies the nine segments, their carries and the special-value flags into
+the collection register, and the accumulator takes the next DOT's updates from
+cycle ``T+1``. The copy stops carries from rippling while the segments are read
+out. The slice sends segments 0 to 8 with their carries on the ``acc_`` bus in
+cycles ``T+2`` to ``T+10``, with the flags on the ninth beat. The carries are
+two bits wide inside the slice, so ``acc_carry[2]`` is always 0.
+
+The slice starts a DOT only when its last update will come nine cycles or more
+after that of the DOT before it, so that no copy lands during a collection, and
+any wait falls before the DOT's reads. The slice's start rules then give the
+spacing of back-to-back DOTs below, so two segment streams are always at least
+one idle cycle apart.
+
+====================  ======================================
+DOT length            Spacing of back-to-back DOTs (cycles)
+====================  ======================================
+0 to 64               10
+65 to 128             12
+129 to 4,096          4 per 64 elements, without a gap
+====================  ======================================
+
+A DOT of up to 64 elements starts as soon as the lanes are idle, which gives 10
+cycles. A DOT of 65 to 128 elements must wait for a slot 3, which costs two
+cycles against the 10 of the bus.
+
+Merge and finisher
+~~~~~~~~~~~~~~~~~~
+
+The merge tree lies along the band. Each column adds the segments of its two
+slices, ``s`` and ``s+4``, the two halves of the band are then added, and the
+last level sits at the center. Each of the three levels is one register stage.
+Segments arrive least significant first, so each adder also adds the carries
+out of the segment below, which it kept from the previous beat. The carry out
+of segment 8 is dropped.
+
+While the segments arrive, the finisher keeps, for each sign, the highest
+segment that is not a sign extension, the segment below it and the sticky bit
+of everything lower. After the last segment it takes the magnitude for the sign
+of segment 8, counts leading zeros, normalizes, rounds once to FP64 and selects
+NaN, infinity or zero where the flags or the sum call for it. A raw DOT passes
+its nine segments through a delay of the same length, and its flag word follows
+the ninth segment one cycle later. Two raw segment streams in a row therefore
+need one idle cycle between them, which the spacing of the slices gives. The
+finisher writes each beat into the return slot that its DOT reserved.
+
+======================================  ==============================================
+Finisher output                         Cycles after the last segment leaves the merge
+======================================  ==============================================
+FP64 result                             5
+Raw segments, each                      5 after the segment
+Raw flag word                           6
+======================================  ==============================================
+
+Command unit
+~~~~~~~~~~~~
+
+A command passes three registers on its way to the slices: the port register, a
+four-entry queue and the operation register. When nothing waits ahead of it, a
+command reaches ``op_valid`` three cycles after its transfer. ``cmd_ready``
+comes from a register, and stays high only while the queue has room for the
+command in the port register and for one more that may arrive in the same
+cycle.
+
+The head of the queue issues into the operation register when that register is
+free or being taken, when no vector that the command touches is blocked, and,
+for a DOT, when the return queue has room for all of its beats. A vector is
+blocked while any slice raises ``wr_pending`` for it, or while the operation
+register holds a write to it, because the slices raise ``wr_pending`` only in
+the cycle after they take the operation. The operation register holds its
+operation until every slice has ``op_ready`` high, and that cycle is the
+``op_valid`` pulse. An illegal command leaves the queue without issuing, after
+reserving its return slots if it is a DOT.
+
+The load beats of a LOAD are owed to the load buffer when the command is
+accepted, and the store beats of a STORE are counted when it issues. The
+command unit also counts the terms of the ``keep`` chain at issue and marks the
+DOT that passes 2^21 terms, and every later DOT of the chain, for the overflow
+flag.
+
+Return queue
+~~~~~~~~~~~~
+
+The return queue has 16 slots of 64 bits, enough for one raw DOT and six
+single-beat DOTs in flight. Each DOT reserves its 1 or 10 slots in command
+order when it issues. The slots of an illegal DOT are ready at once with its
+error beats, and the finisher fills the slots of a legal DOT later. The head
+slot leaves through the ``ret_`` port register once it is ready, so the beats
+leave in DOT order. A beat reaches ``ret_data`` two cycles after it leaves the
+finisher.
+
+Dot-product latency
+-------------------
+
+The bound is 48 core cycles from the read of the last element to the first
+return beat, with ``ret_ready`` high. The table counts the cycles of an
+isolated DOT from ``L``, the cycle at whose end the macros read the last B
+word, as planned and as built. The plan counted two cycles for a band register
+stage that the RTL does not have and the first segment twice, and it had no
+input register in front of the multiplier.
+
+=======================================================================  ==========  ==========
+Step                                                                     Planned     As built
+=======================================================================  ==========  ==========
+SRAM read into the operand register                                      1           1
+Operand register to the selection of the last element                    4           4
+Input register of the lane's arithmetic                                  0           1
+Multiply                                                                 3           3
+Negation and shift                                                       2           2
+Segment update                                                           1           1
+Copy to the collection register                                          1           1
+Slice to band                                                            2           0
+Remaining segments on the ``acc_`` bus                                   9           8
+Merge tree, three levels                                                 3           3
+Finisher                                                                 5           5
+Return queue to the ``ret_`` pins                                        2           2
+Total                                                                    33          31
+=======================================================================  ==========  ==========
+
+As built, the last update falls in cycle ``L+11``, the copy in ``L+12``, the
+first ``acc_`` beat in ``L+13`` and the ninth in ``L+21``. The testbench
+measures an upper bound of the latency over runs of DOTs, as the interface
+specification describes.
+
+=================================  ==================
+Figure                             Cycles
+=================================  ==================
+Bound                              48
+As built                           31
+Reserve                            17
+Worst in the testbench workload    see runs/
+=================================  ==================
+
+Streams
+-------
+
+Load stream
+~~~~~~~~~~~
+
+The load port writes each beat into one of three 512-bit entries, which are
+the port registers, and the band presents the oldest entry to the eight
+slices, 128 bits under each column. ``ld_ready`` comes from a register. It
+rises only for beats that accepted LOADs still owe, and only while the entries
+have room for two more beats, because the register decides for the next cycle
+while a transfer may still happen in the current one. The band passes the oldest
+beat to the slices in a cycle in which every slice has ``ld_ready`` high, and
+each slice registers its two elements as they arrive.
+
+Store back-pressure
+~~~~~~~~~~~~~~~~~~~
+
+Back-pressure on the store stream stops only STORE reads and the store stream,
+so a DOT, AXPY or XPAY in flight carries on. A beat from the slices goes into
+one of three skid entries and from there into the ``st_data`` port register,
+so in steady flow one beat waits in the skid buffer. The hold loop is built as
+follows.
+
+* ``st_ready`` drives only the port register's load enable and the skid
+  buffer's read pointer and count, within its 0.68 ns input budget, so that
+  the port register takes the next beat at the edge of a transfer.
+* The hold register ``op_hold`` rises when the skid buffer's count, plus one
+  for a beat that may still arrive, reaches three. This single register drives
+  ``op_hold`` to all eight slices.
+* While ``op_hold`` is high, the slices issue no STORE read, and their store
+  stages, ``st_valid`` and ``st_data`` included, keep their contents. The slice
+  uses ``op_hold`` in the cycle it arrives, without an input register.
+* A STORE read that was issued before ``op_hold`` rose still completes into an
+  operand register, because a later read in another slot changes the macro
+  output. The register is free, because the slice issues a STORE read only when
+  the store buffer that it fills is empty.
+
+The table follows ``st_ready`` falling in cycle ``t`` and staying low, with one
+beat waiting in the skid buffer before. The last column counts the beats in
+the skid buffer after the edge that ends the cycle.
+
+=========  ==============  =====================  ===========  ===============  ===========
+Cycle      ``st_ready``    Port register          ``op_hold``  Slices           Skid beats
+=========  ==============  =====================  ===========  ===============  ===========
+``t``      0               holds at the edge      0            advance          2
+``t+1``    0               holds                  0            advance          3
+``t+2``    0               holds                  1            hold             3
+=========  ==============  =====================  ===========  ===============  ===========
+
+In cycle ``t+1`` the count has not dropped, so the count plus one reaches three
+and ``op_hold`` rises at the edge that ends the cycle. The beats taken from the
+slices at the edges that end cycles ``t`` and ``t+1`` join the one already
+waiting, so at most three beats are buffered, four with the port register. The
+two registers on the hold path, the count and ``op_hold``, each add one entry to
+the one of steady flow. A further register on the hold path would add one more.
+
+The slices use the operand registers as store buffers, so a DOT, AXPY or XPAY
+behind a STORE starts only when both store buffers have drained. A held STORE
+therefore stops the commands behind it, as the interface specification allows,
+while the commands ahead of it finish.
+
+Clocks
+------
+
+``clk`` has a 1.25 ns period. ``ctl_clk`` has a 2.5 ns period and is made from
+``clk`` by a clock gate in the wrapper ``kru_clock_divider``, which passes
+every other ``clk`` pulse. Its high phase is therefore one ``clk`` high phase,
+0.625 ns. The gate's enable is a phase register that toggles in every cycle,
+and ``ctl_clk_en`` is a copy of it. The gate is held open in test mode and
+while both resets are asserted. Paths between the two clocks are synchronous
+single-cycle paths with no exception.
+
+The insertion delay must stay within 600 ps for ``clk`` and 700 ps for
+``ctl_clk``, from the block clock pin to each flip-flop and macro clock pin,
+with at most 100 ps of skew in each domain. Macro clock pins join the register
+tree of their slice. The 600 ps are split between the levels as follows.
+
+==========================================================================  ==========
+Part (slow corner)                                                          ps
+==========================================================================  ==========
+Clock pin to the farthest slice clock pin (565 um), with the input buffer   260
+Top tree to the slice clock pins, balanced to the farthest                  about 300
+Slice tree, clock pin to flip-flops and macros                              about 250
+Insertion at a slice flip-flop                                              about 550
+Left for 5% OCV on 600 ps (30 ps) and the spread of the slice tree          50
+==========================================================================  ==========
+
+The first line assumes about 40 ps per 100 um for a BUFx12f trunk on M7 at the
+slow corner. The top's tree runs from the west clock pin along the band to the
+bottom row's clock pins, and up the west margin and along the row gap to the
+top row's. The top delays the flip-flops in the band to about 550 ps, within the
+100 ps skew of the slices' flip-flops. The divider's gate sits where ``clk`` arrives at about
+450 ps, and the gate and the ``ctl_clk`` tree to the AXI4-Lite block add about
+100 ps. The ``ctl_clk`` flip-flops then lie near 550 ps like the band's ``clk``
+flip-flops, which keeps the skew between the two clocks small, well within the
+700 ps cap.
+
+Resets
+------
+
+Each reset input is asserted asynchronously. It closes its domain's ports at
+once, and the domain's logic enters and leaves reset on one clock edge. The
+synchronizer, the final stage and the port gates of each domain sit in the
+wrapper ``kru_reset_sync``, instances ``u_core_reset`` and ``u_control_reset``.
+
+=================  ==========================================  ==========================================
+Stage              Core domain (``rst_n``)                     Control domain (``ctl_rst_n``)
+=================  ==========================================  ==========================================
+Synchronizer       two stages on ``clk``                       two stages on ``clk``
+Final stage        third stage on ``clk``                      third stage on ``ctl_clk``
+Port gates         two on ``clk``, cleared asynchronously by   one on ``ctl_clk``, cleared
+                   ``rst_n``                                   asynchronously by ``ctl_rst_n``
+Ports gated        ``cmd_ready`` and ``ret_valid`` by one,     every ``s_axil_`` ready and valid
+                   ``ld_ready`` and ``st_valid`` by the other
+Logic              synchronous reset from the final stage      synchronous reset from the final stage
+=================  ==========================================  ==========================================
+
+Both the assertion and the release pass through the synchronizer before they
+reach any flip-flop of the logic. An asynchronous assertion would reach the
+synchronously reset flip-flops part way through a cycle, so some would enter
+reset one cycle before others. A bank write could then be issued with half of
+its controls reset and corrupt the tile that the core reset keeps. The port
+gates are the only flip-flops of the design with an asynchronous clear. Each
+clears as soon as the reset input falls, and each ready and valid output is its
+port register gated by it. The port gates and the final stage all take the
+output of the second stage, which is already free of metastability, and share
+the final stage's clock, so a port opens on the edge on which its logic leaves
+reset. The final stage drives one buffered reset tree, timed as a single-cycle
+path. With ``test_mode`` high, the logic and the clock divider take the reset
+inputs directly, past the stages.
+
+The control domain's final stage and port gate run on ``ctl_clk``. A release
+launched from a ``clk`` edge between two ``ctl_clk`` edges would leave only
+85 ps (1.25 - 1.125 - 0.04 ns) for the gated ``s_axil_`` outputs against their
+output budget. Launched from ``ctl_clk``, it has the full 2.5 ns period.
+
+The table counts ``clk`` edges after the reset input changes.
+
+=========================  ==========================================  ==========================================
+Event                      Core domain                                 Control domain
+=========================  ==========================================  ==========================================
+Assertion, ports closed    at once                                     at once
+Assertion, logic in reset  3 or 4                                      3 to 5, on a ``ctl_clk`` edge
+Release, logic and ports   3 or 4, on the same edge                    3 to 5, on the same ``ctl_clk`` edge
+=========================  ==========================================  ==========================================
+
+A reset must be held low for at least four ``clk`` cycles. The first stage can
+lose one cycle to metastability, which leaves at least three cycles of reset
+at the second stage. Three ``clk`` cycles always contain a ``ctl_clk`` edge,
+so the control domain's final stage also sees the reset. ``clk`` must run while
+a reset is asserted. The divider's phase register has no reset. It is forced
+high while the second stages of both domains are asserted, so ``ctl_clk``
+follows ``clk``, and a reset of one domain alone does not move the phase of
+``ctl_clk``.
+
+Timing split between the levels
+-------------------------------
+
+The slice ports meet the band without a register stage in between. The table
+lists what each group of ports meets in the band.
+
+===============================  ==================================================================
+Slice ports                      In the band
+===============================  ==================================================================
+``op_code`` to ``op_scalar``     the command unit's operation register, one copy for all slices
+``op_valid``, ``op_ready``       an AND of the eight ``op_ready`` outputs with the operation
+                                 register's pending flag, which is ``op_valid``
+``wr_pending``                   an OR over the slices into the scoreboard, then the issue decision
+``op_hold``                      the hold register of the store skid buffer, one copy for all slices
+``ld_data``                      the oldest of the three load entries under the column
+``ld_valid``, ``ld_ready``       an AND of the eight ``ld_ready`` outputs with the load buffer's
+                                 count, which is ``ld_valid``
+``st_data``, ``st_valid``        the skid entries under the column and the skid buffer's count
+``acc_`` group                   the column adder of the merge tree and its register
+``fma_flags``                    an OR over the slices into ``FLAGS``
+===============================  ==================================================================
+
+The budgets at the slice pins are derived for a band register under the
+slice's column with one gate level in front of it. The longest connection is
+from the band to a top-row slice, about 120 um across the bottom-row slice and
+the row gap, plus up to 25 um along the band, so about 150 um on M7. The
+budgets are derived for 1.25 ns with 40 ps of setup uncertainty and 5% OCV, and
+allow the full 100 ps of skew between the top's flip-flops and the slice's.
+
+============================================================  =========  ==========
+Part (slow corner)                                            Input ps   Output ps
+============================================================  =========  ==========
+Skew between the top's and the slice's flip-flops             100        100
+Band register clock to output (SDFHx1)                        113
+150 um of M7 with one BUFx4                                   77         77
+Band register setup (SDFHx1)                                             37
+5% OCV on the cell and wire delays                            10         6
+Needed outside the slice                                      300        220
+Budget set at the slice pins                                  350        450
+============================================================  =========  ==========
+
+The slice keeps 1.25 - 0.35 - 0.04 = 0.86 ns from an input pin to its first
+register and 0.76 ns from its last register to an output pin. Each slice
+output comes from a register. Most inputs reach a register through its load
+enable. ``op_valid`` and ``ld_valid`` form those enables, and ``op_hold`` stops
+the store stages directly.
+
+Only ``ld_data`` and ``st_data`` fit these budgets, since they meet a band
+register under their own column. The other groups need more time outside the
+slice than the budgets give. ``op_valid`` and ``ld_valid`` go out to the AND in
+the band and back to all eight slices in the same cycle. The operation register
+and ``op_hold`` each drive all eight slices from one register. ``wr_pending``,
+``st_valid``, ``acc_flags`` and ``fma_flags`` are gathered from all eight
+slices, and ``acc_data`` passes the column adder before its register. The
+top's timing is checked with the slice's timing views, so these paths are timed
+from register to register across both levels, and they must close there. The minimum delays are 0 at both levels,
+and hold is repaired at the level that owns the path.
+
+Floorplan
+---------
+
+Cell area
+~~~~~~~~~
+
+The synthesis flow leaves out the ASAP7 ``xp`` sizes, and the flip-flops
+become scan flip-flops after the floorplan. Average cell areas follow from
+the platform LEFs (site 0.054 x 0.27 um).
+
+==================================  =====================  ============
+Cell (LVT)                          Size (um)              Area (um2)
+==================================  =====================  ============
+SDFHx1, scan flip-flop              1.350 x 0.27           0.365
+NAND2x1, NOR2x1, AND2x2, AO21x1     0.324 x 0.27           0.087
+INVx1                               0.162 x 0.27           0.044
+BUFx2                               0.270 x 0.27           0.073
+AO22x1                              0.486 x 0.27           0.131
+XOR2x1                              0.648 x 0.27           0.175
+FAx1                                0.756 x 0.27           0.204
+==================================  =====================  ============
+
+Small gates, inverters and buffers make up most of a netlist, so the logic
+cells average about 0.09 um2. With about 15% of the cells scan flip-flops, the
+average is 0.15 x 0.365 + 0.85 x 0.09 = 0.131 um2 per cell.
+
+Slice
+~~~~~
+
+The floorplan script sizes the core from the synthesized netlist, with every
+flip-flop counted at its scan twin's size, so the outline follows the netlist.
+
+=====================================  ==============================================
+Item                                   Value
+=====================================  ==============================================
+Cells, synthesized (scan sizes)        3,979 um2
+Macros                                 8 x 16.72 x 21.60 um = 2,889 um2
+Core at 52% utilization                (3,979 + 2,889) / 0.52 = 13,208 um2
+Core aspect, height over width         0.90, which makes the top 2 to 1 (see below)
+Core                                   121.176 x 109.080 um, in whole sites and rows
+Outline, 1.08 um margin                123.336 x 111.240 um
+=====================================  ==============================================
+
+Lane 0's four macros are stacked along the west edge of the core and mirrored
+(MY), and lane 1's along the east edge in R0, so that the pins of all eight
+macros face the core. Each stack ends at the north edge and is 86.4 um tall,
+which leaves about 22 um of rows below it. The two depths of one wide half
+stand next to each other (``d1_w1``, ``d0_w1``, ``d1_w0``, ``d0_w0`` from the
+north), so that each depth mux sits between its two macros. Each lane's
+datapath lies beside its macros, and the accumulator and the slice control sit
+at the middle of the south edge. All 281 signal pins are on the south edge.
+
+Top
+~~~
+
+The slices stand in two rows of four, all in R0 with their pin edge to the
+south. Slice ``s`` stands in column ``s & 3``, in the bottom row for ``s < 4``.
+The channels between slices and the row gap are plain and 10 um wide, within
+the 12 um limit, and hold only repeaters and clock buffers. All of the
+top's logic lies in a band along the south edge, below the bottom row.
+
+The band's height follows from the top's register count. The counts below are
+taken from the RTL.
+
+=============================================================================  =============
+Registers                                                                      Flip-flops
+=============================================================================  =============
+Load buffer, three entries of 512 bits, pointers and owed beats                1,558
+Store skid buffer, three entries and port register of 512 bits, control        2,071
+Command unit, port register, four-entry queue, operation register, keep chain  365
+Merge tree, four column and two half adders and the center                     516
+Finisher, segment tracking, four stages, raw delay and output                  1,032
+Return queue, 16 slots of 68 bits, DOT forms, pointers and port register       1,280
+Flags, three counters and the busy level                                       105
+AXI4-Lite block                                                                78
+Reset synchronizers, port gates and clock divider                              11
+Total                                                                          7,016
+=============================================================================  =============
+
+The first synthesis of ``kru_top`` counts 26,909 cells, of which 7,023 are
+flip-flops (see Sizing). The band is sized from their area, with each
+flip-flop at its scan twin's size, at the 40% utilization that the floorplan
+script uses, rounded up to whole steps of 2.16 um, where rows and M4 tracks
+meet.
+
+==================================================================  ==========================
+Item                                                                Value
+==================================================================  ==========================
+Cells in all, flip-flops at scan size                               4,479 um2
+Band at 40%, over the core width of 524.0 um                        21.4 um
+Band, rounded up to 2.16 um steps                                   21.6 um, 11,319 um2
+Band utilization at the start                                       40%
+==================================================================  ==========================
+
+The core is inset 2.16 um from the die, and the band spans its full width.
+The column pitch is the slice width plus a channel of about 10 um, and the row
+pitch the slice height plus a gap of at most 12 um, both rounded to the grid
+of rows and M4 tracks. The slice's aspect of 0.90 was chosen so that the die
+comes out at 2 to 1.
+
+=====================================  ==============================================
+Item                                   Value
+=====================================  ==============================================
+Column pitch                           133.488 um, a channel of 10.152 um
+Row pitch                              123.120 um, a row gap of 11.880 um
+Band                                   21.60 um at 40% of the top's cell area
+Die                                    528.336 x 263.520 um, 2.00 to 1, 0.139 mm2
+=====================================  ==============================================
+
+=========  =============================================================  =======
+Edge       Ports                                                          Pins
+=========  =============================================================  =======
+South      ``ld_data`` and ``st_data`` under their column (column ``c``:   1,028
+           bits [64c+63:64c] and [64c+319:64c+256]), and ``ld_valid``,
+           ``ld_ready``, ``st_valid``, ``st_ready`` at the middle
+West       ``cmd_``, ``ret_``, ``clk``, ``rst_n``, beside the band         134
+North      ``s_axil_``, ``ctl_rst_n``, ``ctl_clk_en``, ``test_mode``,      142
+           ``scan_en``, ``scan_in``, ``scan_out``
+=========  =============================================================  =======
+
+The command unit lies at the west end of the band, beside the ``cmd_`` and
+``ret_`` pins. The top row's nets leave its pins into the row gap and cross the
+bottom-row slice on M7 to the band. The north ports reach the band on M7 over
+both rows.
+
+Power
+-----
+
+The slice has rails on M1 and M2, straps on M5 and M6, M5 straps over its
+macros to join their M4 stripes, and its supply pins on M6. The top has M7
+straps over each slice that join its M6 pins, and a mesh on M8 and M9. The
+unit is fed by flip-chip bumps on a 40 um pitch for each rail, and each bump
+is modelled in sign-off as a strap segment under its pad. Each macro counts
+2.5 mW.
+
+=================================================================  ==============
+Item                                                               Value
+=================================================================  ==============
+Macro power per slice, 8 x 2.5 mW                                  20 mW
+Over the slice outline (0.01254 mm2)                               1.6 W/mm2
+Allowance for the slice's logic, equal to its macros               1.6 W/mm2
+Planned power density under the slices                             3.2 W/mm2
+Current density at 0.7 V                                           4.6 A/mm2
+Current per bump and rail, 40 x 40 um                              7.3 mA
+=================================================================  ==============
+
+The static drop limit of 3% per rail (21 mV at 0.7 V) is shared as 0.5% in
+the slice (3.5 mV) and 2.5% in the top (17.5 mV), because most of the drop
+lies in the top's mesh. The sign-off guide's closing notes for ASAP7 give 1.3% for a
+mesh to M9 at 1.6 W/mm2, with each rail's bumps 50 um apart and modelled as
+strap segments. The drop scales with the current density and the square of
+the pitch, so the top is estimated at 1.3 x (3.2 / 1.6) x (40 / 50)^2 = 1.7%.
+With one feed point for each bump the same scaling gives 3.4%, which would
+miss the 2.5% share, so the strap-segment model is kept. The same notes give
+about 0.2% for a block's grid, within the slice's 0.5%. The allowance for
+the logic is replaced by the workload's measured power once the netlist runs.
+
+Routing layers and threshold voltages
+-------------------------------------
+
+==========  =======================  =============
+Level       Signal and clock         Supply
+==========  =======================  =============
+Slice       M1 to M6                 M1, M2, M5, M6
+Top         M1 to M7                 M7 to M9
+==========  =======================  =============
+
+The flow reads the LVT and SLVT libraries. Flip-flops and clock buffers are
+LVT. SLVT cells may make up at most 32% of the cells of each level, and a
+project script counts their share in each netlist. LVT is not limited.
+
+Test
+----
+
+Every functional flip-flop is a scan flip-flop, except the first two stages of
+each reset synchronizer and the port gates. The RTL ties the scan ports of both
+levels, and the chains are stitched after global placement. Each slice has four
+chains and the top sixteen. Top chain ``i`` runs through a sixteenth of the
+top's flip-flops and then through chains ``2(i & 1)`` and ``2(i & 1) + 1`` of
+slice ``i >> 1``. A lockup latch (DLLx1) sits wherever a chain crosses between
+the levels or between ``clk`` and ``ctl_clk``, and the ``ctl_clk`` flip-flops
+close their chain behind one. Clock gates are the wrapper ``kru_clock_gate``
+around the ASAP7 ICG cell, whose test-enable pin takes ``scan_en`` or
+``test_mode``, so that ``test_mode`` high holds every gate open, as the
+interface specification, section Test, requires. The gates serve each lane,
+each operand register, the accumulator, the merge tree and finisher, the
+AXI4-Lite block and the control clock. The chains shift at 100 MHz, with the
+scan ports' budgets at 40% of the 10 ns period.
+
+Sizing
+------
+
+The first synthesis counts the slice's cells at ``LANES`` = 2 and 1, and the
+top's cells with the slices as black boxes. ``LANES`` stays at 2 whatever the
+count, because 16 elements per cycle need two lanes in each slice. If a count
+is far from its estimate, the estimate and the sizes derived from it are
+corrected here, and no logic is added or removed to meet it.
+
+===================================  ======================  ==================================
+Level                                Planned cells           First synthesis (run 01)
+===================================  ======================  ==================================
+``kru_slice``, ``LANES`` = 2         26,000                  25,460, of which 4,927 flip-flops
+``kru_slice``, ``LANES`` = 1         not estimated           17,817, of which 3,578 flip-flops
+``kru_top``, slices as black boxes   14,000                  26,909, of which 7,023 flip-flops
+===================================  ======================  ==================================
+
+The slice's count lies within 2% of its estimate. The top's estimate of 14,000
+cells was low. It allowed about one logic cell for each flip-flop, and the RTL
+needs about 2.8. About 6,800 of the top's 7,000 flip-flops load under an
+enable, and the library has no flip-flop with an enable, so each of them takes
+a hold multiplexer. The band also reads its buffers through wide selects,
+three entries of 512 bits in each of the load and store buffers and sixteen
+slots of 64 bits in the return queue. The merge tree's seven adders and the
+finisher's 129-bit normalizing shift and rounding add the rest. The band and
+the die follow the new count (see Floorplan), which stays within the top's
+sign-off limit of 28,000 cells. The unit is therefore 8 x 25,460 + 26,909 =
+230,589 cells and 64 macros at synthesis.
