@@ -360,8 +360,10 @@ The unit processes one element per lane per cycle, 16 elements per cycle in
 all, and keeps that rate over back-to-back commands of one kind whose lengths
 are multiples of 64. The slice partition section lists the sequences that cost
 a frame. Over a run of ``K``
-back-to-back DOTs of 4,096 elements with ``ret_ready`` high, the return beats of
-the DOTs leave exactly 256 cycles apart.
+back-to-back DOTs of 4,096 elements with ``ret_ready`` high, the first return
+beats of two DOTs of the same form leave exactly 256 cycles apart. A raw DOT's
+first beat leaves eight cycles earlier than an FP64 result would, because it
+passes the rounding stages.
 
 The latency of a DOT is counted from the cycle in which its last element is
 read from the SRAM to the cycle in which its first return beat is on
