@@ -159,8 +159,9 @@ Read path
 The bank registers the chip enables, write enable, address and depth select in
 the cycle of the slot, and the macros take them at the next edge. In the
 following cycle the macro output passes the depth mux and is captured in
-operand register A or B. Each operand register has a separate clock gate that
-opens only for its reads. Per lane the depth mux reduces 256 ``rd_out`` pins
+operand register A or B, which loads under an enable. The operand registers
+take no clock gate, because they sample the macro outputs, which change on the
+same clock edge, and a gated clock would race them in simulation. Per lane the depth mux reduces 256 ``rd_out`` pins
 from four macros to 128 bits, twice the pins of the frozen bank. The access
 register likewise drives four macros instead of one.
 
@@ -766,7 +767,7 @@ close their chain behind one. Clock gates are the wrapper ``kru_clock_gate``
 around the ASAP7 ICG cell, whose test-enable pin takes ``scan_en`` or
 ``test_mode``, so that ``test_mode`` high holds every gate open, as the
 interface specification, section Test, requires. The gates serve each lane,
-each operand register, the accumulator, the merge tree and finisher, the
+the accumulator, the merge tree and finisher, the
 AXI4-Lite block and the control clock. The chains shift at 100 MHz, with the
 scan ports' budgets at 40% of the 10 ns period.
 

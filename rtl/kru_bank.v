@@ -3,7 +3,6 @@
 module kru_bank (
   input  wire         clk,
   input  wire         rst_n,
-  input  wire         test_enable,
   input  wire         access_valid,
   input  wire         access_write,
   input  wire [7:0]   access_address,
@@ -107,30 +106,19 @@ module kru_bank (
   assign read_word = read_depth ? {data_d1_w1, data_d1_w0} : {data_d0_w1, data_d0_w0};
   assign merge_valid = read_target == TARGET_MERGE;
 
-  // Capture the operand words on their own clocks
-  wire clk_a;
-  wire clk_b;
-
-  kru_clock_gate u_gate_a (
-    .clk(clk),
-    .enable(read_target == TARGET_A),
-    .test_enable(test_enable),
-    .gated_clk(clk_a)
-  );
-
-  kru_clock_gate u_gate_b (
-    .clk(clk),
-    .enable(read_target == TARGET_B),
-    .test_enable(test_enable),
-    .gated_clk(clk_b)
-  );
-
-  always @(posedge clk_a) begin
-    operand_a <= read_word;
+  // Capture the operand words
+  // The operand registers load under an enable on the bank's clock, not behind a clock gate, because they
+  // sample the macro outputs, which change on the same edge, and a gated clock would race them in simulation.
+  always @(posedge clk) begin
+    if (read_target == TARGET_A) begin
+      operand_a <= read_word;
+    end
   end
 
-  always @(posedge clk_b) begin
-    operand_b <= read_word;
+  always @(posedge clk) begin
+    if (read_target == TARGET_B) begin
+      operand_b <= read_word;
+    end
   end
 
 endmodule

@@ -241,9 +241,9 @@ module kru_lane #(
   wire                 complete_merge = complete & end_last & end_partial;
   wire [WORD_BITS-1:0] complete_word = end_first ? {WORD_BITS{1'b0}} : next_word;
 
-  integer p;
+  always @(*) begin : assemble
+    integer p;
 
-  always @(*) begin
     for (p = 0; p < 4; p = p + 1) begin
       if (p[1:0] < end_position) begin
         complete_data[32*p +: 32] = assembly[32*p +: 32];
@@ -255,10 +255,15 @@ module kru_lane #(
     end
   end
 
-  always @(posedge clk) begin
-    if (source_valid && (!source_end || defer)) begin
-      assembly[32*source_position +: 32] <= source_data;
-      assembly_mask[source_position] <= source_mask;
+  // Gather the first three elements of a word by constant position, since position 3 has no place here
+  always @(posedge clk) begin : gather
+    integer p;
+
+    for (p = 0; p < 3; p = p + 1) begin
+      if (source_valid && (!source_end || defer) && source_position == p[1:0]) begin
+        assembly[32*p +: 32] <= source_data;
+        assembly_mask[p] <= source_mask;
+      end
     end
   end
 
@@ -309,7 +314,9 @@ module kru_lane #(
   end
 
   // Fill the masked elements from the old word
-  always @(posedge clk) begin
+  always @(posedge clk) begin : fill
+    integer p;
+
     for (p = 0; p < 4; p = p + 1) begin
       if (complete) begin
         write_word[32*p +: 32] <= complete_data[32*p +: 32];

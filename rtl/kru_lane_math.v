@@ -94,9 +94,9 @@ module kru_lane_math #(
   reg [TAG_WIDTH-1:0] early_tag [1:DOT_LATENCY-1];
   reg [TAG_WIDTH-1:0] late_tag [DOT_LATENCY+1:FMA_LATENCY-1];
 
-  integer stage;
+  always @(posedge clk) begin : tags
+    integer stage;
 
-  always @(posedge clk) begin
     early_tag[1] <= in_tag;
     for (stage = 2; stage < DOT_LATENCY; stage = stage + 1) begin
       early_tag[stage] <= early_tag[stage-1];

@@ -344,7 +344,6 @@ module kru_slice #(
   kru_bank u_bank0 (
     .clk(clk),
     .rst_n(rst_n),
-    .test_enable(test_enable),
     .access_valid(bank_access_valid[0]),
     .access_write(bank_access_write[0]),
     .access_address(bank_access_address[7:0]),
@@ -359,7 +358,6 @@ module kru_slice #(
   kru_bank u_bank1 (
     .clk(clk),
     .rst_n(rst_n),
-    .test_enable(test_enable),
     .access_valid(bank_access_valid[1]),
     .access_write(bank_access_write[1]),
     .access_address(bank_access_address[15:8]),

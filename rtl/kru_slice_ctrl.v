@@ -81,7 +81,6 @@ module kru_slice_ctrl #(
 
   genvar l;
   genvar k;
-  integer i;
 
   // Waiting operation
   reg        wait_valid;
@@ -485,7 +484,9 @@ module kru_slice_ctrl #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : buffers
+    integer i;
+
     if (!rst_n) begin
       buffer_busy <= 2'b00;
       buffer_ready <= 2'b00;
@@ -573,7 +574,9 @@ module kru_slice_ctrl #(
     clear_vector <= write_vector;
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : pending
+    integer i;
+
     if (!rst_n) begin
       wr_pending <= 4'd0;
     end else begin
@@ -590,7 +593,9 @@ module kru_slice_ctrl #(
   // Collect the FMA flags of both lanes
   reg [3:0] flags_any;
 
-  always @(*) begin
+  always @(*) begin : flags
+    integer i;
+
     flags_any = 4'd0;
     for (i = 0; i < LANES; i = i + 1) begin
       flags_any = flags_any | lane_fma_flags[4*i +: 4];

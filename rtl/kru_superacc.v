@@ -27,7 +27,6 @@ module kru_superacc #(
 
   genvar k;
   genvar l;
-  integer i;
 
   // Live accumulator
   // A segment adds at most three 64-bit words and a carry of at most 3, so its
@@ -134,7 +133,9 @@ module kru_superacc #(
   // Collect the special-value flags
   reg [2:0] new_flags;
 
-  always @(*) begin
+  always @(*) begin : flags
+    integer i;
+
     new_flags = 3'b000;
     for (i = 0; i < LANES; i = i + 1) begin
       new_flags = new_flags | lane_flags[i];
