@@ -46,6 +46,20 @@ def power_of_two(exponent, negative=False):
     return sign | (exponent + 127) << 23
 
 
+def exact32(negative, magnitude, exponent):
+    """FP32 pattern of +-magnitude * 2^exponent, or None when the value is not exactly representable."""
+    if magnitude == 0:
+        return NEGATIVE_ZERO if negative else POSITIVE_ZERO
+    bits, exceptions = fp.round_to_format(negative, magnitude, exponent, fp.BINARY32)
+    if exceptions:
+        return None
+    return bits
+
+
+def slice_lane(element):
+    return (element >> 1) & 7, element & 1
+
+
 def finite_value(rng, spread=24, wide_rate=0.10):
     """Random finite FP32, mostly near 1.0, with some wide exponents, subnormals and zeros."""
     sign = rng.getrandbits(1) << 31
@@ -384,7 +398,230 @@ def specials():
             case.load(X, addends)
             case.xpay(Q, X, scalar, len(addends))
         case.store(Q, len(addends))
+
+    # Add the special positions, merge carries and cancellation depths
+    dot_special_positions(case)
+    fma_special_positions(case)
+    merge_carries(case)
+    cancellation_updates(case)
     return case
+
+
+def merge_carries(case):
+    """DOTs whose slice sums are negative, each followed at once by a DOT with a tiny positive sum."""
+    rng = case.rng
+    case.load(R, [ONE] * 64)
+    case.load(P, [rng.randint(1, 3) for _ in range(16)])
+    case.load(Q, [rng.randint(1, 3) for _ in range(16)])
+
+    # Choose the negative slices of each pair, ending with signs drawn per element
+    masks = [0xFF] + [1 << s for s in range(8)] + [0xFF ^ 1 << s for s in range(8)]
+    masks += [0x0F, 0xF0, 0x55, 0xAA, 0x33, 0xCC, 0x3C, 0xC3]
+    masks += [None] * 6
+    styles = ["tiny", "unit", "large", "random"]
+    followers = [(False, False), (False, True), (True, False), (True, True)]
+    for index, mask in enumerate(masks):
+        style = styles[index % len(styles)]
+        length = (16, 64, 32)[index % 3]
+        values = []
+        for e in range(length):
+            slice_number, _ = slice_lane(e)
+            if mask is None:
+                negative = rng.random() < 0.6
+            else:
+                negative = bool(mask >> slice_number & 1)
+            if style == "tiny":
+                magnitude = rng.randint(1, 7)
+            elif style == "unit":
+                magnitude = ONE
+            elif style == "large":
+                magnitude = MAX_FINITE - rng.randint(0, 255)
+            else:
+                magnitude = finite_value(rng, 8) & 0x7FFFFFFF
+            values.append(magnitude | (NEGATIVE_ZERO if negative else 0))
+        case.load(X, values)
+
+        # Follow the negative DOT at once by small positive ones
+        keep, raw = followers[index % len(followers)]
+        case.dot(X, R, length, raw=index % 3 == 1)
+        case.dot(P, Q, rng.randint(1, 16), keep=keep, raw=raw)
+        if index % 2 == 0:
+            case.dot(P, Q, rng.randint(1, 16), raw=not raw)
+
+
+DOT_SPECIALS = [
+    (QUIET_NAN, None),
+    (None, SIGNALING_NAN),
+    (POSITIVE_INFINITY, TWO),
+    (0xBFC00000, POSITIVE_INFINITY),
+    (NEGATIVE_INFINITY, POSITIVE_ZERO),
+    (NEGATIVE_ZERO, POSITIVE_INFINITY),
+]
+
+
+def dot_special_positions(case):
+    """One special product per DOT, at every element position of the first two beats and near the end."""
+    rng = case.rng
+
+    # Place each kind at every position of the first beat, and two kinds at each position of the second
+    for position in range(32):
+        kinds = range(len(DOT_SPECIALS)) if position < 16 else (0, position % (len(DOT_SPECIALS) - 1) + 1)
+        for kind in kinds:
+            special_a, special_b = DOT_SPECIALS[kind]
+            length = 16 * (position // 16 + 1) if kind % 2 == 0 else position + 1
+            a = [finite_value(rng, 8) for _ in range(length)]
+            b = [finite_value(rng, 8) for _ in range(length)]
+            if special_a is not None:
+                a[position] = special_a
+            if special_b is not None:
+                b[position] = special_b
+            case.load(P, a)
+            case.load(Q, b)
+            case.dot(P, Q, length, raw=(position + kind) % 2 == 1)
+
+    # Add one flag at a time near the end of the tile
+    a = [finite_value(rng, 8, wide_rate=0.0) for _ in range(FULL)]
+    b = [finite_value(rng, 8, wide_rate=0.0) | 0x00800000 for _ in range(FULL)]
+    a[4083] = POSITIVE_INFINITY
+    a[4086] = NEGATIVE_INFINITY
+    a[4089] = QUIET_NAN
+    a[4095] = POSITIVE_INFINITY
+    b[4093] = SIGNALING_NAN
+    b[4095] = NEGATIVE_ZERO
+    case.load(X, a)
+    case.load(R, b)
+    for length, raw in ((4083, False), (4084, True), (4087, True), (4089, True), (4090, True), (4090, False)):
+        case.dot(X, R, length, raw=raw)
+    for length, raw in ((4093, False), (4093, True), (4094, False), (4096, True)):
+        case.dot(R, R, length, raw=raw)
+    case.dot(R, X, FULL, raw=True)
+
+
+FMA_SPECIALS = [
+    (QUIET_NAN, None),
+    (SIGNALING_NAN, None),
+    (POSITIVE_INFINITY, None),
+    (NEGATIVE_INFINITY, None),
+    (QUIET_NAN_PAYLOAD, None),
+    (POSITIVE_INFINITY, NEGATIVE_INFINITY),
+    (None, QUIET_NAN),
+    (None, SIGNALING_NAN_NEGATIVE),
+]
+
+FMA_INFINITE_SCALAR = [
+    (POSITIVE_ZERO, None),
+    (NEGATIVE_ZERO, QUIET_NAN),
+    (MINUS_ONE, POSITIVE_INFINITY),
+    (MIN_SUBNORMAL, NEGATIVE_INFINITY),
+]
+
+
+def fma_special_positions(case):
+    """Updates with a special operand at every element position, each kind moving one position per command."""
+    rng = case.rng
+    groups = [(0x3FC00000, FMA_SPECIALS), (POSITIVE_INFINITY, FMA_INFINITE_SCALAR)]
+    for xpay in (False, True):
+        for scalar, kinds in groups:
+            for turn in range(len(kinds)):
+                multiplicands = [finite_value(rng, 8) for _ in range(16)]
+                addends = [finite_value(rng, 8) for _ in range(16)]
+                for position in range(16):
+                    special_multiplicand, special_addend = kinds[(position + turn) % len(kinds)]
+                    if special_multiplicand is not None:
+                        multiplicands[position] = special_multiplicand
+                    if special_addend is not None:
+                        addends[position] = special_addend
+                if xpay:
+                    case.load(Q, multiplicands)
+                    case.load(X, addends)
+                    case.xpay(Q, X, scalar, 16)
+                else:
+                    case.load(X, multiplicands)
+                    case.load(Q, addends)
+                    case.axpy(Q, X, scalar, 16)
+                case.store(Q, 16)
+
+
+CANCEL_DEPTHS = 80
+
+
+def cancelling_pair(rng, scalar, depth):
+    """Multiplicand and addend whose sum with scalar*multiplicand has its leading one at a chosen depth.
+
+    Depths 0 to 25 put the addend above the product, 26 to 75 cancel the product down to a residual of
+    74 - depth bits (none: an exact zero), and 76 to 79 put the addend below the product.
+    """
+    operand = fp.decode32(scalar)
+    inverse = pow(operand.significand, -1, 1 << 24)
+    residual_bits = 74 - depth
+    while True:
+        # Pick the product's sign and exponent, low enough in some pairs for a subnormal result
+        negative = bool(rng.getrandbits(1))
+        if rng.random() < 0.25:
+            top = rng.randint(-112, -96)
+        else:
+            top = rng.randint(-30, 30)
+        exponent = top - 47 - operand.exponent
+
+        # Choose the multiplicand so that the product's low half holds the residual when it is short
+        significand = rng.randrange(1 << 23, 1 << 24)
+        low = 0
+        if 26 <= depth < 76 and residual_bits <= 0:
+            significand = 1 << 23
+        elif 26 <= depth < 76 and residual_bits <= 24:
+            low = rng.randrange(1 << (residual_bits - 1), 1 << residual_bits)
+            significand = low * inverse % (1 << 24)
+            if significand < 1 << 23:
+                significand = (1 << 24) - significand
+        multiplicand = exact32(negative != operand.negative, significand, exponent)
+        if multiplicand is None or fp.decode32(multiplicand).kind != fp.FINITE:
+            continue
+        product = operand.significand * significand
+        product_exponent = operand.exponent + exponent
+        high = product >> 24
+
+        # Build the addend for the depth
+        if depth < 26:
+            addend = exact32(bool(rng.getrandbits(1)), rng.randrange(1 << 23, 1 << 24),
+                             product.bit_length() - 24 + (26 - depth) + product_exponent)
+        elif depth < 76 and residual_bits <= 0:
+            addend = exact32(not negative, product, product_exponent)
+        elif depth < 76 and residual_bits <= 24:
+            # The low half is either the residual or its complement, which the next multiple cancels
+            if product & ((1 << 24) - 1) != low:
+                high += 1
+            addend = exact32(not negative, high << 24, product_exponent)
+        elif depth < 76:
+            step = rng.randrange(1 << (residual_bits - 25), 1 << (residual_bits - 24))
+            if rng.getrandbits(1) and step < high:
+                step = -step
+            addend = exact32(not negative, (high + step) << 24, product_exponent)
+        else:
+            shift = (depth - 75) * 9 + rng.randint(0, 8)
+            addend = exact32(bool(rng.getrandbits(1)), rng.randrange(1, 1 << 24),
+                             product.bit_length() - 24 - shift + product_exponent)
+        if addend is not None and fp.decode32(addend).kind in (fp.FINITE, fp.ZERO):
+            return multiplicand, addend
+
+
+def cancellation_updates(case):
+    """Full-length updates whose sums cancel to every depth, cycled so that every lane sees every depth."""
+    rng = case.rng
+    for index, scalar in enumerate((0x3FB504F3, 0xBF490FDB, 0xC2F1A2B5, 0x3C8F5C29)):
+        pairs = [cancelling_pair(rng, scalar, ((e >> 4) + 5 * (e & 15) + 37 * index) % CANCEL_DEPTHS)
+                 for e in range(FULL)]
+        multiplicands = [pair[0] for pair in pairs]
+        addends = [pair[1] for pair in pairs]
+        if index % 2 == 0:
+            case.load(X, multiplicands)
+            case.load(Q, addends)
+            case.axpy(Q, X, scalar, FULL)
+            case.store(Q, FULL)
+        else:
+            case.load(Q, multiplicands)
+            case.load(X, addends)
+            case.xpay(Q, X, scalar, FULL)
+            case.store(Q, FULL)
 
 
 def illegal():
