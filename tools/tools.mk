@@ -11,6 +11,15 @@ SYNTH_RUN = $(SYNTH_TOOL) $(CURDIR)/tools/synth.tcl
 # Placement and routing scripts
 PNR_RUN = $(PNR_TOOL) -exit
 
+# Steps and options of the layout tool beyond OpenROAD's commands, as hooks and variables of the flow scripts
+# The tree takes a bound on skew and a slew aim, is evened out once the macros hang on it, and the routed design
+# is repaired on extracted wires.
+PNR_HOOKS = CTS_ARGS="-max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)" \
+            POST_CTS_TCL=$(CURDIR)/tools/pnr_post_cts.tcl \
+            POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/pnr_post_route.tcl \
+            POST_FILL_TCL=$(CURDIR)/tools/pnr_post_fill.tcl
+PNR_HOOK_FILES = tools/pnr_post_cts.tcl tools/pnr_post_route.tcl tools/pnr_post_fill.tcl
+
 # Equivalence reference from the RTL, scan outputs removed
 EQUIV_REF_RUN = $(SYNTH_TOOL) ref --threads $(THREADS)
 
