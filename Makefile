@@ -2,6 +2,7 @@
 
 THREADS ?= 8
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 OPENROAD ?= openroad
 
 BUILD_DIR ?= build
@@ -28,8 +29,18 @@ SLICE_ASPECT_RATIO ?= 0.90
 TOP_CHANNEL ?= 10.0
 TOP_BAND_UTILIZATION ?= 0.40
 MACRO_HALO ?= 2.0
+MACRO_STACK_GAP ?= 2.16
 PLACE_DENSITY ?= 0.65
 SLVT_MAX_PCT := 32
+
+# Clock tree, repair and routing settings
+CTS_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CTS_ROOT_BUFFER ?= BUFx16f_ASAP7_75t_L
+CTS_MACRO_BUFFER ?= BUFx6f_ASAP7_75t_L
+CTS_MAX_SKEW ?= 30
+CTS_MAX_SLEW ?= 60
+HOLD_MARGIN ?= 10
+FILL_CELLS ?= FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 # Settings shared by every layout stage
 PNR_ENV = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(THREADS) MACRO_HALO=$(MACRO_HALO) \
@@ -39,10 +50,11 @@ SLICE_ENV = $(PNR_ENV) DESIGN_NAME=kru_slice SDC_FILE=$(CURDIR)/constraints/kru_
 TOP_ENV = $(PNR_ENV) DESIGN_NAME=kru_top SDC_FILE=$(CURDIR)/constraints/kru_top.sdc RESULTS_DIR=$(CURDIR)/$(TOP_DIR) \
           MAX_ROUTING_LAYER=M7 SCAN_CHAINS=16 SCAN_BLOCK_CHAINS=2 SCAN_DIVIDED_GATE='u_clock_divider*' \
           SCAN_EXCLUDE='*first_stage* *second_stage*' \
-          BLOCK_LEFS=$(CURDIR)/$(SLICE_DIR)/views/kru_slice.lef BLOCK_LIBS=$(CURDIR)/$(SLICE_DIR)/views/kru_slice_slow.lib
+          BLOCK_LEFS=$(CURDIR)/$(SLICE_DIR)/views/kru_slice.lef BLOCK_LIBS=$(CURDIR)/$(SLICE_DIR)/views/kru_slice_%s.lib
 
 .PHONY: ci check-model check-function setup synth-slice synth-slice-lanes1 synth-top count-cells check-macros check-macros-bad \
-        floorplan-slice global-place-slice place-slice abstract-slice floorplan-top place-top \
+        floorplan-slice global-place-slice place-slice cts-slice route-slice gds-slice abstract-slice floorplan-top place-top cts-top route-top gds-top \
+        pictures signoff check-layouts \
         check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-bad check-placed-slice check-placed-bad \
         early early-slice early-top equiv-slice ci-flow times clean-flow
 
@@ -95,7 +107,7 @@ floorplan-slice: synth-slice
 	@$(STAGE) floorplan-slice $(STAMPS) "$(SLICE_DIR)/synth/netlist.v constraints/kru_slice.sdc flow/load.tcl \
 	    flow/slice_floorplan.tcl flow/slice_grid.tcl flow/scan_swap.tcl" "$(SLICE_DIR)/2_floorplan.odb $(SLICE_DIR)/2_floorplan.def" \
 	    env $(SLICE_ENV) NETLIST=$(CURDIR)/$(SLICE_DIR)/synth/netlist.v CORE_UTILIZATION=$(SLICE_UTILIZATION) \
-	    CORE_ASPECT_RATIO=$(SLICE_ASPECT_RATIO) CORE_MARGIN=1.08 $(PNR_RUN) flow/slice_floorplan.tcl
+	    CORE_ASPECT_RATIO=$(SLICE_ASPECT_RATIO) CORE_MARGIN=1.08 MACRO_STACK_GAP=$(MACRO_STACK_GAP) $(PNR_RUN) flow/slice_floorplan.tcl
 
 global-place-slice: floorplan-slice
 	@$(STAGE) global-place-slice $(STAMPS) "$(SLICE_DIR)/2_floorplan.odb constraints/kru_slice.sdc flow/load.tcl \
@@ -109,17 +121,52 @@ place-slice: global-place-slice
 	@mkdir -p $(SLICE_DIR)/place && cp $(SLICE_DIR)/3_2_detail_place.def $(SLICE_DIR)/place/placed.def
 	@grep -E "^(wns|tns|worst slack|Design area)" $(STAMPS)/place-slice.log
 
-# Slice views for the top, from the placed slice, one corner a session
+# Clock tree, repair at both corners, routing and fill
+# Layout stages from the tree on time the layout mode, which leaves the test controls free for hold repair, at the
+# slow corner for setup and the fast one for hold.
+REPAIR_ENV = LIB_CORNERS="SS FF" SIGNOFF_MODE=layout HOLD_MARGIN=$(HOLD_MARGIN) $(PNR_HOOKS)
+CTS_ENV = $(REPAIR_ENV) CTS_BUFFERS="$(CTS_BUFFERS)" CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_MACRO_BUFFER=$(CTS_MACRO_BUFFER) \
+          CTS_MAX_SKEW=$(CTS_MAX_SKEW)
+
+cts-slice: place-slice
+	@$(STAGE) cts-slice $(STAMPS) "$(SLICE_DIR)/3_2_detail_place.odb constraints/kru_slice.sdc flow/load.tcl \
+	    flow/clock_tree.tcl flow/report.tcl $(PNR_HOOK_FILES)" "$(SLICE_DIR)/4_cts.odb $(SLICE_DIR)/4_cts.def" \
+	    env $(SLICE_ENV) $(CTS_ENV) INPUT_DB=$(CURDIR)/$(SLICE_DIR)/3_2_detail_place.odb CTS_MACROS_ON_LEAVES=fakeram7_128x64 \
+	    $(PNR_RUN) flow/clock_tree.tcl
+	@grep -E "^figure:" $(STAMPS)/cts-slice.log
+
+route-slice: cts-slice
+	@$(STAGE) route-slice $(STAMPS) "$(SLICE_DIR)/4_cts.odb constraints/kru_slice.sdc flow/load.tcl flow/route.tcl flow/report.tcl \
+	    $(PNR_HOOK_FILES)" "$(SLICE_DIR)/final/final.odb $(SLICE_DIR)/final/final.def $(SLICE_DIR)/final/final.v $(SLICE_DIR)/final/final.spef" \
+	    env $(SLICE_ENV) $(REPAIR_ENV) INPUT_DB=$(CURDIR)/$(SLICE_DIR)/4_cts.odb CLOCK_TREE_BUILT=1 FILL_CELLS="$(FILL_CELLS)" \
+	    $(PNR_RUN) flow/route.tcl
+	@grep -E "^figure:" $(STAMPS)/route-slice.log
+
+# GDS from the routed DEF with the cells' layouts
+# The macro's kit has no layout for it, so its cell stays empty and sign-off treats it as a black box.
+MERGE_GDS = $(PYTHON_EXE) flow/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+            --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+            --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef --lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+            --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+            --allow-empty 'fakeram7_128x64'
+
+gds-slice: route-slice
+	@$(STAGE) gds-slice $(STAMPS) "$(SLICE_DIR)/final/final.def flow/merge_gds.py" "$(SLICE_DIR)/final/final.gds" \
+	    $(MERGE_GDS) --pins-to-metal --def $(SLICE_DIR)/final/final.def --out $(SLICE_DIR)/final/final.gds
+	@tail -n 1 $(STAMPS)/gds-slice.log
+
+# Slice views for the top, from the routed slice, one corner a session
 # Each corner's view is written in a session of its own, because a session with several corners gives every view
 # the slow corner's clock to output.
 VIEW_CORNERS := slow:SS fast:FF typical:TT
-abstract-slice: place-slice
+abstract-slice: route-slice
 	@mkdir -p $(SLICE_DIR)/views
 	@for pair in $(VIEW_CORNERS); do \
-	    $(STAGE) abstract-slice-$${pair%%:*} $(STAMPS) "$(SLICE_DIR)/3_2_detail_place.odb constraints/kru_slice.sdc flow/load.tcl \
-	        flow/abstract.tcl" "$(SLICE_DIR)/views/kru_slice_$${pair%%:*}.lib $(SLICE_DIR)/views/kru_slice.lef" \
-	        env $(SLICE_ENV) INPUT_DB=$(CURDIR)/$(SLICE_DIR)/3_2_detail_place.odb KRU_NO_DRIVER=1 LIB_CORNER=$${pair#*:} \
-	        VIEW_NAME=$${pair%%:*} VIEWS_DIR=$(CURDIR)/$(SLICE_DIR)/views $(PNR_RUN) flow/abstract.tcl || exit 1; \
+	    $(STAGE) abstract-slice-$${pair%%:*} $(STAMPS) "$(SLICE_DIR)/final/final.odb $(SLICE_DIR)/final/final.spef \
+	        constraints/kru_slice.sdc flow/load.tcl flow/abstract.tcl" "$(SLICE_DIR)/views/kru_slice_$${pair%%:*}.lib $(SLICE_DIR)/views/kru_slice.lef" \
+	        env $(SLICE_ENV) INPUT_DB=$(CURDIR)/$(SLICE_DIR)/final/final.odb SPEF_FILE=$(CURDIR)/$(SLICE_DIR)/final/final.spef \
+	        KRU_NO_DRIVER=1 CLOCK_TREE_BUILT=1 \
+	        LIB_CORNER=$${pair#*:} VIEW_NAME=$${pair%%:*} VIEWS_DIR=$(CURDIR)/$(SLICE_DIR)/views $(PNR_RUN) flow/abstract.tcl || exit 1; \
 	done
 
 # Top layout
@@ -139,6 +186,33 @@ place-top: floorplan-top
 	    env $(TOP_ENV) INPUT_DB=$(CURDIR)/$(TOP_DIR)/3_1_global_place.odb $(PNR_RUN) flow/detail_place.tcl
 	@mkdir -p $(TOP_DIR)/place && cp $(TOP_DIR)/3_2_detail_place.def $(TOP_DIR)/place/placed.def
 	@grep -E "^(wns|tns|worst slack|Design area)" $(STAMPS)/place-top.log
+
+cts-top: place-top
+	@$(STAGE) cts-top $(STAMPS) "$(TOP_DIR)/3_2_detail_place.odb $(SLICE_DIR)/views constraints/kru_top.sdc flow/load.tcl \
+	    flow/clock_tree.tcl flow/report.tcl $(PNR_HOOK_FILES)" "$(TOP_DIR)/4_cts.odb $(TOP_DIR)/4_cts.def" \
+	    env $(TOP_ENV) $(CTS_ENV) INPUT_DB=$(CURDIR)/$(TOP_DIR)/3_2_detail_place.odb $(PNR_RUN) flow/clock_tree.tcl
+	@grep -E "^figure:" $(STAMPS)/cts-top.log
+
+route-top: cts-top
+	@$(STAGE) route-top $(STAMPS) "$(TOP_DIR)/4_cts.odb $(SLICE_DIR)/views constraints/kru_top.sdc flow/load.tcl flow/route.tcl \
+	    flow/report.tcl $(PNR_HOOK_FILES)" "$(TOP_DIR)/final/final.odb $(TOP_DIR)/final/final.def $(TOP_DIR)/final/final.v" \
+	    env $(TOP_ENV) $(REPAIR_ENV) INPUT_DB=$(CURDIR)/$(TOP_DIR)/4_cts.odb CLOCK_TREE_BUILT=1 FILL_CELLS="$(FILL_CELLS)" \
+	    $(PNR_RUN) flow/route.tcl
+	@grep -E "^figure:" $(STAMPS)/route-top.log
+
+gds-top: route-top gds-slice
+	@$(STAGE) gds-top $(STAMPS) "$(TOP_DIR)/final/final.def $(SLICE_DIR)/final/final.gds $(SLICE_DIR)/views/kru_slice.lef \
+	    flow/merge_gds.py" "$(TOP_DIR)/final/final.gds" \
+	    $(MERGE_GDS) --lef $(SLICE_DIR)/views/kru_slice.lef --gds $(SLICE_DIR)/final/final.gds \
+	    --def $(TOP_DIR)/final/final.def --out $(TOP_DIR)/final/final.gds
+	@tail -n 1 $(STAMPS)/gds-top.log
+
+# Layout pictures of both levels from their GDS
+PICTURE = $(PYTHON_EXE) flow/pictures.py --hide 19 --width 800
+pictures: gds-slice gds-top
+	@mkdir -p doc/images
+	@$(PICTURE) --layout $(SLICE_DIR)/final/final.gds --out doc/images/kru_slice.png
+	@$(PICTURE) --layout $(TOP_DIR)/final/final.gds --out doc/images/kru_top.png
 
 # Floorplan and scan targets on the layouts
 # Each run keeps its full log and prints the check's own lines.
@@ -229,11 +303,42 @@ check-model:
 	@echo "check-model: committed cases against a fresh generation"
 	@$(PYTHON) model/gen_cases.py --check
 
-# Testbench and design checks of both levels by the sign-off command
-FUNCTION_CHECKS ?= lock,design,bench
+# Testbench, mutant and design checks of both levels by the sign-off command
+# The two levels run side by side, each on its own share of the cores, and each keeps its own log.
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_THREADS ?= 7
 check-function:
-	signoff run signoff/kru_slice.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD_DIR)/signoff/function_kru_slice
-	signoff run signoff/kru_top.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD_DIR)/signoff/function_kru_top
+	@mkdir -p $(BUILD_DIR)/logs
+	@echo "check-function: kru_slice and kru_top, checks $(FUNCTION_CHECKS)"
+	@signoff run signoff/kru_slice.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_THREADS) \
+	    --out $(BUILD_DIR)/signoff/function_kru_slice > $(BUILD_DIR)/logs/function_kru_slice.log 2>&1 & slice=$$!; \
+	signoff run signoff/kru_top.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_THREADS) \
+	    --out $(BUILD_DIR)/signoff/function_kru_top > $(BUILD_DIR)/logs/function_kru_top.log 2>&1; top=$$?; \
+	wait $$slice; slice=$$?; \
+	cat $(BUILD_DIR)/logs/function_kru_slice.log $(BUILD_DIR)/logs/function_kru_top.log; \
+	if [ $$slice -ne 0 ] || [ $$top -ne 0 ]; then echo "check-function: FAIL"; exit 1; fi; \
+	echo "check-function: PASS"
+
+# Sign-off of both levels from a clean build, slice first, then the project's own checks on the layouts
+# Each run keeps the default output folder, build/signoff/NAME.
+# A failing level does not stop the others, and the target fails at the end. The sub-make stands on a line of its
+# own, because make runs such a line even under -n, and the sign-off runs must not start then.
+signoff: gds-slice abstract-slice gds-top
+	@status=0; \
+	signoff run signoff/kru_slice.toml -j $(THREADS) || status=1; \
+	signoff run signoff/kru_top.toml -j $(THREADS) || status=1; \
+	echo $$status > $(STAMPS)/signoff.status
+	@$(MAKE) --no-print-directory check-layouts && exit $$(cat $(STAMPS)/signoff.status)
+
+# Threshold mix of the routed netlists, withdrawn macros and the floorplan rules on the routed layouts
+check-layouts: gds-slice gds-top
+	@$(PYTHON) scripts/count_cells.py $(SLICE_DIR)/final/final.v --label "kru_slice routed" --max-slvt-pct $(SLVT_MAX_PCT) \
+	    $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIB))
+	@$(PYTHON) scripts/count_cells.py $(TOP_DIR)/final/final.v --label "kru_top routed" --max-slvt-pct $(SLVT_MAX_PCT) \
+	    $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIB))
+	@$(PYTHON) scripts/check_macros.py $(SLICE_DIR)/final/final.v $(TOP_DIR)/final/final.v
+	$(call check_floorplan,check-floorplan-slice-final,detail,$(SLICE_DIR)/final/final.def,M6)
+	$(call check_floorplan,check-floorplan-top-final,detail,$(TOP_DIR)/final/final.def,M7,BLOCK_LEFS=$(CURDIR)/$(SLICE_DIR)/views/kru_slice.lef SCAN_EXCLUDE='*first_stage* *second_stage*')
 
 # Continuous integration
 ci: check-model check-function ci-flow equiv-slice early
@@ -245,3 +350,11 @@ times:
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/kru_slice $(BUILD_DIR)/kru_slice_lanes1 $(BUILD_DIR)/kru_top $(STAMPS)
+
+# Bump feed points of the top's static drop analysis, from the routed mesh
+bump-sources: gds-top
+	@$(PYTHON) scripts/bump_sources.py $(TOP_DIR)/final/final.def signoff/kru_top_power.toml
+
+# Scan shift and four-state reset checks
+include tools/sim.mk
+include scripts/checks.mk

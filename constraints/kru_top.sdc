@@ -56,6 +56,10 @@ if {$mode eq "func"} {
 } elseif {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
+} elseif {$mode eq "layout"} {
+    # The layout mode leaves both free, so that hold repair after the clock tree also covers the shift paths of
+    # the chains. No path starts at them in this mode, because both modes above hold them constant.
+    set_false_path -from [get_ports {scan_en test_mode}]
 }
 
 # Port loads and drivers

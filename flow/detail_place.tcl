@@ -2,6 +2,11 @@
 
 source $::env(FLOW_DIR)/load.tcl
 
+# Buffer every port, and keep the buffers through later repairs
+# Sign-off asks for a buffer between each switching port and the logic behind it.
+set_opt_config -keep_port_buffers 1
+buffer_ports
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

@@ -3,6 +3,14 @@
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(NUM_CORES)
 
+# Source the hook script that a variable names, if there is one
+proc run_hook {name} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        puts "hook: $name"
+        uplevel #0 [list source $::env($name)]
+    }
+}
+
 # Read the technology, cells and macro views
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -12,18 +20,34 @@ foreach lef [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : {}}] {
     read_lef $lef
 }
 
-# Read one corner in both thresholds, the slow one unless named
-set corner [expr {[info exists ::env(LIB_CORNER)] ? $::env(LIB_CORNER) : "SS"}]
-foreach vt {L SL} {
-    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${corner}_nldm_*.lib*]] {
-        if {![string match *FAKE* $lib]} {
-            read_liberty $lib
+# Read the corners in both thresholds, the slow one unless named
+# LIB_CORNERS names several corners for one session (SS for setup, FF for hold); the block views follow each corner.
+set corner_roles {SS slow FF fast TT typical}
+if {[info exists ::env(LIB_CORNERS)]} {
+    set lib_corners $::env(LIB_CORNERS)
+} else {
+    set lib_corners [expr {[info exists ::env(LIB_CORNER)] ? $::env(LIB_CORNER) : "SS"}]
+}
+set corner_options {}
+if {[llength $lib_corners] > 1} {
+    define_corners {*}[lmap corner $lib_corners {dict get $corner_roles $corner}]
+}
+foreach corner $lib_corners {
+    set role [dict get $corner_roles $corner]
+    if {[llength $lib_corners] > 1} {
+        set corner_options [list -corner $role]
+    }
+    foreach vt {L SL} {
+        foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${corner}_nldm_*.lib*]] {
+            if {![string match *FAKE* $lib]} {
+                read_liberty {*}$corner_options $lib
+            }
         }
     }
-}
-read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
-foreach lib [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : {}}] {
-    read_liberty $lib
+    read_liberty {*}$corner_options $platform/lib/NLDM/fakeram7_128x64.lib
+    foreach lib [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : {}}] {
+        read_liberty {*}$corner_options [format $lib $role]
+    }
 }
 
 # Read the netlist, or the database of the stage before
@@ -32,6 +56,11 @@ if {[info exists ::env(INPUT_DB)]} {
 } else {
     read_verilog $::env(NETLIST)
     link_design $::env(DESIGN_NAME)
+}
+
+# Read the constraints, behind the clock tree once it stands
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
 }
 read_sdc $::env(SDC_FILE)
 

@@ -70,6 +70,8 @@ if {[lsort [dict keys $columns]] ne {0 1} || [llength [dict get $columns 0]] != 
 # Stack each lane's macros from the north edge down, pins facing the core
 # Lane 0 stands on the west edge mirrored, lane 1 on the east edge, so that the pins on each macro's left edge face the lane's logic.
 # The stack starts on a multiple of 2.16 um, where rows and M4 tracks meet, so that every macro pin lies on a track.
+# Stacked macros stand a gap apart, because the lowest pins lie 0.048 um above the macro's edge, and a wire into
+# one of them breaks the wide-metal spacing to the M4 obstruction of an abutting macro below.
 set core [$block getCoreArea]
 set core_llx [expr {double([$core xMin]) / $dbu}]
 set core_urx [expr {double([$core xMax]) / $dbu}]
@@ -90,7 +92,7 @@ foreach lane {0 1} {
             place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
         }
         $inst setPlacementStatus FIRM
-        set top $y
+        set top [expr {$y - $::env(MACRO_STACK_GAP)}]
         puts "floorplan: [$inst getName] lane $lane at [$inst getOrient] [[$inst getBBox] xMin] [[$inst getBBox] yMin]"
     }
 }

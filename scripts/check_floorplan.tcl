@@ -227,7 +227,8 @@ proc next_in_chain {net chain {depth 0}} {
             return [list 0 [[$inst findITerm "scan_out\[$index\]"] getNet]]
         }
     }
-    if {$depth > 8} {
+    # Hold repair can string dozens of buffers on one link of a routed chain.
+    if {$depth > 64} {
         return {}
     }
     foreach iterm [$net getITerms] {
