@@ -1,5 +1,5 @@
 # Top-level sign-off
-include = "signoff/kru_top.limits.toml"
+include = ["signoff/kru_top.limits.toml", "signoff/kru_top_power.toml"]
 design = "designs/kru_top.json"
 
 [files]
