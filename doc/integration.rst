@@ -3,7 +3,7 @@ Bharal-KRU integration notes
 
 Bharal-KRU is delivered as one hardened block, ``kru_top``, with its eight
 ``kru_slice`` partitions and 64 ``fakeram7_128x64`` macros inside. You place it
-as a single macro, 528.3 x 263.5 um, connect its signal ports as
+as a single macro, 531.4 x 263.5 um, connect its signal ports as
 :doc:`interface` specifies, feed its supplies from bumps, and balance its clock
 with the neighboring sparse-matrix unit. The sizes and budgets below are
 derived in :doc:`plan`.

@@ -466,6 +466,12 @@ top row's. The top delays the flip-flops in the band to about 550 ps, within the
 flip-flops, which keeps the skew between the two clocks small, well within the
 700 ps cap.
 
+As built, the slice's own tree is shorter than planned, 141 to 195 ps at SS,
+because each lane's registers lie close to their macros. The top brings
+``clk`` to every flip-flop and macro clock pin of both levels in 358 to 468 ps
+and ``ctl_clk`` in 369 to 480 ps at SS (run 02), within the caps. The spread
+with derates is 95 to 97 ps, close to the 100 ps skew limit.
+
 Resets
 ------
 
@@ -617,18 +623,21 @@ flip-flop counted at its scan twin's size, so the outline follows the netlist.
 =====================================  ==============================================
 Item                                   Value
 =====================================  ==============================================
-Cells, synthesized (scan sizes)        3,979 um2
+Cells, synthesized (scan sizes)        4,048 um2
 Macros                                 8 x 16.72 x 21.60 um = 2,889 um2
-Core at 52% utilization                (3,979 + 2,889) / 0.52 = 13,208 um2
+Core at 52% utilization                (4,048 + 2,889) / 0.52 = 13,341 um2
 Core aspect, height over width         0.90, which makes the top 2 to 1 (see below)
-Core                                   121.176 x 109.080 um, in whole sites and rows
-Outline, 1.08 um margin                123.336 x 111.240 um
+Core                                   121.770 x 109.620 um, in whole sites and rows
+Outline, 1.08 um margin                123.930 x 111.780 um
 =====================================  ==============================================
 
 Lane 0's four macros are stacked along the west edge of the core and mirrored
 (MY), and lane 1's along the east edge in R0, so that the pins of all eight
-macros face the core. Each stack ends at the north edge and is 86.4 um tall,
-which leaves about 22 um of rows below it. The two depths of one wide half
+macros face the core. Each stack ends at the north edge. Its macros stand
+2.16 um apart, because the lowest pins of a macro lie 0.048 um above its edge
+and a wire into one of them would break the spacing to the obstruction of an
+abutting macro below. The stack is 92.9 um tall, which leaves about 16 um of
+rows below it. The two depths of one wide half
 stand next to each other (``d1_w1``, ``d0_w1``, ``d1_w0``, ``d0_w0`` from the
 north), so that each depth mux sits between its two macros. Each lane's
 datapath lies beside its macros, and the accumulator and the slice control sit
@@ -685,10 +694,10 @@ comes out at 2 to 1.
 =====================================  ==============================================
 Item                                   Value
 =====================================  ==============================================
-Column pitch                           133.488 um, a channel of 10.152 um
-Row pitch                              123.120 um, a row gap of 11.880 um
+Column pitch                           134.352 um, a channel of 10.422 um
+Row pitch                              123.120 um, a row gap of 11.340 um
 Band                                   21.60 um at 40% of the top's cell area
-Die                                    528.336 x 263.520 um, 2.00 to 1, 0.139 mm2
+Die                                    531.360 x 263.520 um, 2.02 to 1, 0.140 mm2
 =====================================  ==============================================
 
 =========  =============================================================  =======

@@ -1,0 +1,20 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command, with the commit it
+was made from. The setup and hold columns give the worst slack, setup at the
+SS corner with 5% OCV and 40 ps of uncertainty, and hold at the same corner
+unless the row says otherwise. Runs
+before the clock tree use ideal clocks, so their hold figures show only where
+hold repair will be needed. A dash means that the stage did not produce the
+figure.
+
+====  =======  ========  ==================  =========  ========  ===========  ========  =====  ==================  ===========================
+Run   Commit   Level     Stage reached       Setup ns   TNS ns    Hold ns      Overflow  DRC    Area (um2)          Record
+====  =======  ========  ==================  =========  ========  ===========  ========  =====  ==================  ===========================
+01    e1fd3a2  slice     detailed placement  0.000      0.000     -0.013       --        --     13,720 die, 53.2%   :doc:`01_trial_placement`
+01    e1fd3a2  top       detailed placement  0.000      0.000     -0.007       --        --     139,225 die         :doc:`01_trial_placement`
+02    0546128  slice     routed, GDS         +0.079     0.000     +0.011 FF    0         0      13,853 die, 56%     :doc:`02_routed_both_levels`
+02    0546128  top       routed, GDS         +0.037     0.000     +0.010 FF    0         0      140,024 die         :doc:`02_routed_both_levels`
+03    ca043d1  slice     sign-off, PASS      +0.086     0.000     +0.011 FF    0         0      13,853 die, 56%     :doc:`03_slice_signoff`
+====  =======  ========  ==================  =========  ========  ===========  ========  =====  ==================  ===========================

@@ -1,0 +1,16 @@
+name,figure,value
+kru_slice,bench_dot_latency_cycles,36
+kru_slice,bench_elements_per_cycle,16
+kru_slice,bench_tile_elements,4096
+kru_slice,cell_area_um2,4484.76
+kru_slice,core_area_um2,13348.4
+kru_slice,die_area_um2,13852.9
+kru_slice,excepted_endpoints,0
+kru_slice,exceptions,4
+kru_slice,hold_slack_ns,0.010967
+kru_slice,period_ns,1.25
+kru_slice,power_mw,48.9713
+kru_slice,setup_slack_ns,0.08595
+kru_slice,synth_cells,26356
+kru_slice,timed_endpoints,21182
+kru_slice,wire_length_um,172629
