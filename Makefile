@@ -305,7 +305,7 @@ check-model:
 
 # Testbench, mutant and design checks of both levels by the sign-off command
 # The two levels run side by side, each on its own share of the cores, and each keeps its own log.
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 FUNCTION_THREADS ?= 7
 check-function:
 	@mkdir -p $(BUILD_DIR)/logs
@@ -358,3 +358,6 @@ bump-sources: gds-top
 # Scan shift and four-state reset checks
 include tools/sim.mk
 include scripts/checks.mk
+
+# Flat timing, insertion delay and hand-off views
+include scripts/views.mk

@@ -56,7 +56,7 @@ Item                                                       ``clk``         ``ctl
 Cap, clock pin to every flip-flop and macro clock pin      600 ps          700 ps
 Skew within the domain                                     at most 100 ps  at most 100 ps
 Planned latency                                            about 550 ps    about 550 ps
-Latency at sign-off                                        see runs/       see runs/
+Latency at SS, mean (range), run 04                        421 (375-477)   426 (390-473)
 =========================================================  ==============  ================
 
 Balance the sparse-matrix unit's clock tree to the same latency. The port
@@ -73,8 +73,8 @@ The requirements on your reset logic are:
 * Hold each reset low for at least four ``clk`` cycles.
 * Keep ``clk`` running while a reset is asserted, because the unit
   synchronizes both the assertion and the release.
-* Release at any time. The core domain leaves reset three or four ``clk``
-  cycles later, and the control domain three to five cycles later, on a
+* Release at any time. The core domain leaves reset four or five ``clk``
+  cycles later, and the control domain four to seven cycles later, on a
   ``ctl_clk`` edge. The ports of each domain open on the edge on which its
   logic leaves reset.
 
@@ -128,8 +128,9 @@ The unit uses all metal layers up to M9, so route nothing over it.
 Scan
 ----
 
-With ``test_mode`` high, every flip-flop is clocked by ``clk`` and the reset
-synchronizers are bypassed. With ``scan_en`` also high, the sixteen chains
+With ``test_mode`` high, every flip-flop is clocked by ``clk``, and the
+chains control the synchronized resets through the synchronizers' last
+stages. With ``scan_en`` also high, the sixteen chains
 shift from ``scan_in`` to ``scan_out`` at up to 100 MHz. Both inputs must be
 0 in functional operation. Each chain starts with a share of the top's
 flip-flops and passes through two chains of one slice. Lockup latches sit at
@@ -137,24 +138,24 @@ each crossing between the levels and between ``clk`` and ``ctl_clk``, so all
 chains shift on one clock.
 
 =============  ==========  ===================  ===============================
-Chain          Slice       Slice chains         Length
+Chain          Slice       Slice chains         Flip-flops (scan shift check)
 =============  ==========  ===================  ===============================
-0              0           0, 1                 see runs/
-1              0           2, 3                 see runs/
-2              1           0, 1                 see runs/
-3              1           2, 3                 see runs/
-4              2           0, 1                 see runs/
-5              2           2, 3                 see runs/
-6              3           0, 1                 see runs/
-7              3           2, 3                 see runs/
-8              4           0, 1                 see runs/
-9              4           2, 3                 see runs/
-10             5           0, 1                 see runs/
-11             5           2, 3                 see runs/
-12             6           0, 1                 see runs/
-13             6           2, 3                 see runs/
-14             7           0, 1                 see runs/
-15             7           2, 3                 see runs/
+0              0           0, 1                 2,901
+1              0           2, 3                 2,903
+2              1           0, 1                 2,901
+3              1           2, 3                 2,903
+4              2           0, 1                 2,901
+5              2           2, 3                 2,903
+6              3           0, 1                 2,901
+7              3           2, 3                 2,903
+8              4           0, 1                 2,901
+9              4           2, 3                 2,903
+10             5           0, 1                 2,901
+11             5           2, 3                 2,903
+12             6           0, 1                 2,901
+13             6           2, 3                 2,903
+14             7           0, 1                 2,901
+15             7           2, 3                 2,903
 =============  ==========  ===================  ===============================
 
 SRAM release

@@ -41,7 +41,7 @@ as the reset input falls: every ready and valid output of the domain is forced
 low by a flip-flop with an asynchronous clear, and opens again only in the
 cycle in which the domain's logic leaves reset. No port therefore accepts or
 offers a transfer while the logic behind it is in reset. The domain leaves
-reset two to five ``clk`` cycles after its reset input rises. For the control
+reset four to seven ``clk`` cycles after its reset input rises. For the control
 domain this happens on a rising edge of ``ctl_clk``.
 
 While only ``rst_n`` is low:
@@ -385,9 +385,11 @@ Test
 ----
 
 ``test_mode`` and ``scan_en`` are 0 in functional operation. With
-``test_mode`` high, the reset synchronizers are bypassed, the clock divider's
-gate is held open and every clock gate is enabled, so every flip-flop is
-clocked by ``clk``. With ``scan_en`` also high, the sixteen scan chains shift
+``test_mode`` high, the clock divider's gate is held open and every clock gate
+is enabled, so every flip-flop is clocked by ``clk``. The last stage of each
+reset synchronizer is a scan flip-flop, so the chains control the
+synchronized resets, and the resets behave in test mode as in functional
+operation. With ``scan_en`` also high, the sixteen scan chains shift
 from ``scan_in`` to ``scan_out`` at up to 100 MHz. The chains and their lengths
 are listed in the integration notes.
 

@@ -365,7 +365,7 @@ Figure                             Cycles
 Bound                              48
 As built                           31
 Reserve                            17
-Worst in the testbench workload    see runs/
+Worst bound in the testbench       36
 =================================  ==================
 
 Streams
@@ -497,14 +497,15 @@ reach any flip-flop of the logic. An asynchronous assertion would reach the
 synchronously reset flip-flops part way through a cycle, so some would enter
 reset one cycle before others. A bank write could then be issued with half of
 its controls reset and corrupt the tile that the core reset keeps. The port
-gates are the only flip-flops of the design with an asynchronous clear. Each
-clears as soon as the reset input falls, and each ready and valid output is its
-port register gated by it. The port gates and the final stage all take the
-output of the second stage, which is already free of metastability, and share
-the final stage's clock, so a port opens on the edge on which its logic leaves
-reset. The final stage drives one buffered reset tree, timed as a single-cycle
-path. With ``test_mode`` high, the logic and the clock divider take the reset
-inputs directly, past the stages.
+gates are the only flip-flops of the design with an asynchronous clear. They
+stand two in a row, as in any reset synchronizer, and both clear as soon as the
+reset input falls. Each ready and valid output is its port register gated by
+the second of them. The port gates and the logic's own third and final stages
+take the output of the second stage, which is already free of metastability,
+and run on the final stage's clock, so a port opens on the edge on which its
+logic leaves reset. The final stage drives one buffered reset tree, timed as a
+single-cycle path. There is no test-mode bypass, because the final stage is a
+scan flip-flop that the chains control.
 
 The control domain's final stage and port gate run on ``ctl_clk``. A release
 launched from a ``clk`` edge between two ``ctl_clk`` edges would leave only
@@ -517,8 +518,8 @@ The table counts ``clk`` edges after the reset input changes.
 Event                      Core domain                                 Control domain
 =========================  ==========================================  ==========================================
 Assertion, ports closed    at once                                     at once
-Assertion, logic in reset  3 or 4                                      3 to 5, on a ``ctl_clk`` edge
-Release, logic and ports   3 or 4, on the same edge                    3 to 5, on the same ``ctl_clk`` edge
+Assertion, logic in reset  4 or 5                                      4 to 7, on a ``ctl_clk`` edge
+Release, logic and ports   4 or 5, on the same edge                    4 to 7, on the same ``ctl_clk`` edge
 =========================  ==========================================  ==========================================
 
 A reset must be held low for at least four ``clk`` cycles. The first stage can

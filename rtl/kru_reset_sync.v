@@ -5,16 +5,17 @@ module kru_reset_sync #(
 ) (
   input  wire             clk,
   input  wire             release_clk,
-  input  wire             test_mode,
   input  wire             reset_in_n,
   output wire             stable_n,
   output wire             reset_n,
   output reg  [PORTS-1:0] port_open
 );
 
-  reg first_stage;
-  reg second_stage;
-  reg final_stage;
+  reg             first_stage;
+  reg             second_stage;
+  reg             release_stage;
+  reg             final_stage;
+  reg [PORTS-1:0] port_armed;
 
   // Synchronize assertion and release
   // The domain's logic sees the reset only through these flip-flops, so it
@@ -26,23 +27,29 @@ module kru_reset_sync #(
   end
 
   always @(posedge release_clk) begin
-    final_stage <= second_stage;
+    release_stage <= second_stage;
+    final_stage <= release_stage;
   end
 
   // Close the ports at once
-  // These are the only flip-flops of the design with an asynchronous clear.
-  // They reopen on the edge on which the final stage releases the logic, which
-  // holds as long as the reset input stays low for at least four clk cycles.
+  // These are the only flip-flops of the design with an asynchronous clear, two in a row as in any reset
+  // synchronizer. Their clear releases while the second stage still holds the reset, and they reopen on the
+  // edge on which the final stage releases the logic, as long as the reset input stays low for at least four
+  // clk cycles.
   always @(posedge release_clk or negedge reset_in_n) begin
     if (!reset_in_n) begin
+      port_armed <= {PORTS{1'b0}};
       port_open <= {PORTS{1'b0}};
     end else begin
-      port_open <= {PORTS{second_stage}};
+      port_armed <= {PORTS{second_stage}};
+      port_open <= port_armed;
     end
   end
 
-  // Bypass the stages in test mode
-  assign stable_n = test_mode ? reset_in_n : second_stage;
-  assign reset_n = test_mode ? reset_in_n : final_stage;
+  // Hand out the synchronized resets
+  // There is no test-mode bypass, because the final stage is a scan flip-flop that the chains control,
+  // and a path from the reset pin around the stages would reach the logic in the middle of a cycle.
+  assign stable_n = second_stage;
+  assign reset_n = final_stage;
 
 endmodule

@@ -74,7 +74,6 @@ module kru_top (
   ) u_core_reset (
     .clk         (clk),
     .release_clk (clk),
-    .test_mode   (test_mode),
     .reset_in_n  (rst_n),
     .stable_n    (core_stable_n),
     .reset_n     (core_reset_n),
@@ -86,7 +85,6 @@ module kru_top (
   ) u_control_reset (
     .clk         (clk),
     .release_clk (ctl_clk),
-    .test_mode   (test_mode),
     .reset_in_n  (ctl_rst_n),
     .stable_n    (control_stable_n),
     .reset_n     (control_reset_n),

@@ -1,0 +1,214 @@
+# Flat timing of the top with its slices
+
+set corner_roles {SS slow FF fast TT typical}
+set failures {}
+set prefix [expr {"timing" in $::env(FLAT_REPORTS) ? "flat-timing" : "clock-insertion"}]
+
+# Print a figure of this corner
+proc figure {name value {unit _ps}} {
+    puts "flat-timing: ${name}_$::corner$unit $value"
+}
+
+# Worst paths of one kind, one line each, and their full report in a file
+proc report_paths {kind side count report arguments} {
+    set ends [find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1 -sort_by_slack \
+                  {*}$arguments]
+    foreach end [lrange $ends 0 4] {
+        puts "flat-timing: path $kind $::corner [format %.2f [sta::time_sta_ui [$end slack]]] ps from\
+              [get_full_name [$end startpoint]] to [get_full_name [$end endpoint]]"
+    }
+    report_checks -path_delay $side -group_path_count $count -endpoint_path_count 1 -sort_by_slack \
+        -fields {slew capacitance fanout} -digits 2 {*}$arguments > $report
+    if {![llength $ends]} {
+        return ""
+    }
+    return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
+# Record a slack that is missing or negative
+proc check_slack {name value} {
+    if {$value eq "" || ![string is double -strict $value] || abs($value) > 1e6} {
+        lappend ::failures "$name has no timed path"
+    } elseif {$value < 0} {
+        lappend ::failures "$name is [format %.2f $value] ps"
+    }
+}
+
+if {[catch {
+    set corner $::env(LIB_CORNER)
+    if {![dict exists $corner_roles $corner]} {
+        error "LIB_CORNER must be SS, FF or TT, not $corner"
+    }
+    set platform $::env(PLATFORM_DIR)
+    set report_dir $::env(REPORT_DIR)
+    file mkdir $report_dir
+    set_thread_count $::env(NUM_CORES)
+    foreach name {TOP_NETLIST SLICE_NETLIST TOP_SPEF SLICE_SPEF SDC_FILE} {
+        if {![file isfile $::env($name)]} {
+            error "$name $::env($name) is missing"
+        }
+    }
+    puts "$prefix: corner $corner, mode $::env(SIGNOFF_MODE), top parasitics $::env(TOP_SPEF),\
+          slice parasitics $::env(SLICE_SPEF)"
+
+    # Read the cells and the macro at this corner alone
+    set libs {}
+    foreach vt {L SL} {
+        foreach lib [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${corner}_nldm_*.lib*]] {
+            if {![string match *FAKE* $lib]} {
+                lappend libs $lib
+            }
+        }
+    }
+    if {[llength $libs] != 10} {
+        error "found [llength $libs] cell libraries for $corner, not 10"
+    }
+    lappend libs $platform/lib/NLDM/fakeram7_128x64.lib
+    foreach lib $libs {
+        read_liberty $lib
+    }
+
+    # Check that every cell of both netlists has a timing view at this corner
+    # No LEF is read, so the design is linked for timing alone. A cell without a view would be linked as an empty
+    # box and its paths would go untimed, which only fill and tap cells may be.
+    set masters {}
+    foreach netlist [list $::env(SLICE_NETLIST) $::env(TOP_NETLIST)] {
+        set file [open $netlist]
+        while {[gets $file line] >= 0} {
+            if {[regexp {^\s+([A-Za-z_]\w*)\s+(?:\\\S+|\w+)\s*\(} $line -> master]} {
+                dict set masters $master 1
+            }
+        }
+        close $file
+    }
+    foreach master [dict keys $masters] {
+        if {$master ne "kru_slice" && ![string match FILLER* $master] && ![string match TAPCELL* $master] &&
+            ![llength [get_lib_cells -quiet */$master]]} {
+            error "cell $master has no timing view at $corner"
+        }
+    }
+
+    # Link the top with every slice as its netlist
+    read_verilog $::env(SLICE_NETLIST)
+    read_verilog $::env(TOP_NETLIST)
+    link_design kru_top
+    set slices {}
+    foreach cell [get_cells *] {
+        if {[get_property $cell ref_name] eq "kru_slice"} {
+            if {![get_property $cell is_hierarchical]} {
+                error "[get_full_name $cell] is linked without the slice netlist"
+            }
+            lappend slices [get_full_name $cell]
+        }
+    }
+    set slices [lsort $slices]
+    puts "$prefix: [dict size $masters] cell types, slices [join $slices {, }]"
+    if {$slices ne [lsort $::env(SLICE_INSTANCES)]} {
+        error "the top holds the slices {$slices}, not {$::env(SLICE_INSTANCES)}"
+    }
+
+    # Read the top's parasitics, then the slice's under each instance
+    # Nets of the top that join two slice ports, such as scan links between chains, get both halves summed.
+    read_spef $::env(TOP_SPEF)
+    foreach slice $slices {
+        read_spef -path $slice $::env(SLICE_SPEF)
+    }
+
+    # Read the top's constraints behind the clock tree
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+
+    # Derate the macros as the slice constraints do
+    # The macro has a typical view only, so it takes 10% of derate in place of 5%, and the top's constraints do not
+    # name it because the slices hide it there.
+    set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
+    set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
+
+    # Count the loaded nets without parasitics
+    # Drivers of nets without loads, such as unused input ports and open carry outputs, are left out.
+    with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+    set unannotated 0
+    foreach line [split $annotation \n] {
+        if {![regexp {^ (\S+)$} $line -> name]} continue
+        set driver [get_pins -quiet $name]
+        if {![llength $driver]} {
+            set driver [get_ports -quiet $name]
+        }
+        if {![llength $driver]} {
+            error "the unannotated driver $name names no pin or port"
+        }
+        set net [get_nets -of_objects $driver]
+        set loads [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] +
+                         [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
+        if {$loads > 0} {
+            incr unannotated
+            puts "flat-timing: unannotated net [get_full_name $net]"
+        }
+    }
+
+    if {"timing" in $::env(FLAT_REPORTS)} {
+        # Report setup and hold over the whole design
+        puts "flat-timing: timing at $corner"
+        set setup_worst [sta::worst_slack -max]
+        set hold_worst [sta::worst_slack -min]
+        figure setup_wns [format %.2f [expr {min($setup_worst, 0)}]]
+        figure setup_tns [format %.2f [sta::total_negative_slack -max]]
+        figure setup_worst [format %.2f $setup_worst]
+        figure hold_worst [format %.2f $hold_worst]
+        figure hold_tns [format %.2f [sta::total_negative_slack -min]]
+        figure unannotated_nets $unannotated ""
+        report_paths setup max 20 $report_dir/setup.rpt {}
+        report_paths hold min 20 $report_dir/hold.rpt {}
+
+        # Report the paths that cross a slice boundary
+        set boundary [get_pins [lmap slice $slices {string cat $slice /*}]]
+        set crossing_setup [report_paths crossing-setup max 50 $report_dir/crossing_setup.rpt [list -through $boundary]]
+        set crossing_hold [report_paths crossing-hold min 50 $report_dir/crossing_hold.rpt [list -through $boundary]]
+        figure crossing_setup [format %.2f $crossing_setup]
+        figure crossing_hold [format %.2f $crossing_hold]
+
+        # Report hold between registers of the slices, which the slices' own sign-off also times
+        set slice_clock_pins {}
+        set slice_data_pins {}
+        foreach pin [all_registers -clock_pins] {
+            if {[string match u_slice*/* [get_full_name $pin]]} {
+                lappend slice_clock_pins $pin
+            }
+        }
+        foreach pin [all_registers -data_pins] {
+            if {[string match u_slice*/* [get_full_name $pin]]} {
+                lappend slice_data_pins $pin
+            }
+        }
+        set slice_hold [report_paths slice-hold min 20 $report_dir/slice_hold.rpt \
+                            [list -from $slice_clock_pins -to $slice_data_pins]]
+        figure slice_hold [format %.2f $slice_hold]
+
+        check_slack "setup slack at $corner" $setup_worst
+        check_slack "hold slack at $corner" $hold_worst
+        if {$unannotated > 0} {
+            lappend failures "$unannotated loaded nets have no parasitics"
+        }
+    }
+
+    # Give the verdict of this corner
+    if {"timing" in $::env(FLAT_REPORTS)} {
+        foreach failure $failures {
+            puts "flat-timing: FAIL $failure"
+        }
+        if {![llength $failures]} {
+            puts "flat-timing: $corner PASS"
+        }
+    }
+
+    # Measure the clock insertion in the same session
+    set insertion_failed 0
+    if {"insertion" in $::env(FLAT_REPORTS)} {
+        source $::env(CLOCK_INSERTION_SCRIPT)
+    }
+} message]} {
+    puts "$prefix: FAIL $message"
+    exit 1
+}
+exit [expr {[llength $failures] || $insertion_failed}]
