@@ -13,8 +13,18 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
+
+# Run the M8 straps densely
+# Sign-off draws each slice's current at the middle of its M6 pins, so most of it flows sideways, on M8 and M6.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
+
+# Align the M9 straps with the bumps
+# Each rail's bumps stand 40 um apart from the die's corner, VDD at 20 um and VSS at 40 um, with 16 um pads.
+# VDD straps on multiples of 8 um and VSS straps 4 um past them put two straps of the net under every pad.
+set die_unit [[ord::get_db_block] getDbUnitsPerMicron]
+set core_left [expr {double([[[ord::get_db_block] getCoreArea] xMin]) / $die_unit}]
+set m9_offset [expr {fmod(fmod(4.0 - $core_left, 8.0) + 8.0, 8.0)}]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset $m9_offset -starts_with GROUND
 
 # Space the vias above M6 as the deck asks
 # The default via arrays between M6 and M7 break the V6 spacing rule, and those between M8 and M9 the GDS wire check.
