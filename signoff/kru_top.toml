@@ -26,10 +26,10 @@ name = "shift"
 sdc = ["constraints/kru_top.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched after global placement"
+reason = "the scan chains are stitched after global placement, and the slices' scan inputs, which the RTL ties low, are then driven by the chains; with scan_en low nothing reads them"
 
 [[crossing]]
 scheme = "reset"
