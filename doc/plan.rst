@@ -722,32 +722,31 @@ Power
 
 The slice has rails on M1 and M2, straps on M5 and M6, M5 straps over its
 macros to join their M4 stripes, and its supply pins on M6. The top has M7
-straps over each slice that join its M6 pins, and a mesh on M8 and M9. The
-unit is fed by flip-chip bumps on a 40 um pitch for each rail, and each bump
-is modelled in sign-off as a strap segment under its pad. Each macro counts
-2.5 mW.
+straps over each slice that join its M6 pins, M8 straps at a 5.4 um pitch and
+M9 straps at an 8 um pitch. The unit is fed by flip-chip bumps on a 40 um pitch
+for each rail, the rails half a pitch apart. The M9 straps are aligned with the
+bumps, so every 16 um pad holds two straps of its net, 4 um either side of its
+centre, and sign-off feeds each bump over both of those strap segments. Each
+macro counts 2.5 mW.
 
 =================================================================  ==============
 Item                                                               Value
 =================================================================  ==============
 Macro power per slice, 8 x 2.5 mW                                  20 mW
-Over the slice outline (0.01254 mm2)                               1.6 W/mm2
-Allowance for the slice's logic, equal to its macros               1.6 W/mm2
-Planned power density under the slices                             3.2 W/mm2
-Current density at 0.7 V                                           4.6 A/mm2
-Current per bump and rail, 40 x 40 um                              7.3 mA
+Slice power in the workload, macros included (run 03)              49.0 mW
+Over the slice outline (0.01385 mm2)                               3.5 W/mm2
+Current density at 0.7 V                                           5.0 A/mm2
+Current per bump and rail, 40 x 40 um                              8.1 mA
 =================================================================  ==============
 
 The static drop limit of 3% per rail (21 mV at 0.7 V) is shared as 0.5% in
 the slice (3.5 mV) and 2.5% in the top (17.5 mV), because most of the drop
-lies in the top's mesh. The sign-off guide's closing notes for ASAP7 give 1.3% for a
-mesh to M9 at 1.6 W/mm2, with each rail's bumps 50 um apart and modelled as
-strap segments. The drop scales with the current density and the square of
-the pitch, so the top is estimated at 1.3 x (3.2 / 1.6) x (40 / 50)^2 = 1.7%.
-With one feed point for each bump the same scaling gives 3.4%, which would
-miss the 2.5% share, so the strap-segment model is kept. The same notes give
-about 0.2% for a block's grid, within the slice's 0.5%. The allowance for
-the logic is replaced by the workload's measured power once the netlist runs.
+lies in the top's mesh. The slice's own grid drops 0.39% (run 03). In the top,
+sign-off draws each slice's current at the middle of its M6 pins, so the
+current flows sideways across the slice on M6 and M8. With M8 at a 21.6 um
+pitch and bumps that often held no strap of their net, the top dropped 4.17%
+on VDD (run 04). Dense M8 straps and M9 straps aligned with the bumps brought
+it to 1.57% on VDD and 1.56% on VSS (run 05).
 
 Routing layers and threshold voltages
 -------------------------------------
@@ -809,3 +808,19 @@ finisher's 129-bit normalizing shift and rounding add the rest. The band and
 the die follow the new count (see Floorplan), which stays within the top's
 sign-off limit of 28,000 cells. The unit is therefore 8 x 25,460 + 26,909 =
 230,589 cells and 64 macros at synthesis.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``8b8ce54``. A later change to ``rtl/`` needs a
+reason from a sign-off report, a review finding or a failing test, and its
+commit names it. The outlines below follow from the 52% starting utilization
+of the slice and from the 2 to 1 top with plain channels of at most 12 um, and
+are the ones that the layouts of runs 02 to 04 use.
+
+==============  ==========================  ==========================
+Level           Die (um)                    Core (um)
+==============  ==========================  ==========================
+``kru_slice``   123.930 x 111.780           121.770 x 109.620
+``kru_top``     531.360 x 263.520           527.040 x 259.200
+==============  ==========================  ==========================
