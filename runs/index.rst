@@ -19,5 +19,7 @@ Run   Commit   Level     Stage reached       Setup ns   TNS ns    Hold ns      O
 03    ca043d1  slice     sign-off, PASS      +0.086     0.000     +0.011 FF    0         0      13,853 die, 56%     :doc:`03_slice_signoff`
 04    ca043d1  top       sign-off, FAIL      +0.039     0.000     +0.008 FF    0         0      140,024 die         :doc:`04_top_signoff_first`
 05    4ca050c  top       power, IR, DRC      +0.096     0.000     +0.012 FF    0         0      140,024 die         :doc:`05_top_ir_drop`
+06    8b8ce54  slice     make signoff, PASS  +0.086     0.000     +0.011 FF    0         0      13,853 die, 56%     :doc:`06_make_signoff_clean`
+06    8b8ce54  top       make signoff, FAIL  +0.079     0.000     +0.010 FF    0         0      140,024 die         :doc:`06_make_signoff_clean`
 07    6822d12  both      flat timing         +0.085     0.000     +0.011 FF    --        --     --                  :doc:`07_flat_timing_final`
 ====  =======  ========  ==================  =========  ========  ===========  ========  =====  ==================  ===========================
