@@ -22,8 +22,8 @@ yet, the last column says so.
        the reset is asserted, and the command, load beat or AXI4-Lite write is
        lost.
      - serious
-     - Each ready and valid output is gated by a port gate flip-flop that the
-       reset input clears asynchronously.
+     - Each ready and valid output is gated by a port gate, the second of two
+       flip-flops that the reset input clears asynchronously.
      - ``reset_core``, with ``rst_n`` asserted just before an edge during a
        LOAD, DOTs and an AXPY, and just after an edge during a STORE, and the
        waiting command required in the first open cycle. ``reset_ctl``, with
@@ -186,9 +186,9 @@ yet, the last column says so.
        reset, which corrupts the tile that the core reset keeps.
      - serious
      - Assertion and release both pass through the synchronizer before any
-       flip-flop of the logic. The port gates close at once through their own
-       asynchronously cleared flip-flop. A reset is held for at least four
-       ``clk`` cycles.
+       flip-flop of the logic, and there is no test-mode bypass around them.
+       The port gates close at once through their own pair of asynchronously
+       cleared flip-flops. A reset is held for at least four ``clk`` cycles.
      - ``reset_core``, with core resets during a LOAD, a STORE, DOTs and an
        AXPY, each followed by STOREs or DOTs of the kept tile against the
        testbench's tile model, which accepts either the old or the new word of
