@@ -381,6 +381,33 @@ accepted in cycle ``t_acc``, the last element read takes place no earlier than
 cycles after the last element read of the DOT before it in the run. The bound
 is counted from the later of these two cycles.
 
+A STORE shows the SRAM read latency at the ports. On an idle unit (no command
+in flight, the store stream empty, ``st_ready`` high and ``CONTROL.PAUSE``
+clear), a STORE of 1 to 16 elements accepted in cycle ``t`` puts its beat on
+``st_data`` with ``st_valid`` high in cycle ``t + 11``, through the stages
+below. Only the SRAM read depends on the macro, and it takes one cycle: the
+macros sample the address at the end of cycle ``t + 6``, and their output
+passes the depth select into the operand register at the end of cycle
+``t + 7``. A testbench takes the SRAM read cycles as the measured latency less
+the ten cycles of the other stages.
+
+==========  ================================================================
+Cycle       Stage of a one-beat STORE on an idle unit
+==========  ================================================================
+``t``       command handshake on ``cmd_``
+``t + 1``   decode and command queue
+``t + 2``   issue into the operation register
+``t + 3``   operation broadcast to the slices
+``t + 4``   slice start
+``t + 5``   frame issue and bank request
+``t + 6``   bank access register drives the macros' address and enables
+``t + 7``   SRAM read: macro output, depth select, operand register
+``t + 8``   element select into the slice's store register
+``t + 9``   slice to the top's skid buffer
+``t + 10``  skid buffer to the port register
+``t + 11``  ``st_valid`` high with the beat
+==========  ================================================================
+
 Test
 ----
 
