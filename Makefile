@@ -360,4 +360,5 @@ include tools/sim.mk
 include scripts/checks.mk
 
 # Flat timing, insertion delay and hand-off views
+include scripts/flat.mk
 include scripts/views.mk

@@ -1,0 +1,69 @@
+# Flat timing and clock insertion
+
+# The flat targets read the layouts' outputs and never rebuild them. Each corner is timed in a session of its own.
+FLAT_DIR = $(BUILD_DIR)/flat
+FLAT_THREADS ?= 4
+FLAT_CORNERS := SS FF TT
+INSERTION_CORNERS := SS FF
+SLICE_INSTANCES := $(foreach index,0 1 2 3 4 5 6 7,u_slice$(index))
+CLOCK_INSERTION_LIMITS_PS ?= clk 600 ctl_clk 700
+CLOCK_SKEW_LIMIT_PS ?= 100
+BAD_CAP_PS := 300
+FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(FLAT_THREADS) SIGNOFF_MODE=func \
+           SDC_FILE=$(CURDIR)/constraints/kru_top.sdc SLICE_INSTANCES="$(SLICE_INSTANCES)" \
+           TOP_NETLIST=$(CURDIR)/$(TOP_DIR)/final/final.v SLICE_NETLIST=$(CURDIR)/$(SLICE_DIR)/final/final.v \
+           CLOCK_INSERTION_SCRIPT=$(CURDIR)/scripts/clock_insertion.tcl CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS)
+
+# One flat session: corner, reports, log, insertion caps
+# Each level's parasitics come from its sign-off run where that is newer than the layout's own extraction.
+define flat_session
+top_spef=$(BUILD_DIR)/signoff/kru_top/parasitics/$(1).spef; \
+[ "$$top_spef" -nt $(TOP_DIR)/final/final.spef ] || top_spef=$(TOP_DIR)/final/final.spef; \
+slice_spef=$(BUILD_DIR)/signoff/kru_slice/parasitics/$(1).spef; \
+[ "$$slice_spef" -nt $(SLICE_DIR)/final/final.spef ] || slice_spef=$(SLICE_DIR)/final/final.spef; \
+start=$$(date +%s); \
+env $(FLAT_ENV) LIB_CORNER=$(1) FLAT_REPORTS="$(2)" REPORT_DIR=$(CURDIR)/$(FLAT_DIR)/$(1) \
+    TOP_SPEF=$(CURDIR)/$$top_spef SLICE_SPEF=$(CURDIR)/$$slice_spef CLOCK_INSERTION_LIMITS_PS="$(4)" \
+    $(PNR_RUN) scripts/flat_timing.tcl > $(3) 2>&1; session=$$?; \
+echo "$(1) session: $$(( $$(date +%s) - start )) s, exit $$session, log in $(3)"
+endef
+
+.PHONY: flat-timing check-insertion check-insertion-bad
+
+# Setup and hold of the top with its slices flat, at each corner
+flat-timing:
+	@mkdir -p $(FLAT_DIR); status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	    log=$(FLAT_DIR)/flat_timing_$$corner.log; \
+	    $(call flat_session,$$corner,timing,$$log,$(CLOCK_INSERTION_LIMITS_PS)); \
+	    grep "^flat-timing:" $$log || tail -n 20 $$log; \
+	    [ $$session -eq 0 ] && grep -q "^flat-timing: $$corner PASS$$" $$log || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "flat-timing: FAIL"; exit 1; fi; \
+	echo "flat-timing: PASS"
+
+# Insertion delay and skew of both clocks at every flip-flop and macro clock pin, flat
+check-insertion:
+	@mkdir -p $(FLAT_DIR); status=0; \
+	for corner in $(INSERTION_CORNERS); do \
+	    log=$(FLAT_DIR)/check_insertion_$$corner.log; \
+	    $(call flat_session,$$corner,insertion,$$log,$(CLOCK_INSERTION_LIMITS_PS)); \
+	    grep "^clock-insertion:" $$log || tail -n 20 $$log; \
+	    [ $$session -eq 0 ] && grep -q "^clock-insertion: $$corner PASS$$" $$log || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "check-insertion: FAIL"; exit 1; fi; \
+	echo "check-insertion: PASS"
+
+# The check must fail once the caps of both clocks lie below the measured insertion
+check-insertion-bad:
+	@mkdir -p $(FLAT_DIR); log=$(FLAT_DIR)/check_insertion_bad.log; \
+	$(call flat_session,SS,insertion,$$log,clk $(BAD_CAP_PS) ctl_clk $(BAD_CAP_PS)); \
+	grep "^clock-insertion:" $$log || tail -n 20 $$log; \
+	if [ $$session -eq 0 ]; then echo "check-insertion-bad: FAIL the check passed a cap below the insertion"; exit 1; fi; \
+	for clock in clk ctl_clk; do \
+	    grep -q "^clock-insertion: FAIL $$clock insertion at SS reaches .* over the $(BAD_CAP_PS) ps cap$$" $$log || \
+	        { echo "check-insertion-bad: FAIL the check did not find the $$clock insertion over the cap"; exit 1; }; \
+	done; \
+	if grep "^clock-insertion: FAIL" $$log | grep -v "insertion at SS reaches\|skew at SS is"; then \
+	    echo "check-insertion-bad: FAIL the check failed for a reason other than the cap"; exit 1; fi; \
+	echo "check-insertion-bad: PASS the check failed on the tightened caps"
