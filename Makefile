@@ -39,6 +39,12 @@ CTS_ROOT_BUFFER ?= BUFx16f_ASAP7_75t_L
 CTS_MACRO_BUFFER ?= BUFx6f_ASAP7_75t_L
 CTS_MAX_SKEW ?= 30
 CTS_MAX_SLEW ?= 60
+CTS_BLOCK_LEAF_BUFFERS ?= BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+                          BUFx16f_ASAP7_75t_L
+CTS_BLOCK_DELAY_BUFFERS ?= BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
+CTS_BLOCK_TOLERANCE ?= 2
+BLOCK_CLOCK_ENV = CTS_BLOCK_LEAF_BUFFERS="$(CTS_BLOCK_LEAF_BUFFERS)" CTS_BLOCK_DELAY_BUFFERS="$(CTS_BLOCK_DELAY_BUFFERS)" \
+                  CTS_BLOCK_TOLERANCE=$(CTS_BLOCK_TOLERANCE)
 HOLD_MARGIN ?= 10
 FILL_CELLS ?= FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
@@ -189,15 +195,17 @@ place-top: floorplan-top
 
 cts-top: place-top
 	@$(STAGE) cts-top $(STAMPS) "$(TOP_DIR)/3_2_detail_place.odb $(SLICE_DIR)/views constraints/kru_top.sdc flow/load.tcl \
-	    flow/clock_tree.tcl flow/report.tcl $(PNR_HOOK_FILES)" "$(TOP_DIR)/4_cts.odb $(TOP_DIR)/4_cts.def" \
-	    env $(TOP_ENV) $(CTS_ENV) INPUT_DB=$(CURDIR)/$(TOP_DIR)/3_2_detail_place.odb $(PNR_RUN) flow/clock_tree.tcl
+	    flow/clock_tree.tcl flow/block_clocks.tcl flow/report.tcl $(PNR_HOOK_FILES)" "$(TOP_DIR)/4_cts.odb $(TOP_DIR)/4_cts.def" \
+	    env $(TOP_ENV) $(CTS_ENV) INPUT_DB=$(CURDIR)/$(TOP_DIR)/3_2_detail_place.odb $(BLOCK_CLOCK_ENV) $(PNR_RUN) flow/clock_tree.tcl
 	@grep -E "^figure:" $(STAMPS)/cts-top.log
 
+# A second session trims the slices' clock pins on the extracted wires of the routed top
 route-top: cts-top
 	@$(STAGE) route-top $(STAMPS) "$(TOP_DIR)/4_cts.odb $(SLICE_DIR)/views constraints/kru_top.sdc flow/load.tcl flow/route.tcl \
-	    flow/report.tcl $(PNR_HOOK_FILES)" "$(TOP_DIR)/final/final.odb $(TOP_DIR)/final/final.def $(TOP_DIR)/final/final.v" \
-	    env $(TOP_ENV) $(REPAIR_ENV) INPUT_DB=$(CURDIR)/$(TOP_DIR)/4_cts.odb CLOCK_TREE_BUILT=1 FILL_CELLS="$(FILL_CELLS)" \
-	    $(PNR_RUN) flow/route.tcl
+	    flow/block_clocks.tcl flow/trim_block_clocks.tcl flow/report.tcl $(PNR_HOOK_FILES)" "$(TOP_DIR)/final/final.odb $(TOP_DIR)/final/final.def $(TOP_DIR)/final/final.v" \
+	    env $(TOP_ENV) $(REPAIR_ENV) CLOCK_TREE_BUILT=1 FILL_CELLS="$(FILL_CELLS)" $(BLOCK_CLOCK_ENV) sh -c \
+	    'env INPUT_DB=$(CURDIR)/$(TOP_DIR)/4_cts.odb $(PNR_RUN) flow/route.tcl && \
+	     env INPUT_DB=$(CURDIR)/$(TOP_DIR)/final/final.odb $(PNR_RUN) flow/trim_block_clocks.tcl'
 	@grep -E "^figure:" $(STAMPS)/route-top.log
 
 gds-top: route-top gds-slice
@@ -241,6 +249,19 @@ check-floorplan-bad: setup
 	    echo "check-floorplan-bad: FAIL the check passed a faulty floorplan"; exit 1; \
 	else grep check-floorplan $(STAMPS)/check-floorplan-bad.log; \
 	    echo "check-floorplan-bad: PASS the check failed as expected"; fi
+	@log=$(STAMPS)/check-floorplan-bad-top.log; \
+	if env CHECK_STAGE=detail CHECK_DEF=tests/cases/bad_top_floorplan.def MAX_ROUTING_LAYER=M7 \
+	        BLOCK_LEFS=$(CURDIR)/tests/cases/bad_top_slice.lef $(CHECK_FLOORPLAN) > $$log 2>&1; then \
+	    grep check-floorplan $$log; echo "check-floorplan-bad: FAIL the check passed a faulty top floorplan"; exit 1; \
+	fi; \
+	grep check-floorplan $$log; \
+	for pin in ld_valid st_ready; do \
+	    grep -q "FAIL pin $$pin at x .* is outside the middle channel" $$log || \
+	        { echo "check-floorplan-bad: FAIL the check missed $$pin outside the middle channel"; exit 1; }; \
+	done; \
+	if grep "FAIL pin \(ld_ready\|st_valid\) " $$log; then \
+	    echo "check-floorplan-bad: FAIL the check faulted a handshake pin in the middle channel"; exit 1; fi; \
+	echo "check-floorplan-bad: PASS the check found the handshakes outside the middle channel"
 
 # Constraints, macros and supplies after global placement, in both modes
 # A constraint that names nothing shows as a warning of the timer while the SDC is read.

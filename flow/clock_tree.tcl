@@ -89,6 +89,12 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
+# Bring the blocks' clock pins level, with delay buffers where sizing falls short
+if {[info exists ::env(CTS_BLOCK_LEAF_BUFFERS)]} {
+    source $::env(FLOW_DIR)/block_clocks.tcl
+    level_block_clocks 1
+}
+
 # Repair setup at the slow corner and hold at the fast one, with a margin for the levels' flat timing
 repair_design
 repair_timing -setup

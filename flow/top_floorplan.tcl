@@ -105,13 +105,15 @@ foreach bterm [$block getBTerms] {
 foreach column {0 1 2 3} {
     set left [expr {$margin + $column * $column_pitch}]
     set right [expr {$left + $slice_width}]
-    if {$column == 0} {
-        set pins [concat [dict get $column_pins 0] $stream_control]
-    } else {
-        set pins [dict get $column_pins $column]
-    }
-    set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $left $right] -pin_names $pins
+    set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $left $right] -pin_names [dict get $column_pins $column]
 }
+
+# Place the stream handshakes under the middle channel
+# ld_valid, ld_ready, st_valid and st_ready reach every bit of both streams across the whole band, so they sit at
+# the band's middle, where the farthest bit is half the band away.
+set middle_left [expr {$margin + $column_pitch + $slice_width}]
+set middle_right [expr {$margin + 2 * $column_pitch}]
+set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $middle_left $middle_right] -pin_names $stream_control
 set_io_pin_constraint -region [format "left:%.3f-%.3f" $margin $band_top] -pin_names $west
 set_io_pin_constraint -region [format "top:%.3f-%.3f" $margin [expr {$die_width - $margin}]] -pin_names $north
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096 -corner_avoidance 2

@@ -179,6 +179,7 @@ proc pin_side {bterm} {
 }
 set layer_limit [[[[ord::get_db] getTech] findLayer $top_layer] getRoutingLevel]
 set pins 0
+set handshakes {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -203,6 +204,35 @@ foreach bterm [$block getBTerms] {
     }
     if {$side ne $wanted} {
         fail "pin $name is on the $side edge, not $wanted"
+    }
+    if {$level eq "kru_top" && [regexp {^(ld|st)_(valid|ready)$} $name]} {
+        lappend handshakes $bterm
+    }
+}
+
+# Check that the stream handshakes lie under the channel between the two middle columns
+if {$level eq "kru_top"} {
+    set middle {}
+    foreach name {u_slice1 u_slice2} {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            fail "no slice $name to find the middle channel"
+        } else {
+            lappend middle [$inst getBBox]
+        }
+    }
+    if {[llength $handshakes] != 4} {
+        fail "expected four stream handshake pins on the south edge"
+    } elseif {[llength $middle] == 2} {
+        set left [[lindex $middle 0] xMax]
+        set right [[lindex $middle 1] xMin]
+        foreach bterm $handshakes {
+            set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+            if {[$box xMin] < $left || [$box xMax] > $right} {
+                fail "pin [$bterm getName] at x [um [$box xMin]] is outside the middle channel [um $left] to [um $right]"
+            }
+        }
+        puts "check-floorplan: stream handshakes checked against the middle channel, [um $left] to [um $right] um"
     }
 }
 puts "check-floorplan: $pins signal pins checked for edge and layer"
