@@ -185,6 +185,23 @@ in all. Each macro input also needs 50 ps of hold, so each input net will
 take a short chain of hold buffers, and the rows between a macro stack and its
 lane's datapath leave room for them.
 
+As built, the read path closes with room to spare. ``make read-path`` times
+every path through the macro outputs at SS on the parasitics of the slice's
+sign-off run, with the macro derated by 10% for its typical-only view. The
+figures are therefore estimates.
+
+================================================================  ==========
+Read path, slow corner (run 06 parasitics)                        ps
+================================================================  ==========
+Macro clock pin, after the slice's tree                           182
+Macro clock to ``rd_out``, 10% derate                             240
+Depth mux, two AO32x1 levels                                      143
+Arrival at the operand register                                   564
+Worst slack into an operand register (``u_bank0.operand_b``)      +789.5
+Worst slack through any macro output (slot-3 merge into           +731.8
+``u_lane0.write_word``)
+================================================================  ==========
+
 Datapath
 --------
 
@@ -467,10 +484,28 @@ flip-flops, which keeps the skew between the two clocks small, well within the
 700 ps cap.
 
 As built, the slice's own tree is shorter than planned, 141 to 195 ps at SS,
-because each lane's registers lie close to their macros. The top brings
-``clk`` to every flip-flop and macro clock pin of both levels in 358 to 468 ps
-and ``ctl_clk`` in 369 to 480 ps at SS (run 02), within the caps. The spread
-with derates is 95 to 97 ps, close to the 100 ps skew limit.
+because each lane's registers lie close to their macros.
+
+Skew is measured per domain, across both levels, at one corner at a time. The
+top's routed netlist is linked with every slice's routed netlist and
+parasitics, so that each of the 46,426 ``clk`` sinks (every flip-flop and macro
+clock pin of both levels) and each of the 82 ``ctl_clk`` sinks has its own
+arrival. The caps hold against the latest late arrival with derates. The skew
+limit is checked on the spread of the arrivals without derates, as the tree
+builds it, because timing analysis applies the 5% OCV to each path on its own.
+The spread of the latest late arrival against the earliest early one counts
+the derates twice, and it is reported beside the skew and held under 100 ps
+too, so that the skew target holds whichever way it is counted.
+
+Inside one slice that derated spread is about 85 ps at SS, so the top must
+bring the eight slice clock pins within about 15 ps of each other. The tree
+builder left them about 20 ps apart, which gave 110.2 ps (run 07). The tree
+stage therefore sizes the buffer that drives each slice's clock pin, and adds
+a delay buffer where sizing falls short, so that every pin arrives with the
+pin that is latest at its fastest buffer. The estimates of the tree stage miss
+the routed wires by up to 14 ps a pin, so a second session on the routed and
+extracted top trims the same buffers by threshold, which keeps their
+footprints and wires. The figures of the final layout are in the runs table.
 
 Resets
 ------
@@ -589,6 +624,49 @@ top's timing is checked with the slice's timing views, so these paths are timed
 from register to register across both levels, and they must close there. The minimum delays are 0 at both levels,
 and hold is repaired at the level that owns the path.
 
+Timing exceptions
+-----------------
+
+Both levels are timed in two modes, ``func`` and ``shift``, from one SDC each,
+which picks its mode from ``SIGNOFF_MODE``. The layout stages use a third
+mode, ``layout``, that leaves the test controls free so that hold repair also
+covers the shift paths. No exception covers a path between two registers of the
+functional logic. The endpoint counts come from the sign-off run's record of
+what each exception covers, and ``make exceptions`` lists the endpoints by unit.
+
+======  ============================================  ========================================  ===============
+Mode    Command                                       Reason                                    Endpoints
+======  ============================================  ========================================  ===============
+func    ``set_case_analysis 0`` on ``scan_en`` and    each mode times only its own paths        none removed
+        ``test_mode`` (both levels)                   through the scan muxes, reset bypasses    from a path
+                                                      and clock gates
+shift   ``set_case_analysis 1`` on ``scan_en`` and    the same                                  none removed
+        ``test_mode`` (both levels)                                                             from a path
+both    ``set_max_delay 1250 -ignore_clock_latency    asynchronous reset inputs, asserted at    288 (func),
+        -from {rst_n ctl_rst_n}`` (top)               once and released through the             303 (shift)
+                                                      synchronizers, get a one-cycle bound
+                                                      from the pin
+both    ``set_false_path -hold -from {rst_n           the same, with no hold check, because     288 (func),
+        ctl_rst_n}`` (top)                            assertion is asynchronous                 303 (shift)
+layout  ``set_false_path -from {scan_en test_mode}``  no path starts at the free test controls  layout stages
+        (both levels)                                 in this mode, since both sign-off modes   only
+                                                      hold them constant
+======  ============================================  ========================================  ===============
+
+The generated clock ``ctl_clk`` is defined on the divider's clock-gate output,
+an inner pin, in both modes. Every path that the reset exceptions cover starts
+at ``rst_n`` or ``ctl_rst_n``. The reset reaches the clear pins of the four
+synchronizer flip-flops and three port-gate flip-flops, their data pins, and
+through their clear arcs the registers that the synchronized resets and the
+port gates drive. ``make exceptions``, which follows the clear arcs into every
+such register, finds 726 endpoints in each mode: the nine gated ready and
+valid outputs, 531 store-band registers behind the gated ``st_valid``, 87 in
+the return queue, 37 in the AXI4-Lite block, 32 status registers, 18 in the
+load band, and the synchronizers, port gates and command unit. The sign-off
+run records 288 and 303 endpoints for each of the two reset exceptions, fewer
+than the full trace. The difference has not been traced, and the sign-off
+figure is the one recorded in the runs.
+
 Floorplan
 ---------
 
@@ -706,16 +784,21 @@ Edge       Ports                                                          Pins
 =========  =============================================================  =======
 South      ``ld_data`` and ``st_data`` under their column (column ``c``:   1,028
            bits [64c+63:64c] and [64c+319:64c+256]), and ``ld_valid``,
-           ``ld_ready``, ``st_valid``, ``st_ready`` at the middle
+           ``ld_ready``, ``st_valid``, ``st_ready`` under the channel
+           between columns 1 and 2
 West       ``cmd_``, ``ret_``, ``clk``, ``rst_n``, beside the band         134
 North      ``s_axil_``, ``ctl_rst_n``, ``ctl_clk_en``, ``test_mode``,      142
            ``scan_en``, ``scan_in``, ``scan_out``
 =========  =============================================================  =======
 
-The command unit lies at the west end of the band, beside the ``cmd_`` and
-``ret_`` pins. The top row's nets leave its pins into the row gap and cross the
-bottom-row slice on M7 to the band. The north ports reach the band on M7 over
-both rows.
+The four stream handshakes lie under the channel between columns 1 and 2.
+``ld_valid`` and ``st_ready`` enable every bit of the load and store port
+registers, and ``ld_ready`` and ``st_valid`` come from the buffers' counts,
+whose registers serve all four columns, so the middle of the band is where the
+farthest bit is nearest, half the band (about 265 um) away. The command unit
+lies at the west end of the band, beside the ``cmd_`` and ``ret_`` pins. The top
+row's nets leave its pins into the row gap and cross the bottom-row slice on M7
+to the band. The north ports reach the band on M7 over both rows.
 
 Power
 -----

@@ -67,3 +67,24 @@ check-insertion-bad:
 	if grep "^clock-insertion: FAIL" $$log | grep -v "insertion at SS reaches\|skew at SS is"; then \
 	    echo "check-insertion-bad: FAIL the check failed for a reason other than the cap"; exit 1; fi; \
 	echo "check-insertion-bad: PASS the check failed on the tightened caps"
+
+# Endpoints that the top's reset exceptions cover, in each sign-off mode
+.PHONY: exceptions
+exceptions:
+	@mkdir -p $(FLAT_DIR); status=0; \
+	for mode in func shift; do \
+	    log=$(FLAT_DIR)/exceptions_$$mode.log; \
+	    env PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(CURDIR)/$(TOP_DIR)/final/final.v DESIGN_NAME=kru_top \
+	        BLOCK_LIBS=$(CURDIR)/$(SLICE_DIR)/views/kru_slice_slow.lib SDC_FILE=$(CURDIR)/constraints/kru_top.sdc \
+	        SIGNOFF_MODE=$$mode KRU_NO_DRIVER=1 $(PNR_RUN) scripts/exceptions.tcl > $$log 2>&1 || status=1; \
+	    grep "^exceptions:" $$log || { tail -n 20 $$log; status=1; }; \
+	done; exit $$status
+
+# Slow-corner timing of the slice's SRAM read paths, on the sign-off run's parasitics
+.PHONY: read-path
+read-path:
+	@mkdir -p $(FLAT_DIR); log=$(FLAT_DIR)/read_path.log; \
+	env PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(CURDIR)/$(SLICE_DIR)/final/final.v SDC_FILE=$(CURDIR)/constraints/kru_slice.sdc \
+	    SPEF_FILE=$(CURDIR)/$(BUILD_DIR)/signoff/kru_slice/parasitics/SS.spef SIGNOFF_MODE=func \
+	    $(PNR_RUN) scripts/read_path.tcl > $$log 2>&1; status=$$?; \
+	grep "^read-path:" $$log || tail -n 20 $$log; exit $$status
