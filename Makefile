@@ -243,6 +243,7 @@ check-floorplan: check-floorplan-slice check-floorplan-top
 
 # The check must fail on a floorplan with faults
 check-floorplan-bad: setup
+	@mkdir -p $(STAMPS)
 	@if env CHECK_STAGE=detail CHECK_DEF=tests/cases/bad_slice_floorplan.def MAX_ROUTING_LAYER=M6 $(CHECK_FLOORPLAN) \
 	        > $(STAMPS)/check-floorplan-bad.log 2>&1; then \
 	    grep check-floorplan $(STAMPS)/check-floorplan-bad.log; \
@@ -340,26 +341,23 @@ check-function:
 	if [ $$slice -ne 0 ] || [ $$top -ne 0 ]; then echo "check-function: FAIL"; exit 1; fi; \
 	echo "check-function: PASS"
 
-# Sign-off of both levels from a clean build, slice first, then the project's own checks on the layouts
-# Each run keeps the default output folder, build/signoff/NAME.
-# A failing level does not stop the others, and the target fails at the end. The sub-make stands on a line of its
-# own, because make runs such a line even under -n, and the sign-off runs must not start then.
+# Sign-off of both levels from a clean build, slice first, then every project check on the final layouts
+# Each run keeps the default output folder, build/signoff/NAME, and its log, exit status and run time in the stamps
+# folder, from which the checks' summary takes the level's line. A failing level does not stop the others, and the
+# summary fails at the end. The sub-make stands on a line of its own, because make runs such a line even under -n,
+# and the sign-off runs must not start then.
 signoff: gds-slice abstract-slice gds-top
-	@status=0; \
-	signoff run signoff/kru_slice.toml -j $(THREADS) || status=1; \
-	signoff run signoff/kru_top.toml -j $(THREADS) || status=1; \
-	echo $$status > $(STAMPS)/signoff.status
-	@$(MAKE) --no-print-directory check-layouts && exit $$(cat $(STAMPS)/signoff.status)
+	@mkdir -p $(STAMPS); \
+	for level in kru_slice kru_top; do \
+	    log=$(STAMPS)/signoff_$$level.log; rm -f $$log $$log.exit $$log.time; start=$$(date +%s); \
+	    { signoff run signoff/$$level.toml -j $(THREADS); echo $$? > $$log.exit; } 2>&1 | tee $$log; \
+	    echo $$(( $$(date +%s) - start )) > $$log.time; \
+	done
+	@$(MAKE) --no-print-directory signoff-checks SIGNOFF_LEVELS="kru_slice kru_top"
 
-# Threshold mix of the routed netlists, withdrawn macros and the floorplan rules on the routed layouts
+# Every project check on the final layouts, after the flow
 check-layouts: gds-slice gds-top
-	@$(PYTHON) scripts/count_cells.py $(SLICE_DIR)/final/final.v --label "kru_slice routed" --max-slvt-pct $(SLVT_MAX_PCT) \
-	    $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIB))
-	@$(PYTHON) scripts/count_cells.py $(TOP_DIR)/final/final.v --label "kru_top routed" --max-slvt-pct $(SLVT_MAX_PCT) \
-	    $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIB))
-	@$(PYTHON) scripts/check_macros.py $(SLICE_DIR)/final/final.v $(TOP_DIR)/final/final.v
-	$(call check_floorplan,check-floorplan-slice-final,detail,$(SLICE_DIR)/final/final.def,M6)
-	$(call check_floorplan,check-floorplan-top-final,detail,$(TOP_DIR)/final/final.def,M7,BLOCK_LEFS=$(CURDIR)/$(SLICE_DIR)/views/kru_slice.lef SCAN_EXCLUDE='*first_stage* *second_stage*')
+	@$(MAKE) --no-print-directory signoff-checks
 
 # Continuous integration
 ci: check-model check-function ci-flow equiv-slice early
@@ -383,3 +381,6 @@ include scripts/checks.mk
 # Flat timing, insertion delay and hand-off views
 include scripts/flat.mk
 include scripts/views.mk
+
+# Every project check on the final layouts
+include scripts/signoff.mk

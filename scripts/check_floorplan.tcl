@@ -266,7 +266,7 @@ proc next_in_chain {net chain {depth 0}} {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         set output ""
-        if {$pin eq "A" && [regexp {^(BUF|INV|HB)} $master]} {
+        if {$pin eq "A" && [regexp {^(BUF|INV|HB|CKINV)} $master]} {
             set output [[$inst findITerm Y] getNet]
         } elseif {$pin eq "D" && [string match DLL* $master]} {
             set output [[$inst findITerm Q] getNet]

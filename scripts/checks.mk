@@ -1,24 +1,30 @@
 # Scan and reset checks
 
 # These targets read the layout's outputs and the platform copy, and never rebuild them.
+# The scan shift runs on the routed netlists and DEFs, whose chains hold the tree, hold and repair buffers.
 CHECKS_DIR = $(BUILD_DIR)/checks
-SCAN_SLICE_NETLIST ?= $(SLICE_DIR)/3_2_detail_place.v
-SCAN_SLICE_DEF ?= $(SLICE_DIR)/3_2_detail_place.def
-SCAN_TOP_NETLIST ?= $(TOP_DIR)/3_2_detail_place.v
-SCAN_TOP_DEF ?= $(TOP_DIR)/3_2_detail_place.def
+SCAN_SLICE_NETLIST ?= $(SLICE_DIR)/final/final.v
+SCAN_SLICE_DEF ?= $(SLICE_DIR)/final/final.def
+SCAN_TOP_NETLIST ?= $(TOP_DIR)/final/final.v
+SCAN_TOP_DEF ?= $(TOP_DIR)/final/final.def
+SCAN_LEVELS ?= slice top
 CHECK_RUN = $(PYTHON) scripts/scan_shift.py
 SCAN_INPUTS = --slice-netlist $(SCAN_SLICE_NETLIST) --slice-def $(SCAN_SLICE_DEF) \
               --top-netlist $(SCAN_TOP_NETLIST) --top-def $(SCAN_TOP_DEF) --liberty-dir $(LIB_DIR) \
               --ram-model models/fakeram7_128x64.v --simulate '$(SIM_FILES_RUN)'
 RESET_INPUTS = --design designs/kru_top.json --ram-model models/fakeram7_128x64.v --simulate '$(SIM_FILES_RUN)'
+RESET_ROUTED_INPUTS = --slice-netlist $(SCAN_SLICE_NETLIST) --top-netlist $(SCAN_TOP_NETLIST) --liberty-dir $(LIB_DIR) \
+                      --ram-model models/fakeram7_128x64.v --simulate '$(SIM_FILES_RUN)'
 
-.PHONY: check-scan check-scan-bad check-reset-x check-reset-x-bad
+.PHONY: check-scan check-scan-bad check-reset-x check-reset-x-bad check-reset-x-routed check-reset-x-routed-bad
 
 # Shift patterns through every chain of the slice alone and of the top with its slices
 check-scan:
-	@status=0; \
-	$(CHECK_RUN) shift --level slice $(SCAN_INPUTS) --work $(CHECKS_DIR)/scan || status=1; \
-	$(CHECK_RUN) shift --level top $(SCAN_INPUTS) --work $(CHECKS_DIR)/scan || status=1; \
+	@[ -n "$(strip $(SCAN_LEVELS))" ] || { echo "scan-shift: FAIL no level in SCAN_LEVELS"; exit 1; }; \
+	status=0; \
+	for level in $(SCAN_LEVELS); do \
+	    $(CHECK_RUN) shift --level $$level $(SCAN_INPUTS) --work $(CHECKS_DIR)/scan || status=1; \
+	done; \
 	exit $$status
 
 # The check must find two swapped scan connections in a copy of the netlist
@@ -49,3 +55,21 @@ check-reset-x-bad:
 	    grep "^reset-x: problem:" $$log | grep -qv "simulation found unknown control outputs"; then \
 	    echo "check-reset-x-bad: FAIL the check failed for a reason other than the missing reset"; exit 1; fi; \
 	echo "check-reset-x-bad: PASS the simulation found the unknown outputs"
+
+# The same sequences on the routed netlists of both levels, without the scan outputs
+check-reset-x-routed:
+	@$(CHECK_RUN) reset $(RESET_ROUTED_INPUTS) --scenario both --scenario core --scenario control \
+	    --work $(CHECKS_DIR)/reset_x_routed
+
+# The check must find the control domain unknown once a copy of the top netlist never sees ctl_rst_n
+# The control port then also stays open while the bench holds ctl_rst_n low, which the check reports as well.
+check-reset-x-routed-bad:
+	@mkdir -p $(CHECKS_DIR); log=$(CHECKS_DIR)/check-reset-x-routed-bad.log; \
+	$(CHECK_RUN) reset $(RESET_ROUTED_INPUTS) --scenario both --break-reset --work $(CHECKS_DIR)/reset_x_routed_bad \
+	    > $$log 2>&1; status=$$?; \
+	cat $$log; \
+	if [ $$status -eq 0 ]; then echo "check-reset-x-routed-bad: FAIL the check passed a netlist without control reset"; exit 1; fi; \
+	if ! grep -q "^reset-x: problem: simulation found unknown control outputs" $$log || \
+	    grep "^reset-x: problem:" $$log | grep -qv "simulation found \(unknown control outputs\|a port open in reset\)"; then \
+	    echo "check-reset-x-routed-bad: FAIL the check failed for a reason other than the missing reset"; exit 1; fi; \
+	echo "check-reset-x-routed-bad: PASS the simulation found the unknown outputs"

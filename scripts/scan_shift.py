@@ -18,6 +18,7 @@ FLAVOR_VT = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
 BLOCK_MASTER = "kru_slice"
 RAM_MASTER = "fakeram7_128x64"
 HAND_CLOCK_GATE = "ICGx1_ASAP7_75t_L"
+PHYSICAL_CELL = re.compile(r"(FILLER|TAPCELL|DECAP|ANTENNA|DIODE)")
 MAX_CYCLES = 8192
 PREFIX = {"shift": "scan-shift", "reset": "reset-x"}
 prefix = "scan-shift"
@@ -236,7 +237,7 @@ def chain_step(master, pin):
         return "Q", 0, "latch"
     if re.match(r"(BUF|HB)", master) and pin == "A":
         return "Y", 0, "buffer"
-    if master.startswith("INV") and pin == "A":
+    if re.match(r"(INV|CKINVDC)", master) and pin == "A":
         return "Y", 1, "inverter"
     if master == BLOCK_MASTER:
         match = re.fullmatch(r"scan_in\[(\d+)\]", pin)
@@ -246,19 +247,19 @@ def chain_step(master, pin):
 
 
 def next_element(design, net):
-    """Follow buffers and inverters from a net to the one chain element that it feeds"""
+    """Follow buffers and inverters from a net to the one chain element that it feeds, counting those passed"""
     found = []
-    pending = [(net, 0)]
+    pending = [(net, 0, 0)]
     seen = set()
     while pending:
-        current, parity = pending.pop()
+        current, parity, passed = pending.pop()
         if current in seen:
             continue
         seen.add(current)
         for inst, pin in design.sinks.get(current, []):
             if inst == "PIN":
                 if pin.startswith("scan_out["):
-                    found.append(("port", pin, parity))
+                    found.append(("port", pin, parity, passed))
                 continue
             step = chain_step(design.masters.get(inst, ""), pin)
             if step is None:
@@ -267,9 +268,9 @@ def next_element(design, net):
             if kind in ("buffer", "inverter"):
                 out_net = design.pins[inst].get(output)
                 if out_net is not None:
-                    pending.append((out_net, parity ^ inversion))
+                    pending.append((out_net, parity ^ inversion, passed + 1))
             else:
-                found.append((inst, pin, parity))
+                found.append((inst, pin, parity, passed))
     return found
 
 
@@ -282,6 +283,7 @@ def trace_chains(design, chains, block_chains=None):
         net = design.port_nets.get(f"scan_in[{chain}]", f"scan_in[{chain}]")
         flops = []
         latches = 0
+        buffers = 0
         parity = 0
         length = 0
         end = None
@@ -289,10 +291,11 @@ def trace_chains(design, chains, block_chains=None):
             found = next_element(design, net)
             if len(found) != 1:
                 problems.append(f"chain {chain}: net {net} feeds {len(found)} chain elements "
-                                f"({', '.join(f'{inst}/{pin}' for inst, pin, _ in found[:4])}) after {length} flip-flops")
+                                f"({', '.join(f'{inst}/{pin}' for inst, pin, _, _ in found[:4])}) after {length} flip-flops")
                 break
-            inst, pin, inversion = found[0]
+            inst, pin, inversion, passed = found[0]
             parity ^= inversion
+            buffers += passed
             if inst == "port":
                 end = pin
                 break
@@ -317,6 +320,7 @@ def trace_chains(design, chains, block_chains=None):
                 block = block_chains[index]
                 length += block["length"]
                 parity ^= block["parity"]
+                buffers += block["buffers"]
                 flops.append(f"{inst}/chain{index}")
             net = design.pins[inst].get(output)
             if net is None:
@@ -327,7 +331,7 @@ def trace_chains(design, chains, block_chains=None):
         elif end != f"scan_out[{chain}]":
             problems.append(f"chain {chain}: ends at {end}")
         results.append({"chain": chain, "length": length, "parity": parity, "latches": latches,
-                        "flops": flops, "end": end})
+                        "buffers": buffers, "flops": flops, "end": end})
     scan_flops = {inst for inst, master in design.masters.items() if master.startswith("SDFH")}
     missing = scan_flops - used
     if missing:
@@ -499,7 +503,7 @@ def cell_model(cell):
     return "\n".join(lines) + "\n"
 
 
-def write_cell_models(used, physical, liberty_dir, output):
+def write_cell_models(used, pins_by_master, liberty_dir, output):
     by_vt = {}
     for master in used:
         match = re.search(r"_ASAP7_75t_(\w+)$", master)
@@ -515,9 +519,11 @@ def write_cell_models(used, physical, liberty_dir, output):
                 raise CheckError(f"no {group} {vt} library in {liberty_dir}")
             found.update(parse_liberty(os.path.join(liberty_dir, candidates[-1]), masters))
 
-    # Cells without a Liberty view must be physical only, with nothing connected
+    # Cells without a Liberty view must be fill, tap, decap or antenna cells
+    # Such a cell's connected pins, an antenna diode's for one, become inputs, so that it loads a net but never
+    # drives it.
     empty = sorted(set(used) - set(found))
-    missing = [master for master in empty if master not in physical]
+    missing = [master for master in empty if not PHYSICAL_CELL.match(master)]
     if missing:
         raise CheckError(f"no Liberty cell for {', '.join(missing)}")
     with open(output, "w") as handle:
@@ -527,8 +533,24 @@ def write_cell_models(used, physical, liberty_dir, output):
             if model:
                 handle.write(model)
         for name in empty:
-            handle.write(f"module {name};\nendmodule\n")
-    say(f"wrote {len(found)} cell models and {len(empty)} physical-only cells to {output}")
+            pins = sorted(pins_by_master.get(name, ()))
+            ports = f" ({', '.join(f'input {pin}' for pin in pins)})" if pins else ""
+            handle.write(f"module {name}{ports};\nendmodule\n")
+    connected = [name for name in empty if pins_by_master.get(name)]
+    say(f"wrote {len(found)} cell models and {len(empty)} physical cells to {output}"
+        f"{', connected as loads: ' + ', '.join(connected) if connected else ''}")
+
+
+def write_netlist_cells(designs, liberty_dir, output):
+    """Cell models for every master of the netlists but the slice and the macro"""
+    used = set()
+    pins_by_master = {}
+    for design in designs:
+        for inst, master in design.masters.items():
+            if master not in (BLOCK_MASTER, RAM_MASTER):
+                used.add(master)
+                pins_by_master.setdefault(master, set()).update(design.pins.get(inst, {}))
+    write_cell_models(used, pins_by_master, liberty_dir, output)
 
 
 # Broken netlist for the negative test
@@ -668,11 +690,11 @@ def measure(patterns, outputs, chains, cycles):
 def check_level(args, level):
     problems = []
 
-    # Read the block's netlist and its placed DEF
+    # Read the block's netlist and its DEF
     say(f"reading the slice netlist {args.slice_netlist} and DEF {args.slice_def}")
     slice_design, slice_text = read_netlist(args.slice_netlist, BLOCK_MASTER)
-    slice_placed = read_def(args.slice_def)
-    slice_expected, trouble = trace_chains(slice_placed, 4)
+    slice_layout = read_def(args.slice_def)
+    slice_expected, trouble = trace_chains(slice_layout, 4)
     problems += [f"slice DEF: {text}" for text in trouble]
     slice_traced, trouble = trace_chains(slice_design, 4)
     problems += [f"slice netlist: {text}" for text in trouble]
@@ -686,8 +708,8 @@ def check_level(args, level):
     if level == "top":
         say(f"reading the top netlist {args.top_netlist} and DEF {args.top_def}")
         top_design, top_text = read_netlist(args.top_netlist, "kru_top")
-        top_placed = read_def(args.top_def)
-        expected, trouble = trace_chains(top_placed, 16, slice_expected)
+        top_layout = read_def(args.top_def)
+        expected, trouble = trace_chains(top_layout, 16, slice_expected)
         problems += [f"top DEF: {text}" for text in trouble]
         traced, trouble = trace_chains(top_design, 16, slice_traced)
         problems += [f"top netlist: {text}" for text in trouble]
@@ -701,14 +723,16 @@ def check_level(args, level):
         name = "slice" if design is slice_design else "top"
         say(f"{name}: {len(plain)} flip-flops without scan{': ' + ', '.join(plain) if plain else ''}")
 
-    # Compare the netlist's chains with the placed database's
-    for placed, netlist in zip(expected, traced):
-        if (placed["length"], placed["parity"], placed["flops"]) != \
-                (netlist["length"], netlist["parity"], netlist["flops"]):
-            problems.append(f"chain {placed['chain']}: netlist ({netlist['length']} flip-flops) "
-                            f"differs from the DEF ({placed['length']})")
-        say(f"{level} chain {placed['chain']}: {placed['length']} flip-flops, {placed['latches']} lockup latches, "
-            f"{'inverting' if placed['parity'] else 'not inverting'} (from the DEF)")
+    # Compare the netlist's chains with the DEF's
+    for layout, netlist in zip(expected, traced):
+        if (layout["length"], layout["parity"], layout["buffers"], layout["flops"]) != \
+                (netlist["length"], netlist["parity"], netlist["buffers"], netlist["flops"]):
+            problems.append(f"chain {layout['chain']}: netlist ({netlist['length']} flip-flops, "
+                            f"{netlist['buffers']} buffers and inverters) differs from the DEF "
+                            f"({layout['length']}, {layout['buffers']})")
+        say(f"{level} chain {layout['chain']}: {layout['length']} flip-flops, {layout['latches']} lockup latches, "
+            f"{layout['buffers']} buffers and inverters, "
+            f"{'inverting' if layout['parity'] else 'not inverting'} (from the DEF)")
 
     # Break one connection for the negative test
     netlist_files = {name: path for name, (path, _) in texts.items()}
@@ -719,13 +743,8 @@ def check_level(args, level):
             handle.write(broken)
 
     # Write cell models for every master in the netlists
-    used = set()
-    connected = set()
-    for design in designs:
-        used.update(master for master in design.masters.values() if master not in (BLOCK_MASTER, RAM_MASTER))
-        connected.update(design.masters[inst] for inst in design.pins)
     cell_file = os.path.join(args.work, "cells.v")
-    write_cell_models(used, used - connected, args.liberty_dir, cell_file)
+    write_netlist_cells(designs, args.liberty_dir, cell_file)
 
     # Shift the patterns through every chain
     files = [cell_file, os.path.join(args.bench_dir, f"{HAND_CLOCK_GATE}.v"), args.ram_model, netlist_files["slice"]]
@@ -736,6 +755,7 @@ def check_level(args, level):
         if not os.path.isfile(name):
             raise CheckError(f"missing file {name}")
     measured = run_simulation(args, level, chains, files, expected)
+    shifted = 0
     for want, got in zip(expected, measured):
         verdict = "ok"
         if got["length"] is None and got["follows"] is not None:
@@ -748,20 +768,51 @@ def check_level(args, level):
             verdict = "MISMATCH: the output was known before the pattern reached it"
         if verdict != "ok":
             problems.append(f"simulation found chain {want['chain']} broken")
+        else:
+            shifted += 1
         if got["length"] is None:
             say(f"{level} chain {want['chain']}: {verdict}")
         else:
             say(f"{level} chain {want['chain']}: simulated length {got['length']}, "
                 f"{'inverting' if got['parity'] else 'not inverting'}: {verdict}")
+    say(f"{level}: {chains} chains, {sum(item['length'] for item in expected)} flip-flops, "
+        f"{sum(item['latches'] for item in expected)} lockup latches, "
+        f"{sum(item['buffers'] for item in expected)} buffers and inverters, {shifted} of {chains} shifted as traced")
     return problems
 
 
 # Reset from an unknown start
 
+def routed_sources(args):
+    """Cell models and the routed netlists of both levels, the top's control reset tied off for the negative test"""
+    say(f"reading the slice netlist {args.slice_netlist} and the top netlist {args.top_netlist}")
+    slice_design, _ = read_netlist(args.slice_netlist, BLOCK_MASTER)
+    top_design, top_text = read_netlist(args.top_netlist, "kru_top")
+    top_file = args.top_netlist
+    if args.break_reset:
+        top_text, count = re.subn(r"\(\s*ctl_rst_n\s*\)", "(1'b1)", top_text)
+        if count == 0:
+            raise CheckError(f"{args.top_netlist} connects no cell to ctl_rst_n")
+        top_file = os.path.join(args.work, "top_no_control_reset.v")
+        with open(top_file, "w") as handle:
+            handle.write(top_text)
+        say(f"broken netlist: tied {count} cell inputs on ctl_rst_n high in {top_file}")
+    cell_file = os.path.join(args.work, "cells.v")
+    write_netlist_cells([slice_design, top_design], args.liberty_dir, cell_file)
+    return [cell_file, args.slice_netlist, top_file]
+
+
 def check_reset(args):
     problems = []
-    with open_text(args.design) as handle:
-        sources = json.load(handle)["files"]
+    if args.top_netlist:
+        if not (args.slice_netlist and args.liberty_dir) or args.patch:
+            raise CheckError("the routed netlists need --slice-netlist and --liberty-dir, and take no patch")
+        sources = routed_sources(args)
+    else:
+        if not args.design or args.break_reset:
+            raise CheckError("the RTL needs --design, and --break-reset needs the routed netlists")
+        with open_text(args.design) as handle:
+            sources = json.load(handle)["files"]
 
     # Apply the deliberate bug to a copy of the RTL
     if args.patch:
@@ -796,8 +847,10 @@ def check_reset(args):
     with open(file_list, "w") as handle:
         handle.write("\n".join(os.path.abspath(name) for name in files) + "\n")
     for scenario in args.scenario:
-        log = os.path.join(args.work, f"{scenario}{'_patched' if args.patch else ''}.log")
+        log = os.path.join(args.work, f"{scenario}{'_patched' if args.patch or args.break_reset else ''}.log")
         command = args.simulate.format(files=file_list, top="reset_x_tb") + f" +scenario={scenario}"
+        if args.top_netlist:
+            command += " +netlist"
         say(f"simulating the {scenario} reset sequence, log {log}")
         started = time.time()
         status = run_logged(command, log, args.timeout)
@@ -834,10 +887,15 @@ def main():
     shift.add_argument("--top-def")
     shift.add_argument("--liberty-dir", required=True)
     shift.add_argument("--break-chain", action="store_true", help="swap two scan connections in a copy of the netlist")
-    reset = commands.add_parser("reset", help="simulate the RTL's reset sequences from an unknown start")
-    reset.add_argument("--design", required=True)
+    reset = commands.add_parser("reset", help="simulate the reset sequences of the RTL or the routed netlists "
+                                              "from an unknown start")
+    reset.add_argument("--design", help="file list of the RTL")
     reset.add_argument("--scenario", action="append", choices=["both", "core", "control"], required=True)
     reset.add_argument("--patch", help="deliberate bug to apply to a copy of the RTL")
+    reset.add_argument("--slice-netlist")
+    reset.add_argument("--top-netlist", help="simulate the routed netlists in place of the RTL")
+    reset.add_argument("--liberty-dir")
+    reset.add_argument("--break-reset", action="store_true", help="tie the control reset high in a copy of the top netlist")
     for command in (shift, reset):
         command.add_argument("--ram-model", required=True)
         command.add_argument("--bench-dir", default="tests/scan")
@@ -851,6 +909,8 @@ def main():
     started = time.time()
     os.makedirs(args.work, exist_ok=True)
     name = args.level if args.command == "shift" else ", ".join(args.scenario)
+    if args.command == "reset" and args.top_netlist:
+        name += " on the routed netlists"
     try:
         if args.command == "reset":
             problems = check_reset(args)
