@@ -698,6 +698,65 @@ def short_dots():
     return case
 
 
+def keep_overflow():
+    case = Case("keep_overflow", 108)
+    case.load(X, [MAX_FINITE] * FULL)
+    case.load(R, [MAX_FINITE] * FULL)
+    case.load(P, [MAX_FINITE | NEGATIVE_ZERO] * kru.BEAT_ELEMENTS)
+
+    # Reach exactly 2^21 full-scale terms, which still sum exactly
+    chain = kru.CHAIN_LIMIT // FULL
+    case.dot(X, R, FULL)
+    for _ in range(chain - 2):
+        case.dot(X, R, FULL, keep=True)
+    case.dot(X, R, FULL, keep=True, raw=True)
+    case.dot(X, R, 4097, keep=True, raw=True)
+
+    # Pass the limit by one term, so the sum wraps past 2^575 and back
+    case.dot(X, R, 1, keep=True, raw=True)
+    case.dot(X, R, 0, keep=True)
+    case.dot(X, P, 1, keep=True, raw=True)
+    case.dot(X, P, 0, keep=True)
+    case.dot(X, R, 16, keep=True, raw=True)
+
+    # Start a new chain
+    case.dot(X, R, 16, raw=True)
+    case.dot(X, R, 16, keep=True)
+    return case
+
+
+def keep_flags():
+    case = Case("keep_flags", 109)
+    case.load_narrow(X, FULL)
+    case.load_narrow(R, FULL)
+    case.load(Q, [ONE] * FULL)
+    specials = [QUIET_NAN, POSITIVE_INFINITY, NEGATIVE_INFINITY]
+
+    # Carry one special product of each slice and lane into a keep DOT, across other commands
+    for position in range(2 * 8):
+        values = [ONE] * kru.BEAT_ELEMENTS
+        values[position] = specials[position % 3]
+        case.load(P, values)
+        case.dot(P, Q, kru.BEAT_ELEMENTS)
+        if position % 4 == 1:
+            case.axpy(X, R, TWO, kru.BEAT_ELEMENTS)
+        if position % 4 == 2:
+            case.store(X, kru.BEAT_ELEMENTS)
+        if position % 4 == 3:
+            case.dot(X, R, 4097, keep=True)
+        case.dot(X, R, kru.BEAT_ELEMENTS, keep=True, raw=position % 2 == 1)
+
+    # Put the special in the last frame of a full DOT
+    for position in (14, 15):
+        values = [ONE] * FULL
+        values[FULL - kru.BEAT_ELEMENTS + position] = specials[position % 3]
+        case.load(P, values)
+        case.dot(P, Q, FULL)
+        case.dot(X, R, 64, keep=True, raw=True)
+        case.dot(X, R, 64)
+    return case
+
+
 class RandomMix:
     """Random legal and illegal commands, with lengths biased to the edges."""
 
@@ -818,7 +877,8 @@ def random_mix_2():
     return RandomMix("random_2", 202, 150, 1900, 9000).build()
 
 
-BUILDERS = [workload, lengths, partial_load, hazards, specials, illegal, short_dots, random_mix_1, random_mix_2]
+BUILDERS = [workload, lengths, partial_load, hazards, specials, illegal, short_dots, keep_overflow, keep_flags,
+            random_mix_1, random_mix_2]
 
 
 def main():

@@ -73,3 +73,28 @@ check-reset-x-routed-bad:
 	    grep "^reset-x: problem:" $$log | grep -qv "simulation found \(unknown control outputs\|a port open in reset\)"; then \
 	    echo "check-reset-x-routed-bad: FAIL the check failed for a reason other than the missing reset"; exit 1; fi; \
 	echo "check-reset-x-routed-bad: PASS the simulation found the unknown outputs"
+
+# A second SRAM read cycle must fail the testbench's one-beat STORE measurement and print a figure of 2
+# The patch adds one register to the bank's read data and one to the store control that waits for it, in a copy of
+# the RTL. The testbench is built with Verilator, as the sign-off's bench check builds it.
+SRAM_BAD_DIR = $(CHECKS_DIR)/sram_read_bad
+SRAM_BAD_THREADS ?= 4
+DESIGN_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/kru_top.json'))['files']))")
+
+.PHONY: check-sram-read-bad
+check-sram-read-bad:
+	@echo "check-sram-read-bad: RTL copy with tests/cases/sram_read_extra_register.patch in $(SRAM_BAD_DIR)"
+	@rm -rf $(SRAM_BAD_DIR) && mkdir -p $(SRAM_BAD_DIR) && cp -r rtl $(SRAM_BAD_DIR)/rtl
+	@cd $(SRAM_BAD_DIR) && patch -s -p1 < $(CURDIR)/tests/cases/sram_read_extra_register.patch
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(SRAM_BAD_THREADS) \
+	    --Mdir $(SRAM_BAD_DIR)/obj --top-module kru_top_tb -o bench -Itb \
+	    models/fakeram7_128x64.v tests/scan/ICGx1_ASAP7_75t_L.v $(addprefix $(SRAM_BAD_DIR)/,$(DESIGN_RTL)) \
+	    tb/kru_tb_pkg.sv tb/kru_top_tb.sv > $(SRAM_BAD_DIR)/build.log 2>&1 || \
+	    { tail -n 20 $(SRAM_BAD_DIR)/build.log; echo "check-sram-read-bad: FAIL the testbench did not build"; exit 1; }
+	@log=$(SRAM_BAD_DIR)/workload.log; \
+	if $(SRAM_BAD_DIR)/obj/bench +test=workload +period_ns=1.25 > $$log 2>&1; then \
+	    echo "check-sram-read-bad: FAIL the testbench passed a second read cycle"; exit 1; fi; \
+	grep -E "one-beat STORE|^FIGURE sram_read_cycles|^BENCH" $$log | head -n 6; \
+	grep -q "^FIGURE sram_read_cycles 2$$" $$log || \
+	    { echo "check-sram-read-bad: FAIL the testbench did not measure two read cycles"; exit 1; }; \
+	echo "check-sram-read-bad: PASS the testbench failed and measured two read cycles"
