@@ -1,17 +1,32 @@
 # Hand-off views
 
-.PHONY: views
+.PHONY: views views-write views-check views-bad
 
-# Hand-off views of both levels
-# The top's timing views are written as the slice's are, one corner a session from constraints without port
-# drivers. The slice's views are taken as the slice stage wrote them.
+# Hand-off views of both levels from the routed layouts
+# The writing and checking targets only read the layouts' outputs, and views runs the flow before them.
 VIEWS_DIR = $(BUILD_DIR)/views
+VIEWS_BAD_DIR = $(BUILD_DIR)/views_bad
 VIEW_SCRIPT ?= flow/abstract.tcl
+MODE_SDC_SCRIPT := scripts/write_mode_sdc.tcl
+VIEW_MODES := func shift
+
+views: gds-slice abstract-slice gds-top
+	@$(MAKE) --no-print-directory views-write
+	@$(MAKE) --no-print-directory views-check
+
+# Top timing views, one corner a session, from constraints without port drivers
+# The slice's LEF and timing views are the ones that the top was built and signed off against, so they are copied
+# from the slice stage and never written again here.
 TOP_VIEW_ENV = $(TOP_ENV) NUM_CORES=$(FLAT_THREADS) INPUT_DB=$(CURDIR)/$(TOP_DIR)/final/final.odb \
                SPEF_FILE=$(CURDIR)/$(TOP_DIR)/final/final.spef KRU_NO_DRIVER=1 CLOCK_TREE_BUILT=1 \
                VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR)/kru_top
 
-views: gds-slice abstract-slice gds-top
+# Constraints of each mode, as sign-off reads them, from a session in that mode
+# The session holds both repair corners, as the routing stage did, so that the port budgets take the same
+# reference register as the layout's own constraints.
+MODE_SDC_ENV = NUM_CORES=$(FLAT_THREADS) LIB_CORNERS="SS FF" CLOCK_TREE_BUILT=1
+
+views-write:
 	@mkdir -p $(VIEWS_DIR)/kru_slice $(VIEWS_DIR)/kru_top
 	@for pair in $(VIEW_CORNERS); do \
 	    $(STAGE) views-top-$${pair%%:*} $(STAMPS) "$(TOP_DIR)/final/final.odb $(TOP_DIR)/final/final.spef \
@@ -19,32 +34,107 @@ views: gds-slice abstract-slice gds-top
 	        "$(VIEWS_DIR)/kru_top/kru_top_$${pair%%:*}.lib $(VIEWS_DIR)/kru_top/kru_top.lef" \
 	        env $(TOP_VIEW_ENV) LIB_CORNER=$${pair#*:} VIEW_NAME=$${pair%%:*} $(PNR_RUN) $(VIEW_SCRIPT) || exit 1; \
 	done
+	@for mode in $(VIEW_MODES); do \
+	    $(STAGE) views-sdc-slice-$$mode $(STAMPS) "$(SLICE_DIR)/final/final.odb constraints/kru_slice.sdc flow/load.tcl \
+	        $(MODE_SDC_SCRIPT)" "$(VIEWS_DIR)/kru_slice/kru_slice_$$mode.sdc" \
+	        env $(SLICE_ENV) $(MODE_SDC_ENV) INPUT_DB=$(CURDIR)/$(SLICE_DIR)/final/final.odb SIGNOFF_MODE=$$mode \
+	        VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR)/kru_slice $(PNR_RUN) $(MODE_SDC_SCRIPT) || exit 1; \
+	    $(STAGE) views-sdc-top-$$mode $(STAMPS) "$(TOP_DIR)/final/final.odb $(SLICE_DIR)/views constraints/kru_top.sdc \
+	        flow/load.tcl $(MODE_SDC_SCRIPT)" "$(VIEWS_DIR)/kru_top/kru_top_$$mode.sdc" \
+	        env $(TOP_ENV) $(MODE_SDC_ENV) INPUT_DB=$(CURDIR)/$(TOP_DIR)/final/final.odb SIGNOFF_MODE=$$mode \
+	        VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR)/kru_top $(PNR_RUN) $(MODE_SDC_SCRIPT) || exit 1; \
+	done
+
+# Copy the layouts, netlists and parasitics, and the slice's own views
+# The layout mode's constraints of earlier view folders go, because no mode of sign-off uses them.
 	@for name in kru_slice kru_top; do \
 	    from=$(BUILD_DIR)/$$name/final; to=$(VIEWS_DIR)/$$name; \
+	    rm -f $$to/$$name.sdc; \
 	    cp $$from/final.gds $$to/$$name.gds && cp $$from/final.v $$to/$$name.v && \
-	    cp $$from/final.spef $$to/$$name.spef && cp $$from/final.sdc $$to/$$name.sdc || exit 1; \
+	    cp $$from/final.spef $$to/$$name.spef || exit 1; \
 	done
 	@cp $(SLICE_DIR)/views/kru_slice.lef $(SLICE_DIR)/views/kru_slice_slow.lib $(SLICE_DIR)/views/kru_slice_fast.lib \
 	    $(SLICE_DIR)/views/kru_slice_typical.lib $(VIEWS_DIR)/kru_slice/
 	@cp $(SLICE_DIR)/final/final.v $(VIEWS_DIR)/kru_top/kru_slice.v
 	@cp $(SLICE_DIR)/final/final.spef $(VIEWS_DIR)/kru_top/kru_slice.spef
-# Check that every view is there and that each Liberty view names its own cell and corner
-	@status=0; \
-	for name in kru_slice kru_top; do \
-	    for file in $$name.gds $$name.lef $$name.v $$name.spef $$name.sdc $${name}_slow.lib $${name}_fast.lib $${name}_typical.lib; do \
-	        path=$(VIEWS_DIR)/$$name/$$file; \
-	        if [ -s $$path ]; then echo "views: $$path $$(wc -c < $$path) bytes"; \
-	        else echo "views: FAIL $$path is missing or empty"; status=1; fi; \
-	    done; \
-	    for pair in slow:0.63 fast:0.77 typical:0.70; do \
-	        lib=$(VIEWS_DIR)/$$name/$${name}_$${pair%%:*}.lib; \
-	        grep -q "^library ($${name}_$${pair%%:*})" $$lib && grep -q "cell (\"$$name\")" $$lib && \
-	            grep -q "nom_voltage : $${pair#*:};" $$lib || { echo "views: FAIL $$lib is not the $${pair%%:*} view of $$name"; status=1; }; \
-	    done; \
-	    grep -q "^MACRO $$name$$" $(VIEWS_DIR)/$$name/$$name.lef || { echo "views: FAIL $$name.lef has no macro $$name"; status=1; }; \
+	@echo "views-write: views of both levels in $(VIEWS_DIR)"
+
+# Every view present and of its own level, corner and mode
+views-check:
+	@$(PYTHON) scripts/check_views.py $(VIEWS_DIR)
+
+# The check must fail on shift constraints that are the functional ones, on port drivers that name the slow
+# library and on a missing slice LEF
+# The bad folder links the good files, and each changed file is removed before it is written, so that the good
+# folder stays as it is.
+views-bad: views-write
+	@rm -rf $(VIEWS_BAD_DIR) && mkdir -p $(VIEWS_BAD_DIR) && cp -al $(VIEWS_DIR)/. $(VIEWS_BAD_DIR)/
+	@rm -f $(VIEWS_BAD_DIR)/kru_top/kru_top_shift.sdc $(VIEWS_BAD_DIR)/kru_slice/kru_slice.lef \
+	    $(VIEWS_BAD_DIR)/kru_slice/kru_slice_func.sdc
+	@cp $(VIEWS_DIR)/kru_top/kru_top_func.sdc $(VIEWS_BAD_DIR)/kru_top/kru_top_shift.sdc
+	@sed 's/^set_driving_cell /set_driving_cell -library asap7sc7p5t_INVBUF_LVT_SS_nldm_220122 /' \
+	    $(VIEWS_DIR)/kru_slice/kru_slice_func.sdc > $(VIEWS_BAD_DIR)/kru_slice/kru_slice_func.sdc
+	@log=$(VIEWS_BAD_DIR)/check.log; \
+	if $(PYTHON) scripts/check_views.py $(VIEWS_BAD_DIR) > $$log 2>&1; then \
+	    cat $$log; echo "views-bad: FAIL the check passed a bad view folder"; exit 1; fi; \
+	grep "views: FAIL" $$log; \
+	grep -q "FAIL $(VIEWS_BAD_DIR)/kru_top/kru_top_shift.sdc clock clk has period 1250 ps, not 10000 ps" $$log || \
+	    { echo "views-bad: FAIL the check did not find the functional clock in the shift constraints"; exit 1; }; \
+	grep -q "FAIL $(VIEWS_BAD_DIR)/kru_slice/kru_slice.lef is missing" $$log || \
+	    { echo "views-bad: FAIL the check did not find the missing slice LEF"; exit 1; }; \
+	grep -q "FAIL $(VIEWS_BAD_DIR)/kru_slice/kru_slice_func.sdc: .* port drivers name a library" $$log || \
+	    { echo "views-bad: FAIL the check did not find the drivers that name a library"; exit 1; }; \
+	echo "views-bad: PASS the check failed as expected"
+
+# Chip-level reading of the top's views at the slow and fast corners
+# Your registers stand at the unit's mean clock arrival, which the flat insertion check of the same corner measured.
+READ_VIEWS_DIR = $(BUILD_DIR)/read_views
+READ_VIEWS_CORNERS := slow:SS fast:FF
+define read_views_session
+insertion=$(FLAT_DIR)/check_insertion_$(2).log; \
+core=$$(sed -n "s/^clock-insertion: clk_$(2)_mean_ps //p" $$insertion 2>/dev/null); \
+control=$$(sed -n "s/^clock-insertion: ctl_clk_$(2)_mean_ps //p" $$insertion 2>/dev/null); \
+if [ -z "$$core" ] || [ -z "$$control" ]; then \
+    echo "read-views: FAIL no mean clock arrival at $(2) in $$insertion, run check-insertion first"; exit 1; fi; \
+env VIEWS_DIR=$(CURDIR)/$(3) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$(1) WORK_DIR=$(CURDIR)/$(READ_VIEWS_DIR) \
+    CORE_LATENCY_PS=$$core CONTROL_LATENCY_PS=$$control $(OPENROAD) -exit -no_init scripts/read_views.tcl > $(4) 2>&1; \
+session=$$?; grep "^read-views:" $(4) || tail -n 20 $(4)
+endef
+
+.PHONY: read-views read-views-bad
+
+read-views: views-write
+	@mkdir -p $(READ_VIEWS_DIR); status=0; \
+	for pair in $(READ_VIEWS_CORNERS); do \
+	    corner=$${pair%%:*}; log=$(READ_VIEWS_DIR)/read_views_$$corner.log; \
+	    $(call read_views_session,$$corner,$${pair#*:},$(VIEWS_DIR)/kru_top,$$log); \
+	    [ $$session -eq 0 ] && grep -q "^read-views: $$corner: PASS$$" $$log || status=1; \
 	done; \
-	for file in kru_slice.v kru_slice.spef; do \
-	    [ -s $(VIEWS_DIR)/kru_top/$$file ] || { echo "views: FAIL kru_top/$$file is missing"; status=1; }; \
+	if [ $$status -ne 0 ]; then echo "read-views: FAIL"; exit 1; fi; \
+	echo "read-views: PASS"
+
+# The reading must fail on an abstract whose clock pin has moved to the north edge
+# The bad folder links the good views and holds its own copy of the LEF.
+read-views-bad: views-write
+	@bad=$(READ_VIEWS_DIR)/bad/kru_top; rm -rf $$bad && mkdir -p $$bad && cp -al $(VIEWS_DIR)/kru_top/. $$bad/ && \
+	rm -f $$bad/kru_top.lef && \
+	sed '/^  PIN clk$$/,/^  END clk$$/s/RECT .*/RECT  100 263.436 100.024 263.52 ;/' $(VIEWS_DIR)/kru_top/kru_top.lef > $$bad/kru_top.lef
+	@log=$(READ_VIEWS_DIR)/read_views_bad.log; \
+	$(call read_views_session,slow,SS,$(READ_VIEWS_DIR)/bad/kru_top,$$log); \
+	if [ $$session -eq 0 ]; then echo "read-views-bad: FAIL the reading passed a clock pin on the north edge"; exit 1; fi; \
+	grep -q "^read-views: DIFFERS pins: clock and core reset, 2 pins on the north west edge" $$log || \
+	    { echo "read-views-bad: FAIL the reading did not find the moved clock pin"; exit 1; }; \
+	echo "read-views-bad: PASS the reading failed as expected"
+
+# Port margins of the routed top against its own constraints, with and without derates, beside the reading
+.PHONY: port-margins
+port-margins:
+	@mkdir -p $(READ_VIEWS_DIR); status=0; \
+	for corner in SS FF; do \
+	    log=$(READ_VIEWS_DIR)/port_margins_$$corner.log; \
+	    env $(TOP_ENV) NUM_CORES=$(FLAT_THREADS) LIB_CORNER=$$corner INPUT_DB=$(CURDIR)/$(TOP_DIR)/final/final.odb \
+	        SPEF_FILE=$(CURDIR)/$(TOP_DIR)/final/final.spef CLOCK_TREE_BUILT=1 SIGNOFF_MODE=func \
+	        $(PNR_RUN) scripts/port_margins.tcl > $$log 2>&1 || { tail -n 20 $$log; status=1; }; \
+	    grep "^port-margins:" $$log || status=1; \
 	done; \
-	if [ $$status -ne 0 ]; then echo "views: FAIL"; exit 1; fi; \
-	echo "views: PASS"
+	if [ $$status -ne 0 ]; then echo "port-margins: FAIL"; exit 1; fi
