@@ -6,7 +6,7 @@ PYTHON_EXE ?= python3
 OPENROAD ?= openroad
 
 BUILD_DIR ?= build
-PLATFORM_DIR := $(CURDIR)/build/platform/asap7
+PLATFORM_DIR := $(CURDIR)/$(BUILD_DIR)/platform/asap7
 STAMPS := $(BUILD_DIR)/stamps
 STAGE := sh scripts/stage.sh
 
@@ -54,7 +54,7 @@ PNR_ENV = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(THREA
 SLICE_ENV = $(PNR_ENV) DESIGN_NAME=kru_slice SDC_FILE=$(CURDIR)/constraints/kru_slice.sdc RESULTS_DIR=$(CURDIR)/$(SLICE_DIR) \
             MAX_ROUTING_LAYER=M6 SCAN_CHAINS=4
 TOP_ENV = $(PNR_ENV) DESIGN_NAME=kru_top SDC_FILE=$(CURDIR)/constraints/kru_top.sdc RESULTS_DIR=$(CURDIR)/$(TOP_DIR) \
-          MAX_ROUTING_LAYER=M7 SCAN_CHAINS=16 SCAN_BLOCK_CHAINS=2 SCAN_DIVIDED_GATE='u_clock_divider*' \
+          GPL_SKIP_SOFT_BLOCKAGES=1 MAX_ROUTING_LAYER=M7 SCAN_CHAINS=16 SCAN_BLOCK_CHAINS=2 SCAN_DIVIDED_GATE='u_clock_divider*' \
           SCAN_EXCLUDE='*first_stage* *second_stage*' \
           BLOCK_LEFS=$(CURDIR)/$(SLICE_DIR)/views/kru_slice.lef BLOCK_LIBS=$(CURDIR)/$(SLICE_DIR)/views/kru_slice_%s.lib
 
@@ -262,7 +262,11 @@ check-floorplan-bad: setup
 	done; \
 	if grep "FAIL pin \(ld_ready\|st_valid\) " $$log; then \
 	    echo "check-floorplan-bad: FAIL the check faulted a handshake pin in the middle channel"; exit 1; fi; \
-	echo "check-floorplan-bad: PASS the check found the handshakes outside the middle channel"
+	grep -q "FAIL u_axil_regs.flag_held (DFFHQNx1_ASAP7_75t_L) lies above the band" $$log || \
+	    { echo "check-floorplan-bad: FAIL the check missed the flip-flop in the row gap"; exit 1; }; \
+	if grep -q "FAIL channel_repeater" $$log; then \
+	    echo "check-floorplan-bad: FAIL the check faulted a buffer in the row gap"; exit 1; fi; \
+	echo "check-floorplan-bad: PASS the check found the handshakes outside the middle channel and the flip-flop in the row gap"
 
 # Constraints, macros and supplies after global placement, in both modes
 # A constraint that names nothing shows as a warning of the timer while the SDC is read.

@@ -69,7 +69,9 @@ proc block_segment {block chain count previous clock} {
     set previous [odb::dbNet_create $block "scan_lockup_slice_${chain}_q"]
     [$latch findITerm Q] connect $previous
     set box [$slice getBBox]
-    $latch setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - 2000}]
+    set lowest [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+        expr {[[$inst getMaster] isBlock] ? [[$inst getBBox] yMin] : [continue]}}]]
+    $latch setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {$lowest - 3000}]
     $latch setPlacementStatus PLACED
     incr latches
     for {set part 0} {$part < $count} {incr part} {

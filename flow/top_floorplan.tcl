@@ -67,6 +67,8 @@ foreach inst $slices {
 puts "floorplan: channels [format %.3f [expr {$column_pitch - $slice_width}]] um between columns, [format %.3f [expr {$row_pitch - $slice_height}]] um between rows"
 
 # Keep standard cells off the slices, and let only buffers into the channels
+# The channels and the row gap take a soft blockage, which repair and the clock tree may fill with buffers and
+# inverters. Global placement runs without the rows under it, so that the top's logic is placed in the band.
 set halo $::env(MACRO_HALO)
 set core [$block getCoreArea]
 set pad [expr {round($halo * $dbu)}]

@@ -167,6 +167,33 @@ foreach inst $macros {
     }
 }
 
+# Check that the channels and the row gap of the top hold only buffers, inverters and tie cells
+# Tie cells stand beside the pins that they hold constant, slice inputs and constant ports among them.
+if {$level eq "kru_top" && [llength $macros]} {
+    set band_top [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] yMin}]]
+    set outside 0
+    set repeaters 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+        set box [$inst getBBox]
+        if {([$box yMin] + [$box yMax]) / 2 < $band_top} continue
+        if {[regexp {^(BUF|INV|HB|CKINV|TIE)} $master]} {
+            incr repeaters
+        } else {
+            incr outside
+            if {$outside <= 40} {
+                fail "[$inst getName] ($master) lies above the band, at y [um [$box yMin]]"
+            }
+        }
+    }
+    if {$outside > 40} {
+        fail "[expr {$outside - 40}] more cells other than buffers, inverters and tie cells lie above the band"
+    }
+    puts "check-floorplan: [um $band_top] um band top, $repeaters buffers, inverters and tie cells and $outside other cells\
+          above it"
+}
+
 # Check the pin sides and layers
 proc pin_side {bterm} {
     global die

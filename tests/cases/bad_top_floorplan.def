@@ -1,4 +1,4 @@
-# Top floorplan with the stream handshakes away from the middle channel
+# Top floorplan with the stream handshakes away from the middle channel and logic in the row gap
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -6,7 +6,7 @@ DESIGN kru_top ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 531360 263520 ) ;
 ROW ROW_0 asap7sc7p5t 2160 2160 N DO 9800 BY 1 STEP 54 0 ;
-COMPONENTS 8 ;
+COMPONENTS 10 ;
     - u_slice0 kru_slice + FIXED ( 2160 25920 ) N ;
     - u_slice1 kru_slice + FIXED ( 136512 25920 ) N ;
     - u_slice2 kru_slice + FIXED ( 270864 25920 ) N ;
@@ -15,6 +15,8 @@ COMPONENTS 8 ;
     - u_slice5 kru_slice + FIXED ( 136512 149040 ) N ;
     - u_slice6 kru_slice + FIXED ( 270864 149040 ) N ;
     - u_slice7 kru_slice + FIXED ( 405216 149040 ) N ;
+    - u_axil_regs.flag_held DFFHQNx1_ASAP7_75t_L + PLACED ( 266328 140400 ) N ;
+    - channel_repeater BUFx4_ASAP7_75t_L + PLACED ( 266328 141480 ) N ;
 END COMPONENTS
 PINS 4 ;
     - ld_valid + NET ld_valid + DIRECTION INPUT + USE SIGNAL
