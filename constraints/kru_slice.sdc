@@ -22,18 +22,20 @@ set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # Test controls
-# Hold the scan enable low in the functional mode, because shift paths belong to the shift mode only.
-# Hold it high in the shift mode, so that only the chains and the clock gates' test enable are timed there.
+# Hold both low in the functional mode, so that it times no path through the scan muxes, reset bypasses and clock
+# gates. The shift mode holds test_mode high and times scan_en as an input, so that its change between shift and
+# capture reaches every scan enable within the shift clock.
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
 } elseif {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
 } elseif {$mode eq "layout"} {
     # The layout mode leaves both free, so that hold repair after the clock tree also covers the shift paths of
-    # the chains. No path starts at them in this mode, because both modes above hold them constant.
-    set_false_path -from [get_ports {scan_en test_mode}]
+    # the chains and the scan enable. Their setup belongs to the shift mode's 10 ns, and test_mode never changes
+    # while the unit is clocked.
+    set_false_path -setup -from [get_ports scan_en]
+    set_false_path -from [get_ports test_mode]
 }
 
 # Port loads and drivers
@@ -63,6 +65,8 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The macro has a typical view only, so it takes 10% of derate in place of 5%
+# The macro has a typical view only, so it takes 10% of derate in place of 5%, on its setup and hold times too
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram7_128x64]

@@ -48,18 +48,20 @@ set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # Test controls
-# Hold the scan enable and test mode low in the functional mode and high in the shift mode, so that each mode
-# times only its own paths through the scan multiplexers, reset bypasses and clock gates.
+# Hold both low in the functional mode, so that it times no path through the scan muxes, reset bypasses and clock
+# gates. The shift mode holds test_mode high and times scan_en as an input, so that its change between shift and
+# capture reaches every scan enable within the shift clock.
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
 } elseif {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
 } elseif {$mode eq "layout"} {
     # The layout mode leaves both free, so that hold repair after the clock tree also covers the shift paths of
-    # the chains. No path starts at them in this mode, because both modes above hold them constant.
-    set_false_path -from [get_ports {scan_en test_mode}]
+    # the chains and the scan enable. Their setup belongs to the shift mode's 10 ns, and test_mode never changes
+    # while the unit is clocked.
+    set_false_path -setup -from [get_ports scan_en]
+    set_false_path -from [get_ports test_mode]
 }
 
 # Port loads and drivers
