@@ -106,7 +106,7 @@ foreach {name limit} $insertion_limits {
     # Report the range, the mean and the skew of the domain
     # The caps hold against the latest late arrival. The skew is the spread of the arrivals without derates, as
     # the tree builds it. The spread of the latest late arrival against the earliest early one counts the derates
-    # twice, since timing analysis already applies them on each path, and is reported beside it.
+    # twice, since timing analysis already applies them on each path, and is held to the same limit.
     set least [tcl::mathfunc::min {*}$early]
     set most [tcl::mathfunc::max {*}$late]
     set labels [lmap sink [dict get $latencies $name] {lindex $sink 0}]
@@ -125,6 +125,10 @@ foreach {name limit} $insertion_limits {
     }
     if {$skew > $skew_limit} {
         lappend insertion_problems "$name skew at $corner is [format %.1f $skew] ps, over the $skew_limit ps limit"
+    }
+    if {$derated_spread > $skew_limit} {
+        lappend insertion_problems "$name spread with derates at $corner is [format %.1f $derated_spread] ps, over the\
+                                    $skew_limit ps limit"
     }
 }
 
