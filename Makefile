@@ -350,11 +350,14 @@ check-function:
 # folder, from which the checks' summary takes the level's line. A failing level does not stop the others, and the
 # summary fails at the end. The sub-make stands on a line of its own, because make runs such a line even under -n,
 # and the sign-off runs must not start then.
+# SIGNOFF_RECORD=--record writes the run's figures into runs/signoff.csv, to be committed after a change that moves
+# them.
+SIGNOFF_RECORD ?=
 signoff: gds-slice abstract-slice gds-top
 	@mkdir -p $(STAMPS); \
 	for level in kru_slice kru_top; do \
 	    log=$(STAMPS)/signoff_$$level.log; rm -f $$log $$log.exit $$log.time; start=$$(date +%s); \
-	    { signoff run signoff/$$level.toml -j $(THREADS); echo $$? > $$log.exit; } 2>&1 | tee $$log; \
+	    { signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_RECORD); echo $$? > $$log.exit; } 2>&1 | tee $$log; \
 	    echo $$(( $$(date +%s) - start )) > $$log.time; \
 	done
 	@$(MAKE) --no-print-directory signoff-checks SIGNOFF_LEVELS="kru_slice kru_top"
