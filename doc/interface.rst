@@ -251,8 +251,10 @@ new chain. The chain counts its terms (the lengths of its DOTs). The
 accumulator has 21 bits of headroom above the largest product, so when a chain
 has more than 2^21 terms the sum is no longer guaranteed exact, and the result
 is the rounded value of the accumulator modulo ``2^576``.
-``FLAGS.DOT_OVERFLOW`` is then set, and the ``overflow`` bit is set in the raw
-flag beat of that DOT and of every later DOT of the chain. An illegal DOT
+The DOT that takes the chain past 2^21 terms sets ``FLAGS.DOT_OVERFLOW``, and
+the ``overflow`` bit is set in the raw flag beat of that DOT and of every later
+DOT of the chain. Later DOTs of the chain do not set ``FLAGS.DOT_OVERFLOW``
+again, so a flag cleared in the middle of the chain stays clear. An illegal DOT
 neither ends nor extends a chain.
 
 Scalar return
@@ -335,7 +337,7 @@ Bit    FLAGS bit         Set when
 0      ERROR             an illegal command is accepted
 1      DOT_NAN           a legal DOT's result is NaN, in either form (``nan`` set, or both infinities)
 2      DOT_INF           a legal DOT's result is an infinity, in either form
-3      DOT_OVERFLOW      a ``keep`` chain passes 2^21 terms
+3      DOT_OVERFLOW      a DOT takes its ``keep`` chain past 2^21 terms
 4      FMA_INVALID       see Vector updates
 5      FMA_OVERFLOW
 6      FMA_UNDERFLOW

@@ -221,10 +221,11 @@ class KruUnit:
             self.chain_sum += term
 
         # Count chain terms
+        # Only the DOT that takes the chain past the limit sets FLAGS, so a flag cleared later in the chain stays
+        # clear, while the raw overflow bit stays with every later DOT of the chain.
         self.chain_terms += command.length
-        if self.chain_terms > CHAIN_LIMIT:
+        if self.chain_terms > CHAIN_LIMIT and not self.chain_flags & RAW_OVERFLOW:
             self.chain_flags |= RAW_OVERFLOW
-        if self.chain_flags & RAW_OVERFLOW:
             self.flags |= FLAG_DOT_OVERFLOW
 
         # Set result flags and return the chosen form

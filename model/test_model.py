@@ -310,6 +310,11 @@ def test_chain_overflow():
     assert dot(unit, 0, 1, 1, keep=True, raw=True)[9] == kru.RAW_OVERFLOW
     assert dot(unit, 0, 1, 0, keep=True, raw=True)[9] == kru.RAW_OVERFLOW
     assert unit.flags == kru.FLAG_DOT_OVERFLOW
+
+    # Keep a cleared flag clear for the rest of the chain
+    unit.flags = 0
+    assert dot(unit, 0, 1, 16, keep=True, raw=True)[9] == kru.RAW_OVERFLOW
+    assert unit.flags == 0
     assert dot(unit, 0, 1, 1, raw=True)[9] == 0
 
 
