@@ -111,7 +111,9 @@ if {$mode eq "shift"} {
 
 # Asynchronous resets
 # Both resets are asserted asynchronously and released through two-stage synchronizers, so their paths get a bound
-# on the delay to the synchronizers in place of a setup check, and no hold check. The bound counts from the pin.
+# of one clk period in place of a setup check, and no hold check. The bound counts from the clock edge, and the
+# input delay, as for every port, from the registers' mean clock arrival, so a path from the pin has the period less
+# that arrival. The paths run on through the clear arcs of the flip-flops that the resets clear.
 set_input_delay {*}$core_outside 0 $resets
 set_max_delay 1250 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

@@ -104,10 +104,14 @@ yet, the last column says so.
        it is a channel wider than 12 um and not plain.
      - serious
      - The top's logic moves to a band at the south edge. All channels, the
-       row gap included, are plain and at most 12 um wide.
-     - ``make check-floorplan-top`` measures the channels between the slices
-       and the band's utilization. ``make ci-flow`` runs the floorplan check on
-       the slice only, so the top is not covered there yet.
+       row gap included, are plain and at most 12 um wide. Global placement
+       of the top runs without the rows under the channels, which only repair
+       and the clock tree use afterwards.
+     - The floorplan check of ``make signoff`` on the routed top measures the
+       channels and the row gap and fails on any cell above the band other
+       than a buffer, inverter or tie cell. ``check-floorplan-bad`` shows it
+       failing on a flip-flop in the row gap. ``make ci-flow`` runs the
+       floorplan check on the slice only.
    * - R9
      - The stream width per column was doubled (256 instead of 128 bits per
        stream), and the top's area was put at 2,100 um2 against about
@@ -162,9 +166,14 @@ yet, the last column says so.
        flag.
      - minor
      - Sticky overflow flag once a chain passes 2^21 terms.
-     - Covered only by the reference model's self-test, which starts a chain
-       16 terms below the limit. No testbench run passes 2^21 terms, which
-       takes 512 DOTs of 4,096 elements.
+     - ``specials``, which plays ``keep_overflow``: 512 DOTs of 4,096
+       full-scale products with ``keep`` (2^21 terms, ``FLAGS.DOT_OVERFLOW``
+       still clear), then one more term, which sets the flag and the raw
+       overflow bit and wraps the sum, an illegal DOT inside the chain, and a
+       DOT without ``keep`` that ends it, all against the model. Every run
+       checks each raw overflow bit against the testbench's count of chain
+       terms. The model's self-test also clears the flag in the middle of a
+       chain.
    * - R15
      - A sum of negative zeros only has no stated sign.
      - minor
@@ -232,3 +241,110 @@ yet, the last column says so.
      - ``workload`` and ``lengths`` at full rate against the model.
        ``workload`` requires its back-to-back returns 256 cycles apart, which
        is 16.0 elements per cycle.
+   * - R22
+     - The shift mode holds ``scan_en`` at 1, so its change between shift and
+       capture is never timed, and the slice alone misses hold on it by 32 ps
+       at FF once it is.
+     - serious
+     - The shift mode times ``scan_en`` as an input with the shift budgets,
+       and the layout mode keeps its hold checks, so that the flow repairs
+       them.
+     - ``signoff`` timing of both levels in the ``shift`` mode.
+   * - R23
+     - The hand-off constraints are the layout mode's, with a false path from
+       the test controls that no sign-off mode has, and no shift mode.
+     - serious
+     - ``make views`` writes the ``func`` and ``shift`` constraints of each
+       level from a session in that mode.
+     - ``make views`` and its check, and ``views-bad``.
+   * - R24
+     - The channels and the row gap of the routed top hold 65 flip-flops and
+       157 gates, mostly of the AXI4-Lite block, because global placement does
+       not read a soft blockage (reopens R8).
+     - serious
+     - As R8.
+     - As R8.
+   * - R25
+     - The plan holds the ``clk`` spread with derates under 100 ps, but the
+       insertion check only prints it, and it was 110 ps at SS.
+     - minor
+     - The top levels the eight slice clock pins, and the check fails on
+       the spread with derates as on the skew.
+     - ``check-insertion`` at SS and FF in ``make signoff``.
+   * - R26
+     - The macro's typical-only view gets its 10% derate on delays only, not
+       on its setup and hold times.
+     - minor
+     - Its setup and hold times are derated by 10% too.
+     - ``signoff`` timing of ``kru_slice``.
+   * - R27
+     - The reset exceptions name only their start points, so they reach
+       every register behind the cleared synchronizer and port-gate
+       flip-flops, far more endpoints than the synchronizers.
+     - minor
+     - None needed: every covered path starts at a reset pin and runs through
+       a clear arc, and none joins two registers. The plan lists the
+       endpoints by unit.
+     - ``make exceptions``, and the sign-off's record of what each exception
+       covers.
+   * - R28
+     - The Liberty views of both levels carry the 5% derates on their setup
+       and hold arcs but not on their clock-to-output arcs, so timing against
+       a view is about 15 ps optimistic at SS on outputs.
+     - minor
+     - None in the views, since the view writer leaves derates out. Timing
+       across the boundary is judged flat, with derates, and the integration
+       notes tell the chip team to derate the unit's instance.
+     - ``flat-timing`` at SS, FF and TT in ``make signoff``.
+   * - R29
+     - The specification can be read as setting ``FLAGS.DOT_OVERFLOW`` on
+       every DOT of an overflowed chain, as the model did, while the RTL sets
+       it once.
+     - minor
+     - Only the DOT that passes 2^21 terms sets it, in the specification and
+       the model.
+     - The model's self-test.
+
+Mutants that no port shows
+--------------------------
+
+The mutation check draws its mutants afresh from the RTL of each level. The
+survivors of the last draw are listed here with the reason that no sequence at
+the ports shows them, and the check that covers their function on the
+netlist. The design is unchanged by them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Mutant
+     - Why no port shows it
+     - Covered by
+   * - ``u_dot_gate.enable`` with ``~core_reset_n`` held at 1 (top), and the
+       accumulator gate's ``collect_busy`` with ``acc_valid`` held at 1
+       (slice)
+     - Each gate closes only while its blocks are idle. Every valid register
+       of the merge tree, finisher or superaccumulator is then low and every
+       data register loads only under a valid or a load, so an extra clock
+       edge reloads the values already held. Only power changes.
+     - Equivalence of the netlists with the RTL, gate enables included.
+   * - Lane 1's clock gate with its test enable's ``test_mode`` term
+       inverted or held at 1
+     - In functional operation the lane clock then runs in every cycle.
+       Outside the lane's enable, every lane register loads under an enable or
+       is a pipeline register whose valid is low, and the RTL ties
+       ``scan_out`` low. Capture in test mode with ``scan_en`` low would show
+       the inverted term, and no check drives that case.
+     - The scan shift check, with ``test_mode`` and ``scan_en`` high, for the
+       term held at 0. Capture in test mode is not checked.
+   * - Lane 1's clock-gate test enable held at 0 (slice)
+     - The test enable is 0 in functional operation, and the chains are not in
+       the RTL.
+     - The scan shift check on the routed netlists, in which lane 1's
+       flip-flops would stop shifting.
+   * - ``result_taken`` of the AXI4-Lite block with ``s_axil_rvalid`` held at 1
+     - It differs only while ``rvalid`` is high and the port gate is closed,
+       in the two or three cycles between ``ctl_rst_n`` falling and the
+       synchronized reset. The port gate holds ``s_axil_rvalid`` low then,
+       and the reset clears the read state before the port opens.
+     - ``reset_ctl``, with control resets during reads.
