@@ -34,8 +34,8 @@ reason = "the scan chains are stitched after global placement, and the slices' s
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ctl_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset inputs, asserted at once and released through the synchronizers"
+modes = ["func", "shift"]
+reason = "asynchronous reset inputs, asserted at once and released through the synchronizers; the shift mode times scan_en, so its reset paths are those of the functional mode"
 
 [[allow]]
 what = "latch"
