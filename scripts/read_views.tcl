@@ -244,7 +244,7 @@ foreach group $port_groups {
     set head "$corner: [format %-26s $label] [format %4d [llength $group_ports]] ports, budget [format %4d $budget] ps"
     if {![llength $late] && ![llength $early]} {
         if {$expected eq "no"} {
-            note "$head, no arc (both modes hold them constant)"
+            note "$head, no arc (the functional timing views hold them constant)"
         } else {
             differs "$head, no timing arc"
         }
