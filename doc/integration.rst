@@ -1,167 +1,363 @@
 Bharal-KRU integration notes
 ============================
 
-Bharal-KRU is delivered as one hardened block, ``kru_top``, with its eight
-``kru_slice`` partitions and 64 ``fakeram7_128x64`` macros inside. You place it
-as a single macro, 531.4 x 263.5 um, connect its signal ports as
-:doc:`interface` specifies, feed its supplies from bumps, and balance its clock
-with the neighboring sparse-matrix unit. The sizes and budgets below are
-derived in :doc:`plan`.
+Bharal-KRU is delivered as one hardened block, ``kru_top``, 531.36 x 263.52 um,
+with its eight ``kru_slice`` partitions and 64 ``fakeram7_128x64`` macros
+inside. You place it as a single macro, connect its ports as the interface
+specification describes, feed its supplies from bumps, and balance its clock
+with the rest of the chip. The sizes and budgets below are derived in the
+design plan.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the signed-off layout to
-``build/views/kru_top/``.
+``make views`` builds both levels where needed, writes the views of the routed
+layouts into ``build/views/kru_top/`` and ``build/views/kru_slice/``, and
+checks them. The check fails on a missing or empty file, on a timing view of
+another cell or corner, on an abstract whose macro, outline or pins differ
+from the netlist, on a GDS without the slices, and on constraints whose
+clocks, case analysis, port budgets or reset exceptions are not those of
+their mode, or whose port drivers name one corner's library.
+``make views-bad`` shows it failing on a copy whose shift constraints are the
+functional ones, whose slice drivers name the slow library and whose slice
+abstract is missing.
 
-===========  ============================================  ================================================
-View         Files                                         Note
-===========  ============================================  ================================================
-Layout       ``kru_top.gds``                               slices and macros merged in
-Abstract     ``kru_top.lef``                               pins and obstructions, M1 to M9
-Timing       ``kru_top_slow.lib``                          SS, 0.63 V, 100 C
-Timing       ``kru_top_fast.lib``                          FF, 0.77 V, 0 C
-Timing       ``kru_top_typical.lib``                       TT, 0.7 V, 25 C
-Netlist      ``kru_top.v``, ``kru_slice.v``                the top with ``u_slice0`` to ``u_slice7``
-Parasitics   ``kru_top.spef``, ``kru_slice.spef``          the slice's for each ``u_slice`` instance
-Constraints  ``kru_top.sdc``                               modes ``func`` and ``shift``
-===========  ============================================  ================================================
+===========  =========================================  =====================================================
+View         Files                                      Content
+===========  =========================================  =====================================================
+Layout       ``kru_top.gds``                            the slices merged in, the macro cell empty
+Abstract     ``kru_top.lef``                            signal pins on M4 and M5, supplies on M9,
+                                                        obstructions over the whole outline from M1 to M9
+Timing       ``kru_top_slow.lib``                       SS, 0.63 V, 100 C
+Timing       ``kru_top_fast.lib``                       FF, 0.77 V, 0 C
+Timing       ``kru_top_typical.lib``                    TT, 0.70 V, 25 C
+Netlist      ``kru_top.v``, ``kru_slice.v``             routed, the top with ``u_slice0`` to ``u_slice7``
+Parasitics   ``kru_top.spef``, ``kru_slice.spef``       routed, the slice's for each ``u_slice`` instance
+Constraints  ``kru_top_func.sdc``                       functional mode, ``clk`` at 1.25 ns
+Constraints  ``kru_top_shift.sdc``                      shift mode, ``clk`` at 10 ns
+===========  =========================================  =====================================================
 
-Each Liberty view is written in a session with its corner alone, so the fast
-view carries the fast clock-to-output and hold at your level is timed
-correctly. The macros have a typical view only, and their timing inside the
-views is derated from it, so figures that rest on the macros are estimates.
-For flat timing of the unit, read both netlists and annotate
-``kru_slice.spef`` on each slice instance.
+``build/views/kru_slice/`` holds the same views of the slice. Its abstract and
+timing views are the ones that the top was built and signed off against.
+
+Each timing view is written in a session with its corner alone, in the
+functional mode and without input drivers, so that the fast view carries the
+fast clock-to-output and no driver delay is counted into the arcs. Each
+constraint file is written by the timer in a session of its own mode, so it
+holds that mode's clocks, case analysis, budgets and exceptions as sign-off
+reads them, with propagated clocks, a BUFx4_ASAP7_75t_L driver on each input
+and 10 fF on each output. The drivers name no library, so that a session of
+any corner finds its own buffer. Its port delays count from one register of the unit
+(``-reference_pin``), the one nearest the mean clock arrival.
+
+The kit has no layout of the macro, so its cell in the GDS is empty. Merge the
+SRAM release's layout into it, or keep it as a black box, as sign-off does.
+For flat timing, read both netlists and annotate ``kru_slice.spef`` on each
+slice instance.
 
 Clocks
 ------
 
-``clk`` is the only clock input, 800 MHz. The control clock ``ctl_clk``
-(400 MHz) is made inside the unit, and the ``s_axil_`` ports belong to it. The
-output ``ctl_clk_en`` is high in the ``clk`` cycles that end on a rising edge
-of ``ctl_clk``. Drive the AXI4-Lite port from a master on ``clk`` that uses
-``ctl_clk_en`` as its clock enable, as the interface specification, section
-Clocks and resets, describes. Your paths to and from the ``s_axil_`` ports are
-then two-cycle paths of ``clk``, and their budgets below are of the 2.5 ns
-period.
-``ctl_clk_en`` keeps its phase through a reset of either domain alone.
+``clk`` is the only clock input, 800 MHz. Its pin is on the west edge, on M4
+at y = 12.59 um, between the ``cmd_`` and ``ret_`` pins. The timing views give
+its load, transition limit, minimum period and pulse widths at each corner,
+and ``make read-views`` prints them for SS and FF.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-=========================================================  ==============  ================
-Item                                                       ``clk``         ``ctl_clk``
-=========================================================  ==============  ================
-Cap, clock pin to every flip-flop and macro clock pin      600 ps          700 ps
-Skew within the domain                                     at most 100 ps  at most 100 ps
-Planned latency                                            about 550 ps    about 550 ps
-Latency at SS, mean (range), run 04                        421 (375-477)   426 (390-473)
-=========================================================  ==============  ================
+The table gives the arrival of each clock at every flip-flop and macro clock
+pin of both levels, timed flat. Minimum and maximum are the earliest early
+and latest late arrivals with the 5% derates, against the caps of 600 ps for
+``clk`` and 700 ps for ``ctl_clk``. Mean and skew are those of the arrivals
+without derates, and the skew limit is 100 ps. The spread of the latest late
+arrival against the earliest early one is held under 100 ps as well.
 
-Balance the sparse-matrix unit's clock tree to the same latency. The port
-budgets count from the mean clock arrival at the unit's registers, so your
-registers on these paths should be clocked within the skew of that arrival.
+===============  ========  ========  =========  ========  ======================
+Clock, corner    Min ps    Max ps    Mean ps    Skew ps   Spread with derates ps
+===============  ========  ========  =========  ========  ======================
+``clk``, SS      399.1     492.3     440.6      30.5      93.2
+``ctl_clk``, SS  402.8     475.3     434.5      11.5      72.5
+``clk``, FF      243.2     318.2     278.9      36.4      75.0
+``ctl_clk``, FF  252.6     297.2     273.8      7.7       44.6
+===============  ========  ========  =========  ========  ======================
+
+The figures come from run 08 (``make signoff`` from a clean checkout), which
+times the flat design on the sign-off run's parasitics of both levels. The 64
+macro clock pins lie at 406.0 to 491.2 ps at SS.
+
+The flat insertion check measures SS and FF only, so the typical corner has no
+row. Balance the registers that talk to the unit to the mean of the same
+corner, because the port budgets count from that arrival. Take the target
+from this table. The clock-tree path that the timing views give on ``clk``
+(``min_clock_tree_path``, ``max_clock_tree_path``) is only a range, counted
+from an undriven clock pin.
+
+Control clock and the AXI4-Lite master
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The control clock ``ctl_clk`` (400 MHz) is made inside the unit by a clock
+gate that passes every other ``clk`` pulse, and has no pin. The ``s_axil_``
+ports belong to it. The output ``ctl_clk_en``, a copy of the divider's phase
+register, is high in the ``clk`` cycles that end on a rising edge of
+``ctl_clk``. It is an ordinary ``clk`` output with a 0.5 ns budget.
+
+Drive the AXI4-Lite port from a master on ``clk`` that uses ``ctl_clk_en`` as
+its clock enable. It changes the ``s_axil_`` inputs and samples the
+``s_axil_`` outputs only at the end of a cycle in which ``ctl_clk_en`` is
+high, as the interface specification, section Clocks and resets, requires.
+Your paths to and from these ports are then two-cycle paths of ``clk``, and
+their budgets are of the 2.5 ns period. They count from the mean arrival of
+``ctl_clk``, which lies 6.1 ps before that of ``clk`` at SS (run 08).
+
+A reset of either domain alone never moves the phase of ``ctl_clk``. While
+both resets are low, ``ctl_clk`` follows ``clk`` and ``ctl_clk_en`` is high in
+every cycle.
 
 Resets
 ------
 
 ``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Both
 are active low and may be asserted at any time, without reference to ``clk``.
-The requirements on your reset logic are:
 
 * Hold each reset low for at least four ``clk`` cycles.
-* Keep ``clk`` running while a reset is asserted, because the unit
-  synchronizes both the assertion and the release.
+* Keep ``clk`` running while a reset is low, because the unit synchronizes
+  both the assertion and the release.
 * Release at any time. The core domain leaves reset four or five ``clk``
   cycles later, and the control domain four to seven cycles later, on a
   ``ctl_clk`` edge. The ports of each domain open on the edge on which its
   logic leaves reset.
 
-The ports of a domain close as soon as its reset input falls. The tile
-contents survive a core reset, and the effect of each reset alone is given in
-the interface specification, section Clocks and resets. Inside the unit the
-path from each reset pin to its synchronizer is bounded at 1.25 ns.
+The ready and valid outputs of a domain go low as soon as its reset input
+falls, because each is gated by a flip-flop with an asynchronous clear. No
+port therefore accepts or offers a transfer while the logic behind it is in
+reset.
+
+=============  ==================================================  =========================================
+Reset alone    Ports held low                                      Effect
+=============  ==================================================  =========================================
+``rst_n``      ``cmd_ready``, ``ld_ready``, ``st_valid``,          commands in flight and queued return
+               ``ret_valid``                                       beats are dropped, the sums and the
+                                                                   ``keep`` chain end, the tile contents are
+                                                                   kept, ``FLAGS`` and the counters read 0,
+                                                                   the AXI4-Lite port keeps answering
+``ctl_rst_n``  ``s_axil_awready``, ``s_axil_wready``,              a transaction in flight is abandoned,
+               ``s_axil_bvalid``, ``s_axil_arready``,              ``CONTROL`` returns to 0, the core
+               ``s_axil_rvalid``                                   carries on
+=============  ==================================================  =========================================
+
+The interface specification, section Clocks and resets, gives the full
+effect of each reset.
 
 Port timing
 -----------
 
 The budgets below are the time that your side of each path may take. For an
 input it runs from the clock edge to the pin, and for an output from the pin
-to your register, setup included. All minimum delays are 0. Uncertainty is
-40 ps for setup and 10 ps for hold, and derates are 5% early and late.
+to your register, setup included. All minimum delays are 0. The unit's side
+allows for 40 ps of setup and 10 ps of hold uncertainty, and for 5% derates
+early and late.
 
-========================================================================  ===========  ========  =========
-Ports                                                                     Clock        Input ns  Output ns
-========================================================================  ===========  ========  =========
-``ld_``, ``st_``                                                          ``clk``      0.68      0.625
-``cmd_``, ``ret_``                                                        ``clk``      0.5       0.5
-``s_axil_``                                                               ``ctl_clk``  1.125     1.125
-``ctl_clk_en``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``     ``clk``      0.5       0.5
-Every port in the shift mode, ``clk`` at 10 ns                            ``clk``      4.0       4.0
-========================================================================  ===========  ========  =========
+==================================================  ===========  ========  =========
+Ports                                               Clock        Input ns  Output ns
+==================================================  ===========  ========  =========
+``ld_``, ``st_``                                    ``clk``      0.68      0.625
+``cmd_``, ``ret_``                                  ``clk``      0.5       0.5
+``s_axil_``                                         ``ctl_clk``  1.125     1.125
+``scan_in``, ``scan_out``, ``ctl_clk_en``           ``clk``      0.5       0.5
+``scan_en``, ``test_mode``                          ``clk``      0.5       --
+Every port in the shift mode, ``clk`` at 10 ns      ``clk``      4.0       4.0
+==================================================  ===========  ========  =========
 
-The unit is timed with a BUFx4_ASAP7_75t_L driving each input and 10 fF on
-each output, and each output comes from a register.
+``test_mode`` is held constant in both modes, 0 in the functional one and 1
+in the shift one. ``scan_en`` is held at 0 in the functional mode and is a
+timed input of the shift mode, with the shift budget of 4.0 ns, so its change
+between shift and capture reaches every scan enable within the 10 ns shift
+clock.
+
+Exceptions to carry
+~~~~~~~~~~~~~~~~~~~
+
+===============================  ==========================  ==================================================
+Exception                        Ports                       What you set
+===============================  ==========================  ==================================================
+Two-cycle control paths          ``s_axil_*``                ``set_multicycle_path -setup 2`` and ``-hold 1``
+                                                             on the paths from and to the ports
+Asynchronous resets              ``rst_n``, ``ctl_rst_n``    ``set_false_path`` to both pins. The unit bounds
+                                                             each path from a reset pin at one ``clk`` period
+                                                             from the clock edge, with the pin's input delay
+                                                             at the mean clock arrival, and checks no hold
+Test controls                    ``scan_en``, ``test_mode``  ``set_case_analysis 0`` on both in functional
+                                                             timing, and on ``test_mode`` 1 in shift timing,
+                                                             where ``scan_en`` is timed
+Shift mode                       every port                  ``clk`` at 10 ns, budgets of 4.0 ns
+Derate of the unit's outputs     the ``kru_top`` instance    ``set_timing_derate -cell_delay`` 0.95 early and
+                                                             1.05 late on the instance, its checks left as
+                                                             they are (see Reading the views)
+===============================  ==========================  ==================================================
+
+Paths between ``clk`` and ``ctl_clk`` inside the unit are synchronous
+single-cycle paths and need no exception.
 
 Power
 -----
 
-``VDD`` and ``VSS`` are the only supplies. Their pins are the M9 straps of the
-unit's mesh on M8 and M9. Feed each rail from flip-chip bumps on a 40 um pitch
-over the whole unit. Sign-off models each bump as a strap segment under its
-pad, and a coarser pitch breaks the drop budget.
+``VDD`` and ``VSS`` are the only supplies, at 0.7 V. Their pins are the M9
+straps of the unit's mesh, 66 for each rail, 1.6 um wide and 8 um apart, with
+the two rails 4 um apart. Feed each rail from flip-chip bumps on a 40 um
+pitch over the whole unit, the two rails half a pitch apart in both
+directions, so that every 16 um pad lands on two straps of its net. The drop
+analysis of sign-off assumes exactly these bumps, with each bump feeding the
+strap segments under its pad, and a coarser pitch breaks the drop budget. The
+unit uses every metal layer up to M9, so route nothing over it.
 
-==========================================================  ==================
-Item                                                        Value
-==========================================================  ==================
-Static drop, from the bumps to any cell or macro            at most 3% per rail
-Share inside a slice                                        0.5%
-Share in the top's mesh                                     2.5%
-Macros, 64 x 2.5 mW                                         160 mW
-Planned power density under the slices                      3.2 W/mm2
-Power in the sustained workload                             see runs/
-==========================================================  ==================
+====================================================  ==============================  =========
+Item                                                  Value                           Source
+====================================================  ==============================  =========
+Power in the sustained workload, whole unit           401.7 mW                        run 08
+Power of one slice, macros included                   48.9 mW, of which 38.3 mW       run 08
+                                                      in the macros
+Current in each rail                                  574 mA
+VDD bumps, centres in the unit's frame                78, at (20 + 40i, 20 + 40j) um
+VSS bumps, centres in the unit's frame                78, at (40 + 40i, 40 + 40j) um
+Current per bump                                      about 7.4 mA
+Static drop, bumps to any cell or macro               at most 3% per rail (21 mV)     limit
+Share inside a slice, and reached                     0.5% (3.5 mV), 0.45%            run 08
+Share in the top's mesh, and reached                  2.5% (17.5 mV), 1.57% on VDD    run 08
+                                                      and 1.55% on VSS
+====================================================  ==============================  =========
 
-The unit uses all metal layers up to M9, so route nothing over it.
+Both bump indices count from 0, with ``i`` up to 12 and ``j`` up to 5. Of
+the unit's 401.7 mW, 391.0 mW are drawn inside the eight slices.
 
-Scan
-----
+Scan and test mode
+------------------
 
-With ``test_mode`` high, every flip-flop is clocked by ``clk``, and the
-chains control the synchronized resets through the synchronizers' last
-stages. With ``scan_en`` also high, the sixteen chains
-shift from ``scan_in`` to ``scan_out`` at up to 100 MHz. Both inputs must be
-0 in functional operation. Each chain starts with a share of the top's
-flip-flops and passes through two chains of one slice. Lockup latches sit at
-each crossing between the levels and between ``clk`` and ``ctl_clk``, so all
-chains shift on one clock.
+With ``test_mode`` high, the divider's gate and every clock gate are held
+open, so every flip-flop is clocked by ``clk`` and ``ctl_clk`` follows it.
+The last stage of each reset synchronizer is a scan flip-flop, so the chains
+control the synchronized resets. With ``scan_en`` also high, the sixteen
+chains shift from ``scan_in[i]`` to ``scan_out[i]`` at up to 100 MHz. Both
+inputs must be 0 in functional operation.
 
-=============  ==========  ===================  ===============================
-Chain          Slice       Slice chains         Flip-flops (scan shift check)
-=============  ==========  ===================  ===============================
-0              0           0, 1                 2,901
-1              0           2, 3                 2,903
-2              1           0, 1                 2,901
-3              1           2, 3                 2,903
-4              2           0, 1                 2,901
-5              2           2, 3                 2,903
-6              3           0, 1                 2,901
-7              3           2, 3                 2,903
-8              4           0, 1                 2,901
-9              4           2, 3                 2,903
-10             5           0, 1                 2,901
-11             5           2, 3                 2,903
-12             6           0, 1                 2,901
-13             6           2, 3                 2,903
-14             7           0, 1                 2,901
-15             7           2, 3                 2,903
-=============  ==========  ===================  ===============================
+Chain ``i`` runs through a sixteenth of the top's flip-flops and then through
+chains ``2(i & 1)`` and ``2(i & 1) + 1`` of slice ``i >> 1``. A lockup latch
+(DLLx1) sits wherever a chain crosses between the two levels or from ``clk``
+to ``ctl_clk`` flip-flops, so that every chain shifts on one clock without a
+hold race at the crossing. The scan flip-flop has only an inverted output, so
+some chains invert. The first two stages of each reset synchronizer and the
+port gates, ten flip-flops in all, are on no chain.
+
+The scan shift check traces and shifts every chain of the routed netlists
+(run 08). Each top chain holds 2,901 to 2,903 flip-flops, 22 lockup latches in
+all, and the buffers and inverters that the tree and hold repair put on it.
+
+=======  ============  =====================  ==============
+Chains   Flip-flops    Lockup latches         Output
+=======  ============  =====================  ==============
+0, 1     2,901, 2,903  1 each                 inverted
+2, 3     2,902 each    1 and 2                as shifted in
+4, 5     2,901, 2,903  2 and 1                inverted
+6, 7     2,902 each    1 each                 as shifted in
+8, 9     2,901, 2,903  2 each                 inverted
+10       2,902         2                      as shifted in
+11       2,903         2                      inverted
+12, 13   2,901, 2,903  1 each                 inverted
+14       2,902         1                      as shifted in
+15       2,903         1                      inverted
+=======  ============  =====================  ==============
+
+Estimates
+---------
+
+The macro has a typical timing view only, and the slice's constraints derate
+its arcs by 10% in place of 5% at every corner. The following figures rest on
+it and are therefore estimates:
+
+* the read path from each macro into its operand register and the hold on
+  the macro inputs, inside every slice, and the minimum period of the slow
+  and fast views, which covers those paths,
+* the clock loads of the 64 macro clock pins in the insertion table,
+* the macros' share of the power.
+
+No port arc of the views passes through a macro, because every port of the
+unit meets a register of the top.
+
+Reading the views
+-----------------
+
+``make read-views`` reads ``kru_top.lef`` and the slow and fast timing views
+in OpenROAD around the unit alone, as you would. It wraps the unit in a
+design with one port for each pin, propagates ``clk`` from the unit's pin,
+puts your registers on virtual clocks at the mean arrival of the insertion
+table, and gives each port group its budget, with BUFx4 drivers and 10 fF
+loads. It fails if a pin lies on another edge than the floorplan's, if a
+group misses its budget, or if an arc is missing. ``make read-views-bad``
+shows it failing on an abstract whose clock pin has moved to the north edge.
+``make port-margins`` times the same groups on the routed layout against the
+unit's own constraints, with and without the derates.
+
+================================  =======  =====  ======  ===============================
+Pins                              Edge     Layer  Count   Along the edge (um)
+================================  =======  =====  ======  ===============================
+``ld_``, ``st_``                  south    M5     1,028   4.43 to 528.78
+``cmd_``, ``ret_``                west     M4     132     2.22 to 23.72
+``clk``, ``rst_n``                west     M4     2       12.59 and 23.34
+``s_axil_``                       north    M5     106     120.11 to 529.16
+``scan_``, ``test_mode``          north    M5     34      2.22 to 525.90
+``ctl_clk_en``, ``ctl_rst_n``     north    M5     2       176.75 and 216.49
+================================  =======  =====  ======  ===============================
+
+Every pin lies on the edge that the floorplan gives its group, and both
+supplies are on M9. The four stream handshakes (``ld_valid``, ``ld_ready``,
+``st_valid``, ``st_ready``) lie at x = 260.46 to 270.54 um, under the channel
+between slice columns 1 and 2, because they reach every bit of both streams.
+
+The margins below are those of ``make read-views`` on the layout of run 08,
+with your registers at the mean arrival that the flow's own extraction gives
+(428.3 ps for ``clk`` at SS and 269.1 ps at FF).
+
+=======================================  ========  ===============  ===============
+Ports                                    Budget    Setup margin     Hold margin
+                                         ps        SS ps            FF ps
+=======================================  ========  ===============  ===============
+``ld_data``, ``ld_valid``, ``st_ready``  680       +60.4            +59.9
+``st_data``, ``st_valid``, ``ld_ready``  625       +210.7           +6.6
+``cmd_data``, ``cmd_valid``              500       +443.6           +64.1
+``cmd_ready``                            500       +371.9           +74.2
+``ret_ready``                            500       +198.3           +81.6
+``ret_data``, ``ret_valid``              500       +347.7           +61.8
+``s_axil_`` inputs                       1,125     +687.3           +104.5
+``s_axil_`` outputs                      1,125     +797.1           +132.4
+``ctl_clk_en``                           500       +255.1           +164.1
+``scan_in``, ``scan_out``                500       +144.6           +78.5
+=======================================  ========  ===============  ===============
+
+The reading shows the following, which you must allow for.
+
+* The setup and hold checks of the timing views carry the unit's 5% derates,
+  but their clock-to-output arcs carry none, so the outputs read about 5%
+  earlier on the late side and later on the early side than the unit's own
+  timing gives. Derate the cell delays of the instance as the exceptions
+  table says. With that, every group meets its budget at SS and FF. The
+  slice's views, which the top was timed against, were written the same way.
+  The paths across the slice boundary are therefore judged by the flat timing
+  of both levels (``make flat-timing``), which applies the derates on every
+  path. On the final layout the worst path across the boundary has +45.4 ps
+  of setup at SS and +35.8 ps of hold at FF (run 08).
+* Time the unit with a propagated clock. With an ideal clock, OpenSTA takes
+  the unit's registers to the clock pin by the view's least clock-tree path,
+  which is not the mean arrival that the budgets count from.
+* ``scan_en`` and ``test_mode`` have no arcs, and the reset pins have a setup
+  arc and no hold arc.
+* The timing views are of the functional mode only. Time the shift mode with
+  ``kru_top_shift.sdc``, flat from the netlists and parasitics.
+* The fast view's clock-to-output lies well below the slow view's, so no
+  corner was mixed into another when the views were written.
 
 SRAM release
 ------------
 
-The unit is built on the SRAM release that withdraws the 256-word single-port
-macros. It instantiates only ``fakeram7_128x64``, 64 times, and no withdrawn
-256-word macro. A project script reads the netlists of both levels, reports
-the number of tile macros, and fails on any withdrawn macro.
+The unit is built on the SRAM release that withdraws the 256-word
+single-port macros. It instantiates only ``fakeram7_128x64``, 64 times, and a
+project script fails on any netlist that holds a withdrawn macro.

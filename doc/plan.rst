@@ -191,14 +191,14 @@ sign-off run, with the macro derated by 10% for its typical-only view. The
 figures are therefore estimates.
 
 ================================================================  ==========
-Read path, slow corner (run 06 parasitics)                        ps
+Read path, slow corner (run 08 parasitics)                        ps
 ================================================================  ==========
-Macro clock pin, after the slice's tree                           182
+Macro clock pin, after the slice's tree                           176
 Macro clock to ``rd_out``, 10% derate                             240
-Depth mux, two AO32x1 levels                                      143
-Arrival at the operand register                                   564
-Worst slack into an operand register (``u_bank0.operand_b``)      +789.5
-Worst slack through any macro output (slot-3 merge into           +731.8
+Depth mux, two AO32x1 levels                                      140
+Arrival at the operand register                                   556
+Worst slack into an operand register (``u_bank0.operand_b``)      +786.4
+Worst slack through any macro output (slot-3 merge into           +736.5
 ``u_lane0.write_word``)
 ================================================================  ==========
 
@@ -385,6 +385,28 @@ Reserve                            17
 Worst bound in the testbench       36
 =================================  ==================
 
+Testbench measurements
+~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench prints four figures, which the sign-off's bench check reads
+from the workload run on the RTL and holds to the specification's goals. The
+values below are those of run 08, and every run since the testbench gained
+each figure has printed the same.
+
+=======================  ========  ==========  ==============================================================
+Figure                   Measured  Goal        Counted from and to
+=======================  ========  ==========  ==============================================================
+``tile_elements``        4,096     4,096 min   LOADs of all four vectors at 4,096 elements, each STOREd back
+                                               and compared
+``sram_read_cycles``     1         1 max       a one-beat STORE on an idle unit, command handshake to
+                                               ``st_valid``, 11 cycles less the ten other stages of the
+                                               interface specification's table
+``dot_latency_cycles``   36        48 max      the bound on the last element read to the first return beat,
+                                               the worst over the runs of DOTs
+``elements_per_cycle``   16.0      16 min      back-to-back DOTs of 4,096 elements, from the spacing of
+                                               their returns (256 cycles each)
+=======================  ========  ==========  ==============================================================
+
 Streams
 -------
 
@@ -505,7 +527,9 @@ a delay buffer where sizing falls short, so that every pin arrives with the
 pin that is latest at its fastest buffer. The estimates of the tree stage miss
 the routed wires by up to 14 ps a pin, so a second session on the routed and
 extracted top trims the same buffers by threshold, which keeps their
-footprints and wires. The figures of the final layout are in the runs table.
+footprints and wires. On the final layout the eight pins lie within 12.4 ps
+after the trim, and ``clk`` spreads 93.2 ps with derates at SS and 75.0 ps at
+FF, with 30.5 ps and 36.4 ps of skew (run 08).
 
 Resets
 ------
@@ -637,35 +661,37 @@ what each exception covers, and ``make exceptions`` lists the endpoints by unit.
 ======  ============================================  ========================================  ===============
 Mode    Command                                       Reason                                    Endpoints
 ======  ============================================  ========================================  ===============
-func    ``set_case_analysis 0`` on ``scan_en`` and    each mode times only its own paths        none removed
+func    ``set_case_analysis 0`` on ``scan_en`` and    the functional mode times no path         none removed
         ``test_mode`` (both levels)                   through the scan muxes, reset bypasses    from a path
                                                       and clock gates
-shift   ``set_case_analysis 1`` on ``scan_en`` and    the same                                  none removed
-        ``test_mode`` (both levels)                                                             from a path
-both    ``set_max_delay 1250 -ignore_clock_latency    asynchronous reset inputs, asserted at    288 (func),
-        -from {rst_n ctl_rst_n}`` (top)               once and released through the             303 (shift)
+shift   ``set_case_analysis 1`` on ``test_mode``      test mode holds every clock gate and the  none removed
+        (both levels)                                 divider open, and ``scan_en`` stays a     from a path
+                                                      timed input
+both    ``set_max_delay 1250 -ignore_clock_latency    asynchronous reset inputs, asserted at    8 in each mode
+        -from {rst_n ctl_rst_n}`` (top)               once and released through the
                                                       synchronizers, get a one-cycle bound
-                                                      from the pin
-both    ``set_false_path -hold -from {rst_n           the same, with no hold check, because     288 (func),
-        ctl_rst_n}`` (top)                            assertion is asynchronous                 303 (shift)
-layout  ``set_false_path -from {scan_en test_mode}``  no path starts at the free test controls  layout stages
-        (both levels)                                 in this mode, since both sign-off modes   only
-                                                      hold them constant
+both    ``set_false_path -hold -from {rst_n           the same, with no hold check, because     as above
+        ctl_rst_n}`` (top)                            assertion is asynchronous
+layout  ``set_false_path -setup -from scan_en``       the scan enable's setup belongs to the    layout stages
+        (both levels)                                 shift mode's 10 ns, and its hold is       only
+                                                      repaired
+layout  ``set_false_path -from test_mode``            test mode never changes while the unit    layout stages
+        (both levels)                                 is clocked                                only
 ======  ============================================  ========================================  ===============
 
 The generated clock ``ctl_clk`` is defined on the divider's clock-gate output,
 an inner pin, in both modes. Every path that the reset exceptions cover starts
-at ``rst_n`` or ``ctl_rst_n``. The reset reaches the clear pins of the four
-synchronizer flip-flops and three port-gate flip-flops, their data pins, and
-through their clear arcs the registers that the synchronized resets and the
-port gates drive. ``make exceptions``, which follows the clear arcs into every
-such register, finds 726 endpoints in each mode: the nine gated ready and
-valid outputs, 531 store-band registers behind the gated ``st_valid``, 87 in
-the return queue, 37 in the AXI4-Lite block, 32 status registers, 18 in the
-load band, and the synchronizers, port gates and command unit. The sign-off
-run records 288 and 303 endpoints for each of the two reset exceptions, fewer
-than the full trace. The difference has not been traced, and the sign-off
-figure is the one recorded in the runs.
+at ``rst_n`` or ``ctl_rst_n``. The sign-off run records 8 endpoints for each
+of the two reset exceptions in each mode (run 08), 32 in all: the six clear
+pins of the synchronizer and port-gate flip-flops and the data pins of the two
+synchronizers' first stages. ``make exceptions`` follows the paths on
+through the clear arcs of those flip-flops into the registers that the
+synchronized resets and the port gates drive, and finds 726 endpoints in each
+mode: the nine gated ready and valid outputs, 531 store-band registers behind
+the gated ``st_valid``, 87 in the return queue, 37 in the AXI4-Lite block, 32
+status registers, 18 in the load band, and the synchronizers, port gates and
+command unit. These are the assertion of a reset reaching the logic at once,
+which the reason states.
 
 Floorplan
 ---------
@@ -728,8 +754,12 @@ Top
 The slices stand in two rows of four, all in R0 with their pin edge to the
 south. Slice ``s`` stands in column ``s & 3``, in the bottom row for ``s < 4``.
 The channels between slices and the row gap are plain and 10 um wide, within
-the 12 um limit, and hold only repeaters and clock buffers. All of the
-top's logic lies in a band along the south edge, below the bottom row.
+the 12 um limit, and hold only repeaters, clock buffers and the tie cells
+beside the slice pins that they hold constant. All of the top's logic lies in
+a band along the south edge, below the bottom row. A soft blockage covers the
+channels and the row gap, and global placement runs without the rows under
+it, so that the top's own cells are placed in the band. Repair and the clock
+tree then use those rows for their buffers.
 
 The band's height follows from the top's register count. The counts below are
 taken from the RTL.
@@ -841,9 +871,12 @@ Slice       M1 to M6                 M1, M2, M5, M6
 Top         M1 to M7                 M7 to M9
 ==========  =======================  =============
 
-The flow reads the LVT and SLVT libraries. Flip-flops and clock buffers are
-LVT. SLVT cells may make up at most 32% of the cells of each level, and a
-project script counts their share in each netlist. LVT is not limited.
+The flow reads the LVT and SLVT libraries. Synthesis maps flip-flops and
+the clock tree is built in LVT, and repair may move a cell to SLVT where a path
+needs it, flip-flops and clock gates included (a few dozen at each level). The
+trim of the slice clock pins swaps some of their leaf buffers to SLVT on
+purpose. SLVT cells may make up at most 32% of the cells of each level, and a
+project script counts their share in each routed netlist. LVT is not limited.
 
 Test
 ----
@@ -862,6 +895,38 @@ interface specification, section Test, requires. The gates serve each lane,
 the accumulator, the merge tree and finisher, the
 AXI4-Lite block and the control clock. The chains shift at 100 MHz, with the
 scan ports' budgets at 40% of the 10 ns period.
+
+Flow settings
+-------------
+
+The settings below are those of the Makefile that the sizes above do not
+already fix.
+
+=================================  ======================  ========================================================
+Setting                            Value                   Reason
+=================================  ======================  ========================================================
+Placement density                  0.65                    above the slice's 52% start and the band's 40%, so the
+                                                           placer spreads cells without crowding the rows that
+                                                           repair fills later
+Keep-out round each macro          2.0 um                  room for the five or so hold buffers that each
+                                                           macro input takes, outside the macro's pin edge
+Core margin                        1.08 um slice,          four and eight rows, on the grid of rows and M4 tracks
+                                   2.16 um top
+Hold margin in repair              10 ps                   room for the difference between the flow's extraction
+                                                           and sign-off's, and for the levels timed flat
+Clock tree skew and slew bounds    30 ps, 60 ps            the slew limit of the clock pins at TT; 30 ps of skew
+                                                           in each level leaves the two levels within the 100 ps
+                                                           limit with derates counted twice
+Clock tree buffers                 BUFx4, BUFx8, BUFx12f,  LVT; the root drives the whole tree from the pin
+                                   root BUFx16f
+Macro clock buffer                 BUFx6f, 3 um from the   a macro's clock pin loads its leaf like some forty
+                                   macro's pin             register pins
+Slice clock pin leaves             BUFx3 to BUFx16f, and   each slice pin is brought within 2 ps of the latest
+                                   BUFx2 to BUFx4 for      pin's fastest leaf on the tree stage's estimates, and
+                                   delay, within 2 ps      the routed trim swaps thresholds only
+Fill                               plain fillers only      the decap cells' metal can break spacing to the wires
+                                                           once routing is done
+=================================  ======================  ========================================================
 
 Sizing
 ------

@@ -22,4 +22,7 @@ Run   Commit   Level     Stage reached       Setup ns   TNS ns    Hold ns      O
 06    8b8ce54  slice     make signoff, PASS  +0.086     0.000     +0.011 FF    0         0      13,853 die, 56%     :doc:`06_make_signoff_clean`
 06    8b8ce54  top       make signoff, FAIL  +0.079     0.000     +0.010 FF    0         0      140,024 die         :doc:`06_make_signoff_clean`
 07    6822d12  both      flat timing         +0.085     0.000     +0.011 FF    --        --     --                  :doc:`07_flat_timing_final`
+08    6c13131  slice     make signoff, PASS  +0.064     0.000     +0.011 FF    0         0      13,853 die, 56%     :doc:`08_closing_run`
+08    6c13131  top       make signoff, FAIL  +0.042     0.000     +0.011 FF    0         0      140,024 die         :doc:`08_closing_run`
+08    6c13131  both      project checks      +0.045     0.000     +0.010 FF    --        --     --                  :doc:`08_closing_run`
 ====  =======  ========  ==================  =========  ========  ===========  ========  =====  ==================  ===========================
