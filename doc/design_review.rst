@@ -304,6 +304,25 @@ yet, the last column says so.
      - Only the DOT that passes 2^21 terms sets it, in the specification and
        the model.
      - The model's self-test.
+   * - R30
+     - Some scripts find objects by name patterns rather than by query: the
+       divider's gate (``u_clock_divider*``), the synchronizer stages that the
+       scan swap and the floorplan check leave out (``*first_stage*``,
+       ``*second_stage*``), and a macro's lane, from its instance name.
+     - minor
+     - None yet. A rename would move both sides of each pair alike, so the
+       checks would still pass. Listed as a weakness.
+     - Not covered.
+   * - R31
+     - The floorplan check measures the top's utilization over the whole free
+       core, not over the band, does not check that each stream bit lies
+       under its column, and the macro check counts the macros without
+       requiring 64.
+     - minor
+     - None yet. The band's cells are held by the check on cells above it,
+       and the sign-off's macro and placement checks see every macro.
+       Listed as a weakness.
+     - Not covered.
 
 Mutants that no port shows
 --------------------------
