@@ -390,7 +390,7 @@ Testbench measurements
 
 The testbench prints four figures, which the sign-off's bench check reads
 from the workload run on the RTL and holds to the specification's goals. The
-values below are those of run 08, and every run since the testbench gained
+values below are those of runs 08 and 09, and every run since the testbench gained
 each figure has printed the same.
 
 =======================  ========  ==========  ==============================================================

@@ -25,4 +25,7 @@ Run   Commit   Level     Stage reached       Setup ns   TNS ns    Hold ns      O
 08    6c13131  slice     make signoff, PASS  +0.064     0.000     +0.011 FF    0         0      13,853 die, 56%     :doc:`08_closing_run`
 08    6c13131  top       make signoff, FAIL  +0.042     0.000     +0.011 FF    0         0      140,024 die         :doc:`08_closing_run`
 08    6c13131  both      project checks      +0.045     0.000     +0.010 FF    --        --     --                  :doc:`08_closing_run`
+09    a20b619  slice     make signoff, PASS  +0.064     0.000     +0.011 FF    0         0      13,853 die, 56%     :doc:`09_release_signoff`
+09    a20b619  top       make signoff, PASS  +0.042     0.000     +0.011 FF    0         0      140,024 die         :doc:`09_release_signoff`
+09    a20b619  both      project checks      +0.045     0.000     +0.010 FF    --        --     --                  :doc:`09_release_signoff`
 ====  =======  ========  ==================  =========  ========  ===========  ========  =====  ==================  ===========================
