@@ -33,6 +33,7 @@
       "rtl/kru_reset_sync.v",
       "rtl/kru_clock_divider.v",
       "rtl/kru_status.v",
+      "rtl/kru_metal_bit.v",
       "rtl/kru_axil_regs.v",
       "rtl/kru_cmd.v",
       "rtl/kru_load_band.v",

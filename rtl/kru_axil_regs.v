@@ -38,7 +38,9 @@ module kru_axil_regs (
   output reg  [7:0]  flags_clear
 );
 
-  localparam [31:0] IDENTIFICATION = 32'h4B525501;
+  localparam [23:0] UNIT_CODE = 24'h4B5255;
+  localparam [3:0]  BASE_REVISION = 4'd2;
+  localparam [3:0]  METAL_REVISION = 4'd0;
   localparam [9:0]  WORD_ID = 10'd0;
   localparam [9:0]  WORD_CONTROL = 10'd1;
   localparam [9:0]  WORD_STATUS = 10'd2;
@@ -150,12 +152,21 @@ module kru_axil_regs (
     end
   end
 
+  // Drive the metal revision from tie pairs
+  // Synthesis must not fold these bits into the read multiplexer, so that a metal change can still set them.
+  wire [3:0] metal_revision;
+
+  kru_metal_bit #(.VALUE(METAL_REVISION[0])) u_metal_revision_0 (.value(metal_revision[0]));
+  kru_metal_bit #(.VALUE(METAL_REVISION[1])) u_metal_revision_1 (.value(metal_revision[1]));
+  kru_metal_bit #(.VALUE(METAL_REVISION[2])) u_metal_revision_2 (.value(metal_revision[2]));
+  kru_metal_bit #(.VALUE(METAL_REVISION[3])) u_metal_revision_3 (.value(metal_revision[3]));
+
   // Select the register
   reg [31:0] selected;
 
   always @(*) begin
     case (read_word)
-      WORD_ID: selected = IDENTIFICATION;
+      WORD_ID: selected = {UNIT_CODE, BASE_REVISION, metal_revision};
       WORD_CONTROL: selected = {31'd0, pause};
       WORD_STATUS: selected = {29'd0, pause & ~core_busy, core_busy, core_reset};
       WORD_FLAGS: selected = {24'd0, flags};
