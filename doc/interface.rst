@@ -318,7 +318,7 @@ write changes.
 ======  ===============  ======  ==========  ================================================
 Offset  Name             Access  Reset       Content
 ======  ===============  ======  ==========  ================================================
-0x000   ``ID``           RO      0x4B525501  identification
+0x000   ``ID``           RO      0x4B525520  identification, see below
 0x004   ``CONTROL``      RW      0           bit 0 PAUSE: while 1, ``cmd_ready`` is low
 0x008   ``STATUS``       RO      --          bit 0 CORE_RESET, bit 1 BUSY, bit 2 PAUSED
 0x00C   ``FLAGS``        RW1C    0           sticky flags, see below
@@ -326,6 +326,23 @@ Offset  Name             Access  Reset       Content
 0x014   ``DOT_COUNT``    RO      0           DOTs, legal or not, whose last beat has left, modulo 2^32
 0x018   ``ERROR_COUNT``  RO      0           illegal commands accepted, modulo 2^32
 ======  ===============  ======  ==========  ================================================
+
+``ID`` identifies the unit and the revision of its layout.
+
+=====  ==============  ========  ==========================================
+Bits   Field           Value     Content
+=====  ==============  ========  ==========================================
+31:8   UNIT            0x4B5255  unit code, ``KRU`` in ASCII
+7:4    BASE_REVISION   2         revision of the base layers
+3:0    METAL_REVISION  0         revision of the metal layers on that base
+=====  ==============  ========  ==========================================
+
+A release that changes any base layer (the cells and their placement) raises
+BASE_REVISION by one and sets METAL_REVISION to 0. A release that changes only
+metal layers keeps BASE_REVISION and raises METAL_REVISION by one. Each bit of
+METAL_REVISION is set by metal alone, so its value is the one that the metal
+masks of the released chip give. Release 1.0 read ``0x4B525501``, before the
+revision byte was split.
 
 ``STATUS.CORE_RESET`` is 1 while the core domain is in reset. ``STATUS.BUSY`` is
 1 while an accepted command has not finished or a return beat waits to leave.
