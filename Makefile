@@ -62,7 +62,7 @@ TOP_ENV = $(PNR_ENV) DESIGN_NAME=kru_top SDC_FILE=$(CURDIR)/constraints/kru_top.
         floorplan-slice global-place-slice place-slice cts-slice route-slice gds-slice abstract-slice floorplan-top place-top cts-top route-top gds-top \
         pictures signoff check-layouts \
         check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-bad check-placed-slice check-placed-bad \
-        early early-slice early-top equiv-slice ci-flow times clean-flow
+        early early-slice early-top equiv-slice equiv-top equiv-top-bad ci-flow times clean-flow
 
 # Run-time platform without the withdrawn memories
 setup:
@@ -215,12 +215,16 @@ gds-top: route-top gds-slice
 	    --def $(TOP_DIR)/final/final.def --out $(TOP_DIR)/final/final.gds
 	@tail -n 1 $(STAMPS)/gds-top.log
 
-# Layout pictures of both levels from their GDS
+# Layout pictures of both levels from their GDS, and a copy of each with the spare groups and revision pairs in red
 PICTURE = $(PYTHON_EXE) flow/pictures.py --hide 19 --width 800
 pictures: gds-slice gds-top
 	@mkdir -p doc/images
 	@$(PICTURE) --layout $(SLICE_DIR)/final/final.gds --out doc/images/kru_slice.png
 	@$(PICTURE) --layout $(TOP_DIR)/final/final.gds --out doc/images/kru_top.png
+	@$(PICTURE) --layout $(SLICE_DIR)/final/final.gds --mark-def $(SLICE_DIR)/final/final.def --mark-prefix spare_ \
+	    --out doc/images/kru_slice_spares.png
+	@$(PICTURE) --layout $(TOP_DIR)/final/final.gds --mark-def $(TOP_DIR)/final/final.def --mark-prefix spare_ \
+	    --mark-prefix u_axil_regs.u_metal_revision_ --out doc/images/kru_top_spares.png
 
 # Floorplan and scan targets on the layouts
 # Each run keeps its full log and prints the check's own lines.
@@ -315,6 +319,33 @@ equiv-slice: global-place-slice
 	    $(SLICE_DIR)/synth/stages $(THREADS) $(SLOW_LIBS) $(MACRO_LIB)
 	@tail -n 5 $(STAMPS)/equiv-slice.log
 
+# Equivalence of the top's synthesized netlist with the RTL, slices as black boxes
+# The revision bits of ID come from kept tie cells, so this proves that the netlist reads the tie that the RTL names.
+equiv-top: synth-top
+	@mkdir -p $(TOP_DIR)/equiv
+	@$(STAGE) equiv-ref-top $(STAMPS) "$(RTL_FILES) $(SLOW_LIBS) $(MACRO_LIB)" "$(TOP_DIR)/equiv/reference.v" \
+	    $(EQUIV_REF_RUN) --top kru_top --blackbox kru_slice $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIB)) \
+	    -o $(TOP_DIR)/equiv/reference.v $(RTL_FILES)
+	@$(STAGE) equiv-top $(STAMPS) "$(TOP_DIR)/equiv/reference.v $(TOP_DIR)/synth/netlist.v tools/equiv.sh" \
+	    "$(TOP_DIR)/equiv/job/report.json" \
+	    $(EQUIV_RUN) $(TOP_DIR)/equiv/job kru_top $(TOP_DIR)/synth/netlist.v $(TOP_DIR)/equiv/reference.v \
+	    $(TOP_DIR)/synth/stages $(THREADS) $(SLOW_LIBS) $(MACRO_LIB)
+	@tail -n 5 $(STAMPS)/equiv-top.log
+
+# The proof must fail on a copy of the netlist whose revision bit 0 reads the other tie of its pair
+equiv-top-bad: equiv-top
+	@mkdir -p $(TOP_DIR)/equiv_bad
+	@$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    wrong, count = re.subn(r"\.(\w+)\(\\u_axil_regs\.u_metal_revision_0\.low \)", r".\1(\\u_axil_regs.u_metal_revision_0.high )", text); \
+	    wrong = wrong.replace(".L(\\u_axil_regs.u_metal_revision_0.high )", ".L(\\u_axil_regs.u_metal_revision_0.low )"); \
+	    open(sys.argv[2], "w").write(wrong); print(f"equiv-top-bad: moved {count - 1} readers of revision bit 0 to its tie-high")' \
+	    $(TOP_DIR)/synth/netlist.v $(TOP_DIR)/equiv_bad/netlist.v
+	@if $(EQUIV_RUN) $(TOP_DIR)/equiv_bad/job kru_top $(TOP_DIR)/equiv_bad/netlist.v $(TOP_DIR)/equiv/reference.v \
+	        $(TOP_DIR)/synth/stages $(THREADS) $(SLOW_LIBS) $(MACRO_LIB) > $(TOP_DIR)/equiv_bad/run.log 2>&1; then \
+	    tail -n 2 $(TOP_DIR)/equiv_bad/run.log; echo "equiv-top-bad: FAIL the proof passed a netlist with a wrong revision bit"; exit 1; fi
+	@tail -n 1 $(TOP_DIR)/equiv_bad/run.log
+	@echo "equiv-top-bad: PASS the proof failed as expected"
+
 # Continuous integration: the slice through global placement and its checks
 ci-flow: check-macros-bad check-floorplan-bad check-placed-bad check-placed-slice check-macros
 	$(call check_floorplan,check-floorplan-slice-global,global,$(SLICE_DIR)/3_1_global_place.def,M6)
@@ -367,7 +398,7 @@ check-layouts: gds-slice gds-top
 	@$(MAKE) --no-print-directory signoff-checks
 
 # Continuous integration
-ci: check-model check-function ci-flow equiv-slice early
+ci: check-model check-function ci-flow equiv-slice equiv-top equiv-top-bad early
 	@echo "ci: PASS"
 
 # Run time of each stage

@@ -10,8 +10,40 @@ parser = argparse.ArgumentParser(description="Render a layout to a PNG picture")
 parser.add_argument("--layout", required=True, help="GDS file of the design")
 parser.add_argument("--width", type=int, default=800)
 parser.add_argument("--hide", action="append", type=int, default=[], help="GDS number of a metal to leave out")
+parser.add_argument("--mark-def", help="DEF of the design, whose components named by --mark-prefix are marked")
+parser.add_argument("--mark-prefix", action="append", default=[], help="start of the names of the components to mark")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
+
+
+def marked_groups(path, prefixes):
+    """Boxes around the marked components, one per group, in um"""
+    groups = {}
+    scale = 1000.0
+    in_components = False
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["UNITS"]:
+                scale = float(words[3])
+            elif words[:1] == ["COMPONENTS"]:
+                in_components = True
+            elif words[:2] == ["END", "COMPONENTS"]:
+                break
+            elif in_components and words[:1] == ["-"] and len(words) > 1:
+                name = words[1].replace("\\", "")
+                if not any(name.startswith(prefix) for prefix in prefixes):
+                    continue
+                if "(" not in words:
+                    sys.exit(f"pictures: FAIL component {name} has no place on its line")
+                at = words.index("(")
+                x = float(words[at + 1]) / scale
+                y = float(words[at + 2]) / scale
+                # A group is a spare group gNN, or a revision bit's pair
+                key = name.split("_")[1] if name.startswith("spare_") else name.rsplit(".", 1)[0]
+                box = groups.setdefault(key, [x, y, x, y])
+                groups[key] = [min(box[0], x), min(box[1], y), max(box[2], x + 1.0), max(box[3], y + 0.27)]
+    return groups
 
 # Metal layers by GDS number, lower ones drawn first
 metals = [("M1", 19, 0x8080ff), ("M2", 20, 0x40a0ff), ("M3", 30, 0x30c0a0), ("M4", 40, 0x80c040),
@@ -42,6 +74,27 @@ outline.source = "235/0@1"
 outline.frame_color = 0x000000
 outline.dither_pattern = 1
 view.insert_layer(view.end_layers(), outline)
+
+# Mark the spare groups and revision pairs with a red box each, large enough to see at the picture's scale
+if args.mark_def:
+    groups = marked_groups(args.mark_def, args.mark_prefix)
+    if not groups:
+        sys.exit(f"pictures: FAIL no component of {args.mark_def} starts with {', '.join(args.mark_prefix)}")
+    layout = view.active_cellview().layout()
+    top = view.active_cellview().cell
+    marker = layout.layer(1000, 0)
+    margin = 2.5
+    for left, bottom, right, top_edge in groups.values():
+        top.shapes(marker).insert(db.DBox(left - margin, bottom - margin, right + margin, top_edge + margin))
+    node = lay.LayerPropertiesNode()
+    node.name = "marked"
+    node.source = "1000/0@1"
+    node.fill_color = 0xff0000
+    node.frame_color = 0xff0000
+    node.width = 2
+    node.dither_pattern = 0
+    view.insert_layer(view.end_layers(), node)
+    print(f"pictures: marked {len(groups)} groups starting with {', '.join(args.mark_prefix)}")
 view.max_hier()
 view.zoom_fit()
 
