@@ -88,7 +88,8 @@ check-sram-read-bad:
 	@cd $(SRAM_BAD_DIR) && patch -s -p1 < $(CURDIR)/tests/cases/sram_read_extra_register.patch
 	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(SRAM_BAD_THREADS) \
 	    --Mdir $(SRAM_BAD_DIR)/obj --top-module kru_top_tb -o bench -Itb \
-	    models/fakeram7_128x64.v tests/scan/ICGx1_ASAP7_75t_L.v $(addprefix $(SRAM_BAD_DIR)/,$(DESIGN_RTL)) \
+	    models/fakeram7_128x64.v tests/scan/ICGx1_ASAP7_75t_L.v tests/scan/TIEHIx1_ASAP7_75t_L.v tests/scan/TIELOx1_ASAP7_75t_L.v \
+	    $(addprefix $(SRAM_BAD_DIR)/,$(DESIGN_RTL)) \
 	    tb/kru_tb_pkg.sv tb/kru_top_tb.sv > $(SRAM_BAD_DIR)/build.log 2>&1 || \
 	    { tail -n 20 $(SRAM_BAD_DIR)/build.log; echo "check-sram-read-bad: FAIL the testbench did not build"; exit 1; }
 	@log=$(SRAM_BAD_DIR)/workload.log; \

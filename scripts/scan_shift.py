@@ -18,6 +18,7 @@ FLAVOR_VT = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
 BLOCK_MASTER = "kru_slice"
 RAM_MASTER = "fakeram7_128x64"
 HAND_CLOCK_GATE = "ICGx1_ASAP7_75t_L"
+RTL_TIE_CELLS = ["TIEHIx1_ASAP7_75t_L", "TIELOx1_ASAP7_75t_L"]
 PHYSICAL_CELL = re.compile(r"(FILLER|TAPCELL|DECAP|ANTENNA|DIODE)")
 MAX_CYCLES = 8192
 PREFIX = {"shift": "scan-shift", "reset": "reset-x"}
@@ -838,8 +839,9 @@ def check_reset(args):
         sources = [os.path.join(copy_dir, name) for name in sources]
 
     # Simulate each reset sequence
-    files = [os.path.join(args.bench_dir, f"{HAND_CLOCK_GATE}.v"), args.ram_model] + sources + \
-            [os.path.join(args.bench_dir, "reset_x_tb.sv")]
+    # The RTL instantiates the clock gate and the revision bits' tie cells, which need models of their own
+    files = [os.path.join(args.bench_dir, f"{cell}.v") for cell in [HAND_CLOCK_GATE] + RTL_TIE_CELLS] + \
+            [args.ram_model] + sources + [os.path.join(args.bench_dir, "reset_x_tb.sv")]
     for name in files:
         if not os.path.isfile(name):
             raise CheckError(f"missing file {name}")
