@@ -211,8 +211,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # Remove tie cells that held the scan outputs and now drive nothing
+# A tie under dont_touch drives nothing on purpose (the unloaded half of a revision pair), and stays.
 foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    if {![string match TIE* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
     set net [[lindex [$inst getITerms] 0] getNet]
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {

@@ -126,6 +126,17 @@ source $::env(FLOW_DIR)/top_grid.tcl
 # Swap the flip-flops for scan flip-flops
 source $::env(FLOW_DIR)/scan_swap.tcl
 
+# Keep both ties of each revision bit through placement and repair
+# The scan stitch removes ties that drive nothing, and the unloaded tie of each pair must stay for a metal change.
+set revision_ties 0
+foreach inst [$block getInsts] {
+    if {[string match {*u_metal_revision_*} [$inst getName]] && [regexp {^TIE(HI|LO)x1_} [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr revision_ties
+    }
+}
+puts "floorplan: $revision_ties revision tie cells kept"
+
 # Save the floorplan
 write_db $::env(RESULTS_DIR)/2_floorplan.odb
 write_def $::env(RESULTS_DIR)/2_floorplan.def
