@@ -59,7 +59,8 @@ TOP_ENV = $(PNR_ENV) DESIGN_NAME=kru_top SDC_FILE=$(CURDIR)/constraints/kru_top.
           BLOCK_LEFS=$(CURDIR)/$(SLICE_DIR)/views/kru_slice.lef BLOCK_LIBS=$(CURDIR)/$(SLICE_DIR)/views/kru_slice_%s.lib
 
 .PHONY: ci check-model check-function setup synth-slice synth-slice-lanes1 synth-top count-cells check-macros check-macros-bad \
-        floorplan-slice global-place-slice place-slice cts-slice route-slice gds-slice abstract-slice floorplan-top place-top cts-top route-top gds-top \
+        floorplan-slice global-place-slice place-slice spares-slice cts-slice route-slice gds-slice abstract-slice floorplan-top place-top \
+        spares-top cts-top route-top gds-top \
         pictures signoff check-layouts \
         check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-bad check-placed-slice check-placed-bad \
         early early-slice early-top equiv-slice equiv-top equiv-top-bad ci-flow times clean-flow
@@ -134,16 +135,26 @@ REPAIR_ENV = LIB_CORNERS="SS FF" SIGNOFF_MODE=layout HOLD_MARGIN=$(HOLD_MARGIN) 
 CTS_ENV = $(REPAIR_ENV) CTS_BUFFERS="$(CTS_BUFFERS)" CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_MACRO_BUFFER=$(CTS_MACRO_BUFFER) \
           CTS_MAX_SKEW=$(CTS_MAX_SKEW)
 
-cts-slice: place-slice
-	@$(STAGE) cts-slice $(STAMPS) "$(SLICE_DIR)/3_2_detail_place.odb constraints/kru_slice.sdc flow/load.tcl \
-	    flow/clock_tree.tcl flow/report.tcl $(PNR_HOOK_FILES)" "$(SLICE_DIR)/4_cts.odb $(SLICE_DIR)/4_cts.def" \
-	    env $(SLICE_ENV) $(CTS_ENV) INPUT_DB=$(CURDIR)/$(SLICE_DIR)/3_2_detail_place.odb CTS_MACROS_ON_LEAVES=fakeram7_128x64 \
+# Spare cell groups for later metal-only changes, fixed before the clock tree
+# The slice tiles its core with groups, and the top lines its logic band with them.
+SPARE_OUTPUTS = $(addprefix 3_3_spares.,odb def v tsv)
+
+spares-slice: place-slice
+	@$(STAGE) spares-slice $(STAMPS) "$(SLICE_DIR)/3_2_detail_place.odb constraints/kru_slice.sdc flow/load.tcl \
+	    flow/spare_cells.tcl" "$(addprefix $(SLICE_DIR)/,$(SPARE_OUTPUTS))" \
+	    env $(SLICE_ENV) INPUT_DB=$(CURDIR)/$(SLICE_DIR)/3_2_detail_place.odb SPARE_GRID=tiles $(PNR_RUN) flow/spare_cells.tcl
+	@grep -E "^figure:" $(STAMPS)/spares-slice.log
+
+cts-slice: spares-slice
+	@$(STAGE) cts-slice $(STAMPS) "$(SLICE_DIR)/3_3_spares.odb $(SLICE_DIR)/3_3_spares.tsv constraints/kru_slice.sdc flow/load.tcl \
+	    flow/clock_tree.tcl flow/report.tcl flow/spare_audit.tcl $(PNR_HOOK_FILES)" "$(SLICE_DIR)/4_cts.odb $(SLICE_DIR)/4_cts.def" \
+	    env $(SLICE_ENV) $(CTS_ENV) INPUT_DB=$(CURDIR)/$(SLICE_DIR)/3_3_spares.odb CTS_MACROS_ON_LEAVES=fakeram7_128x64 \
 	    $(PNR_RUN) flow/clock_tree.tcl
 	@grep -E "^figure:" $(STAMPS)/cts-slice.log
 
 route-slice: cts-slice
-	@$(STAGE) route-slice $(STAMPS) "$(SLICE_DIR)/4_cts.odb constraints/kru_slice.sdc flow/load.tcl flow/route.tcl flow/report.tcl \
-	    $(PNR_HOOK_FILES)" "$(SLICE_DIR)/final/final.odb $(SLICE_DIR)/final/final.def $(SLICE_DIR)/final/final.v $(SLICE_DIR)/final/final.spef" \
+	@$(STAGE) route-slice $(STAMPS) "$(SLICE_DIR)/4_cts.odb $(SLICE_DIR)/3_3_spares.tsv constraints/kru_slice.sdc flow/load.tcl \
+	    flow/route.tcl flow/report.tcl flow/spare_audit.tcl $(PNR_HOOK_FILES)" "$(SLICE_DIR)/final/final.odb $(SLICE_DIR)/final/final.def $(SLICE_DIR)/final/final.v $(SLICE_DIR)/final/final.spef" \
 	    env $(SLICE_ENV) $(REPAIR_ENV) INPUT_DB=$(CURDIR)/$(SLICE_DIR)/4_cts.odb CLOCK_TREE_BUILT=1 FILL_CELLS="$(FILL_CELLS)" \
 	    $(PNR_RUN) flow/route.tcl
 	@grep -E "^figure:" $(STAMPS)/route-slice.log
@@ -193,16 +204,24 @@ place-top: floorplan-top
 	@mkdir -p $(TOP_DIR)/place && cp $(TOP_DIR)/3_2_detail_place.def $(TOP_DIR)/place/placed.def
 	@grep -E "^(wns|tns|worst slack|Design area)" $(STAMPS)/place-top.log
 
-cts-top: place-top
-	@$(STAGE) cts-top $(STAMPS) "$(TOP_DIR)/3_2_detail_place.odb $(SLICE_DIR)/views constraints/kru_top.sdc flow/load.tcl \
-	    flow/clock_tree.tcl flow/block_clocks.tcl flow/report.tcl $(PNR_HOOK_FILES)" "$(TOP_DIR)/4_cts.odb $(TOP_DIR)/4_cts.def" \
-	    env $(TOP_ENV) $(CTS_ENV) INPUT_DB=$(CURDIR)/$(TOP_DIR)/3_2_detail_place.odb $(BLOCK_CLOCK_ENV) $(PNR_RUN) flow/clock_tree.tcl
+spares-top: place-top
+	@$(STAGE) spares-top $(STAMPS) "$(TOP_DIR)/3_2_detail_place.odb $(SLICE_DIR)/views constraints/kru_top.sdc flow/load.tcl \
+	    flow/spare_cells.tcl" "$(addprefix $(TOP_DIR)/,$(SPARE_OUTPUTS))" \
+	    env $(TOP_ENV) INPUT_DB=$(CURDIR)/$(TOP_DIR)/3_2_detail_place.odb SPARE_GRID=band REVISION_BITS=4 $(PNR_RUN) flow/spare_cells.tcl
+	@grep -E "^figure:" $(STAMPS)/spares-top.log
+
+cts-top: spares-top
+	@$(STAGE) cts-top $(STAMPS) "$(TOP_DIR)/3_3_spares.odb $(TOP_DIR)/3_3_spares.tsv $(SLICE_DIR)/views constraints/kru_top.sdc \
+	    flow/load.tcl flow/clock_tree.tcl flow/block_clocks.tcl flow/report.tcl flow/spare_audit.tcl $(PNR_HOOK_FILES)" \
+	    "$(TOP_DIR)/4_cts.odb $(TOP_DIR)/4_cts.def" \
+	    env $(TOP_ENV) $(CTS_ENV) INPUT_DB=$(CURDIR)/$(TOP_DIR)/3_3_spares.odb $(BLOCK_CLOCK_ENV) $(PNR_RUN) flow/clock_tree.tcl
 	@grep -E "^figure:" $(STAMPS)/cts-top.log
 
 # A second session trims the slices' clock pins on the extracted wires of the routed top
 route-top: cts-top
-	@$(STAGE) route-top $(STAMPS) "$(TOP_DIR)/4_cts.odb $(SLICE_DIR)/views constraints/kru_top.sdc flow/load.tcl flow/route.tcl \
-	    flow/block_clocks.tcl flow/trim_block_clocks.tcl flow/report.tcl $(PNR_HOOK_FILES)" "$(TOP_DIR)/final/final.odb $(TOP_DIR)/final/final.def $(TOP_DIR)/final/final.v" \
+	@$(STAGE) route-top $(STAMPS) "$(TOP_DIR)/4_cts.odb $(TOP_DIR)/3_3_spares.tsv $(SLICE_DIR)/views constraints/kru_top.sdc \
+	    flow/load.tcl flow/route.tcl flow/block_clocks.tcl flow/trim_block_clocks.tcl flow/report.tcl flow/spare_audit.tcl \
+	    $(PNR_HOOK_FILES)" "$(TOP_DIR)/final/final.odb $(TOP_DIR)/final/final.def $(TOP_DIR)/final/final.v" \
 	    env $(TOP_ENV) $(REPAIR_ENV) CLOCK_TREE_BUILT=1 FILL_CELLS="$(FILL_CELLS)" $(BLOCK_CLOCK_ENV) sh -c \
 	    'env INPUT_DB=$(CURDIR)/$(TOP_DIR)/4_cts.odb $(PNR_RUN) flow/route.tcl && \
 	     env INPUT_DB=$(CURDIR)/$(TOP_DIR)/final/final.odb $(PNR_RUN) flow/trim_block_clocks.tcl'

@@ -35,3 +35,6 @@ report_tns
 report_worst_slack -max
 report_worst_slack -min
 report_design_area
+
+# Check that the spare cells stand as the spare stage left them
+source $::env(FLOW_DIR)/spare_audit.tcl
