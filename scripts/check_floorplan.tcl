@@ -337,7 +337,17 @@ for {set chain 0} {$chain < $chains_wanted} {incr chain} {
         fail "chain $chain does not run from scan_in\[$chain\] to scan_out\[$chain\]"
     }
 }
-set scan_flops [llength [lmap inst [$block getInsts] {expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]}}]]
+# Spare flip-flops stand on no chain until a metal change uses them
+set scan_flops 0
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } else {
+        incr scan_flops
+    }
+}
 if {$::env(CHECK_STAGE) ne "floorplan"} {
     if {$chains != $chains_wanted} {
         fail "$chains scan chains, $chains_wanted wanted"
@@ -357,7 +367,8 @@ foreach inst [$block getInsts] {
 if {$plain_flops} {
     fail "$plain_flops flip-flops without scan"
 }
-puts "check-floorplan: $chains of $chains_wanted chains hold $flops_in_chains of $scan_flops scan flip-flops"
+puts "check-floorplan: $chains of $chains_wanted chains hold $flops_in_chains of $scan_flops scan flip-flops,\
+      $spare_flops spare flip-flops apart"
 
 if {$failures} {
     puts "check-floorplan: FAIL $failures findings"

@@ -19,6 +19,7 @@ BLOCK_MASTER = "kru_slice"
 RAM_MASTER = "fakeram7_128x64"
 HAND_CLOCK_GATE = "ICGx1_ASAP7_75t_L"
 RTL_TIE_CELLS = ["TIEHIx1_ASAP7_75t_L", "TIELOx1_ASAP7_75t_L"]
+SPARE_PREFIX = "spare_"
 PHYSICAL_CELL = re.compile(r"(FILLER|TAPCELL|DECAP|ANTENNA|DIODE)")
 MAX_CYCLES = 8192
 PREFIX = {"shift": "scan-shift", "reset": "reset-x"}
@@ -333,11 +334,13 @@ def trace_chains(design, chains, block_chains=None):
             problems.append(f"chain {chain}: ends at {end}")
         results.append({"chain": chain, "length": length, "parity": parity, "latches": latches,
                         "buffers": buffers, "flops": flops, "end": end})
+    # Spare flip-flops stand on no chain until a metal change uses them
     scan_flops = {inst for inst, master in design.masters.items() if master.startswith("SDFH")}
-    missing = scan_flops - used
+    spare_flops = {inst for inst in scan_flops if inst.startswith(SPARE_PREFIX)}
+    missing = scan_flops - spare_flops - used
     if missing:
         problems.append(f"{len(missing)} scan flip-flops in no chain, such as {sorted(missing)[:3]}")
-    return results, problems
+    return results, problems, len(spare_flops)
 
 
 # Cell models from Liberty
@@ -695,28 +698,30 @@ def check_level(args, level):
     say(f"reading the slice netlist {args.slice_netlist} and DEF {args.slice_def}")
     slice_design, slice_text = read_netlist(args.slice_netlist, BLOCK_MASTER)
     slice_layout = read_def(args.slice_def)
-    slice_expected, trouble = trace_chains(slice_layout, 4)
+    slice_expected, trouble, slice_spares = trace_chains(slice_layout, 4)
     problems += [f"slice DEF: {text}" for text in trouble]
-    slice_traced, trouble = trace_chains(slice_design, 4)
+    slice_traced, trouble, _ = trace_chains(slice_design, 4)
     problems += [f"slice netlist: {text}" for text in trouble]
     designs = [slice_design]
     texts = {"slice": (args.slice_netlist, slice_text)}
     expected = slice_expected
     traced = slice_traced
     chains = 4
+    spares_apart = f"{slice_spares} spare flip-flops apart"
 
     # Read the top and give each slice instance the slice's chains
     if level == "top":
         say(f"reading the top netlist {args.top_netlist} and DEF {args.top_def}")
         top_design, top_text = read_netlist(args.top_netlist, "kru_top")
         top_layout = read_def(args.top_def)
-        expected, trouble = trace_chains(top_layout, 16, slice_expected)
+        expected, trouble, top_spares = trace_chains(top_layout, 16, slice_expected)
         problems += [f"top DEF: {text}" for text in trouble]
-        traced, trouble = trace_chains(top_design, 16, slice_traced)
+        traced, trouble, _ = trace_chains(top_design, 16, slice_traced)
         problems += [f"top netlist: {text}" for text in trouble]
         designs.append(top_design)
         texts["top"] = (args.top_netlist, top_text)
         chains = 16
+        spares_apart = f"{top_spares} spare flip-flops of the top and {slice_spares} of each slice apart"
 
     # List the flip-flops that no chain can hold
     for design in designs:
@@ -778,7 +783,8 @@ def check_level(args, level):
                 f"{'inverting' if got['parity'] else 'not inverting'}: {verdict}")
     say(f"{level}: {chains} chains, {sum(item['length'] for item in expected)} flip-flops, "
         f"{sum(item['latches'] for item in expected)} lockup latches, "
-        f"{sum(item['buffers'] for item in expected)} buffers and inverters, {shifted} of {chains} shifted as traced")
+        f"{sum(item['buffers'] for item in expected)} buffers and inverters, {shifted} of {chains} shifted as traced, "
+        f"{spares_apart}")
     return problems
 
 
