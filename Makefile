@@ -441,3 +441,4 @@ include scripts/views.mk
 
 # Every project check on the final layouts
 include scripts/signoff.mk
+include scripts/spares.mk

@@ -1,0 +1,405 @@
+# Spare cell and metal revision check
+
+set platform $::env(PLATFORM_DIR)
+set wanted_level [expr {[info exists ::env(CHECK_LEVEL)] ? $::env(CHECK_LEVEL) : ""}]
+set failures 0
+set capped_failures 0
+proc fail {text {capped 0}} {
+    global failures capped_failures
+    incr failures
+    # Print no more than 40 connection and placement findings, then count the rest
+    if {$capped && [incr capped_failures] > 40} return
+    puts "check-spares: FAIL $text"
+}
+proc stop {} {
+    global failures wanted_level
+    puts "check-spares: FAIL $wanted_level, $failures findings"
+    exit 1
+}
+
+# Read the kit, the slice abstract and the layout
+set inputs [list $platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef $platform/lef/fakeram7_128x64.lef]
+foreach lef [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : {}}] {
+    lappend inputs $lef
+}
+foreach file [concat $inputs [list $::env(CHECK_DEF)]] {
+    if {![file isfile $file] || [file size $file] == 0} {
+        fail "no file $file"
+    }
+}
+if {$failures} stop
+foreach lef $inputs {
+    read_lef $lef
+}
+puts "check-spares: reading $::env(CHECK_DEF)"
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set level [$block getName]
+if {$wanted_level ne "" && $level ne $wanted_level} {
+    fail "the layout holds $level, not $wanted_level"
+    stop
+}
+set wanted_level $level
+proc um {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# Contents of a spare group: type, master and count
+set spare_types {
+    inv   {INVx2_ASAP7_75t_L 3}
+    buf   {BUFx4_ASAP7_75t_L 2}
+    nand2 {NAND2x1_ASAP7_75t_L 2}
+    nor2  {NOR2x1_ASAP7_75t_L 2}
+    and2  {AND2x2_ASAP7_75t_L 2}
+    or2   {OR2x2_ASAP7_75t_L 2}
+    aoi22 {AOI22x1_ASAP7_75t_L 2}
+    oai21 {OAI21x1_ASAP7_75t_L 1}
+    mux   {AO22x1_ASAP7_75t_L 2}
+    xor2  {XOR2x1_ASAP7_75t_L 1}
+    xnor2 {XNOR2x1_ASAP7_75t_L 1}
+    dff   {SDFHx1_ASAP7_75t_L 2}
+    tie   {TIELOx1_ASAP7_75t_L 3}
+}
+set distance_limit 30.0
+set share_range {0.5 2.0}
+
+# Sort the instances into spares and logic cells
+# Logic cells are the placed standard cells other than spares, fill, tap cells, tie cells and buffers.
+set spares {}
+set logic_names {}
+set logic_centres {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {[string match spare_* $name]} {
+        if {![regexp {^spare_g([0-9]{2})_([a-z0-9]+)_([0-9]+)$} $name -> group type] || ![dict exists $spare_types $type]} {
+            fail "$name ($master_name) does not follow the spare names spare_gNN_<type>_<k>"
+            continue
+        }
+        set wanted_master [lindex [dict get $spare_types $type] 0]
+        if {$master_name ne $wanted_master} {
+            fail "$name is $master_name, not $wanted_master"
+        }
+        lappend spares $inst
+        lappend members($group) $inst
+        lappend kind($group,$type) $inst
+        lappend by_type($type) $inst
+        continue
+    }
+    if {[$master isBlock] || ![$inst isPlaced] || [$master getType] ne "CORE"} continue
+    if {[regexp {^(FILLER|DECAP|TAPCELL|TIE|BUF|HB)} $master_name]} continue
+    lappend logic_names $name
+    lappend logic_centres {*}[centre $inst]
+}
+
+# Count the groups and their spares by type
+set groups [lsort -integer [lmap group [array names members] {scan $group %d}]]
+set spare_count [llength $spares]
+puts "check-spares: $level groups [llength $groups], spares $spare_count"
+if {!$spare_count} {
+    fail "no spare cells, no instance named spare_gNN_<type>_<k>"
+}
+if {[llength $groups]} {
+    for {set number 0} {$number <= [lindex $groups end]} {incr number} {
+        if {$number ni $groups} {
+            fail "group [format %02d $number] is missing, the groups run from 00 to [format %02d [lindex $groups end]]"
+        }
+    }
+}
+foreach number $groups {
+    set group [format %02d $number]
+    dict for {type spec} $spare_types {
+        set count [expr {[info exists kind($group,$type)] ? [llength $kind($group,$type)] : 0}]
+        if {!$count} {
+            fail "group $group has no $type"
+        } elseif {$count != [lindex $spec 1]} {
+            fail "group $group holds $count $type, [lindex $spec 1] wanted"
+        }
+    }
+}
+set counts {}
+dict for {type spec} $spare_types {
+    lappend counts "$type [expr {[info exists by_type($type)] ? [llength $by_type($type)] : 0}]"
+}
+puts "check-spares: $level spares by type: [join $counts {, }]"
+
+# Check the spares' share of the logic cells
+set logic_count [llength $logic_names]
+puts "check-spares: logic cells are the placed standard cells other than spares, fill, tap cells, tie cells and\
+      buffers (BUF*, HB*)"
+if {!$logic_count} {
+    fail "no logic cells to measure the share against"
+} else {
+    set share [expr {100.0 * $spare_count / $logic_count}]
+    puts "check-spares: $level share [format %.2f $share]% spares of $logic_count logic cells, limits\
+          [lindex $share_range 0] to [lindex $share_range 1]%"
+    if {$share < [lindex $share_range 0] || $share > [lindex $share_range 1]} {
+        fail "the spares are [format %.2f $share]% of the logic cells, outside [lindex $share_range 0] to\
+              [lindex $share_range 1]%"
+    }
+}
+
+# Name the pins that drive a net other than the given one
+proc drivers {net except} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $except} continue
+        set mterm [$iterm getMTerm]
+        if {[$mterm getIoType] in {OUTPUT INOUT}} {
+            lappend found $iterm
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        lappend found $bterm
+    }
+    return $found
+}
+proc pin_name {term} {
+    if {[string match *dbBTerm* $term]} {
+        return "port [$term getName]"
+    }
+    return "[[$term getInst] getName]/[[$term getMTerm] getName]"
+}
+
+# Check every spare's inputs, outputs and placement
+set checked_pins 0
+foreach inst $spares {
+    set name [$inst getName]
+    regexp {^spare_g([0-9]{2})_([a-z0-9]+)_} $name -> group type
+    set flop [expr {$type eq "dff"}]
+    # The database keeps the DEF's FIXED as FIRM or LOCKED
+    set status [$inst getPlacementStatus]
+    if {$status ni {FIRM LOCKED}} {
+        fail "$name is $status, not FIXED" 1
+    }
+    if {$type eq "tie"} continue
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set pin [$mterm getName]
+        set net [$iterm getNet]
+        incr checked_pins
+        if {[$mterm getIoType] eq "OUTPUT"} {
+            if {$net eq "NULL"} continue
+            set others [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+            if {!$others} continue
+            set sample [lmap term [lrange [concat [$net getITerms] [$net getBTerms]] 0 3] {
+                expr {$term eq $iterm ? [continue] : [pin_name $term]}
+            }]
+            if {$flop} {
+                fail "scan output $pin of spare flip-flop $name is on net [$net getName] with $others other pins\
+                      ([join $sample {, }]), in a scan chain or loaded" 1
+            } else {
+                fail "output $pin of $name is loaded, net [$net getName] has $others other pins ([join $sample {, }])" 1
+            }
+            continue
+        }
+        if {$net eq "NULL"} {
+            fail "input $pin of $name is floating" 1
+            continue
+        }
+        set sources [drivers $net ""]
+        if {[llength $sources] == 1 && [string match *dbITerm* [lindex $sources 0]]} {
+            set source [[lindex $sources 0] getInst]
+            if {[regexp "^spare_g${group}_tie_\\d+\$" [$source getName]] &&
+                [string match TIELO* [[$source getMaster] getName]]} continue
+        }
+        set source_text [expr {[llength $sources] ? [join [lmap term $sources {pin_name $term}] {, }] : "nothing"}]
+        if {$flop && $pin eq "SI"} {
+            fail "scan input SI of spare flip-flop $name is on net [$net getName] driven by $source_text, in a scan\
+                  chain or not tied low by group $group" 1
+        } elseif {$flop && $pin eq "CLK"} {
+            fail "clock pin CLK of spare flip-flop $name is on net [$net getName] driven by $source_text, not tied low\
+                  by group $group" 1
+        } else {
+            fail "input $pin of $name is on net [$net getName] driven by $source_text, not by a tie cell of group\
+                  $group" 1
+        }
+    }
+}
+puts "check-spares: $level $checked_pins pins of [llength $spares] spares checked for ties, loads and placement"
+
+# Measure from every logic cell to the nearest spare of each type
+set limit_dbu [expr {$distance_limit * $dbu}]
+set limit_square [expr {$limit_dbu * $limit_dbu}]
+set largest_all -1.0
+set per_type {}
+dict for {type spec} $spare_types {
+    set points {}
+    foreach inst [expr {[info exists by_type($type)] ? $by_type($type) : {}}] {
+        if {[$inst isPlaced]} {
+            lappend points {*}[centre $inst]
+        }
+    }
+    if {![llength $points]} {
+        fail "no placed spare $type to measure the distance to"
+        lappend per_type "$type none"
+        continue
+    }
+    set largest -1.0
+    set worst ""
+    set over 0
+    foreach {x y} $logic_centres cell $logic_names {
+        set best 1e30
+        foreach {spare_x spare_y} $points {
+            set square [expr {($spare_x - $x) * ($spare_x - $x) + ($spare_y - $y) * ($spare_y - $y)}]
+            if {$square < $best} {
+                set best $square
+            }
+        }
+        if {$best > $limit_square} {
+            incr over
+        }
+        if {$best > $largest} {
+            set largest $best
+            set worst [list $cell $x $y]
+        }
+    }
+    if {$largest < 0} continue
+    set distance [expr {sqrt($largest) / $dbu}]
+    lassign $worst cell x y
+    lappend per_type "$type [format %.1f $distance]"
+    if {$distance > $largest_all} {
+        set largest_all $distance
+        set worst_all [list $type $cell $x $y]
+    }
+    if {$over} {
+        fail "$over logic cells lie farther than $distance_limit um from a spare $type, the worst $cell at\
+              ([format %.2f [um $x]], [format %.2f [um $y]]) um, [format %.1f $distance] um"
+    }
+}
+puts "check-spares: $level largest distance to the nearest spare of each type, um: [join $per_type {, }]"
+if {$largest_all >= 0} {
+    lassign $worst_all type cell x y
+    puts "check-spares: $level largest distance [format %.1f $largest_all] um, limit $distance_limit um, from $cell at\
+          ([format %.2f [um $x]], [format %.2f [um $y]]) um to a spare $type"
+}
+
+# Read the metal revision from the tie pairs of the top
+# The revision bits exist only in the top's register block.
+if {$level eq "kru_top"} {
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[regexp {^u_axil_regs[./]u_metal_revision_([0-9]+)[./]u_(high|low)$} $name -> bit side]} {
+            set pair($bit,$side) $inst
+        }
+    }
+
+    # Count the pins on a tie's output net other than the tie itself
+    proc tie_loads {inst} {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "OUTPUT" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                return [list 0 none]
+            }
+            set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+            return [list $loads [$net getName]]
+        }
+        return [list 0 none]
+    }
+
+    set bits {}
+    for {set bit 3} {$bit >= 0} {incr bit -1} {
+        set prefix u_axil_regs.u_metal_revision_$bit
+        set present 1
+        foreach side {high low} pattern {TIEHI* TIELO*} {
+            if {![info exists pair($bit,$side)]} {
+                fail "no tie cell $prefix.u_$side"
+                set present 0
+                continue
+            }
+            set master [[$pair($bit,$side) getMaster] getName]
+            if {![string match $pattern $master]} {
+                fail "$prefix.u_$side is $master, not $pattern"
+                set present 0
+            }
+        }
+        if {!$present} {
+            lappend bits ?
+            continue
+        }
+        lassign [centre $pair($bit,high)] high_x high_y
+        lassign [centre $pair($bit,low)] low_x low_y
+        set offset [um [expr {abs($high_x - $low_x)}]]
+        if {$offset > 2.0 || $high_y != $low_y} {
+            fail "the ties of $prefix are not side by side in one row, [format %.2f $offset] um apart in x, at y\
+                  [format %.3f [um $high_y]] and [format %.3f [um $low_y]] um"
+        }
+        lassign [tie_loads $pair($bit,high)] high_loads high_net
+        lassign [tie_loads $pair($bit,low)] low_loads low_net
+        if {$high_loads && $low_loads} {
+            fail "both ties of $prefix are connected, u_high to $high_loads pins of net $high_net and u_low to\
+                  $low_loads pins of net $low_net"
+            lappend bits ?
+        } elseif {!$high_loads && !$low_loads} {
+            fail "neither tie of $prefix is connected"
+            lappend bits ?
+        } else {
+            lappend bits [expr {$high_loads ? 1 : 0}]
+        }
+    }
+
+    # Parse METAL_REVISION from the register RTL
+    set rtl_file [expr {[info exists ::env(SPARES_RTL)] ? $::env(SPARES_RTL) : "rtl/kru_axil_regs.v"}]
+    set expected ""
+    if {![file isfile $rtl_file]} {
+        fail "no RTL file $rtl_file to read METAL_REVISION from"
+    } else {
+        set text [read [open $rtl_file]]
+        if {[regexp {localparam\s*(?:\[[^\]]*\]\s*)?METAL_REVISION\s*=\s*([^;]+);} $text -> literal]} {
+            set literal [string map {_ {}} [string trim $literal]]
+            if {[regexp {^[0-9]+$} $literal]} {
+                set expected [scan $literal %d]
+            } elseif {[regexp {^[0-9]*'[sS]?([bdhoBDHO])([0-9a-fA-F]+)$} $literal -> base digits]} {
+                switch -nocase $base {
+                    d { if {[regexp {^[0-9]+$} $digits]} { set expected [scan $digits %d] } }
+                    h { set expected [scan $digits %x] }
+                    o { if {[regexp {^[0-7]+$} $digits]} { set expected [scan $digits %o] } }
+                    b {
+                        if {[regexp {^[01]+$} $digits]} {
+                            set expected 0
+                            foreach digit [split $digits ""] {
+                                set expected [expr {2 * $expected + $digit}]
+                            }
+                        }
+                    }
+                }
+            }
+            if {$expected eq "" || $expected > 15} {
+                fail "METAL_REVISION = $literal in $rtl_file is not a four-bit value"
+                set expected ""
+            }
+        } else {
+            fail "no METAL_REVISION localparam in $rtl_file"
+        }
+    }
+
+    set read_value ""
+    if {"?" ni $bits} {
+        set read_value 0
+        foreach bit $bits {
+            set read_value [expr {2 * $read_value + $bit}]
+        }
+    }
+    puts "check-spares: $level metal revision [expr {$read_value eq {} ? {unread} : $read_value}] from the tie pairs\
+          (bits 3 to 0: [join $bits {}]), METAL_REVISION [expr {$expected eq {} ? {unparsed} : $expected}] in the RTL"
+    if {$read_value ne "" && $expected ne "" && $read_value != $expected} {
+        fail "the tie pairs give metal revision $read_value, the RTL sets METAL_REVISION $expected"
+    }
+}
+
+if {$capped_failures > 40} {
+    puts "check-spares: [expr {$capped_failures - 40}] more connection and placement findings not printed"
+}
+if {$failures} stop
+puts "check-spares: PASS $level"
