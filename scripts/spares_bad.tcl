@@ -1,0 +1,121 @@
+# Faulty copy of a layout for the spare check
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeram7_128x64.lef
+foreach lef [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : {}}] {
+    read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set level [$block getName]
+
+# Gather the spare groups
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_g([0-9]{2})_} [$inst getName] -> group]} {
+        lappend members($group) $inst
+    }
+}
+set groups [lsort [array names members]]
+if {![llength $groups]} {
+    puts "spares-bad: FAIL no spare groups in $::env(CHECK_DEF)"
+    exit 1
+}
+puts "spares-bad: $level holds groups [lindex $groups 0] to [lindex $groups end]"
+
+# Pick the group farthest from the core's centre, short of the last number, so that a gap in the numbers shows too
+if {[llength $groups] < 2} {
+    puts "spares-bad: FAIL $level holds a single group"
+    exit 1
+}
+set core [$block getCoreArea]
+set core_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
+set core_y [expr {([$core yMin] + [$core yMax]) / 2.0}]
+set farthest -1
+foreach group [lrange $groups 0 end-1] {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members($group) {
+        set box [$inst getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set x [expr {$sum_x / [llength $members($group)]}]
+    set y [expr {$sum_y / [llength $members($group)]}]
+    set distance [expr {hypot($x - $core_x, $y - $core_y)}]
+    if {$distance > $farthest} {
+        set farthest $distance
+        set chosen [list $group $x $y]
+    }
+}
+
+# Remove the group's cells and the nets left without pins
+lassign $chosen group x y
+set nets {}
+foreach inst $members($group) {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $nets} {
+            lappend nets $net
+        }
+    }
+}
+foreach inst $members($group) {
+    odb::dbInst_destroy $inst
+}
+set removed_nets 0
+foreach net $nets {
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+        incr removed_nets
+    }
+}
+puts "spares-bad: removed group $group at ([format %.1f [expr {$x / $dbu}]], [format %.1f [expr {$y / $dbu}]]) um,\
+      [llength $members($group)] cells and $removed_nets nets"
+
+# Connect the unloaded tie of revision bit 0 to its partner's net
+if {$level eq "kru_top"} {
+    set prefix u_axil_regs.u_metal_revision_0
+    foreach inst [$block getInsts] {
+        if {[regexp {^u_axil_regs[./]u_metal_revision_0[./]u_(high|low)$} [string map {\\ {}} [$inst getName]] -> side]} {
+            set tie($side) $inst
+        }
+    }
+    foreach side {high low} {
+        if {![info exists tie($side)]} {
+            puts "spares-bad: FAIL no tie cell $prefix.u_$side"
+            exit 1
+        }
+        set inst $tie($side)
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+                set output($side) $iterm
+            }
+        }
+        set net [$output($side) getNet]
+        set loads($side) [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+    if {($loads(high) > 0) == ($loads(low) > 0)} {
+        puts "spares-bad: FAIL $prefix has not exactly one tie connected in the good layout"
+        exit 1
+    }
+    set connected [expr {$loads(high) ? "high" : "low"}]
+    set open [expr {$loads(high) ? "low" : "high"}]
+    set target [$output($connected) getNet]
+    set old [$output($open) getNet]
+    if {$old ne "NULL"} {
+        $output($open) disconnect
+        if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
+            odb::dbNet_destroy $old
+        }
+    }
+    $output($open) connect $target
+    puts "spares-bad: connected both ties of $prefix to net [$target getName], u_$open joining u_$connected"
+}
+
+write_def $::env(BAD_DEF)
+puts "spares-bad: wrote $::env(BAD_DEF)"
