@@ -134,14 +134,13 @@ puts "check-spares: $level spares by type: [join $counts {, }]"
 
 # Check the spares' share of the logic cells
 set logic_count [llength $logic_names]
-puts "check-spares: logic cells are the placed standard cells other than spares, fill, tap cells, tie cells and\
-      buffers (BUF*, HB*)"
 if {!$logic_count} {
     fail "no logic cells to measure the share against"
 } else {
     set share [expr {100.0 * $spare_count / $logic_count}]
-    puts "check-spares: $level share [format %.2f $share]% spares of $logic_count logic cells, limits\
-          [lindex $share_range 0] to [lindex $share_range 1]%"
+    puts "check-spares: $level share [format %.2f $share]% spares of $logic_count logic cells (placed standard cells\
+          other than spares, fill, tap cells, tie cells and buffers BUF* and HB*), limits [lindex $share_range 0] to\
+          [lindex $share_range 1]%"
     if {$share < [lindex $share_range 0] || $share > [lindex $share_range 1]} {
         fail "the spares are [format %.2f $share]% of the logic cells, outside [lindex $share_range 0] to\
               [lindex $share_range 1]%"
