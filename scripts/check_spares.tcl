@@ -13,7 +13,7 @@ proc fail {text {capped 0}} {
 }
 proc stop {} {
     global failures wanted_level
-    puts "check-spares: FAIL $wanted_level, $failures findings"
+    puts "check-spares: FAIL $wanted_level, $failures [expr {$failures == 1 ? {finding} : {findings}}]"
     exit 1
 }
 

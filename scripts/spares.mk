@@ -32,7 +32,7 @@ check-spares:
 # The check must fail on copies with a spare group removed and a revision bit with both ties connected
 # The copies are written from the routed DEFs on each run. Each level loses a group at a corner of the slice or at
 # one end of the top's band, so that the distance rule breaks as well.
-SPARES_BAD_REASONS = FAIL ($$level, [0-9]+ findings|group $$group is missing|[0-9]+ logic cells lie farther|both ties of \
+SPARES_BAD_REASONS = FAIL ($$level, [0-9]+ findings?|group $$group is missing|[0-9]+ logic cells lie farther|both ties of \
                      u_axil_regs.u_metal_revision_$$bit are|the spares are [0-9.]+% of the logic cells)
 SPARES_BAD = env PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init scripts/spares_bad.tcl
 
@@ -51,7 +51,7 @@ check-spares-bad:
 	    log=$(SPARES_BAD_DIR)/check_$$level.log; bit=none; \
 	    env CHECK_LEVEL=$$level CHECK_DEF=$(SPARES_BAD_DIR)/$$level.def BLOCK_LEFS="$$lefs" $(CHECK_SPARES) > $$log 2>&1; status=$$?; \
 	    grep "^check-spares" $$log || tail -n 20 $$log; \
-	    if [ $$status -eq 0 ] || ! grep -q "^check-spares: FAIL $$level, [0-9]* findings$$" $$log; then \
+	    if [ $$status -eq 0 ] || ! grep -Eq "^check-spares: FAIL $$level, [0-9]+ findings?$$" $$log; then \
 	        echo "check-spares-bad: FAIL the check did not fail $$level cleanly"; exit 1; fi; \
 	    group=$$(sed -n 's/^spares-bad: removed group \([0-9][0-9]\) .*/\1/p' $(SPARES_BAD_DIR)/write_$$level.log); \
 	    if [ -z "$$group" ]; then echo "check-spares-bad: FAIL no removed group of $$level"; exit 1; fi; \
