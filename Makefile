@@ -195,10 +195,11 @@ floorplan-top: synth-top abstract-slice
 	    BAND_UTILIZATION=$(TOP_BAND_UTILIZATION) CORE_MARGIN=2.16 $(PNR_RUN) flow/top_floorplan.tcl
 
 place-top: floorplan-top
-	@$(STAGE) global-place-top $(STAMPS) "$(TOP_DIR)/2_floorplan.odb constraints/kru_top.sdc flow/load.tcl \
+	@$(STAGE) global-place-top $(STAMPS) "$(TOP_DIR)/2_floorplan.odb $(SLICE_DIR)/views constraints/kru_top.sdc flow/load.tcl \
 	    flow/global_place.tcl flow/scan_stitch.tcl" "$(TOP_DIR)/3_1_global_place.odb" \
 	    env $(TOP_ENV) INPUT_DB=$(CURDIR)/$(TOP_DIR)/2_floorplan.odb $(PNR_RUN) flow/global_place.tcl
-	@$(STAGE) place-top $(STAMPS) "$(TOP_DIR)/3_1_global_place.odb constraints/kru_top.sdc flow/load.tcl flow/detail_place.tcl" \
+	@$(STAGE) place-top $(STAMPS) "$(TOP_DIR)/3_1_global_place.odb $(SLICE_DIR)/views constraints/kru_top.sdc flow/load.tcl \
+	    flow/detail_place.tcl" \
 	    "$(TOP_DIR)/3_2_detail_place.odb $(TOP_DIR)/3_2_detail_place.def" \
 	    env $(TOP_ENV) INPUT_DB=$(CURDIR)/$(TOP_DIR)/3_1_global_place.odb $(PNR_RUN) flow/detail_place.tcl
 	@mkdir -p $(TOP_DIR)/place && cp $(TOP_DIR)/3_2_detail_place.def $(TOP_DIR)/place/placed.def

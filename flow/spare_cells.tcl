@@ -394,7 +394,7 @@ set type_reach {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![$inst isPlaced] || [string match spare_* [$inst getName]] ||
-        [regexp {^(BUF|INV|HB|CKINV|TIE|TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+        [regexp {^(BUF|HB|TIE|TAPCELL|FILLER|DECAP)} [$master getName]]} continue
     incr logic
     lassign [centre $inst] x y
     set nearest inf
@@ -458,7 +458,7 @@ puts "figure: spare cells $spare_total"
 foreach {type master count} $spare_mix {
     puts "figure: spares $type [dict get $type_count $type] ($master)"
 }
-puts "figure: spare share [format %.2f $share]% of $logic logic cells, buffers, inverters and ties aside"
+puts "figure: spare share [format %.2f $share]% of $logic logic cells, buffers and ties aside"
 puts "figure: spare group spread [format %.2f $spread] um"
 foreach {type master count} $spare_mix {
     puts "figure: spare reach $type [format %.2f [dict get $type_reach $type]] um"
