@@ -174,16 +174,20 @@ gds-slice: route-slice
 
 # Slice views for the top, from the routed slice, one corner a session
 # Each corner's view is written in a session of its own, because a session with several corners gives every view
-# the slow corner's clock to output.
+# the slow corner's clock to output. The writer's view then takes the derates as margins (scripts/views.mk).
 VIEW_CORNERS := slow:SS fast:FF typical:TT
 abstract-slice: route-slice
 	@mkdir -p $(SLICE_DIR)/views
 	@for pair in $(VIEW_CORNERS); do \
+	    view=kru_slice_$${pair%%:*}.lib; \
 	    $(STAGE) abstract-slice-$${pair%%:*} $(STAMPS) "$(SLICE_DIR)/final/final.odb $(SLICE_DIR)/final/final.spef \
-	        constraints/kru_slice.sdc flow/load.tcl flow/abstract.tcl" "$(SLICE_DIR)/views/kru_slice_$${pair%%:*}.lib $(SLICE_DIR)/views/kru_slice.lef" \
+	        constraints/kru_slice.sdc flow/load.tcl flow/abstract.tcl" "$(VIEWS_WRITER_DIR)/kru_slice/$$view $(SLICE_DIR)/views/kru_slice.lef" \
 	        env $(SLICE_ENV) INPUT_DB=$(CURDIR)/$(SLICE_DIR)/final/final.odb SPEF_FILE=$(CURDIR)/$(SLICE_DIR)/final/final.spef \
-	        KRU_NO_DRIVER=1 CLOCK_TREE_BUILT=1 \
-	        LIB_CORNER=$${pair#*:} VIEW_NAME=$${pair%%:*} VIEWS_DIR=$(CURDIR)/$(SLICE_DIR)/views $(PNR_RUN) flow/abstract.tcl || exit 1; \
+	        KRU_NO_DRIVER=1 CLOCK_TREE_BUILT=1 LIB_CORNER=$${pair#*:} VIEW_NAME=$${pair%%:*} VIEWS_DIR=$(CURDIR)/$(SLICE_DIR)/views \
+	        WRITER_DIR=$(CURDIR)/$(VIEWS_WRITER_DIR)/kru_slice $(PNR_RUN) flow/abstract.tcl || exit 1; \
+	    $(STAGE) derate-slice-$${pair%%:*} $(STAMPS) "$(VIEWS_WRITER_DIR)/kru_slice/$$view flow/derate_view.py" \
+	        "$(SLICE_DIR)/views/$$view" $(DERATE_VIEW) $(SLICE_VIEW_MARGINS) $(VIEWS_WRITER_DIR)/kru_slice/$$view \
+	        $(SLICE_DIR)/views/$$view || exit 1; \
 	done
 
 # Top layout

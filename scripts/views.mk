@@ -6,6 +6,14 @@
 # The writing and checking targets only read the layouts' outputs, and views runs the flow before them.
 VIEWS_DIR = $(BUILD_DIR)/views
 VIEWS_BAD_DIR = $(BUILD_DIR)/views_bad
+
+# Derate step of every timing view, from the writer's view kept apart from the hand-off
+# The writer leaves the constraints' 5% derates out of the delay arcs. The top's setup checks were found up to 2.0 ps
+# short of the flat layout at SS and FF (s_axil_ and scan_in inputs, release 1.0), so they take 3 ps more.
+VIEWS_WRITER_DIR = $(BUILD_DIR)/views_writer
+DERATE_VIEW = $(PYTHON) flow/derate_view.py --early 0.95 --late 1.05
+SLICE_VIEW_MARGINS :=
+TOP_VIEW_MARGINS := --setup-margin 3
 VIEW_SCRIPT ?= flow/abstract.tcl
 MODE_SDC_SCRIPT := scripts/write_mode_sdc.tcl
 VIEW_MODES := func shift
@@ -19,7 +27,7 @@ views: gds-slice abstract-slice gds-top
 # from the slice stage and never written again here.
 TOP_VIEW_ENV = $(TOP_ENV) NUM_CORES=$(FLAT_THREADS) INPUT_DB=$(CURDIR)/$(TOP_DIR)/final/final.odb \
                SPEF_FILE=$(CURDIR)/$(TOP_DIR)/final/final.spef KRU_NO_DRIVER=1 CLOCK_TREE_BUILT=1 \
-               VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR)/kru_top
+               VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR)/kru_top WRITER_DIR=$(CURDIR)/$(VIEWS_WRITER_DIR)/kru_top
 
 # Constraints of each mode, as sign-off reads them, from a session in that mode
 # The session holds both repair corners, as the routing stage did, so that the port budgets take the same
@@ -29,10 +37,14 @@ MODE_SDC_ENV = NUM_CORES=$(FLAT_THREADS) LIB_CORNERS="SS FF" CLOCK_TREE_BUILT=1
 views-write:
 	@mkdir -p $(VIEWS_DIR)/kru_slice $(VIEWS_DIR)/kru_top
 	@for pair in $(VIEW_CORNERS); do \
+	    view=kru_top_$${pair%%:*}.lib; \
 	    $(STAGE) views-top-$${pair%%:*} $(STAMPS) "$(TOP_DIR)/final/final.odb $(TOP_DIR)/final/final.spef \
 	        $(SLICE_DIR)/views constraints/kru_top.sdc flow/load.tcl $(VIEW_SCRIPT)" \
-	        "$(VIEWS_DIR)/kru_top/kru_top_$${pair%%:*}.lib $(VIEWS_DIR)/kru_top/kru_top.lef" \
+	        "$(VIEWS_WRITER_DIR)/kru_top/$$view $(VIEWS_DIR)/kru_top/kru_top.lef" \
 	        env $(TOP_VIEW_ENV) LIB_CORNER=$${pair#*:} VIEW_NAME=$${pair%%:*} $(PNR_RUN) $(VIEW_SCRIPT) || exit 1; \
+	    $(STAGE) derate-top-$${pair%%:*} $(STAMPS) "$(VIEWS_WRITER_DIR)/kru_top/$$view flow/derate_view.py" \
+	        "$(VIEWS_DIR)/kru_top/$$view" $(DERATE_VIEW) $(TOP_VIEW_MARGINS) $(VIEWS_WRITER_DIR)/kru_top/$$view \
+	        $(VIEWS_DIR)/kru_top/$$view || exit 1; \
 	done
 	@for mode in $(VIEW_MODES); do \
 	    $(STAGE) views-sdc-slice-$$mode $(STAMPS) "$(SLICE_DIR)/final/final.odb constraints/kru_slice.sdc flow/load.tcl \
