@@ -150,3 +150,65 @@ port-margins:
 	    grep "^port-margins:" $$log || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "port-margins: FAIL"; exit 1; fi
+
+# View margins of both levels against the routed layouts timed flat, at SS and FF
+# Each level and corner takes a flat session, which writes its figures, and a session of the view alone, which
+# compares them arc by arc. The layouts are the netlists and parasitics of the views folder, with the committed
+# constraints.
+VIEW_MARGINS_DIR = $(BUILD_DIR)/view_margins
+VIEW_MARGIN_CORNERS := slow:SS fast:FF
+VIEW_MARGIN_LIMIT_PS := 1
+VIEW_MARGIN_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(FLAT_THREADS) MARGIN_SLEW_PS=20 MARGIN_LOAD_FF=10 \
+                  MARGIN_LIMIT_PS=$(VIEW_MARGIN_LIMIT_PS)
+VIEW_MARGIN_LAYOUT_kru_slice = NETLIST=$(CURDIR)/$(VIEWS_DIR)/kru_slice/kru_slice.v SPEF=$(CURDIR)/$(VIEWS_DIR)/kru_slice/kru_slice.spef \
+                               SDC_FILE=$(CURDIR)/constraints/kru_slice.sdc
+VIEW_MARGIN_LAYOUT_kru_top = NETLIST=$(CURDIR)/$(VIEWS_DIR)/kru_top/kru_top.v SPEF=$(CURDIR)/$(VIEWS_DIR)/kru_top/kru_top.spef \
+                             SLICE_NETLIST=$(CURDIR)/$(VIEWS_DIR)/kru_top/kru_slice.v \
+                             SLICE_SPEF=$(CURDIR)/$(VIEWS_DIR)/kru_top/kru_slice.spef SDC_FILE=$(CURDIR)/constraints/kru_top.sdc
+
+# Both sessions of every level and corner: folder of the slice's views, of the top's, output folder
+define view_margins
+mkdir -p $(3); status=0; \
+for level in kru_slice kru_top; do \
+    views=$(1); [ $$level = kru_top ] && views=$(2); \
+    for pair in $(VIEW_MARGIN_CORNERS); do \
+        corner=$${pair#*:}; log=$(3)/$${level}_$$corner.log; \
+        session="env $(VIEW_MARGIN_ENV) DESIGN_NAME=$$level LIB_CORNER=$$corner MARGIN_TABLE=$(CURDIR)/$(3)/$${level}_$$corner.txt"; \
+        rm -f $(3)/$${level}_$$corner.txt; \
+        { if [ $$level = kru_slice ]; then layout="$(VIEW_MARGIN_LAYOUT_kru_slice)"; else layout="$(VIEW_MARGIN_LAYOUT_kru_top)"; fi; \
+          $$session $$layout MARGIN_SIDE=flat SIGNOFF_MODE=func KRU_NO_DRIVER=1 $(PNR_RUN) scripts/view_margins.tcl && \
+          $$session MARGIN_SIDE=view VIEW_LIB=$(CURDIR)/$$views/$${level}_$${pair%%:*}.lib $(PNR_RUN) scripts/view_margins.tcl; \
+        } > $$log 2>&1 || status=1; \
+        grep "^view-margins: $$level $$corner: \(.* arcs compared\|PASS\|FAIL\)" $$log || tail -n 20 $$log; \
+        grep -q "^view-margins: $$level $$corner: PASS$$" $$log || status=1; \
+    done; \
+done
+endef
+
+.PHONY: check-view-margins check-view-margins-bad
+
+check-view-margins: views-write
+	@$(call view_margins,$(VIEWS_DIR)/kru_slice,$(VIEWS_DIR)/kru_top,$(VIEW_MARGINS_DIR)); \
+	if [ $$status -ne 0 ]; then echo "check-view-margins: FAIL"; exit 1; fi; \
+	echo "check-view-margins: PASS"
+
+# The check must fail on the writer's views, which leave the derates out of the clock-to-output arcs
+# Each level and corner must fail on outputs that the view gives too early late and too late early, with every arc
+# matched and no other failure.
+check-view-margins-bad: views-write
+	@bad=$(VIEW_MARGINS_DIR)/bad; \
+	$(call view_margins,$(VIEWS_WRITER_DIR)/kru_slice,$(VIEWS_WRITER_DIR)/kru_top,$$bad); \
+	if [ $$status -eq 0 ]; then echo "check-view-margins-bad: FAIL the check passed the writer's views"; exit 1; fi; \
+	for level in kru_slice kru_top; do \
+	    for pair in $(VIEW_MARGIN_CORNERS); do \
+	        corner=$${pair#*:}; log=$$bad/$${level}_$$corner.log; \
+	        grep -q "^view-margins: $$level $$corner: FAIL [0-9]* arcs more optimistic .*, 0 arcs unmatched$$" $$log || \
+	            { echo "check-view-margins-bad: FAIL $$level $$corner did not fail on optimistic arcs alone"; exit 1; }; \
+	        for side in late early; do \
+	            optimism=$$(sed -n "s/^view-margins: $$level $$corner: output $$side .* worst optimism \([-+0-9.]*\) ps .*/\1/p" $$log); \
+	            awk -v value="$$optimism" 'BEGIN { exit !(value != "" && value > $(VIEW_MARGIN_LIMIT_PS)) }' || \
+	                { echo "check-view-margins-bad: FAIL $$level $$corner output $$side is not optimistic ($${optimism:-no figure})"; exit 1; }; \
+	        done; \
+	    done; \
+	done; \
+	echo "check-view-margins-bad: PASS the check failed on the clock-to-output arcs of the writer's views"

@@ -1,0 +1,309 @@
+# View margins against the flat layout
+
+# Each level and corner takes two sessions. The flat one times the routed layout with the constraints' derates and
+# writes one figure for each port and side; the view one times the Liberty view alone and compares. Both sessions
+# set port delays of zero on clk, no uncertainty, the same input slew and output load, so the figures are the
+# view's own arcs: setup and hold time at an input, clock to output at an output.
+set corner $::env(LIB_CORNER)
+set side $::env(MARGIN_SIDE)
+set level $::env(DESIGN_NAME)
+set table $::env(MARGIN_TABLE)
+set slew $::env(MARGIN_SLEW_PS)
+set load $::env(MARGIN_LOAD_FF)
+set limit $::env(MARGIN_LIMIT_PS)
+set prefix "view-margins: $level $corner"
+
+proc note {text} {
+    puts "$::prefix: $text"
+}
+
+# Figure of one path: the need of an input, the clock to output of an output
+# Every clock edge lies on the grid of clk, and ctl_clk's on every other one, so the timer launches a setup path
+# one period of clk before its capture and a hold path on it. Times count from the launch.
+proc path_figure {end direction kind} {
+    set target [sta::time_sta_ui [$end target_clk_time]]
+    set launch [expr {$kind eq "late" ? $target - $::period : $target}]
+    set arrival [expr {[sta::time_sta_ui [$end data_arrival_time]] - $launch}]
+    if {$direction eq "output"} {
+        return $arrival
+    }
+    set required [expr {[sta::time_sta_ui [$end data_required_time]] - $target}]
+    return [expr {$kind eq "late" ? $arrival - $required : $required - $arrival}]
+}
+
+# Earliest early and latest late clock arrival at the registers, from the timer's latency report
+proc clock_tree_figures {options} {
+    with_output_to_variable text {report_clock_latency {*}$options -digits 3}
+    set early ""
+    set late ""
+    foreach {match low high} [regexp -all -inline {\n\s*(-?[\d.]+)\s+(-?[\d.]+) latency\n} $text] {
+        if {$early eq "" || $low < $early} { set early $low }
+        if {$late eq "" || $high > $late} { set late $high }
+    }
+    if {$early eq ""} {
+        error "the latency report gives no clock latency"
+    }
+    return [dict create clk [dict create early [list clock $early] late [list clock $late]]]
+}
+
+# Worst figure of each port and side: the largest need, the latest late and the earliest early output
+proc port_figures {} {
+    set figures {}
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        set direction [get_property $port direction]
+        if {$name eq "clk" || $direction ni {input output}} continue
+        set through [expr {$direction eq "input" ? "-from" : "-to"}]
+        foreach {kind delay} {late max early min} {
+            set worst ""
+            foreach end [find_timing_paths $through $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+                if {[$end is_unconstrained]} continue
+                if {[catch {path_figure $end $direction $kind} figure]} {
+                    error "$name $kind: $figure"
+                }
+                if {$worst eq "" || ($direction eq "output" && $kind eq "early" ? $figure < $worst : $figure > $worst)} {
+                    set worst $figure
+                }
+            }
+            if {$worst ne ""} {
+                dict set figures $name $kind [list $direction $worst]
+            }
+        }
+    }
+    return $figures
+}
+
+if {[catch {
+    set platform $::env(PLATFORM_DIR)
+    set_thread_count $::env(NUM_CORES)
+
+    if {$side eq "flat"} {
+        # Read the cells and the macro at this corner alone
+        set libs {}
+        foreach vt {L SL} {
+            foreach lib [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${corner}_nldm_*.lib*]] {
+                if {![string match *FAKE* $lib]} {
+                    lappend libs $lib
+                }
+            }
+        }
+        if {[llength $libs] != 10} {
+            error "found [llength $libs] cell libraries for $corner, not 10"
+        }
+        foreach lib [concat $libs [list $platform/lib/NLDM/fakeram7_128x64.lib]] {
+            read_liberty $lib
+        }
+
+        # Link the level, with every slice as its netlist at the top
+        foreach name {NETLIST SPEF SDC_FILE} {
+            if {![file isfile $::env($name)]} {
+                error "$name $::env($name) is missing"
+            }
+        }
+        if {$level eq "kru_top"} {
+            read_verilog $::env(SLICE_NETLIST)
+        }
+        read_verilog $::env(NETLIST)
+        link_design $level
+        read_spef $::env(SPEF)
+        set slices {}
+        foreach cell [get_cells *] {
+            if {[get_property $cell ref_name] eq "kru_slice"} {
+                if {![get_property $cell is_hierarchical]} {
+                    error "[get_full_name $cell] is linked without the slice netlist"
+                }
+                read_spef -path [get_full_name $cell] $::env(SLICE_SPEF)
+                lappend slices [get_full_name $cell]
+            }
+        }
+        if {$level eq "kru_top" && [llength $slices] != 8} {
+            error "the top holds [llength $slices] slices, not 8"
+        }
+
+        # Read the level's constraints behind the clock tree, with their derates
+        # The macro takes the slice constraints' 10% at the top as well, as in the flat timing.
+        set ::clock_tree_built 1
+        read_sdc $::env(SDC_FILE)
+        set_propagated_clock [all_clocks]
+        # Take back the setup side of exceptions at the ports, such as the resets' bound, which the view writes as a
+        # check against its clock pin
+        unset_path_exceptions -setup -from [all_inputs -no_clocks]
+        unset_path_exceptions -setup -to [all_outputs]
+        if {$level eq "kru_top"} {
+            set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
+            set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
+        }
+        note "flat, [llength [get_cells -hierarchical *]] cells, slices [expr {[llength $slices] ? [join $slices {, }] : {none}}],\
+            parasitics $::env(SPEF)"
+    } else {
+        # Wrap the view in a level of its own, each port straight to its pin
+        read_liberty $::env(VIEW_LIB)
+        set buses {}
+        foreach pin [get_lib_pins */$level/*] {
+            set name [get_name $pin]
+            set direction [get_property $pin direction]
+            if {$direction ni {input output}} continue
+            regsub {\[\d+\]$} $name {} base
+            set index [expr {[regexp {\[(\d+)\]$} $name -> bit] ? $bit : -1}]
+            if {![dict exists $buses $base] || $index > [lindex [dict get $buses $base] 1]} {
+                dict set buses $base [list $direction $index]
+            }
+        }
+        if {![dict size $buses]} {
+            error "$::env(VIEW_LIB) has no cell $level with pins"
+        }
+        file mkdir [file dirname $table]
+        set wrapper [open [file rootname $table].v w]
+        puts $wrapper "module view_alone ([join [dict keys $buses] {, }]);"
+        dict for {base entry} $buses {
+            lassign $entry direction index
+            puts $wrapper "  $direction [expr {$index >= 0 ? "\[$index:0\] " : ""}]$base;"
+        }
+        puts $wrapper "  $level u_view ([join [lmap base [dict keys $buses] {format {.%s(%s)} $base $base}] {, }]);"
+        puts $wrapper "endmodule"
+        close $wrapper
+        read_verilog [file rootname $table].v
+        link_design view_alone
+
+        # Clock the view from a port on its pin
+        # The clock is propagated, so that the view's arcs count from its pin. With an ideal clock, the timer would
+        # move the view's registers back by its clock-tree path.
+        create_clock -name clk -period 1250 [get_ports clk]
+        set_propagated_clock [get_clocks clk]
+        note "view alone, $::env(VIEW_LIB)"
+    }
+
+    # Give both sessions the same ports: zero delays on clk, no uncertainty, one slew and one load
+    set_clock_uncertainty 0 [all_clocks]
+    set_input_delay 0 -clock clk [all_inputs -no_clocks]
+    set_output_delay 0 -clock clk [all_outputs]
+    set_input_transition $slew [all_inputs]
+    set_load $load [all_outputs]
+    set period [get_property [get_clocks clk] period]
+    set figures [port_figures]
+    if {$side eq "flat"} {
+        set figures [dict merge $figures [clock_tree_figures {}]]
+    } else {
+        set figures [dict merge $figures [clock_tree_figures -include_internal_latency]]
+    }
+
+    if {$side eq "flat"} {
+        file mkdir [file dirname $table]
+        set file [open $table w]
+        dict for {port kinds} $figures {
+            dict for {kind entry} $kinds {
+                puts $file "$port $kind [lindex $entry 0] [format %.3f [lindex $entry 1]]"
+            }
+        }
+        close $file
+        note "flat figures of [dict size $figures] ports in $table"
+        exit 0
+    }
+
+    # Read the arcs that the view states for each pin, the clock-tree paths as the clock's
+    set expected {}
+    set pin ""
+    set file [open $::env(VIEW_LIB)]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> name]} {
+            set pin $name
+        } elseif {[regexp {timing_type\s*:\s*(\w+)\s*;} $line -> type]} {
+            switch -glob $type {
+                min_clock_tree_path { dict set expected $pin early 1 }
+                max_clock_tree_path { dict set expected $pin late 1 }
+                setup_* - recovery_* { dict set expected $pin late 1 }
+                hold_* - removal_* { dict set expected $pin early 1 }
+                rising_edge - falling_edge - combinational* { dict set expected $pin late 1; dict set expected $pin early 1 }
+            }
+        }
+    }
+    close $file
+
+    # Read the flat figures
+    set flat {}
+    set file [open $table]
+    while {[gets $file line] >= 0} {
+        if {[scan $line "%s %s %s %f" port kind direction value] != 4} {
+            error "unparsed line in $table: $line"
+        }
+        dict set flat $port $kind [list $direction $value]
+    }
+    close $file
+    if {![dict size $flat]} {
+        error "$table holds no flat figures"
+    }
+
+    # Compare each arc: optimism is how much less the view needs, or how much later its early output comes
+    set labels {input,late "input setup" input,early "input hold" output,late "output late" output,early "output early"
+                clock,late "clock late" clock,early "clock early"}
+    set unmatched {}
+    set counts {}
+    set worst_of {}
+    set compared 0
+    set worst ""
+    set over 0
+    set report [open [file rootname $table].rpt w]
+    puts $report "port kind view_ps flat_ps optimism_ps"
+    set ports [lsort -unique [concat [dict keys $expected] [dict keys $flat]]]
+    foreach port $ports {
+        foreach kind {late early} {
+            set stated [dict exists $expected $port $kind]
+            set have_view [dict exists $figures $port $kind]
+            set have_flat [dict exists $flat $port $kind]
+            if {!$stated && !$have_flat} continue
+            if {!$stated || !$have_view || !$have_flat} {
+                set why [expr {!$stated ? "the layout times it and the view has no arc" :
+                               !$have_view ? "the view's arc times no path" : "the layout times no path"}]
+                lappend unmatched "$port $kind: $why"
+                continue
+            }
+            lassign [dict get $figures $port $kind] direction view
+            lassign [dict get $flat $port $kind] flat_direction flat_value
+            if {$direction ne $flat_direction} {
+                lappend unmatched "$port $kind: $direction in the view, $flat_direction in the layout"
+                continue
+            }
+            set optimism [expr {$direction ne "input" && $kind eq "early" ? $view - $flat_value : $flat_value - $view}]
+            incr compared
+            set label [dict get $labels $direction,$kind]
+            puts $report "$port $kind [format %.2f $view] [format %.2f $flat_value] [format %+.2f $optimism]"
+            dict incr counts $label
+            if {![dict exists $worst_of $label] || $optimism > [lindex [dict get $worst_of $label] 0]} {
+                dict set worst_of $label [list $optimism $port]
+            }
+            if {$worst eq "" || $optimism > [lindex $worst 0]} {
+                set worst [list $optimism $port $label]
+            }
+            if {$optimism > $limit} {
+                incr over
+            }
+        }
+    }
+    close $report
+
+    # Give one line for each side, then the verdict
+    foreach label [dict values $labels] {
+        if {[dict exists $counts $label]} {
+            lassign [dict get $worst_of $label] optimism port
+            note "[format %-13s $label] [format %4d [dict get $counts $label]] arcs, worst optimism [format %+.1f $optimism] ps at $port"
+        }
+    }
+    foreach line [lrange $unmatched 0 9] {
+        note "UNMATCHED $line"
+    }
+    if {$worst eq ""} {
+        error "no arc was compared"
+    }
+    lassign $worst optimism port label
+    note "$compared arcs compared at [llength $ports] ports, worst optimism [format %+.1f $optimism] ps at $port ($label),\
+        limit $limit ps, figures in [file rootname $table].rpt"
+    if {[llength $unmatched] || $over} {
+        note "FAIL $over arcs more optimistic than the layout by over $limit ps, [llength $unmatched] arcs unmatched"
+        exit 1
+    }
+    note "PASS"
+} message]} {
+    puts "$prefix: FAIL $message"
+    exit 1
+}
+exit 0
