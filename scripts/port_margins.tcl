@@ -6,7 +6,8 @@ read_spef $::env(SPEF_FILE)
 set corner $::env(LIB_CORNER)
 
 # Time each group against the top's own constraints, with the derates and without them
-# The timing views carry no derate, so the second pass is the one that they should match.
+# The timing views carry the derates, so the first pass is the one that they should match, and the second shows
+# what the derates cost.
 foreach pass {derated plain} {
     if {$pass eq "plain"} {
         unset_timing_derate

@@ -204,14 +204,13 @@ set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
 
-# Derate the unit's clock-to-output arcs as its own sign-off does
-# The views' setup and hold checks carry the unit's 5% derates, but their clock-to-output arcs carry none, so the
-# cell delays of the instance take them here and its checks are left alone.
-set_timing_derate -early -cell_delay 0.95 [get_cells u_unit]
-set_timing_derate -late -cell_delay 1.05 [get_cells u_unit]
+# Read the unit as delivered
+# The views carry the unit's 5% derates on every arc, so the instance takes no derate here.
+if {![regexp {OCV margins in} $text]} {
+    differs "$corner: the timing view does not name its OCV margins"
+}
 note "$corner: your registers on clk at $core_latency ps, on ctl_clk at $control_latency ps, uncertainty\
-    $setup_uncertainty ps setup and $hold_uncertainty ps hold, BUFx4 drivers, 10 fF loads,\
-    unit clock-to-output derated 0.95 early and 1.05 late"
+    $setup_uncertainty ps setup and $hold_uncertainty ps hold, BUFx4 drivers, 10 fF loads, no derate on the unit"
 
 # Give your side of each group its budget, and the AXI4-Lite paths two cycles of clk
 foreach group $port_groups {
