@@ -55,8 +55,8 @@ flat_check = $(call project_check,flat-timing $(1),^flat-timing: $(1) PASS$$,(se
 insertion_check = $(call project_check,clock-insertion $(1),^clock-insertion: $(1) PASS$$,_$(1)_(max|skew)_ps,\
                       $(SUB_MAKE) check-insertion INSERTION_CORNERS=$(1))
 
-# Expect the sign-off levels, eleven checks and one check for each corner
-PROJECT_CHECK_COUNT = $$(( 11 + $(words $(SIGNOFF_LEVELS) $(FLAT_CORNERS) $(INSERTION_CORNERS)) ))
+# Expect the sign-off levels, twelve checks and one check for each corner
+PROJECT_CHECK_COUNT = $$(( 12 + $(words $(SIGNOFF_LEVELS) $(FLAT_CORNERS) $(INSERTION_CORNERS)) ))
 
 .PHONY: signoff-checks
 
@@ -87,6 +87,8 @@ signoff-checks:
 	    $(SUB_MAKE) check-reset-x-routed)
 	$(call project_check,spares,^check-spares: PASS kru_slice and kru_top$$,^check-spares: kru_[a-z]+ (groups|share|largest distance [0-9]|metal revision),\
 	    $(SUB_MAKE) check-spares)
+	$(call project_check,view-margins,^check-view-margins: PASS$$,^view-margins: kru_[a-z]+ (SS|FF): [0-9]+ arcs compared,\
+	    $(SUB_MAKE) check-view-margins)
 	$(foreach corner,$(FLAT_CORNERS),$(call flat_check,$(corner))$(newline))
 	$(foreach corner,$(INSERTION_CORNERS),$(call insertion_check,$(corner))$(newline))
 	@echo "project checks: summary"; cat $(PROJECT_SUMMARY); \
