@@ -290,12 +290,17 @@ yet, the last column says so.
    * - R28
      - The Liberty views of both levels carry the 5% derates on their setup
        and hold arcs but not on their clock-to-output arcs, so timing against
-       a view is about 15 ps optimistic at SS on outputs.
+       a view is about 15 ps optimistic at SS on outputs (21.4 ps on the
+       slice's ``acc_valid``, 46.4 ps on the top's ``scan_out[0]``).
      - minor
-     - None in the views, since the view writer leaves derates out. Timing
-       across the boundary is judged flat, with derates, and the integration
-       notes tell the chip team to derate the unit's instance.
-     - ``flat-timing`` at SS, FF and TT in ``make signoff``.
+     - Fixed in release 1.1. A flow step scales every clock-to-output and
+       clock-tree-path arc by 1.05 late and 0.95 early, and gives the top's
+       setup and recovery checks 3 ps, the most that their writer left out.
+       The integration notes no longer ask for a derate of the instance. The
+       top still derates the slice instances by 5%, so their arcs count the
+       variation twice there, which costs about 15 ps of setup at SS.
+     - ``check-view-margins`` at SS and FF in ``make signoff``, and
+       ``check-view-margins-bad`` on the writer's views.
    * - R29
      - The specification can be read as setting ``FLAGS.DOT_OVERFLOW`` on
        every DOT of an overflowed chain, as the model did, while the RTL sets

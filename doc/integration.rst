@@ -50,6 +50,19 @@ and 10 fF on each output. The drivers name no library, so that a session of
 any corner finds its own buffer. Its port delays count from one register of the unit
 (``-reference_pin``), the one nearest the mean clock arrival.
 
+Every timing view carries the on-chip variation of the unit's own sign-off.
+Its clock-to-output and clock-tree-path arcs are scaled by 1.05 on the late
+side and 0.95 on the early side, and its setup and hold checks were written
+with the same 5% derates. Timing a path against a view is therefore never more
+optimistic than timing it flat on the routed layout with the derates. The
+first lines of each view say that the margins are in. Do not derate the
+``kru_top`` instance again: leave it out of any ``set_timing_derate`` on cells,
+or give it ``-cell_delay 1.0`` of its own. Derating it counts the variation
+twice, which costs about 5% of each arc (some 45 ps on the unit's outputs at
+SS). Derate your own cells and nets as usual. ``make check-view-margins``
+compares every arc of both levels' views with the routed layout timed flat at
+SS and FF, and fails where a view is more optimistic by more than 1 ps.
+
 The kit has no layout of the macro, so its cell in the GDS is empty. Merge the
 SRAM release's layout into it, or keep it as a black box, as sign-off does.
 For flat timing, read both netlists and annotate ``kru_slice.spef`` on each
@@ -191,9 +204,9 @@ Test controls                    ``scan_en``, ``test_mode``  ``set_case_analysis
                                                              timing, and on ``test_mode`` 1 in shift timing,
                                                              where ``scan_en`` is timed
 Shift mode                       every port                  ``clk`` at 10 ns, budgets of 4.0 ns
-Derate of the unit's outputs     the ``kru_top`` instance    ``set_timing_derate -cell_delay`` 0.95 early and
-                                                             1.05 late on the instance, its checks left as
-                                                             they are (see Reading the views)
+No derate of the unit            the ``kru_top`` instance    none, or ``set_timing_derate -cell_delay 1.0`` on
+                                                             the instance, because its views carry the 5%
+                                                             (see Hand-off views)
 ===============================  ==========================  ==================================================
 
 Paths between ``clk`` and ``ctl_clk`` inside the unit are synchronous
@@ -266,6 +279,44 @@ Chains   Flip-flops    Lockup latches         Output
 14       2,902         1                      as shifted in
 15       2,903         1                      inverted
 =======  ============  =====================  ==============
+
+ECO provisions
+--------------
+
+The unit is built so that a fix found after the base layers are frozen can be
+made by a change of the metal layers alone, M1 and up. Both levels carry spare
+cells, and ``ID`` carries a metal revision (interface specification, section
+Registers). The design plan, section ECO provisions, gives the mix and the
+grid.
+
+=====================  ===========================================  =============================================
+Provision              Where                                        Names
+=====================  ===========================================  =============================================
+Spare groups, slice    12 in each slice, on a 4 x 3 grid over the   ``spare_gNN_TYPE_K`` inside each ``u_slice``
+                       core, beside the lanes and in the middle
+Spare groups, top      14 in one row along the logic band at the    ``spare_gNN_TYPE_K``
+                       south edge, 37.7 um apart
+Revision pairs         4 tie pairs in the band, near the            ``u_axil_regs.u_metal_revision_0`` to ``_3``,
+                       AXI4-Lite block (x about 129 to 133 um)      each with ``u_high`` and ``u_low``
+=====================  ===========================================  =============================================
+
+Each group holds 25 LVT cells: inverters, buffers, NAND, NOR, AND, OR,
+AOI22, OAI21, AO22 as a multiplexer, XOR, XNOR, two SDFHx1 flip-flops and
+three tie-low cells. Every spare input is tied low by its group's ties, every
+output is open, and the flip-flops' clock pins are tied low, so they are on no
+chain. Every spare is fixed in place and the fill leaves their sites alone.
+The spares draw only leakage.
+
+A metal change inside the unit is made on the routed databases of the levels
+that it touches. At chip level you take the new GDS, LEF and netlist of the
+unit, whose cells and fill stand where they stood, so only the masks from M1
+up change. To use a spare, a change moves its inputs from the tie net to the
+fix's nets, connects its output, and routes the touched nets again. A spare
+flip-flop gets its clock from the nearest leaf of the clock tree. The change
+also raises ``METAL_REVISION`` by moving the net of each changed bit from one
+tie of its pair to the other, a few microns of M1 and M2, so that software can
+tell the chips apart. A change of a slice is made in every ``u_slice``
+instance, because the eight are one block.
 
 Estimates
 ---------

@@ -896,6 +896,112 @@ the accumulator, the merge tree and finisher, the
 AXI4-Lite block and the control clock. The chains shift at 100 MHz, with the
 scan ports' budgets at 40% of the 10 ns period.
 
+ECO provisions
+--------------
+
+Both levels carry spare cells and the top carries a metal-programmable
+revision, so that a fix found after the base layers are frozen can be made by a
+change of the metal layers alone.
+
+Spare cells
+~~~~~~~~~~~
+
+A stage of its own, after detailed placement and before the clock tree, puts
+the spare cells in as groups. The stage places each group as a cluster at its
+grid point, legalizes it with the rest of the placement, and fixes every spare
+in place, so that the clock tree, repair, routing and fill work round them.
+Every group holds the same 25 cells, all LVT, because LVT is the flow's main
+threshold and a spare must be fast enough for any path of the level.
+
+===========  ==================  =====  ================================================
+Type         Cell                Count  Use
+===========  ==================  =====  ================================================
+``inv``      INVx2               3      inversion, and the select of a multiplexer
+``buf``      BUFx4               2      buffering a moved or lengthened net
+``nand2``    NAND2x1             2      inverting gates
+``nor2``     NOR2x1              2
+``and2``     AND2x2              2      non-inverting gates
+``or2``      OR2x2               2
+``aoi22``    AOI22x1             2      complex gates
+``oai21``    OAI21x1             1
+``mux``      AO22x1              2      multiplexer, with an ``inv`` on the select (the
+                                        kit has no multiplexer cell)
+``xor2``     XOR2x1              1      exclusive-OR and its complement
+``xnor2``    XNOR2x1             1
+``dff``      SDFHx1              2      a register, the flow's own scan flip-flop
+``tie``      TIELOx1             3      the ties of the other 22 cells' inputs
+===========  ==================  =====  ================================================
+
+Each spare is named ``spare_gNN_TYPE_K``, where ``NN`` numbers the group within
+its level, so that an ECO script and the sign-off's check of what stays frozen
+can find the spares by that prefix. Every input of a spare is tied low through
+one of the group's own tie cells, on nets named ``spare_gNN_low_K``, and no
+input floats. Outputs have no net, so a spare loads nothing and switches
+nothing. The flip-flops' D, SI, SE and CLK pins are tied low as well, so they
+are on no scan chain and their clock pin is held at 0. The spares take no part
+in the level's function, timing or scan, and the checks of the chains leave
+them out by their prefix.
+
+The groups stand on a grid found from the floorplan. In the slice, the core is
+divided into tiles of at most 40 um a side, 4 by 3 tiles of 30.4 x 36.5 um on
+the slice outline, and each tile's group stands at its centre. The centres of
+the outer columns fall on the macro stacks, so those groups move 5.5 um toward
+the core, out of the macros' keep-outs, and stand beside the lanes' datapaths.
+The inner columns stand in the middle of the slice, and their lowest groups
+over the superaccumulator at the south edge. In the top, the 14 groups stand in
+one row along the middle of the logic band, 37.7 um apart, and none stands in
+a channel or the row gap, which stay plain. A tile of 40 um puts every point of
+it within 28.3 um of its centre. The moved groups and the spread of each
+cluster (at most 3.7 um from its centre) eat into the remaining 1.7 um only at
+the edges of the slice, where the macros hold no logic cells, so every logic
+cell of a level lies within 30 um of a group that holds every type. The
+project's spare check measures it on the routed layouts.
+
+Logic cells here are the placed standard cells other than spares, fill, tap
+cells, tie cells and buffers. The spares must make up 0.5% to 2% of a level's
+logic cells.
+
+=====================================  ==============  ==============
+Figure (run 10)                        Slice           Top
+=====================================  ==============  ==============
+Groups                                 12              14
+Spare cells                            300             350
+Logic cells                            26,744          26,974
+Share of the level's logic cells       1.12%           1.30%
+Largest distance to a spare of a type  23.5 um         22.4 um
+=====================================  ==============  ==============
+
+Metal revision
+~~~~~~~~~~~~~~
+
+The low four bits of ``ID`` (the interface specification, section Registers)
+hold the metal revision. Each bit comes from the wrapper ``kru_metal_bit``,
+which holds a TIEHIx1 (``u_high``) and a TIELOx1 (``u_low``). The RTL connects
+one of them, by the bit of its ``METAL_REVISION``, to the register's read
+multiplexer, and the other stays unloaded. Synthesis keeps both cells and the
+connected net (a ``keep`` attribute on each), so the bit is not folded into the
+multiplexer. The spare stage places each pair side by side in one row next to
+the multiplexer and fixes both. The four pairs are
+``u_axil_regs.u_metal_revision_0`` to ``_3``. This release connects every
+``u_low``, so the field reads 0.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A later metal-only change must leave every cell, fill cell and tap where it is,
+and change only wires and vias from M1 up. It takes the nearest spare of the
+type that it needs, moves that spare's inputs from the tie net to the nets of
+the fix, connects its output, and routes the touched nets again. Inputs that
+the fix does not use stay on the tie net. A spare flip-flop that becomes a
+register gets its clock pin from the nearest leaf net of the clock tree, and
+keeps SI and SE tied, so the chains stay as they are. The change raises
+``METAL_REVISION`` in the RTL patch, and moves the net of each bit that changes
+from one cell of its pair to the other, which are a few microns of M1 and M2.
+Its sign-off configuration then holds the base layers, the placement and the
+ports frozen, with the spares that it uses named as the only changed cells,
+and the equivalence checks prove the netlist against the patched RTL, the
+revision bits included.
+
 Flow settings
 -------------
 
