@@ -180,7 +180,24 @@ foreach inst $spares {
     if {$status ni {FIRM LOCKED}} {
         fail "$name is $status, not FIXED" 1
     }
-    if {$type eq "tie"} continue
+    # Hold a tie's net to the inputs of its own group's spares
+    if {$type eq "tie"} {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [[$iterm getMTerm] getIoType] ne "OUTPUT"} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            foreach term [concat [$net getITerms] [$net getBTerms]] {
+                if {$term eq $iterm} continue
+                incr checked_pins
+                if {[string match *dbBTerm* $term] || ![regexp "^spare_g${group}_" [[$term getInst] getName]] ||
+                    [[$term getMTerm] getIoType] ne "INPUT"} {
+                    fail "tie net [$net getName] of $name also reaches [pin_name $term], which is not an input of a\
+                          spare of group $group" 1
+                }
+            }
+        }
+        continue
+    }
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -281,6 +298,57 @@ if {$largest_all >= 0} {
     lassign $worst_all type cell x y
     puts "check-spares: $level largest distance [format %.1f $largest_all] um, limit $distance_limit um, from $cell at\
           ([format %.2f [um $x]], [format %.2f [um $y]]) um to a spare $type"
+}
+
+# Measure from every logic cell to the nearest group that holds every type
+# A group's reach from a cell is its farthest type, each type taken at its nearest cell of the group.
+set group_places {}
+foreach number $groups {
+    set group [format %02d $number]
+    set places {}
+    dict for {type spec} $spare_types {
+        set points {}
+        foreach inst [expr {[info exists kind($group,$type)] ? $kind($group,$type) : {}}] {
+            if {[$inst isPlaced]} {
+                lappend points {*}[centre $inst]
+            }
+        }
+        lappend places $points
+    }
+    dict set group_places $group $places
+}
+set group_largest -1.0
+set group_worst ""
+set group_over 0
+foreach {x y} $logic_centres cell $logic_names {
+    set best 1e30
+    dict for {group places} $group_places {
+        set reach 0.0
+        foreach points $places {
+            set nearest 1e30
+            foreach {spare_x spare_y} $points {
+                set nearest [expr {min($nearest, hypot($spare_x - $x, $spare_y - $y))}]
+            }
+            set reach [expr {max($reach, $nearest)}]
+            if {$reach >= $best} break
+        }
+        set best [expr {min($best, $reach)}]
+    }
+    if {$best > $limit_dbu} {
+        incr group_over
+    }
+    if {$best > $group_largest} {
+        set group_largest $best
+        set group_worst $cell
+    }
+}
+if {[dict size $group_places] && $group_largest >= 0} {
+    puts "check-spares: $level largest distance to a whole group [format %.1f [expr {$group_largest / $dbu}]] um, limit\
+          $distance_limit um, from $group_worst"
+    if {$group_over} {
+        fail "$group_over logic cells lie farther than $distance_limit um from every group that holds every type, the\
+              worst $group_worst at [format %.1f [expr {$group_largest / $dbu}]] um"
+    }
 }
 
 # Read the metal revision from the tie pairs of the top

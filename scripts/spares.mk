@@ -29,11 +29,13 @@ check-spares:
 	if [ -n "$$failed" ]; then echo "check-spares: FAIL at$$failed"; exit 1; fi; \
 	echo "check-spares: PASS kru_slice and kru_top"
 
-# The check must fail on copies with a spare group removed and a revision bit with both ties connected
+# The check must fail on copies with a spare group removed, a logic input on a spare tie net and a revision bit with
+# both ties connected
 # The copies are written from the routed DEFs on each run. Each level loses a group at a corner of the slice or at
 # one end of the top's band, so that the distance rule breaks as well.
 SPARES_BAD_REASONS = FAIL ($$level, [0-9]+ findings?|group $$group is missing|[0-9]+ logic cells lie farther|both ties of \
-                     u_axil_regs.u_metal_revision_$$bit are|the spares are [0-9.]+% of the logic cells)
+                     u_axil_regs.u_metal_revision_$$bit are|the spares are [0-9.]+% of the logic cells|tie net \
+                     $$tie_net of spare_g[0-9]+_tie_0 also reaches $$victim,)
 SPARES_BAD = env PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init scripts/spares_bad.tcl
 
 check-spares-bad:
@@ -59,6 +61,13 @@ check-spares-bad:
 	        { echo "check-spares-bad: FAIL the check missed group $$group of $$level"; exit 1; }; \
 	    grep -q "^check-spares: FAIL [0-9]* logic cells lie farther than 30.0 um from a spare" $$log || \
 	        { echo "check-spares-bad: FAIL the check found no cell too far from a spare in $$level"; exit 1; }; \
+	    tie_net=none; victim=none; \
+	    if [ $$level = kru_slice ]; then \
+	        tie_net=$$(sed -n 's/^spares-bad: tied .* to spare net \(spare_g[0-9]*_low_0\)$$/\1/p' $(SPARES_BAD_DIR)/write_$$level.log); \
+	        victim=$$(sed -n 's/^spares-bad: tied \(.*\) to spare net .*/\1/p' $(SPARES_BAD_DIR)/write_$$level.log); \
+	        grep -Fq "FAIL tie net $$tie_net of spare_g" $$log && grep -Fq "also reaches $$victim," $$log || \
+	            { echo "check-spares-bad: FAIL the check missed the logic input on tie net $$tie_net"; exit 1; }; \
+	    fi; \
 	    if [ $$level = kru_top ]; then \
 	        bit=$$(sed -n 's/^spares-bad: connected both ties of u_axil_regs.u_metal_revision_\([0-9]\) .*/\1/p' \
 	            $(SPARES_BAD_DIR)/write_$$level.log); \
@@ -68,4 +77,4 @@ check-spares-bad:
 	    if grep "^check-spares: FAIL" $$log | grep -Ev "$(SPARES_BAD_REASONS)"; then \
 	        echo "check-spares-bad: FAIL the check failed $$level for a reason other than the faults"; exit 1; fi; \
 	done
-	@echo "check-spares-bad: PASS the check found the removed groups, the distances and the revision bit with both ties"
+	@echo "check-spares-bad: PASS the check found the removed groups, the distances, the loaded tie net and the revision bit with both ties"

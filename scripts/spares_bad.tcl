@@ -77,6 +77,36 @@ foreach net $nets {
 puts "spares-bad: removed group $group at ([format %.1f [expr {$x / $dbu}]], [format %.1f [expr {$y / $dbu}]]) um,\
       [llength $members($group)] cells and $removed_nets nets"
 
+# Move one input of a logic cell onto a tie net of another group, so that the tie drives a load outside its spares
+if {$level eq "kru_slice"} {
+    set tie_net ""
+    foreach net [$block getNets] {
+        if {[regexp {^spare_g([0-9]{2})_low_0$} [$net getName] -> tie_group] && $tie_group ne $group} {
+            set tie_net $net
+            break
+        }
+    }
+    set victim ""
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} continue
+        if {![regexp {^(NAND2|NOR2|AND2|OR2)} [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+                set victim $iterm
+                break
+            }
+        }
+        if {$victim ne ""} break
+    }
+    if {$tie_net eq "" || $victim eq ""} {
+        puts "spares-bad: FAIL no tie net or logic input to join in $level"
+        exit 1
+    }
+    $victim disconnect
+    $victim connect $tie_net
+    puts "spares-bad: tied [[$victim getInst] getName]/[[$victim getMTerm] getName] to spare net [$tie_net getName]"
+}
+
 # Connect the unloaded tie of revision bit 0 to its partner's net
 if {$level eq "kru_top"} {
     set prefix u_axil_regs.u_metal_revision_0
