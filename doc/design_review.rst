@@ -290,8 +290,9 @@ yet, the last column says so.
    * - R28
      - The Liberty views of both levels carry the 5% derates on their setup
        and hold arcs but not on their clock-to-output arcs, so timing against
-       a view is about 15 ps optimistic at SS on outputs (21.4 ps on the
-       slice's ``acc_valid``, 46.4 ps on the top's ``scan_out[0]``).
+       a view is about 15 ps optimistic at SS on outputs (on the 1.0 layouts,
+       21.4 ps on the slice's ``acc_valid`` and 46.4 ps on the top's
+       ``scan_out[0]``).
      - minor
      - Fixed in release 1.1. A flow step scales every clock-to-output and
        clock-tree-path arc by 1.05 late and 0.95 early, and gives the top's

@@ -53,8 +53,10 @@ any corner finds its own buffer. Its port delays count from one register of the 
 Every timing view carries the on-chip variation of the unit's own sign-off.
 Its clock-to-output and clock-tree-path arcs are scaled by 1.05 on the late
 side and 0.95 on the early side, and its setup and hold checks were written
-with the same 5% derates. Timing a path against a view is therefore never more
-optimistic than timing it flat on the routed layout with the derates. The
+with the same 5% derates. The top's setup and recovery checks carry 3 ps more,
+which their writer left out. Timing a path against a view is therefore no more
+optimistic than timing it flat on the routed layout with the derates, within
+the check's limit of 1 ps. The
 first lines of each view say that the margins are in. Do not derate the
 ``kru_top`` instance again: leave it out of any ``set_timing_derate`` on cells,
 or give it ``-cell_delay 1.0`` of its own. Derating it counts the variation
@@ -386,16 +388,12 @@ Ports                                    Budget    Setup margin     Hold margin
 
 The reading shows the following, which you must allow for.
 
-* The setup and hold checks of the timing views carry the unit's 5% derates,
-  but their clock-to-output arcs carry none, so the outputs read about 5%
-  earlier on the late side and later on the early side than the unit's own
-  timing gives. Derate the cell delays of the instance as the exceptions
-  table says. With that, every group meets its budget at SS and FF. The
-  slice's views, which the top was timed against, were written the same way.
-  The paths across the slice boundary are therefore judged by the flat timing
-  of both levels (``make flat-timing``), which applies the derates on every
-  path. On the final layout the worst path across the boundary has +45.4 ps
-  of setup at SS and +35.8 ps of hold at FF (run 08).
+* Every arc of the timing views carries the unit's 5% derates (see Hand-off
+  views), so the reading applies no derate to the unit's instance, and every
+  group meets its budget at SS and FF. The slice's views, which the top was
+  built and timed against, carry the same margins. The top's own constraints
+  derate every cell by 5%, the slice instances too, so the slices' arcs count
+  the variation twice in the top's sign-off, which is pessimistic.
 * Time the unit with a propagated clock. With an ideal clock, OpenSTA takes
   the unit's registers to the clock pin by the view's least clock-tree path,
   which is not the mean arrival that the budgets count from.

@@ -341,8 +341,8 @@ A release that changes any base layer (the cells and their placement) raises
 BASE_REVISION by one and sets METAL_REVISION to 0. A release that changes only
 metal layers keeps BASE_REVISION and raises METAL_REVISION by one. Each bit of
 METAL_REVISION is set by metal alone, so its value is the one that the metal
-masks of the released chip give. Release 1.0 read ``0x4B525501``, before the
-revision byte was split.
+masks of the released chip give. Release 1.1 reads ``0x4B525520``. Release 1.0
+read ``0x4B525501``, before the revision byte was split.
 
 ``STATUS.CORE_RESET`` is 1 while the core domain is in reset. ``STATUS.BUSY`` is
 1 while an accepted command has not finished or a return beat waits to leave.

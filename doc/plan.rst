@@ -958,8 +958,14 @@ cell of a level lies within 30 um of a group that holds every type. The
 project's spare check measures it on the routed layouts.
 
 Logic cells here are the placed standard cells other than spares, fill, tap
-cells, tie cells and buffers. The spares must make up 0.5% to 2% of a level's
-logic cells.
+cells, tie cells and buffers, as the sign-off counts them. The spares must
+make up 0.5% to 2% of a level's logic cells. The buffers are left out because
+the top's channels and row gap hold only repeaters, clock buffers and ties, and
+stay plain, with no spare group. Those cells lie up to 249 um from a spare
+buffer of the band (3,382 of the top's 19,501 buffers and ties lie beyond
+30 um, run 10), so a metal change on a net in a channel takes its spare from
+the band and routes to it. In the slice every buffer lies within 23.2 um of a
+spare buffer.
 
 =====================================  ==============  ==============
 Figure (run 10)                        Slice           Top

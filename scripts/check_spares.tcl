@@ -76,6 +76,8 @@ set share_range {0.5 2.0}
 set spares {}
 set logic_names {}
 set logic_centres {}
+set buffer_names {}
+set buffer_centres {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [$inst getMaster]
@@ -96,7 +98,12 @@ foreach inst [$block getInsts] {
         continue
     }
     if {[$master isBlock] || ![$inst isPlaced] || [$master getType] ne "CORE"} continue
-    if {[regexp {^(FILLER|DECAP|TAPCELL|TIE|BUF|HB)} $master_name]} continue
+    if {[regexp {^(BUF|HB|TIE)} $master_name]} {
+        lappend buffer_centres {*}[centre $inst]
+        lappend buffer_names $name
+        continue
+    }
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} $master_name]} continue
     lappend logic_names $name
     lappend logic_centres {*}[centre $inst]
 }
@@ -349,6 +356,34 @@ if {[dict size $group_places] && $group_largest >= 0} {
         fail "$group_over logic cells lie farther than $distance_limit um from every group that holds every type, the\
               worst $group_worst at [format %.1f [expr {$group_largest / $dbu}]] um"
     }
+}
+
+# Report how far the buffers and ties, which the distance rule leaves out, lie from a spare buffer
+# The top's channels and row gap hold only repeaters, clock buffers and ties, and no spare group, so that they stay plain.
+set spare_buffers {}
+foreach inst [expr {[info exists by_type(buf)] ? $by_type(buf) : {}}] {
+    lappend spare_buffers {*}[centre $inst]
+}
+if {[llength $spare_buffers] && [llength $buffer_names]} {
+    set far 0
+    set farthest -1.0
+    foreach {x y} $buffer_centres cell $buffer_names {
+        set nearest 1e30
+        foreach {spare_x spare_y} $spare_buffers {
+            set nearest [expr {min($nearest, hypot($spare_x - $x, $spare_y - $y))}]
+        }
+        if {$nearest > $limit_dbu} {
+            incr far
+        }
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set farthest_cell [list $cell $x $y]
+        }
+    }
+    lassign $farthest_cell cell x y
+    puts "check-spares: $level buffers and ties apart from the rule: $far of [llength $buffer_names] lie farther than\
+          $distance_limit um from a spare buffer, the farthest $cell at ([format %.2f [um $x]], [format %.2f [um $y]]) um,\
+          [format %.1f [expr {$farthest / $dbu}]] um"
 }
 
 # Read the metal revision from the tie pairs of the top
