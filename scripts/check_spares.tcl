@@ -410,6 +410,42 @@ if {$level eq "kru_top"} {
         return [list 0 none]
     }
 
+    # List the bits of the register block's read data that a tie's net reaches through logic
+    proc read_registers {tie} {
+        set nets {}
+        foreach iterm [$tie getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+        set seen {}
+        set bits {}
+        for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+            set next {}
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+                    set inst [$iterm getInst]
+                    if {[dict exists $seen $inst]} continue
+                    dict set seen $inst 1
+                    if {[[$inst getMaster] isSequential]} {
+                        if {[regexp {^u_axil_regs[./]read_data\[([0-9]+)\]} [string map {\\ {}} [$inst getName]] -> bit]} {
+                            lappend bits $bit
+                        }
+                        continue
+                    }
+                    foreach output [$inst getITerms] {
+                        if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+            set nets $next
+        }
+        return [lsort -integer -unique $bits]
+    }
+
     set bits {}
     for {set bit 3} {$bit >= 0} {incr bit -1} {
         set prefix u_axil_regs.u_metal_revision_$bit
@@ -448,6 +484,13 @@ if {$level eq "kru_top"} {
             lappend bits ?
         } else {
             lappend bits [expr {$high_loads ? 1 : 0}]
+
+            # Follow the connected tie through the read logic to the registers, which must be this bit's alone
+            set reached [read_registers [expr {$high_loads ? $pair($bit,high) : $pair($bit,low)}]]
+            puts "check-spares: $level $prefix reaches read_data bits [expr {[llength $reached] ? [join $reached {, }] : {none}}]"
+            if {$reached ne [list $bit]} {
+                fail "the connected tie of $prefix reaches read_data bits [join $reached {, }], not bit $bit alone"
+            }
         }
     }
 

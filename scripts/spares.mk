@@ -29,13 +29,14 @@ check-spares:
 	if [ -n "$$failed" ]; then echo "check-spares: FAIL at$$failed"; exit 1; fi; \
 	echo "check-spares: PASS kru_slice and kru_top"
 
-# The check must fail on copies with a spare group removed, a logic input on a spare tie net and a revision bit with
-# both ties connected
+# The check must fail on copies with a spare group removed, a logic input on a spare tie net, a revision bit with
+# both ties connected and the readers of another bit on the wrong pair
 # The copies are written from the routed DEFs on each run. Each level loses a group at a corner of the slice or at
 # one end of the top's band, so that the distance rule breaks as well.
 SPARES_BAD_REASONS = FAIL ($$level, [0-9]+ findings?|group $$group is missing|[0-9]+ logic cells lie farther|both ties of \
                      u_axil_regs.u_metal_revision_$$bit are|the spares are [0-9.]+% of the logic cells|tie net \
-                     $$tie_net of spare_g[0-9]+_tie_0 also reaches $$victim,)
+                     $$tie_net of spare_g[0-9]+_tie_0 also reaches $$victim,|neither tie of u_axil_regs.u_metal_revision_1 is \
+                     connected|the connected tie of u_axil_regs.u_metal_revision_2 reaches read_data bits 1, 2,)
 SPARES_BAD = env PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init scripts/spares_bad.tcl
 
 check-spares-bad:
@@ -73,8 +74,10 @@ check-spares-bad:
 	            $(SPARES_BAD_DIR)/write_$$level.log); \
 	        grep -q "^check-spares: FAIL both ties of u_axil_regs.u_metal_revision_$$bit are connected" $$log || \
 	            { echo "check-spares-bad: FAIL the check missed the revision bit with both ties connected"; exit 1; }; \
+	        grep -q "^check-spares: FAIL the connected tie of u_axil_regs.u_metal_revision_2 reaches read_data bits 1, 2," $$log || \
+	            { echo "check-spares-bad: FAIL the check missed the readers of bit 1 on the tie of bit 2"; exit 1; }; \
 	    fi; \
 	    if grep "^check-spares: FAIL" $$log | grep -Ev "$(SPARES_BAD_REASONS)"; then \
 	        echo "check-spares-bad: FAIL the check failed $$level for a reason other than the faults"; exit 1; fi; \
 	done
-	@echo "check-spares-bad: PASS the check found the removed groups, the distances, the loaded tie net and the revision bit with both ties"
+	@echo "check-spares-bad: PASS the check found the removed groups, the distances, the loaded tie net and both revision faults"

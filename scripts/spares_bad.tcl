@@ -147,5 +147,28 @@ if {$level eq "kru_top"} {
     puts "spares-bad: connected both ties of $prefix to net [$target getName], u_$open joining u_$connected"
 }
 
+# Move the readers of revision bit 1 onto the net of bit 2, as a metal change that took the wrong pair would
+if {$level eq "kru_top"} {
+    foreach bit {1 2} {
+        foreach inst [$block getInsts] {
+            if {[regexp "^u_axil_regs\[./\]u_metal_revision_${bit}\[./\]u_low\$" [string map {\\ {}} [$inst getName]]]} {
+                set low_net($bit) [[$inst findITerm L] getNet]
+            }
+        }
+        if {![info exists low_net($bit)] || $low_net($bit) eq "NULL"} {
+            puts "spares-bad: FAIL no connected tie-low of revision bit $bit"
+            exit 1
+        }
+    }
+    set moved 0
+    foreach iterm [$low_net(1) getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+        $iterm disconnect
+        $iterm connect $low_net(2)
+        incr moved
+    }
+    puts "spares-bad: moved $moved readers of revision bit 1 to net [$low_net(2) getName]"
+}
+
 write_def $::env(BAD_DEF)
 puts "spares-bad: wrote $::env(BAD_DEF)"
