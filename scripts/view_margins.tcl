@@ -1,17 +1,19 @@
 # View margins against the flat layout
 
 # Each level and corner takes two sessions. The flat one times the routed layout with the constraints' derates and
-# writes one figure for each port and side; the view one times the Liberty view alone and compares. Both sessions
-# set port delays of zero on clk, no uncertainty, the same input slew and output load, so the figures are the
-# view's own arcs: setup and hold time at an input, clock to output at an output.
+# writes one figure for each port and side at every operating point; the view one times the Liberty view alone at
+# the same points and compares. Both sessions set port delays of zero on clk, no uncertainty, and at each point one
+# input slew on every input and one load on every output, so the figures are the view's own arcs: setup and hold
+# time at an input, clock to output at an output.
 set corner $::env(LIB_CORNER)
 set side $::env(MARGIN_SIDE)
 set level $::env(DESIGN_NAME)
 set table $::env(MARGIN_TABLE)
-set slew $::env(MARGIN_SLEW_PS)
-set load $::env(MARGIN_LOAD_FF)
+set slews $::env(MARGIN_SLEWS_PS)
+set loads $::env(MARGIN_LOADS_FF)
 set limit $::env(MARGIN_LIMIT_PS)
 set prefix "view-margins: $level $corner"
+set started [clock milliseconds]
 
 proc note {text} {
     puts "$::prefix: $text"
@@ -47,30 +49,62 @@ proc clock_tree_figures {options} {
 }
 
 # Worst figure of each port and side: the largest need, the latest late and the earliest early output
+# The outputs take one search a side, the worst path to each of them, and the inputs a search each.
+proc worse {direction kind figure worst} {
+    expr {$worst eq "" || ($direction eq "output" && $kind eq "early" ? $figure < $worst : $figure > $worst)}
+}
+
 proc port_figures {} {
     set figures {}
+    foreach {kind delay} {late max early min} {
+        foreach end [find_timing_paths -to [all_outputs] -path_delay $delay -group_path_count 1000000 \
+                         -endpoint_path_count 1] {
+            if {[$end is_unconstrained]} continue
+            set name [get_full_name [[$end vertex] pin]]
+            if {[catch {path_figure $end output $kind} figure]} {
+                error "$name $kind: $figure"
+            }
+            set worst [expr {[dict exists $figures $name $kind] ? [lindex [dict get $figures $name $kind] 1] : ""}]
+            if {[worse output $kind $figure $worst]} {
+                dict set figures $name $kind [list output $figure]
+            }
+        }
+    }
     foreach port [get_ports *] {
         set name [get_full_name $port]
-        set direction [get_property $port direction]
-        if {$name eq "clk" || $direction ni {input output}} continue
-        set through [expr {$direction eq "input" ? "-from" : "-to"}]
+        if {$name eq "clk" || [get_property $port direction] ne "input"} continue
         foreach {kind delay} {late max early min} {
             set worst ""
-            foreach end [find_timing_paths $through $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+            foreach end [find_timing_paths -from $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
                 if {[$end is_unconstrained]} continue
-                if {[catch {path_figure $end $direction $kind} figure]} {
+                if {[catch {path_figure $end input $kind} figure]} {
                     error "$name $kind: $figure"
                 }
-                if {$worst eq "" || ($direction eq "output" && $kind eq "early" ? $figure < $worst : $figure > $worst)} {
+                if {[worse input $kind $figure $worst]} {
                     set worst $figure
                 }
             }
             if {$worst ne ""} {
-                dict set figures $name $kind [list $direction $worst]
+                dict set figures $name $kind [list input $worst]
             }
         }
     }
     return $figures
+}
+
+# Figures of every port and the clock at each operating point, keyed by slew, load, port and side
+proc grid_figures {latency_options} {
+    set grid {}
+    foreach slew $::slews {
+        set_input_transition $slew [all_inputs]
+        foreach load $::loads {
+            set_load $load [all_outputs]
+            set figures [dict merge [port_figures] [clock_tree_figures $latency_options]]
+            dict set grid "$slew $load" $figures
+            note "point slew $slew ps, load $load fF: figures of [dict size $figures] ports"
+        }
+    }
+    return $grid
 }
 
 if {[catch {
@@ -173,40 +207,40 @@ if {[catch {
         note "view alone, $::env(VIEW_LIB)"
     }
 
-    # Give both sessions the same ports: zero delays on clk, no uncertainty, one slew and one load
+    # Give both sessions the same ports: zero delays on clk and no uncertainty
     set_clock_uncertainty 0 [all_clocks]
     set_input_delay 0 -clock clk [all_inputs -no_clocks]
     set_output_delay 0 -clock clk [all_outputs]
-    set_input_transition $slew [all_inputs]
-    set_load $load [all_outputs]
     set period [get_property [get_clocks clk] period]
-    set figures [port_figures]
-    if {$side eq "flat"} {
-        set figures [dict merge $figures [clock_tree_figures {}]]
-    } else {
-        set figures [dict merge $figures [clock_tree_figures -include_internal_latency]]
-    }
+    set grid [grid_figures [expr {$side eq "flat" ? {} : "-include_internal_latency"}]]
 
     if {$side eq "flat"} {
         file mkdir [file dirname $table]
         set file [open $table w]
-        dict for {port kinds} $figures {
-            dict for {kind entry} $kinds {
-                puts $file "$port $kind [lindex $entry 0] [format %.3f [lindex $entry 1]]"
+        dict for {point figures} $grid {
+            dict for {port kinds} $figures {
+                dict for {kind entry} $kinds {
+                    puts $file "$point $port $kind [lindex $entry 0] [format %.3f [lindex $entry 1]]"
+                }
             }
         }
         close $file
-        note "flat figures of [dict size $figures] ports in $table"
+        note "flat figures at [dict size $grid] points in $table,\
+            [format %.0f [expr {([clock milliseconds] - $started) / 1000.0}]] s"
         exit 0
     }
 
-    # Read the arcs that the view states for each pin, the clock-tree paths as the clock's
+    # Read the arcs that the view states for each pin, the clock-tree paths as the clock's, and each output's
+    # load limit
     set expected {}
+    set limits {}
     set pin ""
     set file [open $::env(VIEW_LIB)]
     while {[gets $file line] >= 0} {
         if {[regexp {^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> name]} {
             set pin $name
+        } elseif {[regexp {^\s*max_capacitance\s*:\s*([\d.eE+-]+)\s*;} $line -> capacitance] && $pin ne ""} {
+            dict set limits $pin $capacitance
         } elseif {[regexp {timing_type\s*:\s*(\w+)\s*;} $line -> type]} {
             switch -glob $type {
                 min_clock_tree_path { dict set expected $pin early 1 }
@@ -219,73 +253,116 @@ if {[catch {
     }
     close $file
 
+    # Check that the loads reach every output's limit
+    set largest [tcl::mathfunc::max {*}$loads]
+    dict for {pin capacitance} $limits {
+        if {$capacitance > $largest + 0.01} {
+            error "$pin takes up to $capacitance fF, beyond the largest load of the grid, $largest fF"
+        }
+    }
+
     # Read the flat figures
     set flat {}
     set file [open $table]
     while {[gets $file line] >= 0} {
-        if {[scan $line "%s %s %s %f" port kind direction value] != 4} {
+        if {[scan $line "%s %s %s %s %s %f" point_slew point_load port kind direction value] != 6} {
             error "unparsed line in $table: $line"
         }
-        dict set flat $port $kind [list $direction $value]
+        dict set flat "$point_slew $point_load" $port $kind [list $direction $value]
     }
     close $file
-    if {![dict size $flat]} {
-        error "$table holds no flat figures"
+    foreach point [dict keys $grid] {
+        if {![dict exists $flat $point]} {
+            error "$table holds no flat figures at slew [lindex $point 0] ps, load [lindex $point 1] fF"
+        }
     }
 
-    # Compare each arc: optimism is how much less the view needs, or how much later its early output comes
+    # Compare each arc at each point: optimism is how much less the view needs, or how much later its early output
+    # comes
+    # An output is compared only at the loads up to its own limit, since no path may load it beyond.
     set labels {input,late "input setup" input,early "input hold" output,late "output late" output,early "output early"
                 clock,late "clock late" clock,early "clock early"}
     set unmatched {}
     set counts {}
     set worst_of {}
+    set by_point {}
     set compared 0
+    set beyond 0
     set worst ""
     set over 0
     set report [open [file rootname $table].rpt w]
-    puts $report "port kind view_ps flat_ps optimism_ps"
-    set ports [lsort -unique [concat [dict keys $expected] [dict keys $flat]]]
-    foreach port $ports {
-        foreach kind {late early} {
-            set stated [dict exists $expected $port $kind]
-            set have_view [dict exists $figures $port $kind]
-            set have_flat [dict exists $flat $port $kind]
-            if {!$stated && !$have_flat} continue
-            if {!$stated || !$have_view || !$have_flat} {
-                set why [expr {!$stated ? "the layout times it and the view has no arc" :
-                               !$have_view ? "the view's arc times no path" : "the layout times no path"}]
-                lappend unmatched "$port $kind: $why"
+    puts $report "slew_ps load_ff port kind view_ps flat_ps optimism_ps"
+    set ports {}
+    dict for {point figures} $grid {
+        lassign $point slew load
+        set flat_figures [dict get $flat $point]
+        set point_ports [lsort -unique [concat [dict keys $expected] [dict keys $flat_figures]]]
+        set ports [lsort -unique [concat $ports $point_ports]]
+        set where "slew $slew ps, load $load fF"
+        foreach port $point_ports {
+            if {[dict exists $limits $port] && $load > [dict get $limits $port] + 0.01} {
+                incr beyond
                 continue
             }
-            lassign [dict get $figures $port $kind] direction view
-            lassign [dict get $flat $port $kind] flat_direction flat_value
-            if {$direction ne $flat_direction} {
-                lappend unmatched "$port $kind: $direction in the view, $flat_direction in the layout"
-                continue
-            }
-            set optimism [expr {$direction ne "input" && $kind eq "early" ? $view - $flat_value : $flat_value - $view}]
-            incr compared
-            set label [dict get $labels $direction,$kind]
-            puts $report "$port $kind [format %.2f $view] [format %.2f $flat_value] [format %+.2f $optimism]"
-            dict incr counts $label
-            if {![dict exists $worst_of $label] || $optimism > [lindex [dict get $worst_of $label] 0]} {
-                dict set worst_of $label [list $optimism $port]
-            }
-            if {$worst eq "" || $optimism > [lindex $worst 0]} {
-                set worst [list $optimism $port $label]
-            }
-            if {$optimism > $limit} {
-                incr over
+            foreach kind {late early} {
+                set stated [dict exists $expected $port $kind]
+                set have_view [dict exists $figures $port $kind]
+                set have_flat [dict exists $flat_figures $port $kind]
+                if {!$stated && !$have_flat} continue
+                if {!$stated || !$have_view || !$have_flat} {
+                    set why [expr {!$stated ? "the layout times it and the view has no arc" :
+                                   !$have_view ? "the view's arc times no path" : "the layout times no path"}]
+                    lappend unmatched "$port $kind at $where: $why"
+                    continue
+                }
+                lassign [dict get $figures $port $kind] direction view
+                lassign [dict get $flat_figures $port $kind] flat_direction flat_value
+                if {$direction ne $flat_direction} {
+                    lappend unmatched "$port $kind at $where: $direction in the view, $flat_direction in the layout"
+                    continue
+                }
+                set optimism [expr {$direction ne "input" && $kind eq "early" ? $view - $flat_value : $flat_value - $view}]
+                incr compared
+                set label [dict get $labels $direction,$kind]
+                puts $report "$slew $load $port $kind [format %.2f $view] [format %.2f $flat_value] [format %+.2f $optimism]"
+                dict incr counts $label
+                if {![dict exists $worst_of $label] || $optimism > [lindex [dict get $worst_of $label] 0]} {
+                    dict set worst_of $label [list $optimism $port $where]
+                }
+                set key [expr {$direction eq "output" ? "$label $load" : "$label $slew"}]
+                if {![dict exists $by_point $key] || $optimism > [lindex [dict get $by_point $key] 0]} {
+                    dict set by_point $key [list $optimism $port]
+                }
+                if {$worst eq "" || $optimism > [lindex $worst 0]} {
+                    set worst [list $optimism $port $label $where]
+                }
+                if {$optimism > $limit} {
+                    incr over
+                }
             }
         }
     }
     close $report
 
+    # Give the worst optimism of each output side at each load and of each input side at each slew, over every
+    # port and the other axis, from which the views' margins are taken
+    foreach {label axis values unit} [list "output late" load $loads fF "output early" load $loads fF \
+                                          "input setup" slew $slews ps "input hold" slew $slews ps] {
+        set row {}
+        foreach value $values {
+            if {[dict exists $by_point "$label $value"]} {
+                lappend row "$value:[format %+.1f [lindex [dict get $by_point "$label $value"] 0]]"
+            }
+        }
+        note "$label by $axis ($unit:ps) [join $row { }]"
+    }
+
     # Give one line for each side, then the verdict
     foreach label [dict values $labels] {
         if {[dict exists $counts $label]} {
-            lassign [dict get $worst_of $label] optimism port
-            note "[format %-13s $label] [format %4d [dict get $counts $label]] arcs, worst optimism [format %+.1f $optimism] ps at $port"
+            lassign [dict get $worst_of $label] optimism port where
+            note "[format %-13s $label] [format %5d [dict get $counts $label]] arcs, worst optimism [format %+.1f $optimism] ps\
+                at $port ($where)"
         }
     }
     foreach line [lrange $unmatched 0 9] {
@@ -294,9 +371,11 @@ if {[catch {
     if {$worst eq ""} {
         error "no arc was compared"
     }
-    lassign $worst optimism port label
-    note "$compared arcs compared at [llength $ports] ports, worst optimism [format %+.1f $optimism] ps at $port ($label),\
-        limit $limit ps, figures in [file rootname $table].rpt"
+    lassign $worst optimism port label where
+    note "$compared arcs compared at [llength $ports] ports and [dict size $grid] points\
+        (slews $slews ps, loads $loads fF), $beyond output points beyond the output's limit"
+    note "worst optimism [format %+.1f $optimism] ps at $port ($label, $where), limit $limit ps,\
+        figures in [file rootname $table].rpt, [format %.0f [expr {([clock milliseconds] - $started) / 1000.0}]] s"
     if {[llength $unmatched] || $over} {
         note "FAIL $over arcs more optimistic than the layout by over $limit ps, [llength $unmatched] arcs unmatched"
         exit 1

@@ -158,8 +158,15 @@ port-margins:
 VIEW_MARGINS_DIR = $(BUILD_DIR)/view_margins
 VIEW_MARGIN_CORNERS := slow:SS fast:FF
 VIEW_MARGIN_LIMIT_PS := 1
-VIEW_MARGIN_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(FLAT_THREADS) MARGIN_SLEW_PS=20 MARGIN_LOAD_FF=10 \
-                  MARGIN_LIMIT_PS=$(VIEW_MARGIN_LIMIT_PS)
+VIEW_MARGIN_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(FLAT_THREADS) MARGIN_LIMIT_PS=$(VIEW_MARGIN_LIMIT_PS)
+
+# Operating points of the check: every input slew with every output load
+# The loads are the index points of the views' load tables, from below the smallest pin capacitance up to the
+# largest output limit of the level (92.16 fF at the slice, 368.64 fF at the top). The slews are the index points
+# of the views' slew tables up to 160 ps, and one slew is set on every input, the clock included.
+VIEW_MARGIN_SLEWS_PS := 5 10 20 40 80 160
+VIEW_MARGIN_LOADS_kru_slice := 0.17 1.44 2.88 5.76 11.52 23.04 46.08 92.16
+VIEW_MARGIN_LOADS_kru_top := 0.17 1.44 2.88 5.76 11.52 23.04 46.08 92.16 184.32 368.64
 VIEW_MARGIN_LAYOUT_kru_slice = NETLIST=$(CURDIR)/$(VIEWS_DIR)/kru_slice/kru_slice.v SPEF=$(CURDIR)/$(VIEWS_DIR)/kru_slice/kru_slice.spef \
                                SDC_FILE=$(CURDIR)/constraints/kru_slice.sdc
 VIEW_MARGIN_LAYOUT_kru_top = NETLIST=$(CURDIR)/$(VIEWS_DIR)/kru_top/kru_top.v SPEF=$(CURDIR)/$(VIEWS_DIR)/kru_top/kru_top.spef \
@@ -173,13 +180,17 @@ for level in kru_slice kru_top; do \
     views=$(1); [ $$level = kru_top ] && views=$(2); \
     for pair in $(VIEW_MARGIN_CORNERS); do \
         corner=$${pair#*:}; log=$(3)/$${level}_$$corner.log; \
+        export MARGIN_SLEWS_PS="$(VIEW_MARGIN_SLEWS_PS)" MARGIN_LOADS_FF="$(VIEW_MARGIN_LOADS_kru_slice)"; \
+        [ $$level = kru_top ] && MARGIN_LOADS_FF="$(VIEW_MARGIN_LOADS_kru_top)"; \
         session="env $(VIEW_MARGIN_ENV) DESIGN_NAME=$$level LIB_CORNER=$$corner MARGIN_TABLE=$(CURDIR)/$(3)/$${level}_$$corner.txt"; \
-        rm -f $(3)/$${level}_$$corner.txt; \
+        rm -f $(3)/$${level}_$$corner.txt; start=$$(date +%s); \
         { if [ $$level = kru_slice ]; then layout="$(VIEW_MARGIN_LAYOUT_kru_slice)"; else layout="$(VIEW_MARGIN_LAYOUT_kru_top)"; fi; \
           $$session $$layout MARGIN_SIDE=flat SIGNOFF_MODE=func KRU_NO_DRIVER=1 $(PNR_RUN) scripts/view_margins.tcl && \
           $$session MARGIN_SIDE=view VIEW_LIB=$(CURDIR)/$$views/$${level}_$${pair%%:*}.lib $(PNR_RUN) scripts/view_margins.tcl; \
         } > $$log 2>&1 || status=1; \
-        grep "^view-margins: $$level $$corner: \(.* arcs compared\|PASS\|FAIL\)" $$log || tail -n 20 $$log; \
+        grep "^view-margins: $$level $$corner: \(.* arcs compared\|.*worst optimism\|\(output\|input\) .* by\|PASS\|FAIL\)" $$log || \
+            tail -n 20 $$log; \
+        echo "view-margins: $$level $$corner: both sessions in $$(( $$(date +%s) - start )) s"; \
         grep -q "^view-margins: $$level $$corner: PASS$$" $$log || status=1; \
     done; \
 done
