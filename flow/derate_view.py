@@ -7,7 +7,8 @@
 # the margins in the header. The writer puts early times in the groups with an sdf_cond. The setup and hold checks
 # already hold the derates (the view-margin check measures them against the flat layout), so they and every
 # transition table stay as written, but for a level whose setup checks that check finds short: --setup-margin adds
-# a fixed time to each setup and recovery check there. Late values are rounded up and early ones down.
+# a time to each setup and recovery check there, fixed or as a table against the constrained pin's slew. Late values
+# are rounded up and early ones down.
 
 import argparse
 import math
@@ -32,13 +33,105 @@ def scale_values(line, factor, late):
     return head + quoted + re.sub(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?", scaled, tail)
 
 
-def shift_values(line, margin):
-    """Add a margin to every number in one line of a values table."""
+def parse_margins(items):
+    """Read a setup margin: one time in ps, or pairs of slew and time as SLEW:PS."""
+    if len(items) == 1 and ":" not in items[0]:
+        return [(0.0, float(items[0]))]
+    try:
+        points = sorted((float(slew), float(margin)) for slew, margin in (item.split(":") for item in items))
+    except ValueError:
+        sys.exit(f"derate-view: FAIL setup margin {','.join(items)} is neither a time nor pairs of SLEW:PS")
+    return points
+
+
+def margin_at(points, slew):
+    """Interpolate a margin table at one slew, holding its end values beyond its range."""
+    if slew <= points[0][0]:
+        return points[0][1]
+    for (low, low_margin), (high, high_margin) in zip(points, points[1:]):
+        if slew <= high:
+            return low_margin + (high_margin - low_margin) * (slew - low) / (high - low)
+    return points[-1][1]
+
+
+def read_templates(text):
+    """Variables and index points of every table template of the library."""
+    templates = {}
+    for name, body in re.findall(r"lu_table_template\s*\(\s*(\w+)\s*\)\s*\{([^}]*)\}", text):
+        variables = dict(re.findall(r"(variable_\d)\s*:\s*(\w+)\s*;", body))
+        indices = {key: [float(value) for value in values.split(",")]
+                   for key, values in re.findall(r"(index_\d)\s*\(\s*\"([^\"]*)\"\s*\)", body)}
+        templates[name] = (variables, indices)
+    return templates
+
+
+def shift_table(lines, template, points, where):
+    """Add the margin at each constrained pin slew to one constraint table."""
+    variables, indices = template
+    body = "".join(lines)
+    for key, values in re.findall(r"(index_\d)\s*\(\s*\"([^\"]*)\"\s*\)", body):
+        indices = dict(indices, **{key: [float(value) for value in values.split(",")]})
+    axis = next((key[-1] for key, name in variables.items() if name == "constrained_pin_transition"), None)
+
+    # Take the largest margin where the table does not depend on the constrained pin's slew
+    if axis is None:
+        margins = None
+        constant = max(margin for _, margin in points)
+    else:
+        margins = [margin_at(points, slew) for slew in indices[f"index_{axis}"]]
+    result = []
+    row = 0
+    in_values = False
+
     def shifted(match):
-        value = math.ceil((float(match.group(0)) + margin) * 100 - 1e-6) / 100
-        return f"{value:.2f}".rstrip("0").rstrip(".")
-    head, quoted, tail = line.partition('"')
-    return head + quoted + re.sub(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?", shifted, tail)
+        nonlocal row
+        numbers = [float(value) for value in match.group(1).split(",")]
+        if margins is None:
+            values = [value + constant for value in numbers]
+        elif axis == "2":
+            if len(numbers) != len(margins):
+                sys.exit(f"derate-view: FAIL {where}: a row of {len(numbers)} values against {len(margins)} slews")
+            values = [value + margin for value, margin in zip(numbers, margins)]
+        else:
+            if row >= len(margins):
+                sys.exit(f"derate-view: FAIL {where}: more rows than the {len(margins)} slews")
+            values = [value + margins[row] for value in numbers]
+        row += 1
+        rounded = (math.ceil(value * 100 - 1e-6) / 100 for value in values)
+        return '"' + ",".join(f"{value:.2f}".rstrip("0").rstrip(".") for value in rounded) + '"'
+
+    for line in lines:
+        if re.match(r"\s*values\s*\(", line):
+            in_values = True
+        if in_values and '"' in line:
+            line = re.sub(r'"([^"]*)"', shifted, line)
+            if ")" in line.rpartition('"')[2]:
+                in_values = False
+        result.append(line)
+    return result
+
+
+def shift_checks(lines, templates, points, where):
+    """Add the setup margin to the constraint tables of one check group."""
+    result = []
+    table = None
+    for line in lines:
+        opened = re.match(r"\s*(rise_constraint|fall_constraint)\s*\(\s*(\w*)\s*\)\s*\{", line)
+        if opened:
+            name = opened.group(2)
+            if name not in templates and name not in ("", "scalar"):
+                sys.exit(f"derate-view: FAIL {where}: table template {name or 'scalar'} is not known to this step")
+            table = [line]
+            continue
+        if table is not None:
+            table.append(line)
+            if line.strip() == "}":
+                template = templates.get(re.match(r"\s*\w+\s*\(\s*(\w*)", table[0]).group(1), ({}, {}))
+                result.extend(shift_table(table, template, points, where))
+                table = None
+            continue
+        result.append(line)
+    return result
 
 
 def rewrite_tables(lines, tables, change):
@@ -57,7 +150,7 @@ def rewrite_tables(lines, tables, change):
     return result
 
 
-def derate_group(lines, factors, setup_margin, counts, where):
+def derate_group(lines, factors, setup_margin, templates, counts, where):
     """Return a timing group with its delay tables scaled, or a check with its margin."""
     text = "".join(lines)
     kind = re.search(r"timing_type\s*:\s*(\w+)\s*;", text)
@@ -70,8 +163,7 @@ def derate_group(lines, factors, setup_margin, counts, where):
     elif kind in CHECK_TYPES:
         if setup_margin and kind.startswith(("setup_", "recovery_")):
             counts["checks with the setup margin"] = counts.get("checks with the setup margin", 0) + 1
-            return rewrite_tables(lines, ("rise_constraint", "fall_constraint"),
-                                  lambda line: shift_values(line, setup_margin))
+            return shift_checks(lines, templates, setup_margin, where)
         counts["checks"] += 1
         return lines
     else:
@@ -82,14 +174,24 @@ def derate_group(lines, factors, setup_margin, counts, where):
     return rewrite_tables(lines, DELAY_TABLES, lambda line: scale_values(line, factor, late))
 
 
+def setup_text(points):
+    """Name a setup margin in the view's header."""
+    if len(points) == 1:
+        return f"{points[0][1]:+g} ps"
+    return "+" + ", ".join(f"{margin:g} ps at {slew:g} ps" for slew, margin in points) + " of constrained pin slew"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("source", help="Liberty view as the writer left it")
     parser.add_argument("target", help="view with the margins in")
     parser.add_argument("--early", type=float, required=True, help="early derate, such as 0.95")
     parser.add_argument("--late", type=float, required=True, help="late derate, such as 1.05")
-    parser.add_argument("--setup-margin", type=float, default=0.0, help="ps added to each setup and recovery check")
+    parser.add_argument("--setup-margin", default="",
+                        help="ps added to each setup and recovery check, or pairs of constrained pin slew and ps, "
+                             "such as 5:1,20:3,80:6")
     args = parser.parse_args()
+    setup_margin = parse_margins(args.setup_margin.split(",")) if args.setup_margin else None
 
     with open(args.source) as handle:
         lines = handle.readlines()
@@ -100,6 +202,7 @@ def main():
         sys.exit(f"derate-view: FAIL {args.source} does not say that early times stand in the groups with an sdf_cond")
 
     # Copy the file, gathering each timing group whole before it is scaled
+    templates = read_templates(text)
     counts = {"checks": 0}
     output = []
     group = None
@@ -126,7 +229,7 @@ def main():
             body = "".join(group)
             if re.search(r"timing_type\s*:\s*(rising|falling)_edge", body):
                 (early_pins if "sdf_cond" in body else late_pins).add(pin)
-            output.extend(derate_group(group, (args.early, args.late), args.setup_margin, counts, where))
+            output.extend(derate_group(group, (args.early, args.late), setup_margin, templates, counts, where))
             group = None
     if group is not None:
         sys.exit(f"derate-view: FAIL {args.source} ends inside a timing group")
@@ -138,15 +241,15 @@ def main():
 
     # Name the margins under the writer's first line
     note = (f"/* {MARK}: late delay and clock-tree arcs x{args.late:g}, early x{args.early:g}, as the constraints' "
-            + (f"derates; hold checks as written, setup and recovery checks {args.setup_margin:+g} ps. "
-               if args.setup_margin else "derates; setup and hold checks as written, since they hold the derates. ")
+            + (f"derates; hold checks as written, setup and recovery checks {setup_text(setup_margin)}. "
+               if setup_margin else "derates; setup and hold checks as written, since they hold the derates. ")
             + "Do not derate this cell again. */\n")
     output.insert(1 if output and output[0].startswith("/*") else 0, note)
     with open(args.target, "w") as handle:
         handle.writelines(output)
     arcs = ", ".join(f"{count} {name}" for name, count in sorted(counts.items()) if name.endswith(("late", "early")))
-    if args.setup_margin:
-        arcs += f", {counts.get('checks with the setup margin', 0)} checks {args.setup_margin:+g} ps"
+    if setup_margin:
+        arcs += f", {counts.get('checks with the setup margin', 0)} checks {setup_text(setup_margin)}"
     print(f"derate-view: {args.target}: {arcs}; {counts['checks']} checks as written")
     return 0
 
