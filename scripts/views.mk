@@ -8,12 +8,22 @@ VIEWS_DIR = $(BUILD_DIR)/views
 VIEWS_BAD_DIR = $(BUILD_DIR)/views_bad
 
 # Derate step of every timing view, from the writer's view kept apart from the hand-off
-# The writer leaves the constraints' 5% derates out of the delay arcs. The top's setup checks were found up to 2.0 ps
-# short of the flat layout at SS and FF (s_axil_ and scan_in inputs, release 1.0), so they take 3 ps more.
+# The writer leaves the constraints' 5% derates out of the delay arcs. Its setup checks at the top's inputs fall
+# short of the flat layout by an amount that grows with the input slew and is the same at SS and FF (scan_in and
+# s_axil_ inputs), so they take a margin against the constrained pin's slew: the shortfall below plus 1 ps, rounded
+# up to 0.5 ps and held beyond the end points. The slice's checks and every clock-to-output arc of both levels, once
+# derated, are within 0.1 ps of the flat layout at all points of check-view-margins, so they take no margin.
+#
+# Worst setup shortfall of the writer's top view at each input slew, SS and FF alike, from the "input setup by
+# slew" line of make check-view-margins-bad (every load, routed layout of commit 83bd1f8)
+#
+#   | Input slew (ps)         |   5 |  10 |  20 |  40 |  80 | 160 |
+#   | Shortfall (ps)          | 0.5 | 1.0 | 2.0 | 3.9 | 5.4 | 5.8 |
+#   | Setup margin (ps)       | 1.5 | 2.0 | 3.0 | 5.0 | 6.5 | 7.0 |
 VIEWS_WRITER_DIR = $(BUILD_DIR)/views_writer
 DERATE_VIEW = $(PYTHON) flow/derate_view.py --early 0.95 --late 1.05
 SLICE_VIEW_MARGINS :=
-TOP_VIEW_MARGINS := --setup-margin 3
+TOP_VIEW_MARGINS := --setup-margin 5:1.5,10:2,20:3,40:5,80:6.5,160:7
 VIEW_SCRIPT ?= flow/abstract.tcl
 MODE_SDC_SCRIPT := scripts/write_mode_sdc.tcl
 VIEW_MODES := func shift
@@ -203,9 +213,10 @@ check-view-margins: views-write
 	if [ $$status -ne 0 ]; then echo "check-view-margins: FAIL"; exit 1; fi; \
 	echo "check-view-margins: PASS"
 
-# The check must fail on the writer's views, which leave the derates out of the clock-to-output arcs
-# Each level and corner must fail on outputs that the view gives too early late and too late early, with every arc
-# matched and no other failure.
+# The check must fail on the writer's views, which leave the derates out of the clock-to-output arcs and the
+# margin out of the top's setup checks
+# Each level and corner must fail on outputs that the view gives too early late and too late early, and the top
+# also on inputs that the view lets set up too late, with every arc matched and no other failure.
 check-view-margins-bad: views-write
 	@bad=$(VIEW_MARGINS_DIR)/bad; \
 	$(call view_margins,$(VIEWS_WRITER_DIR)/kru_slice,$(VIEWS_WRITER_DIR)/kru_top,$$bad); \
@@ -215,11 +226,12 @@ check-view-margins-bad: views-write
 	        corner=$${pair#*:}; log=$$bad/$${level}_$$corner.log; \
 	        grep -q "^view-margins: $$level $$corner: FAIL [0-9]* arcs more optimistic .*, 0 arcs unmatched$$" $$log || \
 	            { echo "check-view-margins-bad: FAIL $$level $$corner did not fail on optimistic arcs alone"; exit 1; }; \
-	        for side in late early; do \
-	            optimism=$$(sed -n "s/^view-margins: $$level $$corner: output $$side .* worst optimism \([-+0-9.]*\) ps .*/\1/p" $$log); \
+	        sides="output.late output.early"; [ $$level = kru_top ] && sides="$$sides input.setup"; \
+	        for side in $$sides; do \
+	            optimism=$$(sed -n "s/^view-margins: $$level $$corner: $${side%.*} $${side#*.} .* arcs, worst optimism \([-+0-9.]*\) ps .*/\1/p" $$log); \
 	            awk -v value="$$optimism" 'BEGIN { exit !(value != "" && value > $(VIEW_MARGIN_LIMIT_PS)) }' || \
-	                { echo "check-view-margins-bad: FAIL $$level $$corner output $$side is not optimistic ($${optimism:-no figure})"; exit 1; }; \
+	                { echo "check-view-margins-bad: FAIL $$level $$corner $${side%.*} $${side#*.} is not optimistic ($${optimism:-no figure})"; exit 1; }; \
 	        done; \
 	    done; \
 	done; \
-	echo "check-view-margins-bad: PASS the check failed on the clock-to-output arcs of the writer's views"
+	echo "check-view-margins-bad: PASS the check failed on the clock-to-output arcs of the writer's views and the top's setup checks"
