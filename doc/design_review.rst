@@ -329,6 +329,63 @@ yet, the last column says so.
        and the sign-off's macro and placement checks see every macro.
        Listed as a weakness.
      - Not covered.
+   * - R32
+     - Release 1.1's views pass the view margin check at 20 ps and 10 fF, but
+       at 46 fF the slice's early outputs at SS are up to 8.4 ps optimistic
+       (``st_data[59]``: view 386.99 ps, flat with derates 378.61 ps),
+       because the writer's early tables grow too fast with load.
+     - serious
+     - VIEWS_FIX
+     - VIEWS_TEST
+   * - R33
+     - The integration notes still told the chip team to derate the unit's
+       instance, in Reading the views, against the new views' margins.
+     - serious
+     - The section now says that every arc carries the margins and that the
+       instance takes no derate. The margins table comes from the 1.1 views.
+     - Reading of the notes, and ``make read-views`` on the 1.1 views.
+   * - R34
+     - A logic input moved onto a spare tie net (``_44883_/A`` onto
+       ``spare_g00_low_0``) passed the spare check, which read only the
+       spares' drivers.
+     - minor
+     - Each tie net may reach only inputs of its own group's spares.
+     - ``check-spares-bad``, whose slice copy ties a logic input to a spare
+       net.
+   * - R35
+     - The top's channels and row gap hold 3,382 buffers and ties beyond
+       30 um of a spare buffer, up to 249 um (``_47830_``), so a metal change
+       on a channel net has no spare near it.
+     - minor
+     - None in the layout, because the channels stay plain and the rule
+       counts logic cells as the sign-off does, buffers and ties aside. The
+       plan gives the reason, and the check prints the figure. Listed as a
+       weakness.
+     - ``check-spares`` prints the buffers and ties beyond 30 um.
+   * - R36
+     - The check took each type's nearest spare apart, so two half groups
+       could pass a cell that no whole group serves.
+     - minor
+     - The check also measures the nearest group that holds every type.
+     - ``check-spares`` (24.3 um slice, 23.2 um top) and
+       ``check-spares-bad``.
+   * - R37
+     - With every metal bit at 0, the four tie-low cells are alike, so a
+       netlist that read bit 1 from the pair of bit 2 would pass both
+       equivalence checks, and a later metal change would flip the wrong bit.
+     - minor
+     - The check follows each connected tie through the read logic and
+       requires its own ``read_data`` bit alone.
+     - ``check-spares``, and ``check-spares-bad``, whose top copy moves the
+       readers of bit 1 to the tie of bit 2.
+   * - R38
+     - The plan and notes gave the revision pairs' place and the views'
+       margins loosely (x of 129 to 133 um, no word of the top's 3 ps of
+       setup margin or of the 1 ps limit), and R28 quoted figures without
+       their layout.
+     - minor
+     - Corrected from the run 10 layouts and the check's lines.
+     - Reading of the documents.
 
 Mutants that no port shows
 --------------------------

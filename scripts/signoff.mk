@@ -87,7 +87,7 @@ signoff-checks:
 	    $(SUB_MAKE) check-reset-x-routed)
 	$(call project_check,spares,^check-spares: PASS kru_slice and kru_top$$,^check-spares: kru_[a-z]+ (groups|share|largest distance [0-9]|metal revision),\
 	    $(SUB_MAKE) check-spares)
-	$(call project_check,view-margins,^check-view-margins: PASS$$,^view-margins: kru_[a-z]+ (SS|FF): [0-9]+ arcs compared,\
+	$(call project_check,view-margins,^check-view-margins: PASS$$,^view-margins: kru_[a-z]+ (SS|FF): worst optimism,\
 	    $(SUB_MAKE) check-view-margins)
 	$(foreach corner,$(FLAT_CORNERS),$(call flat_check,$(corner))$(newline))
 	$(foreach corner,$(INSERTION_CORNERS),$(call insertion_check,$(corner))$(newline))
