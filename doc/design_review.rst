@@ -296,7 +296,7 @@ yet, the last column says so.
      - minor
      - Fixed in release 1.1. A flow step scales every clock-to-output and
        clock-tree-path arc by 1.05 late and 0.95 early, and gives the top's
-       setup and recovery checks 3 ps, the most that their writer left out.
+       setup and recovery checks the margin that their writer left out (R32).
        The integration notes no longer ask for a derate of the instance. The
        top still derates the slice instances by 5%, so their arcs count the
        variation twice there, which costs about 15 ps of setup at SS.
@@ -330,13 +330,20 @@ yet, the last column says so.
        Listed as a weakness.
      - Not covered.
    * - R32
-     - Release 1.1's views pass the view margin check at 20 ps and 10 fF, but
-       at 46 fF the slice's early outputs at SS are up to 8.4 ps optimistic
-       (``st_data[59]``: view 386.99 ps, flat with derates 378.61 ps),
-       because the writer's early tables grow too fast with load.
+     - The view margin check timed one point, 20 ps of input slew and 10 fF
+       of load, so a view could be optimistic elsewhere. On a development
+       layout the slice's early outputs at SS read up to 8.4 ps optimistic at
+       46 fF (``st_data[59]``: view 386.99 ps, flat with derates 378.61 ps).
      - serious
-     - VIEWS_FIX
-     - VIEWS_TEST
+     - The check times every port at input slews of 5 to 160 ps and loads of
+       0.17 to 92 fF (369 fF at the top). On the 1.1 layouts every output of
+       both levels lies within 0.1 ps of the flat layout at every point, and
+       the 8.4 ps case did not recur. The grid found the top's input setup
+       checks short by 0.5 to 5.8 ps, growing with the input slew, so their
+       margin is now a table of 1.5 to 7 ps against that slew.
+     - ``check-view-margins`` at SS and FF over the grid, and
+       ``check-view-margins-bad``, which needs the writer's views to fail on
+       outputs and the top's views on setup.
    * - R33
      - The integration notes still told the chip team to derate the unit's
        instance, in Reading the views, against the new views' margins.
