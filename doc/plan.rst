@@ -894,7 +894,8 @@ around the ASAP7 ICG cell, whose test-enable pin takes ``scan_en`` or
 interface specification, section Test, requires. The gates serve each lane,
 the accumulator, the merge tree and finisher, the
 AXI4-Lite block and the control clock. The chains shift at 100 MHz, with the
-scan ports' budgets at 40% of the 10 ns period.
+scan ports' budgets at 40% of the 10 ns period. The spare flip-flops (see ECO
+provisions) are on no chain, and the checks of the chains count them apart.
 
 ECO provisions
 --------------
@@ -1038,6 +1039,11 @@ Slice clock pin leaves             BUFx3 to BUFx16f, and   each slice pin is bro
                                    delay, within 2 ps      the routed trim swaps thresholds only
 Fill                               plain fillers only      the decap cells' metal can break spacing to the wires
                                                            once routing is done
+Spare group pitch                  40 um at most           every point of a tile within 28.3 um of its group, under
+                                                           the 30 um reach
+Timing view margins                1.05 late, 0.95 early,  the constraints' 5% derates, which the view writer leaves
+                                   top setup 1.5 to 7 ps   out of the delay arcs, and the setup time that it leaves
+                                                           out of the top's input checks
 =================================  ======================  ========================================================
 
 Sizing
