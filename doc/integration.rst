@@ -93,15 +93,15 @@ arrival against the earliest early one is held under 100 ps as well.
 ===============  ========  ========  =========  ========  ======================
 Clock, corner    Min ps    Max ps    Mean ps    Skew ps   Spread with derates ps
 ===============  ========  ========  =========  ========  ======================
-``clk``, SS      399.1     492.3     440.6      30.5      93.2
-``ctl_clk``, SS  402.8     475.3     434.5      11.5      72.5
-``clk``, FF      243.2     318.2     278.9      36.4      75.0
-``ctl_clk``, FF  252.6     297.2     273.8      7.7       44.6
+``clk``, SS      387.0     485.5     432.0      33.4      98.5
+``ctl_clk``, SS  408.7     478.5     440.4      9.8       69.8
+``clk``, FF      244.4     316.3     275.2      33.6      72.0
+``ctl_clk``, FF  253.2     297.3     272.2      8.1       44.2
 ===============  ========  ========  =========  ========  ======================
 
-The figures come from run 08 (``make signoff`` from a clean checkout), which
+The figures come from run 11 (``make signoff`` from a clean checkout), which
 times the flat design on the sign-off run's parasitics of both levels. The 64
-macro clock pins lie at 406.0 to 491.2 ps at SS.
+macro clock pins lie at 399.2 to 482.4 ps at SS.
 
 The flat insertion check measures SS and FF only, so the typical corner has no
 row. Balance the registers that talk to the unit to the mean of the same
@@ -125,7 +125,7 @@ its clock enable. It changes the ``s_axil_`` inputs and samples the
 high, as the interface specification, section Clocks and resets, requires.
 Your paths to and from these ports are then two-cycle paths of ``clk``, and
 their budgets are of the 2.5 ns period. They count from the mean arrival of
-``ctl_clk``, which lies 6.1 ps before that of ``clk`` at SS (run 08).
+``ctl_clk``, which lies 8.4 ps after that of ``clk`` at SS (run 11).
 
 A reset of either domain alone never moves the phase of ``ctl_clk``. While
 both resets are low, ``ctl_clk`` follows ``clk`` and ``ctl_clk_en`` is high in
@@ -231,21 +231,21 @@ unit uses every metal layer up to M9, so route nothing over it.
 ====================================================  ==============================  =========
 Item                                                  Value                           Source
 ====================================================  ==============================  =========
-Power in the sustained workload, whole unit           401.7 mW                        run 08
-Power of one slice, macros included                   48.9 mW, of which 38.3 mW       run 08
+Power in the sustained workload, whole unit           402.2 mW                        run 11
+Power of one slice, macros included                   48.9 mW, of which 38.3 mW       run 11
                                                       in the macros
-Current in each rail                                  574 mA
+Current in each rail                                  575 mA
 VDD bumps, centres in the unit's frame                78, at (20 + 40i, 20 + 40j) um
 VSS bumps, centres in the unit's frame                78, at (40 + 40i, 40 + 40j) um
 Current per bump                                      about 7.4 mA
 Static drop, bumps to any cell or macro               at most 3% per rail (21 mV)     limit
-Share inside a slice, and reached                     0.5% (3.5 mV), 0.45%            run 08
-Share in the top's mesh, and reached                  2.5% (17.5 mV), 1.57% on VDD    run 08
+Share inside a slice, and reached                     0.5% (3.5 mV), 0.45%            run 11
+Share in the top's mesh, and reached                  2.5% (17.5 mV), 1.57% on VDD    run 11
                                                       and 1.55% on VSS
 ====================================================  ==============================  =========
 
 Both bump indices count from 0, with ``i`` up to 12 and ``j`` up to 5. Of
-the unit's 401.7 mW, 391.0 mW are drawn inside the eight slices.
+the unit's 402.2 mW, 391.4 mW are drawn inside the eight slices.
 
 Scan and test mode
 ------------------
@@ -266,18 +266,18 @@ some chains invert. The first two stages of each reset synchronizer and the
 port gates, ten flip-flops in all, are on no chain.
 
 The scan shift check traces and shifts every chain of the routed netlists
-(run 08). Each top chain holds 2,901 to 2,903 flip-flops, 22 lockup latches in
+(run 11). Each top chain holds 2,901 to 2,903 flip-flops, 20 lockup latches in
 all, and the buffers and inverters that the tree and hold repair put on it.
 
 =======  ============  =====================  ==============
 Chains   Flip-flops    Lockup latches         Output
 =======  ============  =====================  ==============
 0, 1     2,901, 2,903  1 each                 inverted
-2, 3     2,902 each    1 and 2                as shifted in
+2, 3     2,902 each    1 each                 as shifted in
 4, 5     2,901, 2,903  2 and 1                inverted
 6, 7     2,902 each    1 each                 as shifted in
 8, 9     2,901, 2,903  2 each                 inverted
-10       2,902         2                      as shifted in
+10       2,902         1                      as shifted in
 11       2,903         2                      inverted
 12, 13   2,901, 2,903  1 each                 inverted
 14       2,902         1                      as shifted in
@@ -301,7 +301,8 @@ Spare groups, slice    12 in each slice, on a 4 x 3 grid over the   ``spare_gNN_
 Spare groups, top      14 in one row along the logic band at the    ``spare_gNN_TYPE_K``
                        south edge, 37.7 um apart
 Revision pairs         4 tie pairs in the band, near the            ``u_axil_regs.u_metal_revision_0`` to ``_3``,
-                       AXI4-Lite block (x about 129 to 133 um)      each with ``u_high`` and ``u_low``
+                       AXI4-Lite block, x = 127.98 to 131.54 um,    each with ``u_high`` and ``u_low``
+                       y = 17.55 to 19.17 um (run 11)
 =====================  ===========================================  =============================================
 
 Each group holds 25 LVT cells: inverters, buffers, NAND, NOR, AND, OR,
@@ -355,37 +356,37 @@ unit's own constraints, with and without the derates.
 ================================  =======  =====  ======  ===============================
 Pins                              Edge     Layer  Count   Along the edge (um)
 ================================  =======  =====  ======  ===============================
-``ld_``, ``st_``                  south    M5     1,028   4.43 to 528.78
+``ld_``, ``st_``                  south    M5     1,028   4.14 to 528.88
 ``cmd_``, ``ret_``                west     M4     132     2.22 to 23.72
-``clk``, ``rst_n``                west     M4     2       12.59 and 23.34
-``s_axil_``                       north    M5     106     120.11 to 529.16
+``clk``, ``rst_n``                west     M4     2       12.68 and 22.28
+``s_axil_``                       north    M5     106     123.76 to 529.16
 ``scan_``, ``test_mode``          north    M5     34      2.22 to 525.90
-``ctl_clk_en``, ``ctl_rst_n``     north    M5     2       176.75 and 216.49
+``ctl_clk_en``, ``ctl_rst_n``     north    M5     2       190.19 and 212.56
 ================================  =======  =====  ======  ===============================
 
 Every pin lies on the edge that the floorplan gives its group, and both
 supplies are on M9. The four stream handshakes (``ld_valid``, ``ld_ready``,
-``st_valid``, ``st_ready``) lie at x = 260.46 to 270.54 um, under the channel
+``st_valid``, ``st_ready``) lie at x = 260.46 to 270.44 um, under the channel
 between slice columns 1 and 2, because they reach every bit of both streams.
 
-The margins below are those of ``make read-views`` on the layout of run 08,
-with your registers at the mean arrival that the flow's own extraction gives
-(428.3 ps for ``clk`` at SS and 269.1 ps at FF).
+The margins below are those of ``make read-views`` on the views and layout
+of run 11, with your registers at the mean arrival of the insertion table
+(432.0 ps for ``clk`` at SS and 275.2 ps at FF).
 
 =======================================  ========  ===============  ===============
 Ports                                    Budget    Setup margin     Hold margin
                                          ps        SS ps            FF ps
 =======================================  ========  ===============  ===============
-``ld_data``, ``ld_valid``, ``st_ready``  680       +60.4            +59.9
-``st_data``, ``st_valid``, ``ld_ready``  625       +210.7           +6.6
-``cmd_data``, ``cmd_valid``              500       +443.6           +64.1
-``cmd_ready``                            500       +371.9           +74.2
-``ret_ready``                            500       +198.3           +81.6
-``ret_data``, ``ret_valid``              500       +347.7           +61.8
-``s_axil_`` inputs                       1,125     +687.3           +104.5
-``s_axil_`` outputs                      1,125     +797.1           +132.4
-``ctl_clk_en``                           500       +255.1           +164.1
-``scan_in``, ``scan_out``                500       +144.6           +78.5
+``ld_data``, ``ld_valid``, ``st_ready``  680       +72.3            +59.3
+``st_data``, ``st_valid``, ``ld_ready``  625       +198.6           +10.3
+``cmd_data``, ``cmd_valid``              500       +461.2           +65.3
+``cmd_ready``                            500       +402.0           +74.0
+``ret_ready``                            500       +198.6           +73.7
+``ret_data``, ``ret_valid``              500       +355.6           +58.6
+``s_axil_`` inputs                       1,125     +539.1           +111.7
+``s_axil_`` outputs                      1,125     +611.8           +122.3
+``ctl_clk_en``                           500       +324.2           +143.6
+``scan_in``, ``scan_out``                500       +162.5           +94.4
 =======================================  ========  ===============  ===============
 
 The reading shows the following, which you must allow for.

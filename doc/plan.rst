@@ -527,9 +527,13 @@ a delay buffer where sizing falls short, so that every pin arrives with the
 pin that is latest at its fastest buffer. The estimates of the tree stage miss
 the routed wires by up to 14 ps a pin, so a second session on the routed and
 extracted top trims the same buffers by threshold, which keeps their
-footprints and wires. On the final layout the eight pins lie within 12.4 ps
-after the trim, and ``clk`` spreads 93.2 ps with derates at SS and 75.0 ps at
-FF, with 30.5 ps and 36.4 ps of skew (run 08).
+footprints and wires. On the final layout the eight pins lie within 9.5 ps
+after the trim, and ``clk`` spreads 98.5 ps with derates at SS and 72.0 ps at
+FF, with 33.4 ps and 33.6 ps of skew (run 11). Release 1.0 spread 93.2 ps at
+SS (run 09). The slice's own tree, built again around the spare groups, now
+spreads its registers by 23.2 ps at SS against 18.0 ps (the sign-off's clock
+skew of the slice), and the unit's earliest register is in lane 1 of
+``u_slice6``.
 
 Resets
 ------
@@ -964,18 +968,19 @@ make up 0.5% to 2% of a level's logic cells. The buffers are left out because
 the top's channels and row gap hold only repeaters, clock buffers and ties, and
 stay plain, with no spare group. Those cells lie up to 249 um from a spare
 buffer of the band (3,382 of the top's 19,501 buffers and ties lie beyond
-30 um, run 10), so a metal change on a net in a channel takes its spare from
+30 um, run 11), so a metal change on a net in a channel takes its spare from
 the band and routes to it. In the slice every buffer lies within 23.2 um of a
 spare buffer.
 
 =====================================  ==============  ==============
-Figure (run 10)                        Slice           Top
+Figure (run 11)                        Slice           Top
 =====================================  ==============  ==============
 Groups                                 12              14
 Spare cells                            300             350
 Logic cells                            26,744          26,974
 Share of the level's logic cells       1.12%           1.30%
 Largest distance to a spare of a type  23.5 um         22.4 um
+Largest distance to a whole group      24.3 um         23.2 um
 =====================================  ==============  ==============
 
 Metal revision

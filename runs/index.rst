@@ -28,4 +28,9 @@ Run   Commit   Level     Stage reached       Setup ns   TNS ns    Hold ns      O
 09    a20b619  slice     make signoff, PASS  +0.064     0.000     +0.011 FF    0         0      13,853 die, 56%     :doc:`09_release_signoff`
 09    a20b619  top       make signoff, PASS  +0.042     0.000     +0.011 FF    0         0      140,024 die         :doc:`09_release_signoff`
 09    a20b619  both      project checks      +0.045     0.000     +0.010 FF    --        --     --                  :doc:`09_release_signoff`
+10    c479a65  slice     make signoff, PASS  +0.060     0.000     +0.011 FF    0         0      13,853 die          :doc:`10_trial_spares_views`
+10    c479a65  top       stopped in DRC      --         --        --           0         --     140,024 die         :doc:`10_trial_spares_views`
+11    17daf08  slice     make signoff, PASS  +0.060     0.000     +0.011 FF    0         0      13,853 die          :doc:`11_release_1_1`
+11    17daf08  top       make signoff, PASS  +0.020     0.000     +0.010 FF    0         0      140,024 die         :doc:`11_release_1_1`
+11    17daf08  both      project checks      +0.040     0.000     +0.010 FF    --        --     --                  :doc:`11_release_1_1`
 ====  =======  ========  ==================  =========  ========  ===========  ========  =====  ==================  ===========================
