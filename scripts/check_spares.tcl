@@ -109,11 +109,20 @@ foreach inst [$block getInsts] {
 }
 
 # Count the groups and their spares by type
+# The spare stage sets the number of groups from the floorplan, and the plan gives it for each level.
 set groups [lsort -integer [lmap group [array names members] {scan $group %d}]]
 set spare_count [llength $spares]
 puts "check-spares: $level groups [llength $groups], spares $spare_count"
 if {!$spare_count} {
     fail "no spare cells, no instance named spare_gNN_<type>_<k>"
+}
+set groups_wanted [expr {[info exists ::env(SPARE_GROUPS)] ? $::env(SPARE_GROUPS) : ""}]
+if {![string is integer -strict $groups_wanted] || $groups_wanted < 1} {
+    fail "no expected group count for $level, SPARE_GROUPS is '$groups_wanted'"
+} elseif {[llength $groups] != $groups_wanted} {
+    fail "$level holds [llength $groups] spare groups, $groups_wanted wanted"
+} elseif {[llength $groups] && [lindex $groups end] != $groups_wanted - 1} {
+    fail "the groups of $level run to [format %02d [lindex $groups end]], not to [format %02d [expr {$groups_wanted - 1}]]"
 }
 if {[llength $groups]} {
     for {set number 0} {$number <= [lindex $groups end]} {incr number} {
@@ -465,6 +474,14 @@ if {$level eq "kru_top"} {
         if {!$present} {
             lappend bits ?
             continue
+        }
+
+        # Keep both ties where the spare stage fixed them, so that a later stage cannot move the pair apart
+        foreach side {high low} {
+            set status [$pair($bit,$side) getPlacementStatus]
+            if {$status ni {FIRM LOCKED}} {
+                fail "$prefix.u_$side is $status, not FIXED"
+            }
         }
         lassign [centre $pair($bit,high)] high_x high_y
         lassign [centre $pair($bit,low)] low_x low_y

@@ -170,5 +170,21 @@ if {$level eq "kru_top"} {
     puts "spares-bad: moved $moved readers of revision bit 1 to net [$low_net(2) getName]"
 }
 
+# Release the open tie of revision bit 3 from its fixed place
+if {$level eq "kru_top"} {
+    set loose ""
+    foreach inst [$block getInsts] {
+        if {[regexp {^u_axil_regs[./]u_metal_revision_3[./]u_high$} [string map {\\ {}} [$inst getName]]]} {
+            set loose $inst
+        }
+    }
+    if {$loose eq ""} {
+        puts "spares-bad: FAIL no tie cell u_axil_regs.u_metal_revision_3.u_high"
+        exit 1
+    }
+    $loose setPlacementStatus PLACED
+    puts "spares-bad: released u_axil_regs.u_metal_revision_3.u_high from FIXED to PLACED"
+}
+
 write_def $::env(BAD_DEF)
 puts "spares-bad: wrote $::env(BAD_DEF)"
