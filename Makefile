@@ -276,8 +276,10 @@ check-floorplan-bad: setup
 	        > $(STAMPS)/check-floorplan-bad.log 2>&1; then \
 	    grep check-floorplan $(STAMPS)/check-floorplan-bad.log; \
 	    echo "check-floorplan-bad: FAIL the check passed a faulty floorplan"; exit 1; \
-	else grep check-floorplan $(STAMPS)/check-floorplan-bad.log; \
-	    echo "check-floorplan-bad: PASS the check failed as expected"; fi
+	else grep check-floorplan $(STAMPS)/check-floorplan-bad.log; fi
+	@grep -q "FAIL 1 fakeram7_128x64 macros, 8 wanted" $(STAMPS)/check-floorplan-bad.log || \
+	    { echo "check-floorplan-bad: FAIL the check missed the slice's missing macros"; exit 1; }
+	@echo "check-floorplan-bad: PASS the check failed as expected and found the missing macros"
 	@log=$(STAMPS)/check-floorplan-bad-top.log; \
 	if env CHECK_STAGE=detail CHECK_DEF=tests/cases/bad_top_floorplan.def MAX_ROUTING_LAYER=M7 \
 	        BLOCK_LEFS=$(CURDIR)/tests/cases/bad_top_slice.lef $(CHECK_FLOORPLAN) > $$log 2>&1; then \
@@ -294,7 +296,19 @@ check-floorplan-bad: setup
 	    { echo "check-floorplan-bad: FAIL the check missed the flip-flop in the row gap"; exit 1; }; \
 	if grep -q "FAIL channel_repeater" $$log; then \
 	    echo "check-floorplan-bad: FAIL the check faulted a buffer in the row gap"; exit 1; fi; \
-	echo "check-floorplan-bad: PASS the check found the handshakes outside the middle channel and the flip-flop in the row gap"
+	grep -q "FAIL 7 kru_slice blocks, 8 wanted" $$log && grep -q "FAIL no kru_slice block u_slice7$$" $$log || \
+	    { echo "check-floorplan-bad: FAIL the check missed the missing slice"; exit 1; }; \
+	for pin in "ld_data\[64\] at x .* is outside column 1," "st_data\[511\] at x .* is outside column 3,"; do \
+	    grep -q "FAIL pin $$pin" $$log || { echo "check-floorplan-bad: FAIL the check missed a stream bit under the wrong column"; exit 1; }; \
+	done; \
+	if grep "FAIL pin \(ld_data\[0\]\|ld_data\[128\]\|st_data\[300\]\) " $$log; then \
+	    echo "check-floorplan-bad: FAIL the check faulted a stream bit under its own column"; exit 1; fi; \
+	grep -q "FAIL 1019 of 1024 stream bit pins are missing or not placed" $$log || \
+	    { echo "check-floorplan-bad: FAIL the check missed the missing stream bits"; exit 1; }; \
+	grep -q "FAIL band utilization 0\.731 is over 0\.65" $$log || \
+	    { echo "check-floorplan-bad: FAIL the check missed the over-full band"; exit 1; }; \
+	echo "check-floorplan-bad: PASS the check found the handshakes, the flip-flop in the row gap, the missing slice, \
+	the stream bits missing or under the wrong columns and the full band"
 
 # Constraints, macros and supplies after global placement, in both modes
 # A constraint that names nothing shows as a warning of the timer while the SDC is read.

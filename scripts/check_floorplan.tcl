@@ -110,6 +110,28 @@ foreach inst $macros {
 }
 puts "check-floorplan: [llength $macros] macros checked for orientation"
 
+# Count the macros of the level
+# The top sees each slice as one block, so its 64 macros are the eight slices times the eight that the slice's own
+# check counts.
+set macro_master [expr {$level eq "kru_slice" ? "fakeram7_128x64" : "kru_slice"}]
+set macro_kind [expr {$level eq "kru_slice" ? "macros" : "blocks"}]
+set counted [lmap inst $macros {expr {[[$inst getMaster] getName] eq $macro_master ? $inst : [continue]}}]
+if {[llength $counted] != 8} {
+    fail "[llength $counted] $macro_master $macro_kind, 8 wanted"
+}
+if {$level eq "kru_slice"} {
+    puts "check-floorplan: [llength $counted] of 8 $macro_master $macro_kind"
+} else {
+    foreach index {0 1 2 3 4 5 6 7} {
+        set inst [$block findInst u_slice$index]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $macro_master} {
+            fail "no $macro_master block u_slice$index"
+        }
+    }
+    puts "check-floorplan: [llength $counted] of 8 $macro_master $macro_kind, [expr {[llength $counted] * 8}] fakeram7_128x64 macros\
+          at the slice's 8 each"
+}
+
 # Check the channels between neighbouring macros or blocks
 set channel_max 12.0
 foreach a $macros {
@@ -194,6 +216,54 @@ if {$level eq "kru_top" && [llength $macros]} {
           above it"
 }
 
+# Check the utilization of the logic band
+# The band ends at the keep-out of the lowest slices. Only cells wholly inside it count, because the partial rows
+# above its edge lie in the channels. The limit is the flow's placement density (PLACE_DENSITY), since global
+# placement spreads the top's logic over the band alone.
+if {$level eq "kru_top"} {
+    set density_limit 0.65
+    set slices [lmap inst $macros {expr {[[$inst getMaster] getName] eq "kru_slice" ? $inst : [continue]}}]
+    if {![llength $slices]} {
+        fail "no slice above the band, so no band to measure"
+    } else {
+        set band_edge [expr {[tcl::mathfunc::min {*}[lmap inst $slices {[$inst getBBox] yMin}]] - round($halo * $dbu)}]
+        set row_area 0.0
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box yMax] <= $band_edge} {
+                set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+            }
+        }
+        set tap_area 0.0
+        set cell_area 0.0
+        set spare_area 0.0
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || [[$inst getBBox] yMax] > $band_edge} continue
+            set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+            if {[$master getType] eq "CORE_WELLTAP"} {
+                set tap_area [expr {$tap_area + $area}]
+            } elseif {[string match spare_* [$inst getName]]} {
+                set spare_area [expr {$spare_area + $area}]
+            } else {
+                set cell_area [expr {$cell_area + $area}]
+            }
+        }
+        set free_sites [expr {$row_area - $tap_area}]
+        if {$free_sites <= 0} {
+            fail "no free rows in the band below [um $band_edge] um"
+        } else {
+            set band_utilization [expr {($cell_area + $spare_area) / $free_sites}]
+            puts "check-floorplan: band [um [$core yMin]] to [um $band_edge] um, [format %.1f $cell_area] um2 of cells and\
+                  [format %.1f $spare_area] um2 of spares on [format %.1f $free_sites] um2 of free sites,\
+                  utilization [format %.3f $band_utilization]"
+            if {$band_utilization > $density_limit} {
+                fail "band utilization [format %.3f $band_utilization] is over $density_limit"
+            }
+        }
+    }
+}
+
 # Check the pin sides and layers
 proc pin_side {bterm} {
     global die
@@ -260,6 +330,69 @@ if {$level eq "kru_top"} {
             }
         }
         puts "check-floorplan: stream handshakes checked against the middle channel, [um $left] to [um $right] um"
+    }
+}
+
+# Check that each stream bit lies under its column
+# Slice s stands in column s & 3 and takes bits 64s to 64s + 63 of ld_data and st_data. A column spans its slices,
+# widened by half the narrowest channel on each side, so a pin fails once another column is nearer.
+if {$level eq "kru_top"} {
+    set spans {}
+    foreach index {0 1 2 3 4 5 6 7} {
+        set inst [$block findInst u_slice$index]
+        if {$inst eq "NULL"} continue
+        set box [$inst getBBox]
+        set column [expr {$index & 3}]
+        if {[dict exists $spans $column]} {
+            lassign [dict get $spans $column] left right
+            dict set spans $column [list [expr {min($left, [$box xMin])}] [expr {max($right, [$box xMax])}]]
+        } else {
+            dict set spans $column [list [$box xMin] [$box xMax]]
+        }
+    }
+    if {[dict size $spans] != 4} {
+        fail "slices found in [dict size $spans] of 4 columns, so the stream bits cannot be checked"
+    } else {
+        set gaps [lmap column {0 1 2} {expr {[lindex [dict get $spans [expr {$column + 1}]] 0] - [lindex [dict get $spans $column] 1]}}]
+        set slack [expr {[tcl::mathfunc::min {*}$gaps] / 2}]
+        set missing {}
+        set outside 0
+        set worst ""
+        foreach stream {ld st} {
+            for {set bit 0} {$bit < 512} {incr bit} {
+                set name "${stream}_data\[$bit\]"
+                set bterm [$block findBTerm $name]
+                if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} {
+                    lappend missing $name
+                    continue
+                }
+                set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+                set column [expr {($bit / 64) & 3}]
+                lassign [dict get $spans $column] left right
+                set offset [expr {max($left - [$box xMin], [$box xMax] - $right)}]
+                if {$worst eq "" || $offset > $worst} {
+                    set worst $offset
+                    set worst_pin $name
+                }
+                if {$offset > $slack} {
+                    incr outside
+                    if {$outside <= 40} {
+                        fail "pin $name at x [um [$box xMin]] is outside column $column, [um [expr {$left - $slack}]] to\
+                              [um [expr {$right + $slack}]] um"
+                    }
+                }
+            }
+        }
+        if {$outside > 40} {
+            fail "[expr {$outside - 40}] more stream bits lie outside their columns"
+        }
+        if {[llength $missing]} {
+            fail "[llength $missing] of 1024 stream bit pins are missing or not placed, [lindex $missing 0] first"
+        }
+        if {$worst ne ""} {
+            puts "check-floorplan: [expr {1024 - [llength $missing]}] stream bits checked against their columns with\
+                  [format %.3f [um $slack]] um of slack, worst [format %.3f [um $worst]] um past the slices at $worst_pin"
+        }
     }
 }
 puts "check-floorplan: $pins signal pins checked for edge and layer"
