@@ -253,7 +253,7 @@ pictures: gds-slice gds-top
 # Floorplan and scan targets on the layouts
 # Each run keeps its full log and prints the check's own lines.
 CHECK_FLOORPLAN = env PLATFORM_DIR=$(PLATFORM_DIR) LIMITS_DIR=$(CURDIR)/signoff MACRO_HALO=$(MACRO_HALO) \
-                  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+                  PLACE_DENSITY=$(PLACE_DENSITY) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 define check_floorplan
 	@mkdir -p $(STAMPS)
 	@env CHECK_STAGE=$(2) CHECK_DEF=$(3) MAX_ROUTING_LAYER=$(4) $(5) $(CHECK_FLOORPLAN) > $(STAMPS)/$(1).log 2>&1; \

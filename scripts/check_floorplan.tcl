@@ -218,10 +218,14 @@ if {$level eq "kru_top" && [llength $macros]} {
 
 # Check the utilization of the logic band
 # The band ends at the keep-out of the lowest slices. Only cells wholly inside it count, because the partial rows
-# above its edge lie in the channels. The limit is the flow's placement density (PLACE_DENSITY), since global
-# placement spreads the top's logic over the band alone.
+# above its edge lie in the channels. The limit is the flow's placement density, since global placement spreads the
+# top's logic over the band alone.
 if {$level eq "kru_top"} {
-    set density_limit 0.65
+    set density_limit [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : ""}]
+    if {![string is double -strict $density_limit] || $density_limit <= 0 || $density_limit > 1} {
+        fail "no placement density to hold the band to, PLACE_DENSITY is '$density_limit'"
+        set density_limit 0.0
+    }
     set slices [lmap inst $macros {expr {[[$inst getMaster] getName] eq "kru_slice" ? $inst : [continue]}}]
     if {![llength $slices]} {
         fail "no slice above the band, so no band to measure"

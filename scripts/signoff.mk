@@ -73,9 +73,9 @@ signoff-checks:
 	    $(CHECK_SLVT) --label "kru_top routed" $(TOP_DIR)/final/final.v)
 	$(call project_check,withdrawn-macros,^check-macros: PASS$$,instances of,\
 	    $(PYTHON) scripts/check_macros.py $(SLICE_DIR)/final/final.v $(TOP_DIR)/final/final.v)
-	$(call project_check,floorplan kru_slice,^check-floorplan: PASS$$,chains hold,\
+	$(call project_check,floorplan kru_slice,^check-floorplan: PASS$$,(chains hold|of 8 |band .* utilization|stream bits checked),\
 	    env $(SLICE_FLOORPLAN_ENV) $(CHECK_FLOORPLAN))
-	$(call project_check,floorplan kru_top,^check-floorplan: PASS$$,chains hold,\
+	$(call project_check,floorplan kru_top,^check-floorplan: PASS$$,(chains hold|of 8 |band .* utilization|stream bits checked),\
 	    env $(TOP_FLOORPLAN_ENV) $(CHECK_FLOORPLAN))
 	$(call project_check,scan-shift kru_slice,^scan-shift: PASS slice,^scan-shift: slice: [0-9]+ chains,\
 	    $(SUB_MAKE) check-scan SCAN_LEVELS=slice)
@@ -87,7 +87,7 @@ signoff-checks:
 	    $(SUB_MAKE) check-reset-x-routed)
 	$(call project_check,spares,^check-spares: PASS kru_slice and kru_top$$,^check-spares: kru_[a-z]+ (groups|share|largest distance [0-9]|metal revision),\
 	    $(SUB_MAKE) check-spares)
-	$(call project_check,view-margins,^check-view-margins: PASS$$,^view-margins: kru_[a-z]+ (SS|FF): worst optimism,\
+	$(call project_check,view-margins,^check-view-margins: PASS$$,^view-margins: kru_[a-z]+ (SS|FF|TT): worst optimism,\
 	    $(SUB_MAKE) check-view-margins)
 	$(foreach corner,$(FLAT_CORNERS),$(call flat_check,$(corner))$(newline))
 	$(foreach corner,$(INSERTION_CORNERS),$(call insertion_check,$(corner))$(newline))

@@ -9,12 +9,12 @@ VIEWS_BAD_DIR = $(BUILD_DIR)/views_bad
 
 # Derate step of every timing view, from the writer's view kept apart from the hand-off
 # The writer leaves the constraints' 5% derates out of the delay arcs. Its setup checks at the top's inputs fall
-# short of the flat layout by an amount that grows with the input slew and is the same at SS and FF (scan_in and
+# short of the flat layout by an amount that grows with the input slew and is the same at SS, FF and TT (scan_in and
 # s_axil_ inputs), so they take a margin against the constrained pin's slew: the shortfall below plus 1 ps, rounded
 # up to 0.5 ps and held beyond the end points. The slice's checks and every clock-to-output arc of both levels, once
-# derated, are within 0.1 ps of the flat layout at all points of check-view-margins, so they take no margin.
+# derated, are within 0.2 ps of the flat layout at all points of check-view-margins, so they take no margin.
 #
-# Worst setup shortfall of the writer's top view at each input slew, SS and FF alike, from the "input setup by
+# Worst setup shortfall of the writer's top view at each input slew, alike at every corner, from the "input setup by
 # slew" line of make check-view-margins-bad (every load, routed layout of commit 83bd1f8)
 #
 #   | Input slew (ps)         |   5 |  10 |  20 |  40 |  80 | 160 |
@@ -161,12 +161,12 @@ port-margins:
 	done; \
 	if [ $$status -ne 0 ]; then echo "port-margins: FAIL"; exit 1; fi
 
-# View margins of both levels against the routed layouts timed flat, at SS and FF
+# View margins of both levels against the routed layouts timed flat, at SS, FF and TT
 # Each level and corner takes a flat session, which writes its figures, and a session of the view alone, which
 # compares them arc by arc. The layouts are the netlists and parasitics of the views folder, with the committed
 # constraints.
 VIEW_MARGINS_DIR = $(BUILD_DIR)/view_margins
-VIEW_MARGIN_CORNERS := slow:SS fast:FF
+VIEW_MARGIN_CORNERS := slow:SS fast:FF typical:TT
 VIEW_MARGIN_LIMIT_PS := 1
 VIEW_MARGIN_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(FLAT_THREADS) MARGIN_LIMIT_PS=$(VIEW_MARGIN_LIMIT_PS)
 
