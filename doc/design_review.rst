@@ -300,7 +300,7 @@ yet, the last column says so.
        The integration notes no longer ask for a derate of the instance. The
        top still derates the slice instances by 5%, so their arcs count the
        variation twice there, which costs about 15 ps of setup at SS.
-     - ``check-view-margins`` at SS and FF in ``make signoff``, and
+     - ``check-view-margins`` at SS, FF and TT in ``make signoff``, and
        ``check-view-margins-bad`` on the writer's views.
    * - R29
      - The specification can be read as setting ``FLAGS.DOT_OVERFLOW`` on
@@ -325,10 +325,19 @@ yet, the last column says so.
        under its column, and the macro check counts the macros without
        requiring 64.
      - minor
-     - None yet. The band's cells are held by the check on cells above it,
-       and the sign-off's macro and placement checks see every macro.
-       Listed as a weakness.
-     - Not covered.
+     - The check requires eight ``fakeram7_128x64`` in the slice and eight
+       ``kru_slice`` blocks, ``u_slice0`` to ``u_slice7``, in the top. Each
+       ``ld_data`` and ``st_data`` pin must lie under its column, within half
+       the narrowest channel of the column's slices. The top's cells wholly
+       below the keep-out of the lowest slices must fill at most the flow's
+       placement density (0.65) of the band's free sites. On the 1.1 layouts
+       the band stands at 0.441 after placement and 0.521 routed, and every
+       stream pin lies within its slices. The 2 um strip between the band's
+       edge and the slices counts toward neither the band's figure nor the
+       cells above it (9 logic cells in the channels' mouths, routed).
+     - ``check-floorplan-top`` and ``check-floorplan-bad``, whose top case
+       lacks ``u_slice7``, puts two stream pins under the wrong columns and
+       fills its band to 0.731, and whose slice case holds one macro.
    * - R32
      - The view margin check timed one point, 20 ps of input slew and 10 fF
        of load, so a view could be optimistic elsewhere. On a development
@@ -341,7 +350,7 @@ yet, the last column says so.
        the 8.4 ps case did not recur. The grid found the top's input setup
        checks short by 0.5 to 5.8 ps, growing with the input slew, so their
        margin is now a table of 1.5 to 7 ps against that slew.
-     - ``check-view-margins`` at SS and FF over the grid, and
+     - ``check-view-margins`` at SS, FF and TT over the grid, and
        ``check-view-margins-bad``, which needs the writer's views to fail on
        outputs and the top's views on setup.
    * - R33
@@ -393,6 +402,24 @@ yet, the last column says so.
      - minor
      - Corrected from the run 10 layouts and the check's lines.
      - Reading of the documents.
+   * - R39
+     - The spare check knew no expected group count, so the loss of the last
+       group showed only through the distance rule, and it passed a revision
+       tie that was no longer fixed in place.
+     - minor
+     - The check requires 12 groups in the slice and 14 in the top, numbered
+       without a gap, and both ties of every revision pair FIXED.
+     - ``check-spares``, and ``check-spares-bad``, whose copies lose one
+       group at each level and release the open tie of revision bit 3.
+   * - R40
+     - The view margin check compared the SS and FF views only, so the
+       typical views that the hand-off also carries could be optimistic
+       unseen.
+     - minor
+     - The check compares the TT views as well. Every arc of both levels lies
+       within 0.2 ps of the flat layout at TT, and the writer's TT views
+       fail as at the other corners.
+     - ``check-view-margins`` and ``check-view-margins-bad`` at TT.
 
 Mutants that no port shows
 --------------------------

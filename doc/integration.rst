@@ -63,7 +63,7 @@ or give it ``-cell_delay 1.0`` of its own. Derating it counts the variation
 twice, which costs about 5% of each arc (some 45 ps on the unit's outputs at
 SS). Derate your own cells and nets as usual. ``make check-view-margins``
 compares every arc of both levels' views with the routed layout timed flat at
-SS and FF, at input slews of 5 to 160 ps and output loads of 0.17 to 92 fF
+SS, FF and TT, at input slews of 5 to 160 ps and output loads of 0.17 to 92 fF
 (369 fF at the top), and fails where a view is more optimistic by more than
 1 ps.
 

@@ -960,7 +960,8 @@ it within 28.3 um of its centre. The moved groups and the spread of each
 cluster (at most 3.7 um from its centre) eat into the remaining 1.7 um only at
 the edges of the slice, where the macros hold no logic cells, so every logic
 cell of a level lies within 30 um of a group that holds every type. The
-project's spare check measures it on the routed layouts.
+project's spare check measures it on the routed layouts, and requires 12
+groups in the slice and 14 in the top.
 
 Logic cells here are the placed standard cells other than spares, fill, tap
 cells, tie cells and buffers, as the sign-off counts them. The spares must

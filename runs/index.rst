@@ -33,4 +33,7 @@ Run   Commit   Level     Stage reached       Setup ns   TNS ns    Hold ns      O
 11    17daf08  slice     make signoff, PASS  +0.060     0.000     +0.011 FF    0         0      13,853 die          :doc:`11_release_1_1`
 11    17daf08  top       make signoff, PASS  +0.020     0.000     +0.010 FF    0         0      140,024 die         :doc:`11_release_1_1`
 11    17daf08  both      project checks      +0.040     0.000     +0.010 FF    --        --     --                  :doc:`11_release_1_1`
+12    e6b2d8f  slice     make signoff, PASS  +0.060     0.000     +0.011 FF    0         0      13,853 die          :doc:`12_stricter_checks`
+12    e6b2d8f  top       make signoff, PASS  +0.020     0.000     +0.010 FF    0         0      140,024 die         :doc:`12_stricter_checks`
+12    e6b2d8f  both      project checks      +0.040     0.000     +0.010 FF    --        --     --                  :doc:`12_stricter_checks`
 ====  =======  ========  ==================  =========  ========  ===========  ========  =====  ==================  ===========================
