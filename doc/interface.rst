@@ -102,14 +102,14 @@ Port                   Dir    Width  Description
 ``s_axil_wstrb``       in     4
 ``s_axil_wvalid``      in     1
 ``s_axil_wready``      out    1
-``s_axil_bresp``       out    2      always OKAY (0)
+``s_axil_bresp``       out    2      OKAY (0) or SLVERR (2), see Registers
 ``s_axil_bvalid``      out    1
 ``s_axil_bready``      in     1
 ``s_axil_araddr``      in     12     AXI4-Lite read address
 ``s_axil_arvalid``     in     1
 ``s_axil_arready``     out    1
 ``s_axil_rdata``       out    32
-``s_axil_rresp``       out    2      always OKAY (0)
+``s_axil_rresp``       out    2      OKAY (0) or SLVERR (2), see Registers
 ``s_axil_rvalid``      out    1
 ``s_axil_rready``      in     1
 ``test_mode``          in     1      0 in functional operation
@@ -307,18 +307,27 @@ Registers
 ---------
 
 The AXI4-Lite port has a 12-bit byte address and 32-bit data. Registers are
-word aligned, and address bits [1:0] are ignored. An address that is not listed
-reads as zero, and a write to it is ignored. Every response is OKAY. The port
-takes one write and one read at a time: a write completes with its B response
-before the next write address is accepted, and a read completes with its R beat
-before the next read address is accepted. Write address and write data may
-arrive in either order or together. ``s_axil_wstrb`` selects the bytes that a
-write changes.
+word aligned, and address bits [1:0] are ignored. The port takes one write and
+one read at a time: a write completes with its B response before the next write
+address is accepted, and a read completes with its R beat before the next read
+address is accepted. Write address and write data may arrive in either order or
+together. ``s_axil_wstrb`` selects the bytes that a write changes.
+
+Every access to a listed offset completes with OKAY (``2'b00``), a write to a
+read-only register included, which is ignored. An access to a word offset that
+the table does not list (0x01C to 0xFFC) completes with SLVERR (``2'b10``) on
+``s_axil_bresp`` or ``s_axil_rresp``. Such a read returns zero data, and such a
+write is ignored. The response of an unlisted offset takes the same handshakes
+and cycles as that of a listed one, and does not depend on ``s_axil_wstrb``.
+A response is meaningful only while its valid is high. Both responses read OKAY
+while a control reset holds the port closed, and from the end of that reset
+until the first response.
+Release 1.1 and earlier answer OKAY to every access.
 
 ======  ===============  ======  ==========  ================================================
 Offset  Name             Access  Reset       Content
 ======  ===============  ======  ==========  ================================================
-0x000   ``ID``           RO      0x4B525520  identification, see below
+0x000   ``ID``           RO      0x4B525521  identification, see below
 0x004   ``CONTROL``      RW      0           bit 0 PAUSE: while 1, ``cmd_ready`` is low
 0x008   ``STATUS``       RO      --          bit 0 CORE_RESET, bit 1 BUSY, bit 2 PAUSED
 0x00C   ``FLAGS``        RW1C    0           sticky flags, see below
@@ -334,15 +343,16 @@ Bits   Field           Value     Content
 =====  ==============  ========  ==========================================
 31:8   UNIT            0x4B5255  unit code, ``KRU`` in ASCII
 7:4    BASE_REVISION   2         revision of the base layers
-3:0    METAL_REVISION  0         revision of the metal layers on that base
+3:0    METAL_REVISION  1         revision of the metal layers on that base
 =====  ==============  ========  ==========================================
 
 A release that changes any base layer (the cells and their placement) raises
 BASE_REVISION by one and sets METAL_REVISION to 0. A release that changes only
 metal layers keeps BASE_REVISION and raises METAL_REVISION by one. Each bit of
 METAL_REVISION is set by metal alone, so its value is the one that the metal
-masks of the released chip give. Release 1.1 reads ``0x4B525520``. Release 1.0
-read ``0x4B525501``, before the revision byte was split.
+masks of the released chip give. Release 1.2, a change of the metal layers on
+the base of release 1.1, reads ``0x4B525521``. Release 1.1 read ``0x4B525520``,
+and release 1.0 read ``0x4B525501``, before the revision byte was split.
 
 ``STATUS.CORE_RESET`` is 1 while the core domain is in reset. ``STATUS.BUSY`` is
 1 while an accepted command has not finished or a return beat waits to leave.
