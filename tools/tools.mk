@@ -20,6 +20,10 @@ PNR_HOOKS = CTS_ARGS="-max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)" \
             POST_FILL_TCL=$(CURDIR)/tools/pnr_post_fill.tcl
 PNR_HOOK_FILES = tools/pnr_post_cts.tcl tools/pnr_post_route.tcl tools/pnr_post_fill.tcl
 
+# Layers of each net of a metal change, and the check of its wiring
+ECO_HOOKS = ECO_ROUTING_TCL=$(CURDIR)/tools/pnr_eco_routing.tcl POST_ECO_ROUTE_TCL=$(CURDIR)/tools/pnr_post_eco_route.tcl
+ECO_HOOK_FILES = tools/pnr_eco_routing.tcl tools/pnr_post_eco_route.tcl
+
 # Equivalence reference from the RTL, scan outputs removed
 EQUIV_REF_RUN = $(SYNTH_TOOL) ref --threads $(THREADS)
 
