@@ -17,6 +17,11 @@ SLICE_DIR := $(BUILD_DIR)/kru_slice
 LANES1_DIR := $(BUILD_DIR)/kru_slice_lanes1
 TOP_DIR := $(BUILD_DIR)/kru_top
 
+# Released top: the metal change of release 1.2 on the routed base that TOP_DIR holds
+TOP_FINAL_DIR = $(BUILD_DIR)/kru_top_eco/final
+TOP_SIGNOFF_NAME = kru_top_eco
+TOP_DESIGN = designs/kru_top_eco.json
+
 # Slow-corner cells for synthesis and counts, macro last
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 SLOW_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
@@ -337,8 +342,8 @@ check-placed-bad: global-place-slice
 early-slice: global-place-slice
 	signoff run signoff/kru_slice.toml --early $(SLICE_DIR)/3_1_global_place.def
 
-early-top: synth-top
-	signoff run signoff/kru_top.toml --early $(TOP_DIR)/synth/netlist.v
+early-top: synth-top-eco
+	signoff run signoff/$(TOP_SIGNOFF_NAME).toml --early $(BUILD_DIR)/$(TOP_SIGNOFF_NAME)/synth/netlist.v
 
 early: early-slice early-top
 
@@ -402,15 +407,15 @@ check-model:
 # The two levels run side by side, each on its own share of the cores, and each keeps its own log.
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 FUNCTION_THREADS ?= 7
-check-function:
+check-function: eco-sources
 	@mkdir -p $(BUILD_DIR)/logs
-	@echo "check-function: kru_slice and kru_top, checks $(FUNCTION_CHECKS)"
+	@echo "check-function: kru_slice and $(TOP_SIGNOFF_NAME), checks $(FUNCTION_CHECKS)"
 	@signoff run signoff/kru_slice.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_THREADS) \
 	    --out $(BUILD_DIR)/signoff/function_kru_slice > $(BUILD_DIR)/logs/function_kru_slice.log 2>&1 & slice=$$!; \
-	signoff run signoff/kru_top.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_THREADS) \
-	    --out $(BUILD_DIR)/signoff/function_kru_top > $(BUILD_DIR)/logs/function_kru_top.log 2>&1; top=$$?; \
+	signoff run signoff/$(TOP_SIGNOFF_NAME).toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_THREADS) \
+	    --out $(BUILD_DIR)/signoff/function_$(TOP_SIGNOFF_NAME) > $(BUILD_DIR)/logs/function_top.log 2>&1; top=$$?; \
 	wait $$slice; slice=$$?; \
-	cat $(BUILD_DIR)/logs/function_kru_slice.log $(BUILD_DIR)/logs/function_kru_top.log; \
+	cat $(BUILD_DIR)/logs/function_kru_slice.log $(BUILD_DIR)/logs/function_top.log; \
 	if [ $$slice -ne 0 ] || [ $$top -ne 0 ]; then echo "check-function: FAIL"; exit 1; fi; \
 	echo "check-function: PASS"
 
@@ -422,21 +427,21 @@ check-function:
 # SIGNOFF_RECORD=--record writes the run's figures into runs/signoff.csv, to be committed after a change that moves
 # them.
 SIGNOFF_RECORD ?=
-signoff: gds-slice abstract-slice gds-top
+signoff: gds-slice abstract-slice gds-top-eco synth-top-eco
 	@mkdir -p $(STAMPS); \
-	for level in kru_slice kru_top; do \
+	for level in kru_slice $(TOP_SIGNOFF_NAME); do \
 	    log=$(STAMPS)/signoff_$$level.log; rm -f $$log $$log.exit $$log.time; start=$$(date +%s); \
 	    { signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_RECORD); echo $$? > $$log.exit; } 2>&1 | tee $$log; \
 	    echo $$(( $$(date +%s) - start )) > $$log.time; \
 	done
-	@$(MAKE) --no-print-directory signoff-checks SIGNOFF_LEVELS="kru_slice kru_top"
+	@$(MAKE) --no-print-directory signoff-checks SIGNOFF_LEVELS="kru_slice $(TOP_SIGNOFF_NAME)"
 
 # Every project check on the final layouts, after the flow
-check-layouts: gds-slice gds-top
+check-layouts: gds-slice gds-top-eco synth-top-eco
 	@$(MAKE) --no-print-directory signoff-checks
 
 # Continuous integration
-ci: check-model check-function ci-flow equiv-slice equiv-top equiv-top-bad early
+ci: check-model check-function ci-flow equiv-slice equiv-top equiv-top-bad equiv-top-eco early
 	@echo "ci: PASS"
 
 # Run time of each stage
@@ -461,3 +466,4 @@ include scripts/views.mk
 # Every project check on the final layouts
 include scripts/signoff.mk
 include scripts/spares.mk
+include scripts/eco.mk
