@@ -415,6 +415,7 @@ proc next_in_chain {net chain {depth 0}} {
         set pin [[$iterm getMTerm] getName]
         set inst [$iterm getInst]
         if {$pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+            dict set ::chained [$inst getName] 1
             return [list 1 [[$inst findITerm QN] getNet]]
         }
         if {[regexp {^scan_in\[([0-9]+)\]$} $pin -> index] && [[$inst getMaster] isBlock]} {
@@ -446,6 +447,7 @@ proc next_in_chain {net chain {depth 0}} {
 }
 set chains 0
 set flops_in_chains 0
+set chained {}
 for {set chain 0} {$chain < $chains_wanted} {incr chain} {
     set input [$block findBTerm "scan_in\[$chain\]"]
     set output [$block findBTerm "scan_out\[$chain\]"]
@@ -474,12 +476,12 @@ for {set chain 0} {$chain < $chains_wanted} {incr chain} {
         fail "chain $chain does not run from scan_in\[$chain\] to scan_out\[$chain\]"
     }
 }
-# Spare flip-flops stand on no chain until a metal change uses them
+# Spare flip-flops stand on no chain until a metal change uses them and joins them to one
 set scan_flops 0
 set spare_flops 0
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    if {[string match spare_* [$inst getName]]} {
+    if {[string match spare_* [$inst getName]] && ![dict exists $chained [$inst getName]]} {
         incr spare_flops
     } else {
         incr scan_flops

@@ -11,14 +11,14 @@ CLOCK_SKEW_LIMIT_PS ?= 100
 BAD_CAP_PS := 300
 FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(FLAT_THREADS) SIGNOFF_MODE=func \
            SDC_FILE=$(CURDIR)/constraints/kru_top.sdc SLICE_INSTANCES="$(SLICE_INSTANCES)" \
-           TOP_NETLIST=$(CURDIR)/$(TOP_DIR)/final/final.v SLICE_NETLIST=$(CURDIR)/$(SLICE_DIR)/final/final.v \
+           TOP_NETLIST=$(CURDIR)/$(TOP_FINAL_DIR)/final.v SLICE_NETLIST=$(CURDIR)/$(SLICE_DIR)/final/final.v \
            CLOCK_INSERTION_SCRIPT=$(CURDIR)/scripts/clock_insertion.tcl CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS)
 
 # One flat session: corner, reports, log, insertion caps
 # Each level's parasitics come from its sign-off run where that is newer than the layout's own extraction.
 define flat_session
-top_spef=$(BUILD_DIR)/signoff/kru_top/parasitics/$(1).spef; \
-[ "$$top_spef" -nt $(TOP_DIR)/final/final.spef ] || top_spef=$(TOP_DIR)/final/final.spef; \
+top_spef=$(BUILD_DIR)/signoff/$(TOP_SIGNOFF_NAME)/parasitics/$(1).spef; \
+[ "$$top_spef" -nt $(TOP_FINAL_DIR)/final.spef ] || top_spef=$(TOP_FINAL_DIR)/final.spef; \
 slice_spef=$(BUILD_DIR)/signoff/kru_slice/parasitics/$(1).spef; \
 [ "$$slice_spef" -nt $(SLICE_DIR)/final/final.spef ] || slice_spef=$(SLICE_DIR)/final/final.spef; \
 start=$$(date +%s); \
@@ -74,7 +74,7 @@ exceptions:
 	@mkdir -p $(FLAT_DIR); status=0; \
 	for mode in func shift; do \
 	    log=$(FLAT_DIR)/exceptions_$$mode.log; \
-	    env PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(CURDIR)/$(TOP_DIR)/final/final.v DESIGN_NAME=kru_top \
+	    env PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(CURDIR)/$(TOP_FINAL_DIR)/final.v DESIGN_NAME=kru_top \
 	        BLOCK_LIBS=$(CURDIR)/$(SLICE_DIR)/views/kru_slice_slow.lib SDC_FILE=$(CURDIR)/constraints/kru_top.sdc \
 	        SIGNOFF_MODE=$$mode KRU_NO_DRIVER=1 $(PNR_RUN) scripts/exceptions.tcl > $$log 2>&1 || status=1; \
 	    grep "^exceptions:" $$log || { tail -n 20 $$log; status=1; }; \

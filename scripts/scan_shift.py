@@ -334,9 +334,9 @@ def trace_chains(design, chains, block_chains=None):
             problems.append(f"chain {chain}: ends at {end}")
         results.append({"chain": chain, "length": length, "parity": parity, "latches": latches,
                         "buffers": buffers, "flops": flops, "end": end})
-    # Spare flip-flops stand on no chain until a metal change uses them
+    # Spare flip-flops stand on no chain until a metal change uses them and joins them to one
     scan_flops = {inst for inst, master in design.masters.items() if master.startswith("SDFH")}
-    spare_flops = {inst for inst in scan_flops if inst.startswith(SPARE_PREFIX)}
+    spare_flops = {inst for inst in scan_flops if inst.startswith(SPARE_PREFIX)} - used
     missing = scan_flops - spare_flops - used
     if missing:
         problems.append(f"{len(missing)} scan flip-flops in no chain, such as {sorted(missing)[:3]}")

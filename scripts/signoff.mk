@@ -40,14 +40,14 @@ define signoff_level
 	tail -n 1 $(PROJECT_SUMMARY)
 endef
 
-ROUTED_FILES = $(foreach dir,$(SLICE_DIR) $(TOP_DIR),$(addprefix $(dir)/final/final.,v def spef)) \
+ROUTED_FILES = $(addprefix $(SLICE_DIR)/final/final.,v def spef) $(addprefix $(TOP_FINAL_DIR)/final.,v def spef) \
                $(SLICE_DIR)/views/kru_slice.lef
 CHECK_ROUTED_FILES = found=0; for file in $(ROUTED_FILES); do \
                          if [ -s $$file ]; then found=$$((found + 1)); else echo "routed-files: FAIL $$file is missing or empty"; fi; \
                      done; echo "routed-files: $$found of $(words $(ROUTED_FILES)) files"; [ $$found -eq $(words $(ROUTED_FILES)) ]
 CHECK_SLVT = $(PYTHON) scripts/count_cells.py --max-slvt-pct $(SLVT_MAX_PCT) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIB))
 SLICE_FLOORPLAN_ENV = CHECK_STAGE=detail CHECK_DEF=$(SLICE_DIR)/final/final.def MAX_ROUTING_LAYER=M6
-TOP_FLOORPLAN_ENV = CHECK_STAGE=detail CHECK_DEF=$(TOP_DIR)/final/final.def MAX_ROUTING_LAYER=M7 \
+TOP_FLOORPLAN_ENV = CHECK_STAGE=detail CHECK_DEF=$(TOP_FINAL_DIR)/final.def MAX_ROUTING_LAYER=M7 \
                     BLOCK_LEFS=$(CURDIR)/$(SLICE_DIR)/views/kru_slice.lef SCAN_EXCLUDE='*first_stage* *second_stage*'
 
 flat_check = $(call project_check,flat-timing $(1),^flat-timing: $(1) PASS$$,(setup|hold)_worst_$(1)_ps,\
@@ -55,8 +55,8 @@ flat_check = $(call project_check,flat-timing $(1),^flat-timing: $(1) PASS$$,(se
 insertion_check = $(call project_check,clock-insertion $(1),^clock-insertion: $(1) PASS$$,_$(1)_(max|skew)_ps,\
                       $(SUB_MAKE) check-insertion INSERTION_CORNERS=$(1))
 
-# Expect the sign-off levels, twelve checks and one check for each corner
-PROJECT_CHECK_COUNT = $$(( 12 + $(words $(SIGNOFF_LEVELS) $(FLAT_CORNERS) $(INSERTION_CORNERS)) ))
+# Expect the sign-off levels, thirteen checks and one check for each corner
+PROJECT_CHECK_COUNT = $$(( 13 + $(words $(SIGNOFF_LEVELS) $(FLAT_CORNERS) $(INSERTION_CORNERS)) ))
 
 .PHONY: signoff-checks
 
@@ -70,9 +70,9 @@ signoff-checks:
 	$(call project_check,slvt-share kru_slice,^count-cells: PASS$$,slvt_pct,\
 	    $(CHECK_SLVT) --label "kru_slice routed" $(SLICE_DIR)/final/final.v)
 	$(call project_check,slvt-share kru_top,^count-cells: PASS$$,slvt_pct,\
-	    $(CHECK_SLVT) --label "kru_top routed" $(TOP_DIR)/final/final.v)
+	    $(CHECK_SLVT) --label "kru_top routed" $(TOP_FINAL_DIR)/final.v)
 	$(call project_check,withdrawn-macros,^check-macros: PASS$$,instances of,\
-	    $(PYTHON) scripts/check_macros.py $(SLICE_DIR)/final/final.v $(TOP_DIR)/final/final.v)
+	    $(PYTHON) scripts/check_macros.py $(SLICE_DIR)/final/final.v $(TOP_FINAL_DIR)/final.v)
 	$(call project_check,floorplan kru_slice,^check-floorplan: PASS$$,(chains hold|of 8 |band .* utilization|stream bits checked),\
 	    env $(SLICE_FLOORPLAN_ENV) $(CHECK_FLOORPLAN))
 	$(call project_check,floorplan kru_top,^check-floorplan: PASS$$,(chains hold|of 8 |band .* utilization|stream bits checked),\
@@ -91,6 +91,7 @@ signoff-checks:
 	    $(SUB_MAKE) check-view-margins)
 	$(foreach corner,$(FLAT_CORNERS),$(call flat_check,$(corner))$(newline))
 	$(foreach corner,$(INSERTION_CORNERS),$(call insertion_check,$(corner))$(newline))
+	$(call project_check,read-views,^read-views: PASS$$,^read-views: (slow|fast): PASS,$(SUB_MAKE) read-views)
 	@echo "project checks: summary"; cat $(PROJECT_SUMMARY); \
 	checks=$$(grep -c "^project check" $(PROJECT_SUMMARY)); \
 	failed=$$(grep -c "^project check [^:]*: FAIL" $(PROJECT_SUMMARY)); \

@@ -35,8 +35,8 @@ views: gds-slice abstract-slice gds-top
 # Top timing views, one corner a session, from constraints without port drivers
 # The slice's LEF and timing views are the ones that the top was built and signed off against, so they are copied
 # from the slice stage and never written again here.
-TOP_VIEW_ENV = $(TOP_ENV) NUM_CORES=$(FLAT_THREADS) INPUT_DB=$(CURDIR)/$(TOP_DIR)/final/final.odb \
-               SPEF_FILE=$(CURDIR)/$(TOP_DIR)/final/final.spef KRU_NO_DRIVER=1 CLOCK_TREE_BUILT=1 \
+TOP_VIEW_ENV = $(TOP_ENV) NUM_CORES=$(FLAT_THREADS) INPUT_DB=$(CURDIR)/$(TOP_FINAL_DIR)/final.odb \
+               SPEF_FILE=$(CURDIR)/$(TOP_FINAL_DIR)/final.spef KRU_NO_DRIVER=1 CLOCK_TREE_BUILT=1 \
                VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR)/kru_top WRITER_DIR=$(CURDIR)/$(VIEWS_WRITER_DIR)/kru_top
 
 # Constraints of each mode, as sign-off reads them, from a session in that mode
@@ -48,7 +48,7 @@ views-write:
 	@mkdir -p $(VIEWS_DIR)/kru_slice $(VIEWS_DIR)/kru_top
 	@for pair in $(VIEW_CORNERS); do \
 	    view=kru_top_$${pair%%:*}.lib; \
-	    $(STAGE) views-top-$${pair%%:*} $(STAMPS) "$(TOP_DIR)/final/final.odb $(TOP_DIR)/final/final.spef \
+	    $(STAGE) views-top-$${pair%%:*} $(STAMPS) "$(TOP_FINAL_DIR)/final.odb $(TOP_FINAL_DIR)/final.spef \
 	        $(SLICE_DIR)/views constraints/kru_top.sdc flow/load.tcl $(VIEW_SCRIPT)" \
 	        "$(VIEWS_WRITER_DIR)/kru_top/$$view $(VIEWS_DIR)/kru_top/kru_top.lef" \
 	        env $(TOP_VIEW_ENV) LIB_CORNER=$${pair#*:} VIEW_NAME=$${pair%%:*} $(PNR_RUN) $(VIEW_SCRIPT) || exit 1; \
@@ -61,16 +61,16 @@ views-write:
 	        $(MODE_SDC_SCRIPT)" "$(VIEWS_DIR)/kru_slice/kru_slice_$$mode.sdc" \
 	        env $(SLICE_ENV) $(MODE_SDC_ENV) INPUT_DB=$(CURDIR)/$(SLICE_DIR)/final/final.odb SIGNOFF_MODE=$$mode \
 	        VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR)/kru_slice $(PNR_RUN) $(MODE_SDC_SCRIPT) || exit 1; \
-	    $(STAGE) views-sdc-top-$$mode $(STAMPS) "$(TOP_DIR)/final/final.odb $(SLICE_DIR)/views constraints/kru_top.sdc \
+	    $(STAGE) views-sdc-top-$$mode $(STAMPS) "$(TOP_FINAL_DIR)/final.odb $(SLICE_DIR)/views constraints/kru_top.sdc \
 	        flow/load.tcl $(MODE_SDC_SCRIPT)" "$(VIEWS_DIR)/kru_top/kru_top_$$mode.sdc" \
-	        env $(TOP_ENV) $(MODE_SDC_ENV) INPUT_DB=$(CURDIR)/$(TOP_DIR)/final/final.odb SIGNOFF_MODE=$$mode \
+	        env $(TOP_ENV) $(MODE_SDC_ENV) INPUT_DB=$(CURDIR)/$(TOP_FINAL_DIR)/final.odb SIGNOFF_MODE=$$mode \
 	        VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR)/kru_top $(PNR_RUN) $(MODE_SDC_SCRIPT) || exit 1; \
 	done
 
 # Copy the layouts, netlists and parasitics, and the slice's own views
 # The layout mode's constraints of earlier view folders go, because no mode of sign-off uses them.
 	@for name in kru_slice kru_top; do \
-	    from=$(BUILD_DIR)/$$name/final; to=$(VIEWS_DIR)/$$name; \
+	    from=$(BUILD_DIR)/$$name/final; [ $$name = kru_top ] && from=$(TOP_FINAL_DIR); to=$(VIEWS_DIR)/$$name; \
 	    rm -f $$to/$$name.sdc; \
 	    cp $$from/final.gds $$to/$$name.gds && cp $$from/final.v $$to/$$name.v && \
 	    cp $$from/final.spef $$to/$$name.spef || exit 1; \
@@ -154,8 +154,8 @@ port-margins:
 	@mkdir -p $(READ_VIEWS_DIR); status=0; \
 	for corner in SS FF; do \
 	    log=$(READ_VIEWS_DIR)/port_margins_$$corner.log; \
-	    env $(TOP_ENV) NUM_CORES=$(FLAT_THREADS) LIB_CORNER=$$corner INPUT_DB=$(CURDIR)/$(TOP_DIR)/final/final.odb \
-	        SPEF_FILE=$(CURDIR)/$(TOP_DIR)/final/final.spef CLOCK_TREE_BUILT=1 SIGNOFF_MODE=func \
+	    env $(TOP_ENV) NUM_CORES=$(FLAT_THREADS) LIB_CORNER=$$corner INPUT_DB=$(CURDIR)/$(TOP_FINAL_DIR)/final.odb \
+	        SPEF_FILE=$(CURDIR)/$(TOP_FINAL_DIR)/final.spef CLOCK_TREE_BUILT=1 SIGNOFF_MODE=func \
 	        $(PNR_RUN) scripts/port_margins.tcl > $$log 2>&1 || { tail -n 20 $$log; status=1; }; \
 	    grep "^port-margins:" $$log || status=1; \
 	done; \
