@@ -88,6 +88,7 @@ equiv-top-eco: synth-top-eco
 
 # Picture of the band around the change: used spares and the flipped revision pair in red, the change's wires in black
 ECO_USED_SPARES = $(shell awk '$$1 == "connect" && $$2 ~ /^spare_/ {print $$2}' $(ECO_CHANGE) | sort -u)
+ECO_REGISTERS = $(filter %_dff_0 %_dff_1,$(ECO_USED_SPARES))
 ECO_PICTURE_REGION ?= 118 6 290 44
 .PHONY: pictures-eco
 pictures-eco: gds-top-eco

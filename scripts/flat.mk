@@ -12,7 +12,8 @@ BAD_CAP_PS := 300
 FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(FLAT_THREADS) SIGNOFF_MODE=func \
            SDC_FILE=$(CURDIR)/constraints/kru_top.sdc SLICE_INSTANCES="$(SLICE_INSTANCES)" \
            TOP_NETLIST=$(CURDIR)/$(TOP_FINAL_DIR)/final.v SLICE_NETLIST=$(CURDIR)/$(SLICE_DIR)/final/final.v \
-           CLOCK_INSERTION_SCRIPT=$(CURDIR)/scripts/clock_insertion.tcl CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS)
+           CLOCK_INSERTION_SCRIPT=$(CURDIR)/scripts/clock_insertion.tcl CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) \
+           FLAT_WATCH_CELLS="$(ECO_REGISTERS)"
 
 # One flat session: corner, reports, log, insertion caps
 # Each level's parasitics come from its sign-off run where that is newer than the layout's own extraction.

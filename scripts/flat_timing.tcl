@@ -185,6 +185,19 @@ if {[catch {
                             [list -from $slice_clock_pins -to $slice_data_pins]]
         figure slice_hold [format %.2f $slice_hold]
 
+        # Report the paths into and out of each register that a metal change made of a spare
+        foreach cell [expr {[info exists ::env(FLAT_WATCH_CELLS)] ? $::env(FLAT_WATCH_CELLS) : {}}] {
+            if {![llength [get_cells -quiet $cell]]} {
+                lappend failures "the changed register $cell is missing"
+                continue
+            }
+            foreach {kind side through} {setup-into max -to hold-into min -to setup-out max -from hold-out min -from} {
+                set pin [expr {$through eq "-to" ? "D" : "CLK"}]
+                set slack [report_paths $kind-$cell $side 1 $report_dir/${kind}_$cell.rpt [list $through [get_pins $cell/$pin]]]
+                check_slack "$kind slack of $cell at $corner" $slack
+            }
+        }
+
         check_slack "setup slack at $corner" $setup_worst
         check_slack "hold slack at $corner" $hold_worst
         if {$unannotated > 0} {
