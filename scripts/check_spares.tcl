@@ -23,12 +23,38 @@ set inputs [list $platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5
 foreach lef [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : {}}] {
     lappend inputs $lef
 }
-foreach file [concat $inputs [list $::env(CHECK_DEF)]] {
+set change_file [expr {[info exists ::env(SPARES_CHANGE)] ? [string trim $::env(SPARES_CHANGE)] : ""}]
+foreach file [concat $inputs [list $::env(CHECK_DEF)] [expr {$change_file eq "" ? {} : [list $change_file]}]] {
     if {![file isfile $file] || [file size $file] == 0} {
         fail "no file $file"
     }
 }
 if {$failures} stop
+
+# Read the used spares from the change file
+# Every spare named in a connect line is used. The other lines (load, unload, layers) touch no spare.
+set listed {}
+if {$change_file ne ""} {
+    puts "check-spares: reading $change_file"
+    set channel [open $change_file]
+    set wanted_words [dict create connect 4 load 3 unload 3 layers 3]
+    set line_number 0
+    while {[gets $channel line] >= 0} {
+        incr line_number
+        set words [regexp -all -inline {\S+} $line]
+        if {![llength $words] || [string match #* [lindex $words 0]]} continue
+        set keyword [lindex $words 0]
+        if {![dict exists $wanted_words $keyword] || [llength $words] != [dict get $wanted_words $keyword]} {
+            fail "line $line_number of $change_file is not understood: [string trim $line]"
+            continue
+        }
+        if {$keyword eq "connect" && [string match spare_* [lindex $words 1]]} {
+            dict lappend listed [lindex $words 1] $line_number
+        }
+    }
+    close $channel
+    puts "check-spares: the change file lists [dict size $listed] used spares"
+}
 foreach lef $inputs {
     read_lef $lef
 }
@@ -185,18 +211,68 @@ proc pin_name {term} {
     return "[[$term getInst] getName]/[[$term getMTerm] getName]"
 }
 
+# Find the change file's spares in the layout
+set spare_names {}
+foreach inst $spares {
+    dict set spare_names [$inst getName] $inst
+}
+dict for {name lines} $listed {
+    if {![dict exists $spare_names $name]} {
+        fail "spare $name of the change file (line [join $lines {, }]) is not in the layout"
+    }
+}
+
+# Name the spares that a tie holds: the third tie holds the group's flip-flops, the first two share its other cells
+proc held_spares {group k} {
+    global spare_types kind
+    set held {}
+    dict for {type spec} $spare_types {
+        if {$type eq "tie" || ($type eq "dff") != ($k == 2)} continue
+        if {[info exists kind($group,$type)]} {
+            lappend held {*}$kind($group,$type)
+        }
+    }
+    return $held
+}
+
+# Match a spare's wiring to the change file: a listed spare must be wired and drive a load, any other stays unwired
+proc match_change {name group wired loads} {
+    global listed used_count used_groups
+    if {[dict exists $listed $name]} {
+        incr used_count
+        dict incr used_groups $group
+        if {![llength $wired]} {
+            fail "$name is listed in the change file (line [join [dict get $listed $name] {, }]) but unused, every\
+                  input tied by group $group and no load"
+        } elseif {!$loads} {
+            fail "used spare $name drives no load"
+        }
+    } elseif {[llength $wired]} {
+        fail "$name is wired but not listed in the change file:\
+              [join [lrange $wired 0 5] {, }][expr {[llength $wired] > 6 ? {, ...} : {}}]"
+    }
+}
+
 # Check every spare's inputs, outputs and placement
+# A spare that the change file lists is used: it must drive a load, and each input taken off the ties must have one
+# driver. Every other spare stays as the spare stage left it, every input tied low by its group and no load.
 set checked_pins 0
+set used_count 0
+set used_groups {}
+set open_ties {}
 foreach inst $spares {
     set name [$inst getName]
-    regexp {^spare_g([0-9]{2})_([a-z0-9]+)_} $name -> group type
+    regexp {^spare_g([0-9]{2})_([a-z0-9]+)_([0-9]+)$} $name -> group type k
     set flop [expr {$type eq "dff"}]
+    set used [dict exists $listed $name]
+    set wired {}
+    set loads 0
     # The database keeps the DEF's FIXED as FIRM or LOCKED
     set status [$inst getPlacementStatus]
     if {$status ni {FIRM LOCKED}} {
         fail "$name is $status, not FIXED" 1
     }
-    # Hold a tie's net to the inputs of its own group's spares
+    # Hold a tie's net to the inputs of its own group's spares, unless the change uses the tie
     if {$type eq "tie"} {
         foreach iterm [$inst getITerms] {
             if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [[$iterm getMTerm] getIoType] ne "OUTPUT"} continue
@@ -205,13 +281,31 @@ foreach inst $spares {
             foreach term [concat [$net getITerms] [$net getBTerms]] {
                 if {$term eq $iterm} continue
                 incr checked_pins
+                incr loads
                 if {[string match *dbBTerm* $term] || ![regexp "^spare_g${group}_" [[$term getInst] getName]] ||
                     [[$term getMTerm] getIoType] ne "INPUT"} {
-                    fail "tie net [$net getName] of $name also reaches [pin_name $term], which is not an input of a\
-                          spare of group $group" 1
+                    lappend wired "load [pin_name $term]"
+                    if {!$used} {
+                        fail "tie net [$net getName] of $name also reaches [pin_name $term], which is not an input of\
+                              a spare of group $group" 1
+                    }
                 }
             }
         }
+
+        # Allow a tie without a load only where every spare that it held is used
+        if {!$loads && !$used} {
+            set unused [lmap spare [held_spares $group $k] {
+                expr {[dict exists $listed [$spare getName]] ? [continue] : [$spare getName]}
+            }]
+            if {[llength $unused]} {
+                fail "$name has no net or no load, but [llength $unused] spares that it held are not used:\
+                      [join [lrange $unused 0 3] {, }][expr {[llength $unused] > 4 ? {, ...} : {}}]"
+            } else {
+                lappend open_ties $name
+            }
+        }
+        match_change $name $group $wired $loads
         continue
     }
     foreach iterm [$inst getITerms] {
@@ -224,6 +318,24 @@ foreach inst $spares {
             if {$net eq "NULL"} continue
             set others [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
             if {!$others} continue
+            lappend wired "output $pin"
+            if {$used} {
+                set sources {}
+                foreach term [concat [$net getITerms] [$net getBTerms]] {
+                    if {$term eq $iterm} continue
+                    set direction [expr {[string match *dbBTerm* $term] ? [$term getIoType] :
+                                         [[$term getMTerm] getIoType]}]
+                    if {[string match *dbBTerm* $term] ? $direction eq "INPUT" : $direction ne "INPUT"} {
+                        lappend sources [pin_name $term]
+                    } else {
+                        incr loads
+                    }
+                }
+                if {[llength $sources]} {
+                    fail "output $pin of used spare $name shares net [$net getName] with [join $sources {, }]" 1
+                }
+                continue
+            }
             set sample [lmap term [lrange [concat [$net getITerms] [$net getBTerms]] 0 3] {
                 expr {$term eq $iterm ? [continue] : [pin_name $term]}
             }]
@@ -245,8 +357,14 @@ foreach inst $spares {
             if {[regexp "^spare_g${group}_tie_\\d+\$" [$source getName]] &&
                 [string match TIELO* [[$source getMaster] getName]]} continue
         }
+        lappend wired "input $pin"
         set source_text [expr {[llength $sources] ? [join [lmap term $sources {pin_name $term}] {, }] : "nothing"}]
-        if {$flop && $pin eq "SI"} {
+        if {$used} {
+            if {[llength $sources] != 1} {
+                fail "input $pin of used spare $name is on net [$net getName] driven by $source_text, not by one\
+                      driver" 1
+            }
+        } elseif {$flop && $pin eq "SI"} {
             fail "scan input SI of spare flip-flop $name is on net [$net getName] driven by $source_text, in a scan\
                   chain or not tied low by group $group" 1
         } elseif {$flop && $pin eq "CLK"} {
@@ -257,10 +375,24 @@ foreach inst $spares {
                   $group" 1
         }
     }
+    match_change $name $group $wired $loads
 }
 puts "check-spares: $level $checked_pins pins of [llength $spares] spares checked for ties, loads and placement"
 
+# Count the spares that the change uses and those left
+set group_counts {}
+foreach group [lsort [dict keys $used_groups]] {
+    lappend group_counts "group $group: [dict get $used_groups $group]"
+}
+set used_text [expr {[llength $group_counts] ? "$used_count ([join $group_counts {, }])" : $used_count}]
+puts "check-spares: $level spares used $used_text, left [expr {$spare_count - $used_count}] of $spare_count"
+if {[llength $open_ties]} {
+    puts "check-spares: $level ties without a load, every spare that they held used: [join $open_ties {, }]"
+}
+
 # Measure from every logic cell to the nearest spare of each type
+# The distances count every spare as placed, those that a change uses included, so they measure the groups that the
+# spare stage placed and not the spares left for a later change.
 set limit_dbu [expr {$distance_limit * $dbu}]
 set limit_square [expr {$limit_dbu * $limit_dbu}]
 set largest_all -1.0
@@ -512,9 +644,11 @@ if {$level eq "kru_top"} {
     }
 
     # Parse METAL_REVISION from the register RTL
-    set rtl_file [expr {[info exists ::env(SPARES_RTL)] ? $::env(SPARES_RTL) : "rtl/kru_axil_regs.v"}]
+    set rtl_file [expr {[info exists ::env(SPARES_RTL)] ? [string trim $::env(SPARES_RTL)] : ""}]
     set expected ""
-    if {![file isfile $rtl_file]} {
+    if {$rtl_file eq ""} {
+        fail "no register RTL given to read METAL_REVISION from, SPARES_RTL is empty"
+    } elseif {![file isfile $rtl_file]} {
         fail "no RTL file $rtl_file to read METAL_REVISION from"
     } else {
         set text [read [open $rtl_file]]
@@ -554,7 +688,8 @@ if {$level eq "kru_top"} {
         }
     }
     puts "check-spares: $level metal revision [expr {$read_value eq {} ? {unread} : $read_value}] from the tie pairs\
-          (bits 3 to 0: [join $bits {}]), METAL_REVISION [expr {$expected eq {} ? {unparsed} : $expected}] in the RTL"
+          (bits 3 to 0: [join $bits {}]), METAL_REVISION [expr {$expected eq {} ? {unparsed} : $expected}] in\
+          $rtl_file"
     if {$read_value ne "" && $expected ne "" && $read_value != $expected} {
         fail "the tie pairs give metal revision $read_value, the RTL sets METAL_REVISION $expected"
     }

@@ -85,7 +85,7 @@ signoff-checks:
 	    $(SUB_MAKE) check-reset-x)
 	$(call project_check,reset-x routed,^reset-x: PASS both$(comma) core$(comma) control on the routed,^reset-x: (both|core|control): ,\
 	    $(SUB_MAKE) check-reset-x-routed)
-	$(call project_check,spares,^check-spares: PASS kru_slice and kru_top$$,^check-spares: kru_[a-z]+ (groups|share|largest distance [0-9]|metal revision),\
+	$(call project_check,spares,^check-spares: PASS kru_slice and kru_top$$,^check-spares: kru_[a-z]+ (groups|share|spares used|largest distance [0-9]|metal revision),\
 	    $(SUB_MAKE) check-spares)
 	$(call project_check,view-margins,^check-view-margins: PASS$$,^view-margins: kru_[a-z]+ (SS|FF|TT): worst optimism,\
 	    $(SUB_MAKE) check-view-margins)

@@ -107,6 +107,80 @@ if {$level eq "kru_slice"} {
     puts "spares-bad: tied [[$victim getInst] getName]/[[$victim getMTerm] getName] to spare net [$tie_net getName]"
 }
 
+# Free the tie of one group's flip-flops and remove its net, as a change that dropped the net while the flip-flops
+# stay unused would
+if {$level eq "kru_slice"} {
+    set free_group ""
+    foreach candidate $groups {
+        if {$candidate ne $group && $candidate ne $tie_group} {
+            set free_group $candidate
+            break
+        }
+    }
+    set free_tie [$block findInst spare_g${free_group}_tie_2]
+    if {$free_group eq "" || $free_tie eq "NULL" || [[$free_tie findITerm L] getNet] eq "NULL"} {
+        puts "spares-bad: FAIL no connected tie of a group's flip-flops to free in $level"
+        exit 1
+    }
+    set free_net [[$free_tie findITerm L] getNet]
+    set freed [expr {[llength [$free_net getITerms]] - 1}]
+    odb::dbNet_destroy $free_net
+    puts "spares-bad: freed spare_g${free_group}_tie_2 and removed its net, $freed flip-flop inputs left floating"
+}
+
+# Name the same cell of another group for the first used spare in a copy of the change file, as a change file with
+# a wrong group number would, so that the used spare is wired but not listed and the named one is listed but unused
+if {$level eq "kru_top"} {
+    set change_file [expr {[info exists ::env(SPARES_CHANGE)] ? [string trim $::env(SPARES_CHANGE)] : ""}]
+    if {$change_file eq "" || ![file isfile $change_file]} {
+        puts "spares-bad: FAIL no change file '$change_file' to copy for $level"
+        exit 1
+    }
+    set channel [open $change_file]
+    set lines [split [string trimright [read $channel] \n] \n]
+    close $channel
+    set named_groups {}
+    set dropped ""
+    foreach line $lines {
+        if {[regexp {^\s*connect\s+spare_g([0-9]{2})_(\S+)\s} $line -> named_group cell]} {
+            lappend named_groups $named_group
+            if {$dropped eq "" && $named_group ne $group} {
+                set dropped [list $named_group $cell]
+            }
+        }
+    }
+    if {$dropped eq ""} {
+        puts "spares-bad: FAIL no used spare in $change_file to leave out"
+        exit 1
+    }
+
+    # Take the nearest group by number that the change file does not name and the faulty copy keeps
+    lassign $dropped dropped_group cell
+    set stand_in ""
+    set ranked [lmap candidate $groups {list [expr {abs([scan $candidate %d] - [scan $dropped_group %d])}] $candidate}]
+    foreach entry [lsort -integer -index 0 $ranked] {
+        set candidate [lindex $entry 1]
+        if {$candidate ne $group && $candidate ni $named_groups &&
+            [$block findInst spare_g${candidate}_$cell] ne "NULL"} {
+            set stand_in spare_g${candidate}_$cell
+            break
+        }
+    }
+    if {$stand_in eq ""} {
+        puts "spares-bad: FAIL no unused spare_gNN_$cell to name for spare_g${dropped_group}_$cell"
+        exit 1
+    }
+    set renamed 0
+    set copy [lmap line $lines {
+        incr renamed [regsub "^(\\s*connect\\s+)spare_g${dropped_group}_${cell}(\\s)" $line "\\1$stand_in\\2" line]
+        set line
+    }]
+    set channel [open $::env(BAD_CHANGE) w]
+    puts $channel [join $copy \n]
+    close $channel
+    puts "spares-bad: named $stand_in for spare_g${dropped_group}_$cell in $renamed lines of $::env(BAD_CHANGE)"
+}
+
 # Connect the unloaded tie of revision bit 0 to its partner's net
 if {$level eq "kru_top"} {
     set prefix u_axil_regs.u_metal_revision_0
