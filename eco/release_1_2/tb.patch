@@ -33,7 +33,7 @@
    endfunction
 --- a/tb/kru_top_tb.sv
 +++ b/tb/kru_top_tb.sv
-@@ -294,6 +294,17 @@
+@@ -294,6 +294,20 @@
    logic [31:0] r_prev = '0;
    bit b_hold_check = 1'b0;
  
@@ -47,11 +47,14 @@
 +  int read_error_count = 0;
 +  int write_okay_count = 0;
 +  int write_error_count = 0;
++  bit control_closed = 1'b1;
++  int closed_checks = 0;
++  int closed_misses = 0;
 +
    // Pause watch
    bit pause_watch = 1'b0;
    int pause_watch_from = NEVER;
-@@ -624,6 +635,67 @@
+@@ -624,6 +638,83 @@
      enable_prev = ctl_clk_en;
    endtask
  
@@ -60,6 +63,22 @@
 +  task automatic check_responses();
 +    bit port_edge;
 +    port_edge = (ctl_clk_en === 1'b1) || (test_mode === 1'b1);
++
++    // Both responses read OKAY while the control reset holds the port closed
++    // The port stays closed after the release until its readies come back.
++    if (ctl_rst_n !== 1'b1)
++      control_closed = 1'b1;
++    else if (s_axil_awready === 1'b1 || s_axil_wready === 1'b1 || s_axil_arready === 1'b1)
++      control_closed = 1'b0;
++    if (control_closed && cycle >= checks_from) begin
++      closed_checks++;
++      if (s_axil_rresp !== RESP_OKAY || s_axil_bresp !== RESP_OKAY) begin
++        closed_misses++;
++        fail($sformatf("s_axil_rresp %b and s_axil_bresp %b while the control reset holds the port closed (ctl_rst_n %b)",
++                       s_axil_rresp, s_axil_bresp, ctl_rst_n));
++      end
++    end
++
 +    if (ctl_rst_n !== 1'b1) begin
 +      read_address_seen = 1'b0;
 +      write_address_seen = 1'b0;
@@ -119,7 +138,7 @@
    task automatic sample_streams();
      bit core_closed;
      bit ctl_closed;
-@@ -665,10 +737,6 @@
+@@ -665,10 +756,6 @@
            fail("s_axil_rvalid or s_axil_rdata changed before the R beat was taken");
          if (b_hold_check && !ctl_closed && s_axil_bvalid !== 1'b1)
            fail("s_axil_bvalid fell before the B beat was taken");
@@ -130,7 +149,7 @@
          r_hold_check = s_axil_rvalid === 1'b1 && !s_axil_rready && !ctl_closed;
          r_prev = s_axil_rdata;
          b_hold_check = s_axil_bvalid === 1'b1 && !s_axil_bready && !ctl_closed;
-@@ -685,6 +753,8 @@
+@@ -685,6 +772,8 @@
        core_wait_open = 1'b0;
      end
  
@@ -139,7 +158,7 @@
      if (store_probe && store_probe_accepted >= 0 && store_probe_valid < 0 && st_valid === 1'b1)
        store_probe_valid = cycle;
  
-@@ -854,6 +924,8 @@
+@@ -854,6 +943,8 @@
    // AXI4-Lite master, moved only by ctl_clk edges
    int axi_r_delay = 0;
    int axi_b_delay = 0;
@@ -148,7 +167,7 @@
  
    task automatic ctl_edge_sample();
      do
-@@ -866,6 +938,7 @@
+@@ -866,6 +957,7 @@
      int waited;
      ok = 1'b0;
      data = '0;
@@ -156,7 +175,7 @@
      ctl_edge_sample();
      @(negedge clk);
      s_axil_araddr = address;
-@@ -906,6 +979,7 @@
+@@ -906,6 +998,7 @@
        end
        if (s_axil_rvalid === 1'b1 && s_axil_rready) begin
          data = s_axil_rdata;
@@ -164,7 +183,7 @@
          break;
        end
        if (s_axil_rvalid === 1'b1) begin
-@@ -939,6 +1013,7 @@
+@@ -939,6 +1032,7 @@
      ok = 1'b0;
      address_done = 1'b0;
      data_done = 1'b0;
@@ -172,7 +191,7 @@
      ctl_edge_sample();
      @(negedge clk);
      if (order != 2) begin
-@@ -966,6 +1041,7 @@
+@@ -966,6 +1060,7 @@
        if (s_axil_bvalid === 1'b1 && s_axil_bready) begin
          if (!address_done || !data_done)
            fail($sformatf("B response to the write of 0x%03h before its address and data were both taken", address));
@@ -180,7 +199,7 @@
          break;
        end
        if (s_axil_awvalid && s_axil_awready === 1'b1)
-@@ -1049,6 +1125,110 @@
+@@ -1049,6 +1144,110 @@
      expect_register_body(REG_ERROR_COUNT, cnt_err, '1, {what, ": ERROR_COUNT against illegal commands accepted"});
    endtask
  
@@ -291,7 +310,7 @@
    // Script building
    task automatic push_command(input logic [63:0] command);
      if (cmd_count >= CMD_MAX) begin
-@@ -1583,6 +1763,8 @@
+@@ -1583,6 +1782,8 @@
    localparam int SERVICE_DOT = 8;
    localparam int SERVICE_UPDATE = 9;
    localparam int SERVICE_FILL = 10;
@@ -300,7 +319,7 @@
  
    int service_requested = 0;
    int service_done = 0;
-@@ -1597,6 +1779,8 @@
+@@ -1597,6 +1798,8 @@
    logic [31:0] service_word = '0;
    logic [31:0] service_mask = '0;
    logic [3:0] service_strobe = '0;
@@ -309,7 +328,7 @@
    string service_text = "";
    logic [31:0] service_result = '0;
    bit service_ok = 1'b0;
-@@ -1622,6 +1806,9 @@
+@@ -1622,6 +1825,9 @@
          SERVICE_DOT: script_dot_body(service_a, service_b, service_c, service_e, service_f);
          SERVICE_UPDATE: script_update_body(service_a, service_b, service_c, service_d, service_e);
          SERVICE_FILL: script_fill_body(service_a, service_b, service_c);
@@ -319,7 +338,7 @@
          default: fail($sformatf("unknown service %0d", service_kind));
        endcase
        service_done++;
-@@ -1671,6 +1858,27 @@
+@@ -1671,6 +1877,27 @@
      call_service(SERVICE_NOT_BUSY);
    endtask
  
@@ -347,7 +366,7 @@
    task automatic script_load(input int v, input int length, input int salt);
      service_a = v;
      service_b = length;
-@@ -2089,16 +2297,18 @@
+@@ -2089,16 +2316,18 @@
    endtask
  
    // Finish a read and a write whose valids were held across the control reset
@@ -367,7 +386,7 @@
      ctl_first_handshake = -1;
      guard = 0;
      while (!read_done || !write_done) begin
-@@ -2108,21 +2318,23 @@
+@@ -2108,21 +2337,23 @@
          if (ctl_first_handshake < 0)
            ctl_first_handshake = cycle;
        if (s_axil_rvalid === 1'b1 && s_axil_rready) begin
@@ -397,7 +416,7 @@
        if (address_done)
          s_axil_awvalid = 1'b0;
        if (data_done)
-@@ -2565,6 +2777,269 @@
+@@ -2565,6 +2796,352 @@
      if (results[23] !== 1)
        fail("an illegal command accepted after the clear left FLAGS.ERROR clear");
      check_counters("at the end");
@@ -533,9 +552,25 @@
 +    expect_register(REG_ID, ID_VALUE, '1, "ID after the pairs");
 +  endtask
 +
++  // Count the cycles in which the responses were checked with the port closed
++  task automatic expect_closed_checks(input int from, input int misses_from, input int minimum, input string what);
++    if (control_closed)
++      fail($sformatf("%s: AXI port still closed", what));
++    if (closed_checks - from < minimum)
++      fail($sformatf("%s: responses checked in %0d cycles with the port closed, expected at least %0d", what,
++                     closed_checks - from, minimum));
++    $display("[%s] %s: responses checked in %0d cycles with the port closed, %0d of them not OKAY", now_text(), what,
++             closed_checks - from, closed_misses - misses_from);
++  endtask
++
 +  // Control resets with an unlisted access in flight
 +  task automatic test_axil_reset_responses();
 +    int guard;
++    int closed_from;
++    int misses_from;
++    bit read_taken;
++    bit address_taken;
++    bit data_taken;
 +
 +    // An R beat of an unlisted read waits when the reset comes, and a write comes first after it
 +    $display("[%s] control reset with an unlisted R beat waiting", now_text());
@@ -556,6 +591,8 @@
 +    if (s_axil_rvalid !== 1'b1 || s_axil_rresp !== RESP_SLVERR)
 +      fail("no SLVERR R beat for the read of 0x01C");
 +    tick(4);
++    closed_from = closed_checks;
++    misses_from = closed_misses;
 +    assert_resets(1'b0, 1'b1, 1'b0);
 +    @(negedge clk);
 +    s_axil_arvalid = 1'b0;
@@ -565,6 +602,7 @@
 +    tick(12);
 +    @(negedge clk);
 +    s_axil_rready = 1'b0;
++    expect_closed_checks(closed_from, misses_from, 11, "reset that cut an unlisted read");
 +    check_access(REG_CONTROL, 1'b1, 32'h0, 4'hF, 0, "write of CONTROL after a reset that cut an unlisted read");
 +    expect_register(REG_ID, ID_VALUE, '1, "ID after a reset that cut an unlisted read");
 +    check_access(12'h01C, 1'b0, 32'h0, 4'h0, 0, "unlisted read after a control reset");
@@ -592,6 +630,8 @@
 +    if (s_axil_bvalid !== 1'b1 || s_axil_bresp !== RESP_SLVERR)
 +      fail("no SLVERR B beat for the write of 0xFFC");
 +    tick(3);
++    closed_from = closed_checks;
++    misses_from = closed_misses;
 +    assert_control_reset(1'b1);
 +    @(negedge clk);
 +    s_axil_awvalid = 1'b0;
@@ -602,11 +642,64 @@
 +    tick(12);
 +    @(negedge clk);
 +    s_axil_bready = 1'b0;
++    expect_closed_checks(closed_from, misses_from, 11, "reset that cut an unlisted write");
 +    expect_register(REG_ID, ID_VALUE, '1, "ID after a reset that cut an unlisted write");
 +    check_access(REG_CONTROL, 1'b1, 32'h1, 4'h1, 2, "write of CONTROL after a reset that cut an unlisted write");
 +    expect_register(REG_CONTROL, 32'h1, '1, "CONTROL after a reset that cut an unlisted write");
 +    check_access(12'hFFC, 1'b1, 32'h0, 4'hF, 0, "unlisted write after a control reset");
 +    expect_register(REG_CONTROL, 32'h1, '1, "CONTROL after an unlisted write");
++
++    // Both unlisted beats wait when the reset comes, inside a cycle without a ctl_clk edge
++    $display("[%s] control reset with unlisted R and B beats waiting", now_text());
++    ctl_edge_sample();
++    @(negedge clk);
++    s_axil_araddr = 12'hFFC;
++    s_axil_arvalid = 1'b1;
++    s_axil_rready = 1'b0;
++    s_axil_awaddr = 12'h01C;
++    s_axil_awvalid = 1'b1;
++    s_axil_wdata = 32'hFFFF_FFFF;
++    s_axil_wstrb = 4'hF;
++    s_axil_wvalid = 1'b1;
++    s_axil_bready = 1'b0;
++    guard = 0;
++    do begin
++      ctl_edge_sample();
++      read_taken = s_axil_arvalid && s_axil_arready === 1'b1;
++      address_taken = s_axil_awvalid && s_axil_awready === 1'b1;
++      data_taken = s_axil_wvalid && s_axil_wready === 1'b1;
++      @(negedge clk);
++      if (read_taken)
++        s_axil_arvalid = 1'b0;
++      if (address_taken)
++        s_axil_awvalid = 1'b0;
++      if (data_taken)
++        s_axil_wvalid = 1'b0;
++      guard++;
++    end while ((s_axil_rvalid !== 1'b1 || s_axil_bvalid !== 1'b1) && guard < 40);
++    s_axil_arvalid = 1'b0;
++    s_axil_awvalid = 1'b0;
++    s_axil_wvalid = 1'b0;
++    tick(2);
++    if (s_axil_rvalid !== 1'b1 || s_axil_rresp !== RESP_SLVERR || s_axil_bvalid !== 1'b1
++        || s_axil_bresp !== RESP_SLVERR)
++      fail("no SLVERR R and B beats for the read of 0xFFC and the write of 0x01C");
++    closed_from = closed_checks;
++    misses_from = closed_misses;
++    assert_control_reset(1'b0);
++    @(negedge clk);
++    s_axil_rready = 1'b1;
++    s_axil_bready = 1'b1;
++    tick(9);
++    release_resets(1'b0, 1'b1);
++    tick(12);
++    @(negedge clk);
++    s_axil_rready = 1'b0;
++    s_axil_bready = 1'b0;
++    expect_closed_checks(closed_from, misses_from, 10, "reset that cut unlisted R and B beats");
++    expect_register(REG_CONTROL, 32'h0, '1, "CONTROL after a reset that cut unlisted R and B beats");
++    check_access(12'hFFC, 1'b0, 32'h0, 4'h0, 0, "unlisted read after a reset that cut unlisted R and B beats");
++    check_access(12'h01C, 1'b1, 32'h0, 4'hF, 1, "unlisted write after a reset that cut unlisted R and B beats");
 +
 +    // Only the address of an unlisted write is taken when the reset comes
 +    $display("[%s] control reset with the address of an unlisted write taken", now_text());
@@ -622,12 +715,15 @@
 +    end while (s_axil_awready !== 1'b1 && guard < 6);
 +    @(negedge clk);
 +    s_axil_awvalid = 1'b0;
++    closed_from = closed_checks;
++    misses_from = closed_misses;
 +    assert_control_reset(1'b0);
 +    tick(7);
 +    release_resets(1'b0, 1'b1);
 +    tick(1);
 +    s_axil_bready = 1'b0;
 +    check_access(REG_CONTROL, 1'b1, 32'h1, 4'hF, 2, "write of CONTROL, data first, after a reset that cut an unlisted address");
++    expect_closed_checks(closed_from, misses_from, 8, "reset that cut an unlisted address");
 +    expect_register(REG_CONTROL, 32'h1, '1, "CONTROL after a reset that cut an unlisted address");
 +
 +    // Only the data of a write is taken when the reset comes, and an unlisted write follows
@@ -645,29 +741,35 @@
 +    end while (s_axil_wready !== 1'b1 && guard < 6);
 +    @(negedge clk);
 +    s_axil_wvalid = 1'b0;
++    closed_from = closed_checks;
++    misses_from = closed_misses;
 +    assert_control_reset(1'b1);
 +    tick(7);
 +    release_resets(1'b0, 1'b1);
 +    tick(1);
 +    s_axil_bready = 1'b0;
 +    check_access(12'h01C, 1'b1, 32'h0, 4'hF, 1, "unlisted write, address first, after a reset that cut a write");
++    expect_closed_checks(closed_from, misses_from, 8, "reset that cut the data of a write");
 +    expect_register(REG_CONTROL, 32'h0, '1, "CONTROL after a control reset");
 +
 +    // An unlisted read and write held across the reset
 +    $display("[%s] control reset with an unlisted read and write held", now_text());
 +    write_register(REG_CONTROL, 32'h1);
 +    axi_hold_all(12'h01C, 12'hFFC, 32'h0);
++    closed_from = closed_checks;
++    misses_from = closed_misses;
 +    assert_control_reset(1'b1);
 +    tick(12);
 +    release_resets(1'b0, 1'b1);
 +    axi_finish_held(32'h0, '1, "unlisted read and write held across a control reset");
++    expect_closed_checks(closed_from, misses_from, 13, "reset with an unlisted read and write held");
 +    expect_register(REG_CONTROL, 32'h0, '1, "CONTROL after a reset with unlisted accesses held");
 +    expect_register(REG_ID, ID_VALUE, '1, "ID after a reset with unlisted accesses held");
 +    check_access(12'hFFC, 1'b0, 32'h0, 4'h0, 0, "unlisted read after the held accesses");
    endtask
  
    // Run selection
-@@ -2707,6 +3182,8 @@
+@@ -2707,6 +3284,8 @@
      started = 1'b1;
      wait (test_done);
      $display("[%s] test %s finished", now_text(), test_name);
