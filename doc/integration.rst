@@ -274,7 +274,7 @@ Chains   Flip-flops    Lockup latches         Output
 =======  ============  =====================  ==============
 0, 1     2,901, 2,903  1 each                 inverted
 2, 3     2,902 each    1 each                 as shifted in
-4, 5     2,901, 2,903  2 and 1                inverted
+4, 5     2,903 each    2 and 1                inverted
 6, 7     2,902 each    1 each                 as shifted in
 8, 9     2,901, 2,903  2 each                 inverted
 10       2,902         1                      as shifted in
@@ -322,6 +322,33 @@ also raises ``METAL_REVISION`` by moving the net of each changed bit from one
 tie of its pair to the other, a few microns of M1 and M2, so that software can
 tell the chips apart. A change of a slice is made in every ``u_slice``
 instance, because the eight are one block.
+
+Release 1.2
+-----------
+
+Release 1.2 is the first such change. It reuses every base mask of release 1.1
+and changes only wires and vias inside ``kru_top``. The slices, their GDS and
+views, and the top's cells, fill, taps, pins and outline are those of 1.1.
+
+=================  ==================================================================================
+Item               What changes for the chip
+=================  ==================================================================================
+Masks              M1 to M5 and V1 to V4 of ``kru_top`` change. V5, M6 and every layer above it, and
+                   every base layer, are those of release 1.1.
+Ports              ``s_axil_bresp[1]`` and ``s_axil_rresp[1]`` now go high for SLVERR, on an access
+                   to an unlisted offset (interface specification, section Registers). Bit 0 of both
+                   stays 0. Every other port behaves as in 1.1, with the same handshakes and cycles.
+``ID``             reads ``0x4B525521`` (metal revision 1, base revision 2)
+Port timing        the two response bits keep the AXI4-Lite budget of 1.125 ns, now from a register
+                   where 1.1 drove them from a tie cell
+Scan               top chain 4 holds two more flip-flops, 2,903, with the same inversion
+Views              new GDS, netlist, parasitics and Liberty of ``kru_top``; its LEF and the slice's views
+                   are those of 1.1
+=================  ==================================================================================
+
+If your interconnect or firmware took every response of the unit as OKAY, it
+now sees SLVERR for an access outside the register table. Such a read still
+returns zero, and such a write is still ignored.
 
 Estimates
 ---------

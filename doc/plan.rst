@@ -899,7 +899,8 @@ interface specification, section Test, requires. The gates serve each lane,
 the accumulator, the merge tree and finisher, the
 AXI4-Lite block and the control clock. The chains shift at 100 MHz, with the
 scan ports' budgets at 40% of the 10 ns period. The spare flip-flops (see ECO
-provisions) are on no chain, and the checks of the chains count them apart.
+provisions) are on no chain until a metal change uses them, and the checks of
+the chains count the unused ones apart.
 
 ECO provisions
 --------------
@@ -1006,14 +1007,111 @@ and change only wires and vias from M1 up. It takes the nearest spare of the
 type that it needs, moves that spare's inputs from the tie net to the nets of
 the fix, connects its output, and routes the touched nets again. Inputs that
 the fix does not use stay on the tie net. A spare flip-flop that becomes a
-register gets its clock pin from the nearest leaf net of the clock tree, and
-keeps SI and SE tied, so the chains stay as they are. The change raises
+register gets its clock pin from the leaf net of the registers that it works
+with, and joins the scan chain that runs through them by metal: SE moves to
+their scan-enable net, and the flip-flop is put between two neighbours of the
+chain, so full scan stands. The change raises
 ``METAL_REVISION`` in the RTL patch, and moves the net of each bit that changes
 from one cell of its pair to the other, which are a few microns of M1 and M2.
 Its sign-off configuration then holds the base layers, the placement and the
-ports frozen, with the spares that it uses named as the only changed cells,
-and the equivalence checks prove the netlist against the patched RTL, the
-revision bits included.
+ports frozen, and the equivalence checks prove the netlist against the patched
+RTL, the revision bits included.
+
+Release 1.2 metal change
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 answers an AXI4-Lite access to an unlisted offset with SLVERR (the
+interface specification, section Registers). It is made on the routed top of
+release 1.1 by metal alone, and the slice is not touched. The RTL change adds
+two registers to ``kru_axil_regs``, ``write_error`` and ``read_error``, and sets
+``METAL_REVISION`` to 1. Each register loads its response's next valid state
+ANDed with an unlisted word, so it reads OKAY while no response waits and
+after a control reset. The word is held while the response waits, because no
+new address is taken then. The change file ``eco/release_1_2/change.tsv`` is
+written by hand from the base layout. It names every pin that moves and the net
+it moves to, and the stage ``make eco-top`` applies it to the base database.
+
+The decode of an unlisted word (``word > 6``) takes the inverted address bits
+straight from the ``write_word`` and ``read_word`` flip-flops' QN outputs:
+``word[9:4]`` zero from two AND2, two NAND2 and a NOR2, and ``word[3:0]``
+below 7 from an OR2 and an AO22. The write side sits in group g06, next to the
+``write_word`` flip-flops and the channel that leads to the north pins. The
+read side decodes in group g03, next to ``read_word``, and its result is
+buffered 112 um along the band to g06, where both registers stand, so that the
+paths to the pins start in one place. Every distance below runs from the
+spare's centre to the farthest pin of its nets.
+
+=====================  =========  ======  ==============================================  ==========
+Spare                  Type       Group   Use                                             Distance
+=====================  =========  ======  ==============================================  ==========
+``spare_g06_and2_0``   AND2x2     g06     write ``word[9]`` and ``word[8]`` zero          12.3 um
+``spare_g06_and2_1``   AND2x2     g06     write ``word[7]`` and ``word[6]`` zero          14.6 um
+``spare_g06_nand2_0``  NAND2x1    g06     write ``word[9:6]`` not zero                    0.8 um
+``spare_g06_nand2_1``  NAND2x1    g06     write ``word[5:4]`` not zero                    15.2 um
+``spare_g06_nor2_0``   NOR2x1     g06     write ``word[9:4]`` zero                        2.1 um
+``spare_g06_or2_0``    OR2x2      g06     write ``word[1:0]`` not 3                       16.7 um
+``spare_g06_mux_0``    AO22x1     g06     write ``word[3:0]`` below 7                     10.9 um
+``spare_g06_inv_0``    INVx2      g06     ``bvalid`` next state inverted                  16.1 um
+``spare_g06_aoi22_0``  AOI22x1    g06     ``write_error`` next state                      2.1 um
+``spare_g06_dff_0``    SDFHx1     g06     ``write_error``                                 16.6 um
+``spare_g06_inv_1``    INVx2      g06     ``write_error`` from QN                         1.4 um
+``spare_g06_buf_0``    BUFx4      g06     drives ``s_axil_bresp[1]``'s port buffer        269.3 um
+``spare_g03_and2_0``   AND2x2     g03     read ``word[9]`` and ``word[8]`` zero           11.9 um
+``spare_g03_and2_1``   AND2x2     g03     read ``word[7]`` and ``word[6]`` zero           14.4 um
+``spare_g03_nand2_0``  NAND2x1    g03     read ``word[9:6]`` not zero                     1.6 um
+``spare_g03_nand2_1``  NAND2x1    g03     read ``word[5:4]`` not zero                     14.4 um
+``spare_g03_nor2_0``   NOR2x1     g03     read ``word[9:4]`` zero                         4.2 um
+``spare_g03_or2_0``    OR2x2      g03     read ``word[1:0]`` not 3                        16.8 um
+``spare_g03_mux_0``    AO22x1     g03     read ``word[3:0]`` below 7                      14.3 um
+``spare_g03_aoi22_0``  AOI22x1    g03     read word unlisted                              4.2 um
+``spare_g03_buf_0``    BUFx4      g03     drives it along the band to g06                 112.3 um
+``spare_g06_mux_1``    AO22x1     g06     ``read_error`` next state                       112.3 um
+``spare_g06_dff_1``    SDFHx1     g06     ``read_error``                                  16.3 um
+``spare_g06_inv_2``    INVx2      g06     ``read_error`` from QN                          15.7 um
+``spare_g06_buf_1``    BUFx4      g06     drives ``s_axil_rresp[1]``'s port buffer        268.6 um
+=====================  =========  ======  ==============================================  ==========
+
+The change uses 25 of the top's 350 spares, 16 of group g06 and 9 of g03, and
+leaves 325. Both registers are clocked from ``clknet_leaf_5__08229_``, the leaf
+of the gated AXI4-Lite clock (``ctl_clk`` behind ``u_axil_regs.u_gate``) that
+already clocks 11 of the block's registers, ``rvalid`` and ``bvalid`` among
+them, so they add two sinks to it and no clock buffer. Their SE pins take the scan
+enable net of ``rvalid`` and ``bvalid``. Top chain 4 ran from ``rvalid``
+straight to ``bvalid``. The change puts ``write_error`` and then
+``read_error`` between the two, so the chain grows from 2,901 to 2,903
+flip-flops, stays inverting as before (two more QN stages), and every
+functional flip-flop stays on a chain.
+
+Each response bit leaves its register's QN through a spare INVx2 and BUFx4 in
+g06, and runs about 250 um north up the channel between the slice columns 1
+and 2 (x = 265 um) to the port buffer that drove the bit from a tie cell in
+release 1.1 (``load_slew12239`` for ``s_axil_bresp[1]``, ``load_slew12243`` for
+``s_axil_rresp[1]``, both at the north edge). The tie cells stay in place with
+their outputs free. The paths have more than 1 ns of setup slack against the
+1.125 ns output budget, so the buffer and the long wire cost nothing that
+matters. The slew at the far end of the wire does: routed on M2 to M4 alone,
+where the channel's vertical run lies on M3, the flow's estimate at the slow
+corner reached 290 ps and 318 ps at the port buffers' inputs, against the
+cells' 320 ps limit. Double-width wires brought nothing, since the router
+drew them at the normal width. The two response nets are therefore the only
+nets that may use M5, whose resistance is half that of M3 (228 ps and 271 ps).
+Every other net of the change routes on M2 to M4.
+
+Revision bit 0 moves its two loads from ``u_metal_revision_0.u_low`` to
+``u_metal_revision_0.u_high`` a few microns away, so ``ID`` reads
+``0x4B525521``. ``u_low`` keeps its place with a free output.
+
+The stage routes 55 nets again: the 25 nets of the change, the 20 QN nets of
+``write_word`` and ``read_word``, the D nets of ``bvalid`` and ``rvalid``,
+``rvalid``'s QN, the leaf clock net, the scan enable net, the high tie net of
+revision bit 0, and four tie nets of the spare groups that lost loads. Four
+nets that lost their last load are removed: the tie nets of the two port
+buffers, the low tie net of revision bit 0 and ``spare_g06_low_2``, which held
+only the two flip-flops' pins. The router moved the wires of two neighbouring
+nets on M1 to M4 to make way. The masks that the change touches are M1 to M5
+and V1 to V4. V5 and every layer above it stay as they are, as do the cells,
+fill, taps, pins and outline (the top's sign-off configuration holds them in
+its frozen table).
 
 Flow settings
 -------------
