@@ -93,12 +93,14 @@ proc touch {net} {
         $net setDoNotTouch 0
     }
 }
+set lost_pins {}
 proc move_pin {iterm net} {
     set inst [$iterm getInst]
     $inst setDoNotTouch 0
     dict set ::changed_insts [$inst getName] $inst
     touch [$iterm getNet]
     if {[$iterm getNet] ne "NULL"} {
+        dict set ::lost_pins [[$iterm getNet] getName] 1
         $iterm disconnect
     }
     if {$net ne "NULL"} {
@@ -139,8 +141,10 @@ foreach edit $edits {
     }
 }
 
-# Drop the nets that are left without a load, and the old wires of every other touched net
+# Drop the nets that are left without a load, and the old wires of the touched nets that lost a pin
+# A net that only gains pins keeps its wires, and the router goes on from them.
 set routed_nets {}
+set removed_nets {}
 dict for {name net} $touched {
     set loads 0
     foreach iterm [$net getITerms] {
@@ -159,9 +163,10 @@ dict for {name net} $touched {
         }
         puts "eco: removed net $name, which has no load left"
         odb::dbNet_destroy $net
+        lappend removed_nets $name
         continue
     }
-    if {[$net getWire] ne "NULL"} {
+    if {[$net getWire] ne "NULL" && [dict exists $lost_pins $name]} {
         odb::dbWire_destroy [$net getWire]
     }
     lappend routed_nets $name
@@ -195,9 +200,11 @@ detailed_route -output_drc $results/eco_drc.rpt -droute_end_iter 64
 run_hook POST_ECO_ROUTE_TCL
 
 # Save the changed design before extraction, which drops the router's patches
-set touched_file [open $results/eco_nets.txt w]
-puts $touched_file [join [lsort $routed_nets] \n]
-close $touched_file
+foreach {file_name names} [list eco_nets.txt $routed_nets eco_removed_nets.txt $removed_nets] {
+    set handle [open $results/$file_name w]
+    puts $handle [join [lsort $names] \n]
+    close $handle
+}
 write_db $results/final/final.odb
 write_def $results/final/final.def
 write_verilog -remove_cells [get_lib_cells {*/FILLER* */TAPCELL* */DECAP*}] $results/final/final.v

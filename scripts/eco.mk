@@ -37,7 +37,7 @@ if [ -z "$$expected" ] || [ "$$expected" != "$$actual" ]; then \
 echo "eco-base: PASS the rebuilt base equals run 12's routed top, sha256 $$actual"
 endef
 
-.PHONY: eco-base eco-base-bad eco-top gds-top-eco eco-layers
+.PHONY: eco-base eco-base-bad eco-top gds-top-eco eco-layers eco-layers-bad
 eco-base: route-top
 	@$(call eco_base_check,$(TOP_DIR)/final/final.def)
 
@@ -55,7 +55,8 @@ ECO_LAYERS ?= M2-M4
 
 eco-top: eco-base
 	@$(STAGE) eco-top $(STAMPS) "$(TOP_DIR)/final/final.odb $(ECO_CHANGE) $(SLICE_DIR)/views constraints/kru_top.sdc flow/load.tcl \
-	    flow/eco.tcl $(ECO_HOOK_FILES)" "$(addprefix $(ECO_TOP_DIR)/final/final.,odb def v sdc spef)" \
+	    flow/eco.tcl $(ECO_HOOK_FILES)" "$(addprefix $(ECO_TOP_DIR)/final/final.,odb def v sdc spef) $(ECO_TOP_DIR)/eco_nets.txt \
+	    $(ECO_TOP_DIR)/eco_removed_nets.txt" \
 	    env $(TOP_ENV) $(ECO_HOOKS) RESULTS_DIR=$(CURDIR)/$(ECO_TOP_DIR) LIB_CORNERS="SS FF" CLOCK_TREE_BUILT=1 \
 	    INPUT_DB=$(CURDIR)/$(TOP_DIR)/final/final.odb ECO_CHANGE=$(CURDIR)/$(ECO_CHANGE) ECO_LAYERS=$(ECO_LAYERS) \
 	    $(PNR_RUN) flow/eco.tcl
@@ -69,9 +70,23 @@ gds-top-eco: eco-top gds-slice
 	@tail -n 1 $(STAMPS)/gds-top-eco.log
 
 # Mask layers whose shapes the change touched, counted from the base and changed DEFs
-eco-layers: eco-top
-	@$(PYTHON) scripts/eco_layers.py $(TOP_DIR)/final/final.def $(ECO_TOP_DIR)/final/final.def \
-	    --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+# Every net that differs must be one that the stage routed or removed, within its layers.
+ECO_LAYERS_CHECK = $(PYTHON) scripts/eco_layers.py --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                   --routed $(ECO_TOP_DIR)/eco_nets.txt --removed $(ECO_TOP_DIR)/eco_removed_nets.txt \
+                   --change $(ECO_CHANGE) --layers $(ECO_LAYERS)
+eco-layers:
+	@$(ECO_LAYERS_CHECK) --list $(TOP_DIR)/final/final.def $(ECO_TOP_DIR)/final/final.def
+
+# The check must fail on the base copy of eco-base-bad, whose changed net the stage did not route, against the
+# stage's list of routed nets and no removed net
+eco-layers-bad: eco-base-bad
+	@log=$(ECO_TOP_DIR)/base_bad/eco_layers.log; \
+	if $(ECO_LAYERS_CHECK) --removed /dev/null $(TOP_DIR)/final/final.def $(ECO_TOP_DIR)/base_bad/final.def > $$log 2>&1; then \
+	    cat $$log; echo "eco-layers-bad: FAIL the check passed a net that the change did not route"; exit 1; fi; \
+	grep "eco-layers: FAIL" $$log; \
+	if grep "eco-layers: FAIL net" $$log | grep -v "but the change did not route it" | grep -q .; then \
+	    echo "eco-layers-bad: FAIL the check failed for another reason"; exit 1; fi; \
+	echo "eco-layers-bad: PASS the check failed as expected"
 
 # Equivalence of the changed RTL's synthesized netlist with that RTL, slices as black boxes
 .PHONY: equiv-top-eco

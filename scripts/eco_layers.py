@@ -101,6 +101,10 @@ def main():
     parser.add_argument("changed")
     parser.add_argument("--tech-lef", required=True, help="technology LEF, for the layers of its vias")
     parser.add_argument("--list", action="store_true", help="print the name of every net that differs")
+    parser.add_argument("--routed", help="file of the nets that the change routed, one a line")
+    parser.add_argument("--removed", help="file of the nets that the change removed, one a line")
+    parser.add_argument("--change", help="change file, whose layers lines give some nets their own layers")
+    parser.add_argument("--layers", default="M2-M4", help="routing layers of the other routed nets")
     args = parser.parse_args()
 
     tech_vias = {}
@@ -126,6 +130,7 @@ def main():
     changed_nets_by_layer = {}
     names = sorted(set(base_nets) | set(changed_nets))
     differing = 0
+    net_changes = {}
     for name in names:
         before = base_nets.get(name, Counter())
         after = changed_nets.get(name, Counter())
@@ -133,6 +138,7 @@ def main():
             continue
         differing += 1
         net_layers = set()
+        net_changes[name] = net_layers
         for items, tally in ((before - after, removed), (after - before, added)):
             for item, count in items.items():
                 if item[0] == "via":
@@ -150,11 +156,47 @@ def main():
             print(f"eco-layers: net {name} differs on {' '.join(sorted(net_layers, key=layer_order))}")
     print(f"eco-layers: {differing} nets differ, {len(set(changed_nets) - set(base_nets))} new, "
           f"{len(set(base_nets) - set(changed_nets))} removed")
+    # Hold every net that differs to the change's own lists and layers
+    faults = []
+    if args.routed or args.removed:
+        routed = set(open(args.routed).read().split()) if args.routed else set()
+        gone = set(open(args.removed).read().split()) if args.removed else set()
+        own = {}
+        if args.change:
+            for line in open(args.change):
+                words = line.split()
+                if words[:1] == ["layers"] and len(words) == 3:
+                    own[words[1]] = words[2]
+        for name in sorted(set(base_nets) - set(changed_nets)):
+            if name not in gone:
+                faults.append(f"net {name} is gone, but the change removed no such net")
+        for name in sorted(gone - (set(base_nets) - set(changed_nets))):
+            faults.append(f"net {name} is listed as removed, but the changed DEF holds it")
+        for name, layers_changed in sorted(net_changes.items()):
+            if name in gone:
+                continue
+            if name not in routed:
+                faults.append(f"net {name} differs on {' '.join(sorted(layers_changed, key=layer_order))}, "
+                              f"but the change did not route it")
+                continue
+            top = int(re.sub(r"\D", "", own.get(name, args.layers).split("-")[-1]))
+            above = [layer for layer in layers_changed
+                     if int(re.sub(r"\D", "", layer)) > top or (layer.startswith("V") and int(re.sub(r"\D", "", layer)) >= top)]
+            if above:
+                faults.append(f"net {name} differs on {' '.join(sorted(above, key=layer_order))}, above its layers "
+                              f"{own.get(name, args.layers)}")
+        for fault in faults:
+            print(f"eco-layers: FAIL {fault}")
     for layer in sorted(set(removed) | set(added), key=layer_order):
         print(f"eco-layers: {layer}: {removed[layer]} shapes removed, {added[layer]} added, "
               f"on {len(changed_nets_by_layer[layer])} nets")
     if not removed and not added:
         print("eco-layers: no routing shape differs")
+    if args.routed or args.removed:
+        if faults:
+            print(f"eco-layers: FAIL {len(faults)} faults")
+            return 1
+        print("eco-layers: PASS every net that differs is one that the change routed or removed, within its layers")
     return 0
 
 
