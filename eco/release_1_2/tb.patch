@@ -416,13 +416,14 @@
        if (address_done)
          s_axil_awvalid = 1'b0;
        if (data_done)
-@@ -2565,6 +2796,352 @@
+@@ -2565,6 +2796,609 @@
      if (results[23] !== 1)
        fail("an illegal command accepted after the clear left FLAGS.ERROR clear");
      check_counters("at the end");
 +
 +    test_axil_responses();
 +    test_axil_reset_responses();
++    test_axil_one_at_a_time();
 +    write_register(REG_FLAGS, 32'hFF);
 +    expect_register(REG_FLAGS, 32'h0, 32'hFF, "FLAGS cleared after the unlisted accesses");
 +    check_counters("after the unlisted accesses");
@@ -766,10 +767,266 @@
 +    expect_register(REG_CONTROL, 32'h0, '1, "CONTROL after a reset with unlisted accesses held");
 +    expect_register(REG_ID, ID_VALUE, '1, "ID after a reset with unlisted accesses held");
 +    check_access(12'hFFC, 1'b0, 32'h0, 4'h0, 0, "unlisted read after the held accesses");
++  endtask
++
++  // A write offered while the B response of the previous write waits
++  // The port may take the next data beat into its one data slot, but neither the next address nor a second beat.
++  task automatic write_behind_response(input logic [11:0] first_address, input logic [31:0] first_data,
++                                       input logic [11:0] second_address, input logic [31:0] second_data,
++                                       input bit data_first, input string what);
++    logic [1:0] first_expected;
++    logic [1:0] second_expected;
++    bit address_taken;
++    bit data_taken;
++    bit data_slot_full;
++    int edges;
++    int guard;
++    first_expected = expected_response(first_address);
++    second_expected = expected_response(second_address);
++    $display("[%s] %s", now_text(), what);
++
++    // Issue the first write and leave its B waiting
++    ctl_edge_sample();
++    @(negedge clk);
++    s_axil_awaddr = first_address;
++    s_axil_awvalid = 1'b1;
++    s_axil_wdata = first_data;
++    s_axil_wstrb = 4'hF;
++    s_axil_wvalid = 1'b1;
++    s_axil_bready = 1'b0;
++    guard = 0;
++    do begin
++      ctl_edge_sample();
++      address_taken = s_axil_awvalid && s_axil_awready === 1'b1;
++      data_taken = s_axil_wvalid && s_axil_wready === 1'b1;
++      @(negedge clk);
++      if (address_taken)
++        s_axil_awvalid = 1'b0;
++      if (data_taken)
++        s_axil_wvalid = 1'b0;
++      guard++;
++    end while (s_axil_bvalid !== 1'b1 && guard < 40);
++    if (s_axil_bvalid !== 1'b1 || s_axil_awvalid || s_axil_wvalid) begin
++      fail($sformatf("%s: no B response for the write of 0x%03h", what, first_address));
++      s_axil_awvalid = 1'b0;
++      s_axil_wvalid = 1'b0;
++      return;
++    end
++
++    // Offer the second write, data first if asked, while the B waits
++    s_axil_awaddr = second_address;
++    s_axil_awvalid = !data_first;
++    s_axil_wdata = second_data;
++    s_axil_wstrb = 4'hF;
++    s_axil_wvalid = 1'b1;
++    data_slot_full = 1'b0;
++    edges = 0;
++    while (edges < 8) begin
++      @(sampled);
++      if (s_axil_bvalid !== 1'b1)
++        fail($sformatf("%s: s_axil_bvalid fell before the B of 0x%03h was taken", what, first_address));
++      if (s_axil_bresp !== first_expected)
++        fail($sformatf("%s: s_axil_bresp is %b while the B of 0x%03h waits, expected %b", what, s_axil_bresp,
++                       first_address, first_expected));
++      if (s_axil_awready !== 1'b0)
++        fail($sformatf("%s: s_axil_awready is %b while the B of 0x%03h waits", what, s_axil_awready,
++                       first_address));
++      if (data_slot_full && s_axil_wready !== 1'b0)
++        fail($sformatf("%s: s_axil_wready is %b with the data slot full while the B waits", what, s_axil_wready));
++      data_taken = 1'b0;
++      if (ctl_clk_en === 1'b1) begin
++        edges++;
++        data_taken = s_axil_wvalid && s_axil_wready === 1'b1;
++      end
++      @(negedge clk);
++      if (data_taken) begin
++        data_slot_full = 1'b1;
++        s_axil_wvalid = 1'b0;
++      end
++      if (edges == 4)
++        s_axil_awvalid = 1'b1;
++    end
++
++    // Take the B, in an edge that still takes no address
++    s_axil_bready = 1'b1;
++    ctl_edge_sample();
++    if (s_axil_bvalid !== 1'b1 || s_axil_bresp !== first_expected)
++      fail($sformatf("%s: B of 0x%03h taken with valid %b and response %b, expected %b", what, first_address,
++                     s_axil_bvalid, s_axil_bresp, first_expected));
++    if (s_axil_awready !== 1'b0)
++      fail($sformatf("%s: s_axil_awready is %b in the edge that takes the B of 0x%03h", what, s_axil_awready,
++                     first_address));
++    data_taken = s_axil_wvalid && s_axil_wready === 1'b1;
++    @(negedge clk);
++    s_axil_bready = 1'b0;
++    if (data_taken) begin
++      data_slot_full = 1'b1;
++      s_axil_wvalid = 1'b0;
++    end
++
++    // Complete the second write
++    guard = 0;
++    forever begin
++      ctl_edge_sample();
++      if (s_axil_bvalid === 1'b1) begin
++        if (s_axil_awvalid || s_axil_wvalid)
++          fail($sformatf("%s: B response before the address and data of 0x%03h were both taken", what,
++                         second_address));
++        break;
++      end
++      address_taken = s_axil_awvalid && s_axil_awready === 1'b1;
++      data_taken = s_axil_wvalid && s_axil_wready === 1'b1;
++      @(negedge clk);
++      if (address_taken)
++        s_axil_awvalid = 1'b0;
++      if (data_taken)
++        s_axil_wvalid = 1'b0;
++      guard++;
++      if (guard > 40) begin
++        fail($sformatf("%s: no B response for the offered write of 0x%03h", what, second_address));
++        s_axil_awvalid = 1'b0;
++        s_axil_wvalid = 1'b0;
++        return;
++      end
++    end
++    if (s_axil_bresp !== second_expected)
++      fail($sformatf("%s: offered write of 0x%03h answered %b, expected %b", what, second_address, s_axil_bresp,
++                     second_expected));
++    @(negedge clk);
++    s_axil_bready = 1'b1;
++    ctl_edge_sample();
++    @(negedge clk);
++    s_axil_bready = 1'b0;
++    s_axil_awaddr = 12'hFFF;
++    s_axil_wdata = 32'hFFFF_FFFF;
++  endtask
++
++  // A read offered while the R beat of the previous read waits
++  task automatic read_behind_response(input logic [11:0] first_address, input logic [31:0] first_value,
++                                      input logic [11:0] second_address, input logic [31:0] second_value,
++                                      input string what);
++    logic [1:0] first_expected;
++    logic [1:0] second_expected;
++    bit read_taken;
++    int edges;
++    int guard;
++    first_expected = expected_response(first_address);
++    second_expected = expected_response(second_address);
++    if (first_expected === RESP_SLVERR)
++      first_value = 32'h0;
++    if (second_expected === RESP_SLVERR)
++      second_value = 32'h0;
++    $display("[%s] %s", now_text(), what);
++
++    // Issue the first read and leave its R waiting
++    ctl_edge_sample();
++    @(negedge clk);
++    s_axil_araddr = first_address;
++    s_axil_arvalid = 1'b1;
++    s_axil_rready = 1'b0;
++    guard = 0;
++    do begin
++      ctl_edge_sample();
++      read_taken = s_axil_arvalid && s_axil_arready === 1'b1;
++      @(negedge clk);
++      if (read_taken)
++        s_axil_arvalid = 1'b0;
++      guard++;
++    end while (s_axil_rvalid !== 1'b1 && guard < 40);
++    if (s_axil_rvalid !== 1'b1 || s_axil_arvalid) begin
++      fail($sformatf("%s: no R beat for the read of 0x%03h", what, first_address));
++      s_axil_arvalid = 1'b0;
++      return;
++    end
++
++    // Offer the second address while the R waits
++    s_axil_araddr = second_address;
++    s_axil_arvalid = 1'b1;
++    edges = 0;
++    while (edges < 8) begin
++      @(sampled);
++      if (s_axil_rvalid !== 1'b1)
++        fail($sformatf("%s: s_axil_rvalid fell before the R of 0x%03h was taken", what, first_address));
++      if (s_axil_rresp !== first_expected || s_axil_rdata !== first_value)
++        fail($sformatf("%s: R of 0x%03h waits with response %b and data %08h, expected %b and %08h", what,
++                       first_address, s_axil_rresp, s_axil_rdata, first_expected, first_value));
++      if (s_axil_arready !== 1'b0)
++        fail($sformatf("%s: s_axil_arready is %b while the R of 0x%03h waits", what, s_axil_arready,
++                       first_address));
++      if (ctl_clk_en === 1'b1)
++        edges++;
++      @(negedge clk);
++    end
++
++    // Take the R, in an edge that still takes no address
++    s_axil_rready = 1'b1;
++    ctl_edge_sample();
++    if (s_axil_rvalid !== 1'b1 || s_axil_rresp !== first_expected || s_axil_rdata !== first_value)
++      fail($sformatf("%s: R of 0x%03h taken with valid %b, response %b and data %08h, expected %b and %08h", what,
++                     first_address, s_axil_rvalid, s_axil_rresp, s_axil_rdata, first_expected, first_value));
++    if (s_axil_arready !== 1'b0)
++      fail($sformatf("%s: s_axil_arready is %b in the edge that takes the R of 0x%03h", what, s_axil_arready,
++                     first_address));
++    @(negedge clk);
++    s_axil_rready = 1'b0;
++
++    // Complete the second read
++    guard = 0;
++    forever begin
++      ctl_edge_sample();
++      if (s_axil_rvalid === 1'b1) begin
++        if (s_axil_arvalid)
++          fail($sformatf("%s: R beat before the address 0x%03h was taken", what, second_address));
++        break;
++      end
++      read_taken = s_axil_arvalid && s_axil_arready === 1'b1;
++      @(negedge clk);
++      if (read_taken)
++        s_axil_arvalid = 1'b0;
++      guard++;
++      if (guard > 40) begin
++        fail($sformatf("%s: no R beat for the offered read of 0x%03h", what, second_address));
++        s_axil_arvalid = 1'b0;
++        return;
++      end
++    end
++    if (s_axil_rresp !== second_expected || s_axil_rdata !== second_value)
++      fail($sformatf("%s: offered read of 0x%03h answered %b with %08h, expected %b and %08h", what, second_address,
++                     s_axil_rresp, s_axil_rdata, second_expected, second_value));
++    @(negedge clk);
++    s_axil_rready = 1'b1;
++    ctl_edge_sample();
++    @(negedge clk);
++    s_axil_rready = 1'b0;
++    s_axil_araddr = 12'hFFF;
++  endtask
++
++  // Addresses offered while a response of the same channel waits
++  task automatic test_axil_one_at_a_time();
++    write_behind_response(12'h01C, 32'hFFFF_FFFF, REG_CONTROL, 32'h1, 1'b0,
++                          "write of CONTROL offered while an unlisted B waits");
++    expect_register(REG_CONTROL, 32'h1, '1, "CONTROL after a write offered behind an unlisted B");
++    write_behind_response(12'hFFC, 32'hFFFF_FFFF, REG_CONTROL, 32'h0, 1'b1,
++                          "write of CONTROL, data first, offered while an unlisted B waits");
++    expect_register(REG_CONTROL, 32'h0, '1, "CONTROL after a write, data first, offered behind an unlisted B");
++    write_behind_response(REG_CONTROL, 32'h1, 12'h404, 32'h0, 1'b0,
++                          "unlisted write offered while the B of CONTROL waits");
++    expect_register(REG_CONTROL, 32'h1, '1, "CONTROL after an unlisted write offered behind its B");
++    write_behind_response(REG_CONTROL, 32'h0, 12'h020, 32'h1, 1'b1,
++                          "unlisted write, data first, offered while the B of CONTROL waits");
++    expect_register(REG_CONTROL, 32'h0, '1, "CONTROL after an unlisted write, data first, offered behind its B");
++
++    read_behind_response(12'h01C, 32'h0, REG_ID, ID_VALUE, "read of ID offered while an unlisted R waits");
++    read_behind_response(REG_ID, ID_VALUE, 12'hFFC, 32'h0, "unlisted read offered while the R of ID waits");
++    write_register(REG_CONTROL, 32'h1);
++    read_behind_response(12'h404, 32'h0, REG_CONTROL, 32'h1, "read of CONTROL offered while an unlisted R waits");
++    read_behind_response(REG_CONTROL, 32'h1, 12'h7FC, 32'h0, "unlisted read offered while the R of CONTROL waits");
++    write_register(REG_CONTROL, 32'h0);
++    expect_register(REG_ID, ID_VALUE, '1, "ID after the offered accesses");
    endtask
  
    // Run selection
-@@ -2707,6 +3284,8 @@
+@@ -2707,6 +3541,8 @@
      started = 1'b1;
      wait (test_done);
      $display("[%s] test %s finished", now_text(), test_name);
