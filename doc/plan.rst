@@ -1054,7 +1054,7 @@ Spare                  Type       Group   Use                                   
 ``spare_g06_inv_0``    INVx2      g06     ``bvalid`` next state inverted                  16.1 um
 ``spare_g06_aoi22_0``  AOI22x1    g06     ``write_error`` next state                      2.1 um
 ``spare_g06_dff_0``    SDFHx1     g06     ``write_error``                                 16.6 um
-``spare_g06_inv_1``    INVx2      g06     ``write_error`` from QN                         1.4 um
+``spare_g06_nor2_1``   NOR2x1     g06     ``write_error`` while the port is open          18.8 um
 ``spare_g06_buf_0``    BUFx4      g06     drives ``s_axil_bresp[1]``'s port buffer        269.3 um
 ``spare_g03_and2_0``   AND2x2     g03     read ``word[9]`` and ``word[8]`` zero           11.9 um
 ``spare_g03_and2_1``   AND2x2     g03     read ``word[7]`` and ``word[6]`` zero           14.4 um
@@ -1067,14 +1067,14 @@ Spare                  Type       Group   Use                                   
 ``spare_g03_buf_0``    BUFx4      g03     drives it along the band to g06                 112.3 um
 ``spare_g06_mux_1``    AO22x1     g06     ``read_error`` next state                       112.3 um
 ``spare_g06_dff_1``    SDFHx1     g06     ``read_error``                                  16.3 um
-``spare_g06_inv_2``    INVx2      g06     ``read_error`` from QN                          15.7 um
+``spare_g06_aoi22_1``  AOI22x1    g06     ``read_error`` while the port is open           17.0 um
 ``spare_g06_buf_1``    BUFx4      g06     drives ``s_axil_rresp[1]``'s port buffer        268.6 um
 =====================  =========  ======  ==============================================  ==========
 
 The change uses 25 of the top's 350 spares, 16 of group g06 and 9 of g03, and
 leaves 325. Both registers are clocked from ``clknet_leaf_5__08229_``, the leaf
 of the gated AXI4-Lite clock (``ctl_clk`` behind ``u_axil_regs.u_gate``) that
-already clocks 11 of the block's registers, ``rvalid`` and ``bvalid`` among
+already clocks ten of the block's registers, ``rvalid`` and ``bvalid`` among
 them, so they add two sinks to it and no clock buffer. Their SE pins take the scan
 enable net of ``rvalid`` and ``bvalid``. Top chain 4 ran from ``rvalid``
 straight to ``bvalid``. The change puts ``write_error`` and then
@@ -1082,36 +1082,46 @@ straight to ``bvalid``. The change puts ``write_error`` and then
 flip-flops, stays inverting as before (two more QN stages), and every
 functional flip-flop stays on a chain.
 
-Each response bit leaves its register's QN through a spare INVx2 and BUFx4 in
-g06, and runs about 250 um north up the channel between the slice columns 1
-and 2 (x = 265 um) to the port buffer that drove the bit from a tie cell in
-release 1.1 (``load_slew12239`` for ``s_axil_bresp[1]``, ``load_slew12243`` for
-``s_axil_rresp[1]``, both at the north edge). The tie cells stay in place with
-their outputs free. The paths have more than 1 ns of setup slack against the
-1.125 ns output budget, so the buffer and the long wire cost nothing that
-matters. The slew at the far end of the wire does: routed on M2 to M4 alone,
-where the channel's vertical run lies on M3, the flow's estimate at the slow
-corner reached 290 ps and 318 ps at the port buffers' inputs, against the
-cells' 320 ps limit. Double-width wires brought nothing, since the router
-drew them at the normal width. The two response nets are therefore the only
-nets that may use M5, whose resistance is half that of M3 (228 ps and 271 ps).
-Every other net of the change routes on M2 to M4.
+Each response bit is the register's QN NORed with the QN of the control
+domain's port gate (``u_control_reset.port_open``), so it is 0 while a control
+reset holds the port closed, as the valids are. A first version without that
+gate left both bits unknown for a cycle after power-on reset in the four-state
+reset check, because the registers see their reset only on a ``ctl_clk`` edge.
+The bit then passes a spare BUFx4 in g06 and runs about 250 um north up the
+channel between the slice columns 1 and 2 (x = 265 um) to the port buffer that
+drove it from a tie cell in release 1.1 (``load_slew12239`` for
+``s_axil_bresp[1]``, ``load_slew12243`` for ``s_axil_rresp[1]``, both at the
+north edge). The tie cells stay in place with their outputs free. The paths
+keep about 1 ns of setup slack against the 1.125 ns output budget, so the
+buffer and the long wire cost nothing that matters. The slew at the far end of
+the wire does. Routed on M2 to M4 alone, where the channel's vertical run lies
+on M3, the flow's estimate at the slow corner reached 290 ps and 318 ps at the
+port buffers' inputs (the first trial route), against the cells' 320 ps limit.
+Double-width wires brought nothing, since the router drew them at the normal
+width. The two response nets are therefore the only nets that may use M5,
+whose resistance is half that of M3. Run 13 gives their sign-off slews. Every
+other net of the change routes on M2 to M4.
 
 Revision bit 0 moves its two loads from ``u_metal_revision_0.u_low`` to
 ``u_metal_revision_0.u_high`` a few microns away, so ``ID`` reads
 ``0x4B525521``. ``u_low`` keeps its place with a free output.
 
-The stage routes 55 nets again: the 25 nets of the change, the 20 QN nets of
-``write_word`` and ``read_word``, the D nets of ``bvalid`` and ``rvalid``,
-``rvalid``'s QN, the leaf clock net, the scan enable net, the high tie net of
-revision bit 0, and four tie nets of the spare groups that lost loads. Four
-nets that lost their last load are removed: the tie nets of the two port
-buffers, the low tie net of revision bit 0 and ``spare_g06_low_2``, which held
-only the two flip-flops' pins. The router moved the wires of two neighbouring
-nets on M1 to M4 to make way. The masks that the change touches are M1 to M5
-and V1 to V4. V5 and every layer above it stay as they are, as do the cells,
-fill, taps, pins and outline (the top's sign-off configuration holds them in
-its frozen table).
+The stage routes 56 nets: the 25 nets of the change, the 20 QN nets of
+``write_word`` and ``read_word``, the D nets of ``bvalid`` and ``rvalid``, the
+QN nets of ``rvalid`` and of the port gate, the leaf clock net, the scan enable
+net, the high tie net of revision bit 0, and four tie nets of the spare groups
+that lost loads. A net that only gains pins keeps its wires, and the router
+goes on from them. Only the nets that lost a pin (``rvalid``'s QN and the four
+tie nets) are routed anew. With every touched net routed anew, the router had
+moved three untouched neighbours out of its way, one of them onto M5. Four nets
+that lost their last load are removed: the tie nets of the two port buffers,
+the low tie net of revision bit 0 and ``spare_g06_low_2``, which held only the
+two flip-flops' pins. ``make eco-layers`` compares the base and changed DEFs,
+and fails if any other net differs or a net changes above its layers. The
+masks that the change touches are M1 to M5 and V1 to V4, and M5 and V4 on the
+two response nets alone. V5 and every layer above it stay as they are, as do
+the cells, fill, taps, pins, outline and the clock tree but for its two new
+sinks (the top's sign-off configuration holds them in its frozen table).
 
 Flow settings
 -------------
