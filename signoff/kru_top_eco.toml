@@ -62,10 +62,10 @@ what = "unread_input"
 names = ["s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
 reason = "no register has a writable bit above bit 7, so these data bits and byte strobes select nothing"
 
-# Everything but the wires and vias of the change stays as in the routed base, and V5 and above as they are
+# Everything but the wires and vias of the change stays as in the routed base, and M5 and above as they are
 [frozen]
 start = "build/kru_top/final/final.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 except = ["spare_g06_dff_0", "spare_g06_dff_1"]
 reason = "the spare flip-flops of group g06 become the write_error and read_error registers, so their clock pins move from the group's tie to the leaf clkbuf_leaf_5__08229_ of the gated AXI4-Lite clock as two new sinks, and no clock cell is added, moved or resized"

@@ -114,6 +114,5 @@ unload   load_slew12243_18497  L
 # Metal revision 1: bit 0 moves from the pair's tie-low to its tie-high
 load     u_axil_regs.u_metal_revision_0.u_low/L   u_axil_regs.u_metal_revision_0.u_high/H
 
-# The two response nets run about 250 um up the channel, on M5, whose resistance is half of M3's
-layers   eco_bresp_high   M2-M5
-layers   eco_rresp_high   M2-M5
+# The two response nets climb about 250 um up the channel on M3, below the held M5. Their far-end slew at SS stays
+# under the cells' 320 ps limit, so no net of the change takes its own layers.
