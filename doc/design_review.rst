@@ -420,6 +420,56 @@ yet, the last column says so.
        within 0.2 ps of the flat layout at TT, and the writer's TT views
        fail as at the other corners.
      - ``check-view-margins`` and ``check-view-margins-bad`` at TT.
+   * - R41
+     - Release 1.2, first version: the two response registers take their
+       reset only on a ``ctl_clk`` edge, and their outputs were not gated, so
+       ``s_axil_bresp[1]`` and ``s_axil_rresp[1]`` were unknown in the first
+       cycle after a power-on reset.
+     - serious
+     - Each response bit is ANDed with the port's open state, as every ready
+       and valid is, by a spare NOR2 or AOI22 on the port gate's QN. The
+       interface specification says that both responses read OKAY while the
+       port is closed.
+     - ``check-reset-x`` and ``check-reset-x-routed``; the ``axil`` run checks
+       both responses on every cycle of a closed port, and fails on an RTL copy
+       without the gate.
+   * - R42
+     - Release 1.2: with M5 held, the response nets climb the channel on M3,
+       and the flow's estimate of their far-end slew at the slow corner was
+       318 ps against the 320 ps limit. A route with M5 opened to the two nets
+       was tried, which would have changed M5 and V4.
+     - serious
+     - Decided on sign-off's extraction, which gave 311 ps on M3 and 302 ps
+       with M5 at ``load_slew12243/A``: M5 stays held and every net routes on
+       M2 to M4. The 9 ps of margin is listed as a weakness.
+     - Sign-off's electrical check, on both routes and in run 13.
+   * - R43
+     - Release 1.2: with every touched net routed anew, the router moved three
+       untouched neighbours out of its way, ``net14586`` onto M5 and V4, which
+       the frozen table of that route (V5 and up) did not see.
+     - serious
+     - A net that only gains pins keeps its wires, so only the nets that lost
+       a pin are routed anew, and no neighbour moves.
+     - ``make eco-layers`` (a project check) fails on any net that differs
+       without being routed or removed by the change, or above its layers;
+       ``eco-layers-bad``.
+   * - R44
+     - Release 1.2: the new registers are correct only because no address is
+       taken while a response of its channel waits, and no test offered one,
+       so ``awready`` without its ``bvalid`` term passed the testbench.
+     - minor
+     - Tests added. The RTL already holds the readies low.
+     - ``axil``: eight cases that offer the next access while a listed or
+       unlisted response waits; copies of the RTL whose ``awready`` or
+       ``arready`` ignore the waiting response fail.
+   * - R45
+     - Release 1.2: the plan still described an earlier version of the change
+       (inverters in place of the port-gated NOR2 and AOI22, 55 routed nets,
+       11 sinks on the clock leaf), and some figures named no run.
+     - minor
+     - Corrected from the change file and the stage's log, with the run of
+       each figure.
+     - Reading of the documents.
 
 Mutants that no port shows
 --------------------------
@@ -462,5 +512,7 @@ netlist. The design is unchanged by them.
      - It differs only while ``rvalid`` is high and the port gate is closed,
        in the two or three cycles between ``ctl_rst_n`` falling and the
        synchronized reset. The port gate holds ``s_axil_rvalid`` low then,
-       and the reset clears the read state before the port opens.
+       and from release 1.2 also ``s_axil_rresp``, whose register follows the
+       changed next state of ``rvalid``, and the reset clears the read state
+       before the port opens.
      - ``reset_ctl``, with control resets during reads.

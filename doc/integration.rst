@@ -333,7 +333,7 @@ views, and the top's cells, fill, taps, pins and outline are those of 1.1.
 =================  ==================================================================================
 Item               What changes for the chip
 =================  ==================================================================================
-Masks              M1 to M5 and V1 to V4 of ``kru_top`` change. V5, M6 and every layer above it, and
+Masks              M1 to M4 and V1 to V3 of ``kru_top`` change. V4, M5 and every layer above them, and
                    every base layer, are those of release 1.1.
 Ports              ``s_axil_bresp[1]`` and ``s_axil_rresp[1]`` now go high for SLVERR, on an access
                    to an unlisted offset (interface specification, section Registers). Bit 0 of both

@@ -1094,13 +1094,15 @@ drove it from a tie cell in release 1.1 (``load_slew12239`` for
 north edge). The tie cells stay in place with their outputs free. The paths
 keep about 1 ns of setup slack against the 1.125 ns output budget, so the
 buffer and the long wire cost nothing that matters. The slew at the far end of
-the wire does. Routed on M2 to M4 alone, where the channel's vertical run lies
-on M3, the flow's estimate at the slow corner reached 290 ps and 318 ps at the
-port buffers' inputs (the first trial route), against the cells' 320 ps limit.
-Double-width wires brought nothing, since the router drew them at the normal
-width. The two response nets are therefore the only nets that may use M5,
-whose resistance is half that of M3. Run 13 gives their sign-off slews. Every
-other net of the change routes on M2 to M4.
+the wire does, because with M5 held the channel's vertical run lies on M3,
+whose resistance is twice that of M5. The flow's own estimate at the slow
+corner was 290 ps and 318 ps at the two port buffers' inputs against the
+cells' 320 ps limit, and a trial with M5 opened to these two nets brought it
+to 228 and 271 ps. Sign-off's extraction, which decides, gave 311 ps on M3 and
+302 ps with M5 for ``s_axil_rresp[1]``, the worse of the two, so the route
+allows M5 to be held, and every net of the change routes on M2 to M4. Double
+the width on M3 would have lowered the slew further, but the router drew such
+wires at the normal width. Run 13 gives the sign-off figures.
 
 Revision bit 0 moves its two loads from ``u_metal_revision_0.u_low`` to
 ``u_metal_revision_0.u_high`` a few microns away, so ``ID`` reads
@@ -1118,10 +1120,10 @@ that lost their last load are removed: the tie nets of the two port buffers,
 the low tie net of revision bit 0 and ``spare_g06_low_2``, which held only the
 two flip-flops' pins. ``make eco-layers`` compares the base and changed DEFs,
 and fails if any other net differs or a net changes above its layers. The
-masks that the change touches are M1 to M5 and V1 to V4, and M5 and V4 on the
-two response nets alone. V5 and every layer above it stay as they are, as do
-the cells, fill, taps, pins, outline and the clock tree but for its two new
-sinks (the top's sign-off configuration holds them in its frozen table).
+masks that the change touches are M1 to M4 and V1 to V3. V4, M5 and every
+layer above them stay as they are, as do the cells, fill, taps, pins, outline
+and the clock tree but for its two new sinks (the top's sign-off
+configuration holds them in its frozen table).
 
 Flow settings
 -------------
