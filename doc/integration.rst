@@ -94,12 +94,12 @@ arrival against the earliest early one is held under 100 ps as well.
 Clock, corner    Min ps    Max ps    Mean ps    Skew ps   Spread with derates ps
 ===============  ========  ========  =========  ========  ======================
 ``clk``, SS      387.0     485.5     432.0      33.4      98.5
-``ctl_clk``, SS  408.7     478.5     440.4      9.8       69.8
+``ctl_clk``, SS  409.0     478.5     440.7      9.4       69.5
 ``clk``, FF      244.4     316.3     275.2      33.6      72.0
-``ctl_clk``, FF  253.2     297.3     272.2      8.1       44.2
+``ctl_clk``, FF  253.2     297.3     272.4      8.1       44.2
 ===============  ========  ========  =========  ========  ======================
 
-The figures come from run 11 (``make signoff`` from a clean checkout), which
+The figures come from run 13 (``make signoff`` from a clean checkout), which
 times the flat design on the sign-off run's parasitics of both levels. The 64
 macro clock pins lie at 399.2 to 482.4 ps at SS.
 
@@ -125,7 +125,7 @@ its clock enable. It changes the ``s_axil_`` inputs and samples the
 high, as the interface specification, section Clocks and resets, requires.
 Your paths to and from these ports are then two-cycle paths of ``clk``, and
 their budgets are of the 2.5 ns period. They count from the mean arrival of
-``ctl_clk``, which lies 8.4 ps after that of ``clk`` at SS (run 11).
+``ctl_clk``, which lies 8.7 ps after that of ``clk`` at SS (run 13).
 
 A reset of either domain alone never moves the phase of ``ctl_clk``. While
 both resets are low, ``ctl_clk`` follows ``clk`` and ``ctl_clk_en`` is high in
@@ -231,16 +231,16 @@ unit uses every metal layer up to M9, so route nothing over it.
 ====================================================  ==============================  =========
 Item                                                  Value                           Source
 ====================================================  ==============================  =========
-Power in the sustained workload, whole unit           402.2 mW                        run 11
-Power of one slice, macros included                   48.9 mW, of which 38.3 mW       run 11
+Power in the sustained workload, whole unit           402.2 mW                        run 13
+Power of one slice, macros included                   48.9 mW, of which 38.3 mW       run 13
                                                       in the macros
 Current in each rail                                  575 mA
 VDD bumps, centres in the unit's frame                78, at (20 + 40i, 20 + 40j) um
 VSS bumps, centres in the unit's frame                78, at (40 + 40i, 40 + 40j) um
 Current per bump                                      about 7.4 mA
 Static drop, bumps to any cell or macro               at most 3% per rail (21 mV)     limit
-Share inside a slice, and reached                     0.5% (3.5 mV), 0.45%            run 11
-Share in the top's mesh, and reached                  2.5% (17.5 mV), 1.57% on VDD    run 11
+Share inside a slice, and reached                     0.5% (3.5 mV), 0.45%            run 13
+Share in the top's mesh, and reached                  2.5% (17.5 mV), 1.57% on VDD    run 13
                                                       and 1.55% on VSS
 ====================================================  ==============================  =========
 
@@ -266,7 +266,7 @@ some chains invert. The first two stages of each reset synchronizer and the
 port gates, ten flip-flops in all, are on no chain.
 
 The scan shift check traces and shifts every chain of the routed netlists
-(run 11). Each top chain holds 2,901 to 2,903 flip-flops, 20 lockup latches in
+(run 13). Each top chain holds 2,901 to 2,903 flip-flops, 20 lockup latches in
 all, and the buffers and inverters that the tree and hold repair put on it.
 
 =======  ============  =====================  ==============
@@ -397,7 +397,7 @@ supplies are on M9. The four stream handshakes (``ld_valid``, ``ld_ready``,
 between slice columns 1 and 2, because they reach every bit of both streams.
 
 The margins below are those of ``make read-views`` on the views and layout
-of run 11, with your registers at the mean arrival of the insertion table
+of run 13, with your registers at the mean arrival of the insertion table
 (432.0 ps for ``clk`` at SS and 275.2 ps at FF).
 
 =======================================  ========  ===============  ===============
@@ -405,13 +405,13 @@ Ports                                    Budget    Setup margin     Hold margin
                                          ps        SS ps            FF ps
 =======================================  ========  ===============  ===============
 ``ld_data``, ``ld_valid``, ``st_ready``  680       +72.3            +59.3
-``st_data``, ``st_valid``, ``ld_ready``  625       +198.6           +10.3
+``st_data``, ``st_valid``, ``ld_ready``  625       +198.5           +10.3
 ``cmd_data``, ``cmd_valid``              500       +461.2           +65.3
 ``cmd_ready``                            500       +402.0           +74.0
-``ret_ready``                            500       +198.6           +73.7
+``ret_ready``                            500       +197.7           +73.7
 ``ret_data``, ``ret_valid``              500       +355.6           +58.6
-``s_axil_`` inputs                       1,125     +539.1           +111.7
-``s_axil_`` outputs                      1,125     +611.8           +122.3
+``s_axil_`` inputs                       1,125     +538.8           +112.0
+``s_axil_`` outputs                      1,125     +558.7           +122.1
 ``ctl_clk_en``                           500       +324.2           +143.6
 ``scan_in``, ``scan_out``                500       +162.5           +94.4
 =======================================  ========  ===============  ===============

@@ -985,6 +985,11 @@ Largest distance to a spare of a type  23.5 um         22.4 um
 Largest distance to a whole group      24.3 um         23.2 um
 =====================================  ==============  ==============
 
+Release 1.2 uses 25 of the top's spares and none of the slice's, so 325 and
+300 are left (run 13). The spare check's distances count every spare where the
+spare stage placed it, used ones included, and it reads the used spares from
+the change file (see Release 1.2 metal change).
+
 Metal revision
 ~~~~~~~~~~~~~~
 
@@ -1099,10 +1104,12 @@ whose resistance is twice that of M5. The flow's own estimate at the slow
 corner was 290 ps and 318 ps at the two port buffers' inputs against the
 cells' 320 ps limit, and a trial with M5 opened to these two nets brought it
 to 228 and 271 ps. Sign-off's extraction, which decides, gave 311 ps on M3 and
-302 ps with M5 for ``s_axil_rresp[1]``, the worse of the two, so the route
+302 ps with M5 for ``s_axil_rresp[1]``, the worse of the two (trials before
+run 13, in its record), so the route
 allows M5 to be held, and every net of the change routes on M2 to M4. Double
 the width on M3 would have lowered the slew further, but the router drew such
-wires at the normal width. Run 13 gives the sign-off figures.
+wires at the normal width. The sign-off of run 13 gives 311.0 ps at SS, the
+worst slew of the top.
 
 Revision bit 0 moves its two loads from ``u_metal_revision_0.u_low`` to
 ``u_metal_revision_0.u_high`` a few microns away, so ``ID`` reads

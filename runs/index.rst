@@ -36,4 +36,7 @@ Run   Commit   Level     Stage reached       Setup ns   TNS ns    Hold ns      O
 12    e6b2d8f  slice     make signoff, PASS  +0.060     0.000     +0.011 FF    0         0      13,853 die          :doc:`12_stricter_checks`
 12    e6b2d8f  top       make signoff, PASS  +0.020     0.000     +0.010 FF    0         0      140,024 die         :doc:`12_stricter_checks`
 12    e6b2d8f  both      project checks      +0.040     0.000     +0.010 FF    --        --     --                  :doc:`12_stricter_checks`
+13    716dea2  slice     make signoff, PASS  +0.060     0.000     +0.011 FF    0         0      13,853 die          :doc:`13_release_1_2`
+13    716dea2  top 1.2   make signoff, PASS  +0.020     0.000     +0.010 FF    0         0      140,024 die         :doc:`13_release_1_2`
+13    716dea2  both      project checks      +0.040     0.000     +0.010 FF    --        --     --                  :doc:`13_release_1_2`
 ====  =======  ========  ==================  =========  ========  ===========  ========  =====  ==================  ===========================

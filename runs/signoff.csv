@@ -32,3 +32,20 @@ kru_top,setup_slack_ns,0.019677
 kru_top,synth_cells,26921
 kru_top,timed_endpoints,38436
 kru_top,wire_length_um,500524
+kru_top_eco,bench_dot_latency_cycles,36
+kru_top_eco,bench_elements_per_cycle,16
+kru_top_eco,bench_sram_read_cycles,1
+kru_top_eco,bench_tile_elements,4096
+kru_top_eco,cell_area_um2,6234.07
+kru_top_eco,core_area_um2,136609
+kru_top_eco,die_area_um2,140024
+kru_top_eco,excepted_endpoints,32
+kru_top_eco,exceptions,5
+kru_top_eco,hold_slack_ns,0.010206
+kru_top_eco,max_delays_ns,1.25
+kru_top_eco,period_ns,1.25
+kru_top_eco,power_mw,402.163
+kru_top_eco,setup_slack_ns,0.01969
+kru_top_eco,synth_cells,26890
+kru_top_eco,timed_endpoints,38450
+kru_top_eco,wire_length_um,501532
