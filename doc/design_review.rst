@@ -470,6 +470,66 @@ yet, the last column says so.
      - Corrected from the change file and the stage's log, with the run of
        each figure.
      - Reading of the documents.
+   * - R46
+     - Release 2.0 plan: the instance derate of 1.0 on the slices sits in the one top SDC that the flat sessions also read. There it would reach the slices' own cells, so the SS spread of run 11 (98.5 ps) would read about 16.8 ps less, and the view-margin bad case would compare two underived sides and pass.
+     - serious
+     - The instance derate applies only where the slices are leaf instances of their view, and every flat session reports one slice leaf cell's derate and fails unless it is 5%.
+     - Flat timing, clock spread and view-margin sessions of release 2.0 (to be run).
+   * - R47
+     - Release 2.0 plan: the spare rule covered the channel and row-gap centre lines only, and the 2.70 um of core height that the band, rows and gap leave over was not placed, so a buffer there could lie 67 to 129 um from a spare.
+     - serious
+     - The plan places the 2.70 um (2.16 um between band and bottom row, within reach of the band groups, and 0.54 um above the top row, with no cell row). The spare check measures every buffer and tie wherever it stands.
+     - ``check-spares`` and its bad case with a repeater out of reach (to be run).
+   * - R48
+     - Release 2.0 plan: the channel spares had no count or prefix, and under ``spare_gNN_`` the check would see 46 groups against 14.
+     - minor
+     - 32 sites and 96 cells, named ``spare_cNN_``, 1.65% of the logic cells.
+     - ``check-spares`` (to be run).
+   * - R49
+     - Release 2.0 plan: the view-margin check took its points beyond whatever the top presented, so its range rule could never fail.
+     - minor
+     - Committed points, a failure above the last one, and a bad case above it.
+     - ``check-view-margins-bad`` (to be run).
+   * - R50
+     - Release 2.0 plan: the slice's hash of run 13 was promised without a thread count, and the spare stage and bench data that change are shared with the slice.
+     - minor
+     - ``THREADS=8``; channel spares by the top's stage alone; the slice's bench is the top testbench and reads the file, which is no layout input.
+     - Slice rebuilt at 8 threads from commit ``b208206``: routed DEF equal by hash to that of run 13. Again at the 2.0 sign-off.
+   * - R51
+     - Release 2.0 plan: the proof against release 1.2 needs that release's files, which are not in the head's tree.
+     - minor
+     - Read from the history at ``716dea2``, failing with a message where it is absent.
+     - The proof and its bad case (to be run).
+   * - R52
+     - Release 2.0 plan: the trial metal change had no place or run of its own, so it could be built by ``make signoff`` and overwrite the top's record.
+     - minor
+     - Trial and frozen configuration in ``tests/cases/``, its own target, ``--only`` with its own output folder.
+     - The trial (to be run).
+   * - R53
+     - Release 2.0 plan: the ``ID`` file had no bad cases and could hold fields that disagree with its word.
+     - minor
+     - One word, fields taken from it; bad cases for a missing file, an unreadable one and a wrong word.
+     - The benches' bad cases (to be run).
+   * - R54
+     - Release 2.0 plan: the exception table had no row for the instance derate.
+     - minor
+     - A row with the reason and the eight instances.
+     - Reading of the documents.
+   * - R55
+     - Release 2.0 plan: the response slew was held to 142.7 ps, the top's worst slew of release 1.1, not to the other ports of the same run.
+     - minor
+     - At most the worst slew of the other AXI4-Lite outputs of the same run, reported beside it.
+     - Sign-off's electrical figures of release 2.0 (to be run).
+   * - R56
+     - Release 2.0 plan: the section left out the hold-buffer count and the figures beside run 13, the response slew report, the draw of coverage and mutants over the new RTL, the list of 1.2 tests, the proof of the final netlists, and the contents of the integration notes and README.
+     - minor
+     - Added to the section, or to the documents it names.
+     - Reading of the documents.
+   * - R57
+     - Release 2.0 plan: the Clocks section said that the spread with derates counts the derates twice, and the new section that each path takes its own.
+     - minor
+     - One definition: latest late arrival minus earliest early one, every cell and net of each path derated once at its own level.
+     - Reading of the documents.
 
 Mutants that no port shows
 --------------------------

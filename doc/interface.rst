@@ -327,7 +327,7 @@ Release 1.1 and earlier answer OKAY to every access.
 ======  ===============  ======  ==========  ================================================
 Offset  Name             Access  Reset       Content
 ======  ===============  ======  ==========  ================================================
-0x000   ``ID``           RO      0x4B525521  identification, see below
+0x000   ``ID``           RO      0x4B525530  identification, see below
 0x004   ``CONTROL``      RW      0           bit 0 PAUSE: while 1, ``cmd_ready`` is low
 0x008   ``STATUS``       RO      --          bit 0 CORE_RESET, bit 1 BUSY, bit 2 PAUSED
 0x00C   ``FLAGS``        RW1C    0           sticky flags, see below
@@ -342,17 +342,25 @@ Offset  Name             Access  Reset       Content
 Bits   Field           Value     Content
 =====  ==============  ========  ==========================================
 31:8   UNIT            0x4B5255  unit code, ``KRU`` in ASCII
-7:4    BASE_REVISION   2         revision of the base layers
-3:0    METAL_REVISION  1         revision of the metal layers on that base
+7:4    BASE_REVISION   3         revision of the base layers
+3:0    METAL_REVISION  0         revision of the metal layers on that base
 =====  ==============  ========  ==========================================
 
 A release that changes any base layer (the cells and their placement) raises
 BASE_REVISION by one and sets METAL_REVISION to 0. A release that changes only
 metal layers keeps BASE_REVISION and raises METAL_REVISION by one. Each bit of
 METAL_REVISION is set by metal alone, so its value is the one that the metal
-masks of the released chip give. Release 1.2, a change of the metal layers on
-the base of release 1.1, reads ``0x4B525521``. Release 1.1 read ``0x4B525520``,
-and release 1.0 read ``0x4B525501``, before the revision byte was split.
+masks of the released chip give. Release 2.0, a new base with the responses
+of release 1.2, reads ``0x4B525530``. Earlier releases read the values below.
+
+=======  ==============  ===============================================
+Release  ``ID``          Layout
+=======  ==============  ===============================================
+1.0      ``0x4B525501``  first base, before the revision byte was split
+1.1      ``0x4B525520``  base revision 2
+1.2      ``0x4B525521``  metal revision 1 on the base of release 1.1
+2.0      ``0x4B525530``  base revision 3
+=======  ==============  ===============================================
 
 ``STATUS.CORE_RESET`` is 1 while the core domain is in reset. ``STATUS.BUSY`` is
 1 while an accepted command has not finished or a return beat waits to leave.

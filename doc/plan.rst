@@ -515,9 +515,10 @@ clock pin of both levels) and each of the 82 ``ctl_clk`` sinks has its own
 arrival. The caps hold against the latest late arrival with derates. The skew
 limit is checked on the spread of the arrivals without derates, as the tree
 builds it, because timing analysis applies the 5% OCV to each path on its own.
-The spread of the latest late arrival against the earliest early one counts
-the derates twice, and it is reported beside the skew and held under 100 ps
-too, so that the skew target holds whichever way it is counted.
+The spread with derates, the latest late arrival minus the earliest early one,
+with every cell and net of each clock path derated once at its own level, is
+reported beside the skew and held under 100 ps too, so that the skew target
+holds whichever way it is counted.
 
 Inside one slice that derated spread is about 85 ps at SS, so the top must
 bring the eight slice clock pins within about 15 ps of each other. The tree
@@ -1131,6 +1132,171 @@ masks that the change touches are M1 to M4 and V1 to V3. V4, M5 and every
 layer above them stay as they are, as do the cells, fill, taps, pins, outline
 and the clock tree but for its two new sinks (the top's sign-off
 configuration holds them in its frozen table).
+
+Release 2.0 base
+----------------
+
+Release 2.0 is a new base: every mask of the top is made again, and
+``BASE_REVISION`` becomes 3 with ``METAL_REVISION`` 0, so ``ID`` reads
+``0x4B525530``. Its function is that of release 1.2 but for ``ID``. The slice's
+RTL, constraints and flow do not change, so its layout is rebuilt exactly as in
+run 13, and its routed DEF must equal that of run 13 by hash. The targets,
+limits and outlines of release 1.x hold.
+
+Sources
+~~~~~~~
+
+The change of release 1.2 moves from its patches into the sources. The two
+registers ``write_error`` and ``read_error`` of ``kru_axil_regs`` are written as
+RTL, as in the release 1.2 patch: each loads its response's next valid state
+ANDed with an unlisted word (``word > 6``), and each response bit 1 is the
+register ANDed with the control domain's port gate, as ``s_axil_bvalid`` and
+``s_axil_rvalid`` are. Bit 0 of both responses stays 0, and only those two bits
+stay in the structure check's list of constant outputs. The 1.2 tests of the
+model, the testbench and the reset bench move into their own files.
+
+Every expectation that a new base or a metal change moves (``ID`` and its
+fields) is read by the testbench and the reset bench from one committed file in
+``tests/cases/``, which both design descriptions list as bench data. The file
+holds the one 32-bit word, and the benches take its fields from it, so the
+file cannot disagree with itself. A bench whose file is missing or holds no
+valid word fails at time zero, and bad cases show a missing file, an
+unreadable one and a wrong word failing. The slice's design description lists
+the file too, because the slice's bench is the top testbench. A later metal
+release changes that file in its patch, and never the test code. Coverage and
+mutants are drawn again over the new RTL at both levels, and a survivor gets
+a better test. The 1.2 tests that move are the unlisted offsets at both ends
+and inside the hole, back-to-back accesses, address and data in either order,
+``wstrb``, control resets in flight, a second address offered while a response
+waits, and OKAY while the port is closed.
+
+The 2.0 RTL is proved equal to the RTL of record of release 1.2, which is the
+top's sources at the release 1.2 commit with the release 1.2 RTL patch
+applied, both taken from the repository: the release 1.2 files are read from
+the repository's history at commit ``716dea2``, and the proof fails with a
+message that says so when that history is absent. For the proof both sides take the
+2.0 values of ``BASE_REVISION`` and ``METAL_REVISION``, and nothing else of
+either side is changed. The slices are black boxes on both sides, since the
+slice's RTL does not change. ``make signoff`` runs the proof and fails if it
+does not pass, and its bad case (a copy of the 2.0 RTL whose write response
+sets bit 0 instead of bit 1) must fail. At the head of the repository the
+release 1.2 patches are no longer applied, and its sign-off configuration,
+design description and change settings are removed. Release 1.2 is built from
+its own commit.
+
+Each variation once
+~~~~~~~~~~~~~~~~~~~
+
+Every timing view of a hardened level carries the 5% OCV of that level's own
+layout: its clock-to-output and clock-path arcs are scaled by 1.05 late and
+0.95 early, and its setup and hold checks come from the derated paths inside
+the level. In release 1.x the top's SDC also derated the slice instances by 5%,
+so their arcs counted the variation twice, and the doubled early derate of the
+slices' clock-to-output arcs asked for hold buffers at the top.
+
+Release 2.0 keeps the margins in the views and stops the second derate. The
+top's SDC derates its own cells and nets by 5% as before, and sets the cell
+derate of the eight slice instances (``u_slice0`` to ``u_slice7``) to 1.0, early
+and late. No other instance takes a derate under 5%, and the top's nets keep
+theirs. Sign-off reads the instance derates under ``depth_derates``, with a
+reason that names the margins in the views and ``make check-view-margins``,
+which compares the views with the flat layout. The other scheme, views without
+margins and a derated instance, was not chosen for three reasons. A view that
+is read alone stays right, which is what the chip needs of the top's own views.
+The top view's setup margins, which make up for what the view writer leaves out
+of its input checks, are times that must not be scaled by an instance derate.
+And the slice's views stay those of run 13. The integration notes ask the chip
+to set the cell derate of the ``kru_top`` instance to 1.0 in the same way.
+
+The flat sessions (flat timing, the clock spread and the flat side of
+``make check-view-margins``) link the slices' routed netlists under the top,
+where an instance derate would reach the slices' own cells. The SDC therefore
+sets the instance derate only where ``u_slice0`` is a leaf instance of the
+``kru_slice`` view, and each flat session reports the derate of one slice leaf
+cell and fails unless it is 1.05 late and 0.95 early. The exception table gets
+a row for the instance derate.
+
+``make check-view-margins`` then carries the whole weight of the slice's
+variation at the top, so it covers the operating points that the top's layout
+presents. It reads the largest input slew at every slice input pin and the
+largest load on every slice output pin from the routed top at each corner,
+compares at committed slew and load points, and fails if the routed top
+presents a slew or load above the last of them. A bad case raises one slice
+input's slew above the last point. It compares the views'
+minimum pulse width and minimum period on the clock pin with the flat layout
+too. Its bad case, the writer's views without margins, still fails.
+
+Without the second derate the top's tree is built and trimmed again, as in
+release 1.x, so that the eight slice clock pins arrive within a few ps of each
+other. The spread with derates is the latest late arrival minus the earliest
+early one over every sink of both levels, with every cell and net of each
+clock path derated once, late or early, at its own level. It is not set by
+the instance derate, because the flat check times the slices' own cells, and
+it stays under 100 ps at SS and FF. The Clocks section's wording of it is
+corrected to this.
+
+The runs record gives, beside run 13: setup and hold at SS and FF in both
+modes, the number of hold buffers in the top, the flat figures, insertion,
+skew and spread of both clocks.
+
+Response path
+~~~~~~~~~~~~~
+
+``write_error`` and ``read_error`` are ordinary flip-flops of the AXI4-Lite
+block, placed by the flow beside ``bvalid`` and ``rvalid`` in the band, on the
+gated AXI4-Lite clock and on a scan chain. Their AND gates with the port gate
+and the port buffers of ``s_axil_bresp[1]`` and ``s_axil_rresp[1]`` are placed
+and buffered by the flow like every other AXI4-Lite output, so their nets reach
+the north pins with the flow's repeaters on M7. Their slew must be at most
+the worst slew of the other AXI4-Lite outputs of the same run, and is reported
+beside it. Their output budget of 1.125 ns must be met at SS and FF.
+
+Spare pool and channel spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.2 logic is now ordinary cells, so every group of both levels is whole
+again: 12 groups of 25 in the slice and 14 in the band, 300 and 350 spares.
+
+The channels and the row gap get spares of their own, because a metal change
+on a channel net must not take its spare from the band. A channel spare is one
+BUFx4 and one INVx2, with their inputs tied low through one TIELOx1, so the
+channels stay plain (buffers, inverters and ties only). They stand on the
+centre line of each of the three channels between the slice columns, from the
+band to the north edge, and of the row gap, at most 40 um apart along the line
+and 20 um from each end. A point of a 10.4 um channel then lies within
+sqrt(20^2 + 5.2^2) = 20.7 um of a channel spare, and legalization moves a spare
+by at most 2 um, so every channel repeater and tie lies within 30 um of a spare
+buffer (20.8 um in the row gap of 11.34 um). A channel of 237.6 um takes six
+sites and the row gap of 527.04 um fourteen, so the top gets 32 channel sites
+and 96 cells, named ``spare_cNN_TYPE_K`` so that they are not counted as band
+groups. With them the spares are about 1.65% of the top's logic cells, within
+the 2% limit. The 2.16 um strip between the band and the bottom row lies
+within reach of the band groups, and the 0.54 um above the top row holds no
+row of cells. The channel spares are put in by the top's spare stage alone,
+so the slice's flow inputs do not change. The spare check counts the channel spares, checks that each stands in
+a channel or the row gap, and measures the reach of every buffer and tie of the
+level to its nearest spare buffer. Its bad cases include a channel repeater out
+of reach. The four revision pairs connect ``u_low``, so ``METAL_REVISION``
+reads 0.
+
+Masks and base reference
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every mask of the top changes, because the cells and their placement change.
+The slice's layout is the one of run 13. Two clean builds at the same thread
+count (``THREADS=8``, as in run 13) must give byte-identical routed DEFs of
+both levels, and the hashes of those DEFs are committed as the reference of
+the 2.0 base. The final netlists of both levels are proved against the 2.0
+RTL. The metal-change
+stage, its change file, ``make eco-base``, ``make eco-layers`` and the frozen
+sign-off configuration take a change's folder, which names its base hash,
+instead of the release 1.2 folder alone. A trial change that flips revision bit
+0 on the 2.0 base, kept with its frozen configuration in ``tests/cases/`` and
+never released, shows them working from a target of its own, with sign-off's
+checks run by ``--only`` into an output folder of their own and recorded in
+the runs record: the base held to its hash, the stage, the layer check, the proof of
+the changed netlist against the trial's patched RTL, and sign-off's frozen,
+routing, DRC and LVS checks.
 
 Flow settings
 -------------
