@@ -37,3 +37,8 @@ tool-versions:
 	@$(EQUIV_TOOL) --version
 	@$(SIM_TOOL) --version
 .PHONY: tool-versions
+
+# Lines of the equivalence log that give its verdict, and the output that a failed proof names first
+EQUIV_PROVED_LINE = Verdict: EQUIVALENT
+EQUIV_DIFFERS_LINE = Verdict: NOT-EQUIVALENT
+EQUIV_OUTPUT_LINE = Found difference for PO:
