@@ -17,10 +17,10 @@ SLICE_DIR := $(BUILD_DIR)/kru_slice
 LANES1_DIR := $(BUILD_DIR)/kru_slice_lanes1
 TOP_DIR := $(BUILD_DIR)/kru_top
 
-# Released top: the metal change of release 1.2 on the routed base that TOP_DIR holds
-TOP_FINAL_DIR = $(BUILD_DIR)/kru_top_eco/final
-TOP_SIGNOFF_NAME = kru_top_eco
-TOP_DESIGN = designs/kru_top_eco.json
+# Released top: the routed base that TOP_DIR holds
+TOP_FINAL_DIR = $(TOP_DIR)/final
+TOP_SIGNOFF_NAME = kru_top
+TOP_DESIGN = designs/kru_top.json
 
 # Slow-corner cells for synthesis and counts, macro last
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -214,10 +214,13 @@ place-top: floorplan-top
 	@mkdir -p $(TOP_DIR)/place && cp $(TOP_DIR)/3_2_detail_place.def $(TOP_DIR)/place/placed.def
 	@grep -E "^(wns|tns|worst slack|Design area)" $(STAMPS)/place-top.log
 
+# A second session adds the channel spares to the top's groups, so that the slice's spare stage stays as it was.
 spares-top: place-top
 	@$(STAGE) spares-top $(STAMPS) "$(TOP_DIR)/3_2_detail_place.odb $(SLICE_DIR)/views constraints/kru_top.sdc flow/load.tcl \
-	    flow/spare_cells.tcl" "$(addprefix $(TOP_DIR)/,$(SPARE_OUTPUTS))" \
-	    env $(TOP_ENV) INPUT_DB=$(CURDIR)/$(TOP_DIR)/3_2_detail_place.odb SPARE_GRID=band REVISION_BITS=4 $(PNR_RUN) flow/spare_cells.tcl
+	    flow/spare_cells.tcl flow/channel_spares.tcl" "$(addprefix $(TOP_DIR)/,$(SPARE_OUTPUTS))" \
+	    env $(TOP_ENV) SPARE_GRID=band REVISION_BITS=4 sh -c \
+	    'env INPUT_DB=$(CURDIR)/$(TOP_DIR)/3_2_detail_place.odb $(PNR_RUN) flow/spare_cells.tcl && \
+	     env INPUT_DB=$(CURDIR)/$(TOP_DIR)/3_3_spares.odb $(PNR_RUN) flow/channel_spares.tcl'
 	@grep -E "^figure:" $(STAMPS)/spares-top.log
 
 cts-top: spares-top
@@ -342,8 +345,8 @@ check-placed-bad: global-place-slice
 early-slice: global-place-slice
 	signoff run signoff/kru_slice.toml --early $(SLICE_DIR)/3_1_global_place.def
 
-early-top: synth-top-eco
-	signoff run signoff/$(TOP_SIGNOFF_NAME).toml --early $(BUILD_DIR)/$(TOP_SIGNOFF_NAME)/synth/netlist.v
+early-top: synth-top
+	signoff run signoff/$(TOP_SIGNOFF_NAME).toml --early $(TOP_DIR)/synth/netlist.v
 
 early: early-slice early-top
 
@@ -407,7 +410,7 @@ check-model:
 # The two levels run side by side, each on its own share of the cores, and each keeps its own log.
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 FUNCTION_THREADS ?= 7
-check-function: eco-sources
+check-function:
 	@mkdir -p $(BUILD_DIR)/logs
 	@echo "check-function: kru_slice and $(TOP_SIGNOFF_NAME), checks $(FUNCTION_CHECKS)"
 	@signoff run signoff/kru_slice.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_THREADS) \
@@ -427,7 +430,7 @@ check-function: eco-sources
 # SIGNOFF_RECORD=--record writes the run's figures into runs/signoff.csv, to be committed after a change that moves
 # them.
 SIGNOFF_RECORD ?=
-signoff: gds-slice abstract-slice gds-top-eco synth-top-eco
+signoff: gds-slice abstract-slice gds-top synth-top
 	@mkdir -p $(STAMPS); \
 	for level in kru_slice $(TOP_SIGNOFF_NAME); do \
 	    log=$(STAMPS)/signoff_$$level.log; rm -f $$log $$log.exit $$log.time; start=$$(date +%s); \
@@ -437,11 +440,11 @@ signoff: gds-slice abstract-slice gds-top-eco synth-top-eco
 	@$(MAKE) --no-print-directory signoff-checks SIGNOFF_LEVELS="kru_slice $(TOP_SIGNOFF_NAME)"
 
 # Every project check on the final layouts, after the flow
-check-layouts: gds-slice gds-top-eco synth-top-eco
+check-layouts: gds-slice gds-top synth-top
 	@$(MAKE) --no-print-directory signoff-checks
 
 # Continuous integration
-ci: check-model check-function ci-flow equiv-slice equiv-top equiv-top-bad equiv-top-eco early
+ci: check-model check-function ci-flow equiv-slice equiv-top equiv-top-bad early
 	@echo "ci: PASS"
 
 # Run time of each stage
@@ -467,3 +470,5 @@ include scripts/views.mk
 include scripts/signoff.mk
 include scripts/spares.mk
 include scripts/eco.mk
+include scripts/bench.mk
+include scripts/release.mk

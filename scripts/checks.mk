@@ -12,11 +12,11 @@ CHECK_RUN = $(PYTHON) scripts/scan_shift.py
 SCAN_INPUTS = --slice-netlist $(SCAN_SLICE_NETLIST) --slice-def $(SCAN_SLICE_DEF) \
               --top-netlist $(SCAN_TOP_NETLIST) --top-def $(SCAN_TOP_DEF) --liberty-dir $(LIB_DIR) \
               --ram-model models/fakeram7_128x64.v --simulate '$(SIM_FILES_RUN)'
-RESET_INPUTS = --design $(TOP_DESIGN) --bench-dir $(ECO_SRC)/tests/scan --ram-model models/fakeram7_128x64.v \
+RESET_INPUTS = --design $(TOP_DESIGN) --bench-dir tests/scan --ram-model models/fakeram7_128x64.v \
                --simulate '$(SIM_FILES_RUN)'
 RESET_BAD_INPUTS = --design designs/kru_top.json --ram-model models/fakeram7_128x64.v --simulate '$(SIM_FILES_RUN)'
 RESET_ROUTED_INPUTS = --slice-netlist $(SCAN_SLICE_NETLIST) --top-netlist $(SCAN_TOP_NETLIST) --liberty-dir $(LIB_DIR) \
-                      --bench-dir $(ECO_SRC)/tests/scan --ram-model models/fakeram7_128x64.v --simulate '$(SIM_FILES_RUN)'
+                      --bench-dir tests/scan --ram-model models/fakeram7_128x64.v --simulate '$(SIM_FILES_RUN)'
 
 .PHONY: check-scan check-scan-bad check-reset-x check-reset-x-bad check-reset-x-routed check-reset-x-routed-bad
 
@@ -43,11 +43,10 @@ check-scan-bad:
 	echo "check-scan-bad: PASS the simulation found the broken chain"
 
 # Both resets from an unknown start, then each reset alone while its port is busy
-check-reset-x: eco-sources
+check-reset-x:
 	@$(CHECK_RUN) reset $(RESET_INPUTS) --scenario both --scenario core --scenario control --work $(CHECKS_DIR)/reset_x
 
 # The check must find the register whose reset the test patch removes
-# The patch names the committed RTL's paths, so this runs on the sources of release 1.1 and their bench.
 check-reset-x-bad:
 	@mkdir -p $(CHECKS_DIR); log=$(CHECKS_DIR)/check-reset-x-bad.log; \
 	$(CHECK_RUN) reset $(RESET_BAD_INPUTS) --scenario both --patch tests/cases/reset_x_bad.patch \
@@ -60,13 +59,13 @@ check-reset-x-bad:
 	echo "check-reset-x-bad: PASS the simulation found the unknown outputs"
 
 # The same sequences on the routed netlists of both levels, without the scan outputs
-check-reset-x-routed: eco-sources
+check-reset-x-routed:
 	@$(CHECK_RUN) reset $(RESET_ROUTED_INPUTS) --scenario both --scenario core --scenario control \
 	    --work $(CHECKS_DIR)/reset_x_routed
 
 # The check must find the control domain unknown once a copy of the top netlist never sees ctl_rst_n
 # The control port then also stays open while the bench holds ctl_rst_n low, which the check reports as well.
-check-reset-x-routed-bad: eco-sources
+check-reset-x-routed-bad:
 	@mkdir -p $(CHECKS_DIR); log=$(CHECKS_DIR)/check-reset-x-routed-bad.log; \
 	$(CHECK_RUN) reset $(RESET_ROUTED_INPUTS) --scenario both --break-reset --work $(CHECKS_DIR)/reset_x_routed_bad \
 	    > $$log 2>&1; status=$$?; \

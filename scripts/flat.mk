@@ -12,10 +12,9 @@ BAD_CAP_PS := 300
 FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(FLAT_THREADS) SIGNOFF_MODE=func \
            SDC_FILE=$(CURDIR)/constraints/kru_top.sdc SLICE_INSTANCES="$(SLICE_INSTANCES)" \
            TOP_NETLIST=$(CURDIR)/$(TOP_FINAL_DIR)/final.v SLICE_NETLIST=$(CURDIR)/$(SLICE_DIR)/final/final.v \
-           CLOCK_INSERTION_SCRIPT=$(CURDIR)/scripts/clock_insertion.tcl CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) \
-           FLAT_WATCH_CELLS="$(ECO_REGISTERS)"
+           CLOCK_INSERTION_SCRIPT=$(CURDIR)/scripts/clock_insertion.tcl CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS)
 
-# One flat session: corner, reports, log, insertion caps
+# One flat session: corner, reports, log, insertion caps, other settings
 # Each level's parasitics come from its sign-off run where that is newer than the layout's own extraction.
 define flat_session
 top_spef=$(BUILD_DIR)/signoff/$(TOP_SIGNOFF_NAME)/parasitics/$(1).spef; \
@@ -24,7 +23,7 @@ slice_spef=$(BUILD_DIR)/signoff/kru_slice/parasitics/$(1).spef; \
 [ "$$slice_spef" -nt $(SLICE_DIR)/final/final.spef ] || slice_spef=$(SLICE_DIR)/final/final.spef; \
 start=$$(date +%s); \
 env $(FLAT_ENV) LIB_CORNER=$(1) FLAT_REPORTS="$(2)" REPORT_DIR=$(CURDIR)/$(FLAT_DIR)/$(1) \
-    TOP_SPEF=$(CURDIR)/$$top_spef SLICE_SPEF=$(CURDIR)/$$slice_spef CLOCK_INSERTION_LIMITS_PS="$(4)" \
+    TOP_SPEF=$(CURDIR)/$$top_spef SLICE_SPEF=$(CURDIR)/$$slice_spef CLOCK_INSERTION_LIMITS_PS="$(4)" $(5) \
     $(PNR_RUN) scripts/flat_timing.tcl > $(3) 2>&1; session=$$?; \
 echo "$(1) session: $$(( $$(date +%s) - start )) s, exit $$session, log in $(3)"
 endef
@@ -69,6 +68,17 @@ check-insertion-bad:
 	    echo "check-insertion-bad: FAIL the check failed for a reason other than the cap"; exit 1; fi; \
 	echo "check-insertion-bad: PASS the check failed on the tightened caps"
 
+# The flat session must fail once one slice's own cells take a derate of 1.0
+.PHONY: check-flat-derate-bad
+check-flat-derate-bad:
+	@mkdir -p $(FLAT_DIR); log=$(FLAT_DIR)/flat_derate_bad.log; \
+	$(call flat_session,SS,insertion,$$log,$(CLOCK_INSERTION_LIMITS_PS),SDC_FILE=$(CURDIR)/tests/cases/flat_derate_bad.sdc); \
+	grep "^clock-insertion: \(slice cell\|FAIL\)" $$log || tail -n 20 $$log; \
+	if [ $$session -eq 0 ]; then echo "check-flat-derate-bad: FAIL the session passed slice cells without derate"; exit 1; fi; \
+	grep -q "^clock-insertion: FAIL slice cell .* takes a late derate of 1.0000, not 1.05$$" $$log || \
+	    { echo "check-flat-derate-bad: FAIL the session failed for a reason other than the derate"; exit 1; }; \
+	echo "check-flat-derate-bad: PASS the session found the slice cell without derate"
+
 # Endpoints that the top's reset exceptions cover, in each sign-off mode
 .PHONY: exceptions
 exceptions:
@@ -89,3 +99,33 @@ read-path:
 	    SPEF_FILE=$(CURDIR)/$(BUILD_DIR)/signoff/kru_slice/parasitics/SS.spef SIGNOFF_MODE=func \
 	    $(PNR_RUN) scripts/read_path.tcl > $$log 2>&1; status=$$?; \
 	grep "^read-path:" $$log || tail -n 20 $$log; exit $$status
+
+# Slew and budget of the AXI4-Lite responses beside the other AXI4-Lite outputs, routed top at SS and FF
+RESPONSE_DIR = $(BUILD_DIR)/response_ports
+define response_session
+env $(TOP_ENV) NUM_CORES=$(FLAT_THREADS) LIB_CORNER=$(1) INPUT_DB=$(CURDIR)/$(TOP_FINAL_DIR)/final.odb \
+    SPEF_FILE=$(CURDIR)/$(TOP_FINAL_DIR)/final.spef CLOCK_TREE_BUILT=1 SIGNOFF_MODE=func EXTRA_SDC=$(3) \
+    $(PNR_RUN) scripts/response_ports.tcl > $(2) 2>&1; session=$$?
+endef
+
+.PHONY: check-response-ports check-response-ports-bad
+check-response-ports:
+	@mkdir -p $(RESPONSE_DIR); status=0; \
+	for corner in SS FF; do \
+	    log=$(RESPONSE_DIR)/response_ports_$$corner.log; \
+	    $(call response_session,$$corner,$$log,); \
+	    grep "^response-ports:" $$log || tail -n 20 $$log; \
+	    [ $$session -eq 0 ] && grep -q "^response-ports: $$corner PASS$$" $$log || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "check-response-ports: FAIL"; exit 1; fi; \
+	echo "check-response-ports: PASS"
+
+# The check must fail once the read response drives a load far above the other outputs'
+check-response-ports-bad:
+	@mkdir -p $(RESPONSE_DIR); log=$(RESPONSE_DIR)/response_ports_bad.log; \
+	$(call response_session,SS,$$log,$(CURDIR)/tests/cases/response_load_bad.sdc); \
+	grep "^response-ports:" $$log || tail -n 20 $$log; \
+	if [ $$session -eq 0 ]; then echo "check-response-ports-bad: FAIL the check passed a slow response"; exit 1; fi; \
+	grep -q "^response-ports: FAIL s_axil_rresp\[1\] slew .* is over the other outputs'" $$log || \
+	    { echo "check-response-ports-bad: FAIL the check failed for a reason other than the response's slew"; exit 1; }; \
+	echo "check-response-ports-bad: PASS the check found the slow response"

@@ -125,6 +125,47 @@ if {[catch {
     set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
     set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
 
+    # Measure the derate of one slice register's clock-to-output arc
+    # The constraints give the slice instances a derate of 1.0 only where they are timing views, so the slices'
+    # own cells must keep 5% here. The arc's delay is read from the path report with the constraints' derates and
+    # again with 1.0 set on that register alone, and the ratio of the two is its derate.
+    proc arc_delay {pin delay} {
+        with_output_to_variable text {report_checks -through $pin -path_delay $delay -format full -digits 4}
+        foreach line [split $text \n] {
+            if {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+[\^v]\s+(\S+)\s} $line -> increment time name] &&
+                $name eq [get_full_name $pin]} {
+                return $increment
+            }
+        }
+        return ""
+    }
+    set probe ""
+    foreach cell [lsort [get_full_name [all_registers -cells]]] {
+        if {![string match [lindex $slices 0]/* $cell]} continue
+        set output [get_pins -quiet $cell/QN]
+        if {[llength $output] && [arc_delay $output max] ne ""} {
+            set probe $cell
+            break
+        }
+    }
+    if {$probe eq ""} {
+        error "no register of [lindex $slices 0] has a timed output"
+    }
+    foreach {kind delay wanted} {late max 1.05 early min 0.95} {
+        set derated [arc_delay $output $delay]
+        set_timing_derate -$kind -cell_delay 1.0 [get_cells $probe]
+        set plain [arc_delay $output $delay]
+        set_timing_derate -$kind -cell_delay $wanted [get_cells $probe]
+        if {$derated eq "" || $plain eq "" || $plain <= 0} {
+            error "the clock to output of $probe has no $kind delay"
+        }
+        set derate [expr {$derated / $plain}]
+        puts "$prefix: slice cell derate $kind [format %.4f $derate] at $probe ([format %.2f $derated] of [format %.2f $plain] ps)"
+        if {abs($derate - $wanted) > 0.002} {
+            error "slice cell $probe takes a $kind derate of [format %.4f $derate], not $wanted"
+        }
+    }
+
     # Count the loaded nets without parasitics
     # Drivers of nets without loads, such as unused input ports and open carry outputs, are left out.
     with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}

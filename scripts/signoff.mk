@@ -55,8 +55,8 @@ flat_check = $(call project_check,flat-timing $(1),^flat-timing: $(1) PASS$$,(se
 insertion_check = $(call project_check,clock-insertion $(1),^clock-insertion: $(1) PASS$$,_$(1)_(max|skew)_ps,\
                       $(SUB_MAKE) check-insertion INSERTION_CORNERS=$(1))
 
-# Expect the sign-off levels, fourteen checks and one check for each corner
-PROJECT_CHECK_COUNT = $$(( 14 + $(words $(SIGNOFF_LEVELS) $(FLAT_CORNERS) $(INSERTION_CORNERS)) ))
+# Expect the sign-off levels, fifteen checks and one check for each corner
+PROJECT_CHECK_COUNT = $$(( 15 + $(words $(SIGNOFF_LEVELS) $(FLAT_CORNERS) $(INSERTION_CORNERS)) ))
 
 .PHONY: signoff-checks
 
@@ -87,7 +87,10 @@ signoff-checks:
 	    $(SUB_MAKE) check-reset-x-routed)
 	$(call project_check,spares,^check-spares: PASS kru_slice and kru_top$$,^check-spares: kru_[a-z]+ (groups|share|spares used|largest distance [0-9]|metal revision),\
 	    $(SUB_MAKE) check-spares)
-	$(call project_check,eco-layers,^eco-layers: PASS,^eco-layers: (V|M)[0-9]+: ,$(SUB_MAKE) eco-layers)
+	$(call project_check,release-1-2-rtl,^equiv-release-1-2-bad: PASS,^equiv-release-1-2: (PASS|both sides),\
+	    $(SUB_MAKE) equiv-release-1-2-bad)
+	$(call project_check,response-ports,^check-response-ports: PASS$$,^response-ports: (SS|FF) (response|worst slew),\
+	    $(SUB_MAKE) check-response-ports)
 	$(call project_check,view-margins,^check-view-margins: PASS$$,^view-margins: kru_[a-z]+ (SS|FF|TT): worst optimism,\
 	    $(SUB_MAKE) check-view-margins)
 	$(foreach corner,$(FLAT_CORNERS),$(call flat_check,$(corner))$(newline))

@@ -7,6 +7,10 @@ synth = "build/kru_top/synth/netlist.v"
 def = "build/kru_top/final/final.def"
 gds = "build/kru_top/final/final.gds"
 
+# The slice instances take no second derate, since their views carry the slice's own 5% margins
+[timing]
+depth_derates = "the eight slice instances u_slice0 to u_slice7 take a cell derate of 1.0, because every clock-to-output and clock-path arc of the kru_slice timing views already carries the 5% OCV margin of the slice's own layout (1.05 late, 0.95 early) and the views' setup and hold checks come from its derated paths; make check-view-margins compares those views with the slice's routed layout timed flat under the top, at the slews and loads that the top's layout presents, and fails on an arc more optimistic than the flat layout; no other instance takes a derate under 5%"
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.v"]
@@ -44,8 +48,8 @@ reason = "lockup latches where a scan chain crosses between the levels or betwee
 
 [[allow]]
 what = "constant_output"
-names = ["s_axil_bresp*", "s_axil_rresp*"]
-reason = "every AXI4-Lite response is OKAY, as the interface specification states"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the low bit of every AXI4-Lite response is 0, since the unit answers only OKAY or SLVERR, as the interface specification states"
 
 [[allow]]
 what = "unread_input"
