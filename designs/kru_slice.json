@@ -48,7 +48,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/cases/identification.hex"
     ],
     "seconds": 40,
     "instance": "dut.u_slice0",

@@ -55,7 +55,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/cases/identification.hex"
     ],
     "seconds": 40,
     "plusargs": [
