@@ -126,9 +126,14 @@ set_timing_derate -late -net_delay 1.05
 
 # Slice instances
 # The slices' timing views carry their own 5% on every clock-to-output and clock-path arc, so the instances take no
-# second derate. In a flat session the slices' netlists are linked in place of the views, nothing matches here, and
-# the slices' own cells keep the 5% above.
-set slice_views [get_cells -quiet -filter "ref_name == kru_slice" u_slice*]
+# second derate. In a flat session the slices' netlists are linked in place of the views, and a derate on the
+# hierarchical instances would reach their own cells, so only leaf instances take it.
+set slice_views {}
+foreach slice [get_cells -quiet -filter "ref_name == kru_slice" u_slice*] {
+    if {![get_property $slice is_hierarchical]} {
+        lappend slice_views $slice
+    }
+}
 if {[llength $slice_views] > 0} {
     set_timing_derate -early -cell_delay 1.0 $slice_views
     set_timing_derate -late -cell_delay 1.0 $slice_views

@@ -682,6 +682,13 @@ layout  ``set_false_path -setup -from scan_en``       the scan enable's setup be
                                                       repaired
 layout  ``set_false_path -from test_mode``            test mode never changes while the unit    layout stages
         (both levels)                                 is clocked                                only
+all     ``set_timing_derate -cell_delay 1.0`` early   the slice's timing views already carry    none removed;
+        and late on ``u_slice0`` to ``u_slice7``,     the 5% of its own layout, so the view     the slices'
+        only where they are leaf instances of the     arcs take no second derate. Flat          clock-to-output
+        ``kru_slice`` view (top)                      sessions link the slices' netlists, and   arcs lose the
+                                                      there the instances are hierarchical and  second 5%
+                                                      take nothing. Sign-off reads it under
+                                                      ``depth_derates``
 ======  ============================================  ========================================  ===============
 
 The generated clock ``ctl_clk`` is defined on the divider's clock-gate output,

@@ -140,7 +140,7 @@ if {[catch {
         return ""
     }
     set probe ""
-    foreach cell [lsort [get_full_name [all_registers -cells]]] {
+    foreach cell [lsort [lmap register [all_registers -cells] {get_full_name $register}]] {
         if {![string match [lindex $slices 0]/* $cell]} continue
         set output [get_pins -quiet $cell/QN]
         if {[llength $output] && [arc_delay $output max] ne ""} {
