@@ -97,9 +97,20 @@ set spare_types {
 set distance_limit 30.0
 set share_range {0.5 2.0}
 
+# Contents of a channel site: type and master, one of each
+set channel_types {
+    buf BUFx4_ASAP7_75t_L
+    inv INVx2_ASAP7_75t_L
+    tie TIELOx1_ASAP7_75t_L
+}
+set site_pitch 40.0
+set line_limit 22.0
+
 # Sort the instances into spares and logic cells
 # Logic cells are the placed standard cells other than spares, fill, tap cells, tie cells and buffers.
+# A channel spare is filed under its site as cNN, beside the groups' NN.
 set spares {}
+set channel_spares {}
 set logic_names {}
 set logic_centres {}
 set buffer_names {}
@@ -108,9 +119,21 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [$inst getMaster]
     set master_name [$master getName]
+    if {[regexp {^spare_c([0-9]{2})_([a-z0-9]+)_0$} $name -> site type] && [dict exists $channel_types $type]} {
+        set wanted_master [dict get $channel_types $type]
+        if {$master_name ne $wanted_master} {
+            fail "$name is $master_name, not $wanted_master"
+        }
+        lappend spares $inst
+        lappend channel_spares $inst
+        lappend sites($site) $inst
+        lappend kind(c$site,$type) $inst
+        continue
+    }
     if {[string match spare_* $name]} {
         if {![regexp {^spare_g([0-9]{2})_([a-z0-9]+)_([0-9]+)$} $name -> group type] || ![dict exists $spare_types $type]} {
-            fail "$name ($master_name) does not follow the spare names spare_gNN_<type>_<k>"
+            fail "$name ($master_name) does not follow the spare names spare_gNN_<type>_<k> or\
+                  spare_cNN_<buf|inv|tie>_0"
             continue
         }
         set wanted_master [lindex [dict get $spare_types $type] 0]
@@ -124,7 +147,10 @@ foreach inst [$block getInsts] {
         continue
     }
     if {[$master isBlock] || ![$inst isPlaced] || [$master getType] ne "CORE"} continue
+
+    # Leave the revision ties out of the buffers and ties, since a metal change swaps them and never buffers them
     if {[regexp {^(BUF|HB|TIE)} $master_name]} {
+        if {[regexp {^u_axil_regs[./]u_metal_revision_[0-9]+[./]u_(high|low)$} [string map {\\ {}} $name]]} continue
         lappend buffer_centres {*}[centre $inst]
         lappend buffer_names $name
         continue
@@ -138,8 +164,8 @@ foreach inst [$block getInsts] {
 # The spare stage sets the number of groups from the floorplan, and the plan gives it for each level.
 set groups [lsort -integer [lmap group [array names members] {scan $group %d}]]
 set spare_count [llength $spares]
-puts "check-spares: $level groups [llength $groups], spares $spare_count"
-if {!$spare_count} {
+puts "check-spares: $level groups [llength $groups], channel sites [array size sites], spares $spare_count"
+if {![array size members]} {
     fail "no spare cells, no instance named spare_gNN_<type>_<k>"
 }
 set groups_wanted [expr {[info exists ::env(SPARE_GROUPS)] ? $::env(SPARE_GROUPS) : ""}]
@@ -168,6 +194,35 @@ foreach number $groups {
         }
     }
 }
+
+# Count the channel sites and their cells
+# The top's spare stage puts one buffer, one inverter and one tie at each site on the channels' centre lines.
+set sites_wanted [expr {[info exists ::env(CHANNEL_SITES)] ? $::env(CHANNEL_SITES) : ""}]
+set site_numbers [lsort -integer [lmap site [array names sites] {scan $site %d}]]
+if {![string is integer -strict $sites_wanted] || $sites_wanted < 0} {
+    fail "no expected channel site count for $level, CHANNEL_SITES is '$sites_wanted'"
+} elseif {[llength $site_numbers] != $sites_wanted} {
+    fail "$level holds [llength $site_numbers] channel spare sites, $sites_wanted wanted"
+}
+if {[llength $site_numbers]} {
+    for {set number 0} {$number <= max([lindex $site_numbers end], $sites_wanted - 1)} {incr number} {
+        if {$number ni $site_numbers} {
+            fail "channel site [format %02d $number] is missing, the sites run from 00 to\
+                  [format %02d [expr {max([lindex $site_numbers end], $sites_wanted - 1)}]]"
+        }
+    }
+}
+foreach number $site_numbers {
+    set site [format %02d $number]
+    dict for {type master} $channel_types {
+        set count [expr {[info exists kind(c$site,$type)] ? [llength $kind(c$site,$type)] : 0}]
+        if {$count != 1} {
+            fail "channel site $site holds $count $type, 1 wanted"
+        }
+    }
+}
+puts "check-spares: $level channel spares [llength $channel_spares] at [llength $site_numbers] sites"
+
 set counts {}
 dict for {type spec} $spare_types {
     lappend counts "$type [expr {[info exists by_type($type)] ? [llength $by_type($type)] : 0}]"
@@ -186,6 +241,151 @@ if {!$logic_count} {
     if {$share < [lindex $share_range 0] || $share > [lindex $share_range 1]} {
         fail "the spares are [format %.2f $share]% of the logic cells, outside [lindex $share_range 0] to\
               [lindex $share_range 1]%"
+    }
+}
+
+# Find the channels between the block columns and the row gaps between the block rows
+# A channel runs from the bottom row's lower edge to the core's top. The strip below the bottom row is the band's.
+set regions {}
+set core [$block getCoreArea]
+if {[llength $channel_spares] || ([string is integer -strict $sites_wanted] && $sites_wanted > 0)} {
+    set columns {}
+    set rows {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend columns [$box xMin] [$box xMax]
+        dict lappend rows [$box yMin] [$box yMax]
+    }
+    set column_spans [lmap left [lsort -integer [dict keys $columns]] {
+        list $left [tcl::mathfunc::max {*}[dict get $columns $left]]
+    }]
+    set row_spans [lmap bottom [lsort -integer [dict keys $rows]] {
+        list $bottom [tcl::mathfunc::max {*}[dict get $rows $bottom]]
+    }]
+    set number 0
+    foreach west [lrange $column_spans 0 end-1] east [lrange $column_spans 1 end] {
+        lappend regions [list "channel $number" [lindex $west 1] [lindex $row_spans 0 0] [lindex $east 0] [$core yMax]]
+        incr number
+    }
+    set number 0
+    foreach south [lrange $row_spans 0 end-1] north [lrange $row_spans 1 end] {
+        lappend regions [list "row gap $number" [$core xMin] [lindex $south 1] [$core xMax] [lindex $north 0]]
+        incr number
+    }
+    if {![llength $regions]} {
+        fail "$level has no channel or row gap for its channel spares between [dict size $columns] block columns and\
+              [dict size $rows] block rows"
+    }
+    foreach region $regions {
+        lassign $region name left bottom right top
+        puts "check-spares: $level $name from ([format %.3f [um $left]], [format %.3f [um $bottom]]) to\
+              ([format %.3f [um $right]], [format %.3f [um $top]]) um"
+    }
+}
+
+# Name the channel or row gap that holds a point, or the rest of the level
+proc region_of {x y} {
+    foreach region $::regions {
+        lassign $region name left bottom right top
+        if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+            return $name
+        }
+    }
+    return [expr {[llength $::regions] ? "the band" : "the core"}]
+}
+
+# Check that each channel spare stands wholly in a channel or a row gap, clear of the blocks and their halos
+set keepouts {}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        lappend keepouts [$blockage getBBox] "a halo or blockage"
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend keepouts [$inst getBBox] "block [$inst getName]"
+    }
+}
+if {[llength $channel_spares] && ![llength [$block getBlockages]]} {
+    fail "the layout holds no placement blockage, so the channel spares cannot be checked against the halos"
+}
+set site_regions {}
+foreach inst $channel_spares {
+    set box [$inst getBBox]
+    set holders {}
+    foreach region $regions {
+        lassign $region name left bottom right top
+        if {[$box xMin] >= $left && [$box xMax] <= $right && [$box yMin] >= $bottom && [$box yMax] <= $top} {
+            lappend holders $name
+        }
+    }
+    lassign [centre $inst] x y
+    if {![llength $holders]} {
+        fail "channel spare [$inst getName] at ([format %.2f [um $x]], [format %.2f [um $y]]) um stands in\
+              [region_of $x $y], not wholly in a channel or row gap" 1
+    }
+
+    # Count a site where a channel crosses a row gap for both
+    if {[string match *_buf_0 [$inst getName]]} {
+        foreach name $holders {
+            dict lappend site_regions $name [$inst getName]
+        }
+    }
+    foreach {area what} $keepouts {
+        if {[$box xMax] > [$area xMin] && [$box xMin] < [$area xMax] && [$box yMax] > [$area yMin] &&
+            [$box yMin] < [$area yMax]} {
+            fail "channel spare [$inst getName] at ([format %.2f [um $x]], [format %.2f [um $y]]) um overlaps $what" 1
+        }
+    }
+}
+
+# Count each line's sites and measure its worst point to the nearest channel spare buffer
+# Sites at most 40 um apart and 20 um from the ends, moved by at most 2 um, leave no point farther than 22 um.
+set channel_buffers {}
+foreach inst $channel_spares {
+    if {[string match *_buf_0 [$inst getName]]} {
+        lappend channel_buffers {*}[centre $inst]
+    }
+}
+foreach region $regions {
+    lassign $region name left bottom right top
+    set along_x [expr {$right - $left > $top - $bottom}]
+    set x0 [expr {$along_x ? $left : ($left + $right) / 2.0}]
+    set y0 [expr {$along_x ? ($bottom + $top) / 2.0 : $bottom}]
+    set x1 [expr {$along_x ? $right : $x0}]
+    set y1 [expr {$along_x ? $y0 : $top}]
+    set length [um [expr {hypot($x1 - $x0, $y1 - $y0)}]]
+    set wanted [expr {int(ceil($length / $site_pitch))}]
+    set held [expr {[dict exists $site_regions $name] ? [llength [dict get $site_regions $name]] : 0}]
+    if {$held < $wanted} {
+        fail "$name holds $held channel sites, $wanted wanted on its [format %.2f $length] um line"
+    }
+    if {![llength $channel_buffers]} {
+        fail "the centre line of $name has no channel spare buffer to reach"
+        continue
+    }
+    set samples [expr {int(ceil($length / 0.054))}]
+    set farthest -1.0
+    for {set k 0} {$k <= $samples} {incr k} {
+        set x [expr {$x0 + ($x1 - $x0) * double($k) / $samples}]
+        set y [expr {$y0 + ($y1 - $y0) * double($k) / $samples}]
+        set nearest 1e30
+        foreach {buffer_x buffer_y} $channel_buffers {
+            set nearest [expr {min($nearest, hypot($buffer_x - $x, $buffer_y - $y))}]
+        }
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set worst [list $x $y]
+        }
+    }
+    lassign $worst x y
+    puts "check-spares: $level $name line [format %.2f $length] um, $held sites, farthest point\
+          [format %.1f [um $farthest]] um from a channel spare buffer, at ([format %.2f [um $x]],\
+          [format %.2f [um $y]]) um"
+    if {[um $farthest] > $line_limit} {
+        fail "the centre line of $name lies up to [format %.1f [um $farthest]] um from a channel spare buffer, at\
+              ([format %.2f [um $x]], [format %.2f [um $y]]) um, over $line_limit um"
     }
 }
 
@@ -222,10 +422,19 @@ dict for {name lines} $listed {
     }
 }
 
-# Name the spares that a tie holds: the third tie holds the group's flip-flops, the first two share its other cells
+# Name the spares that a tie holds: the third tie holds the group's flip-flops, the first two share its other cells,
+# and a channel site's one tie holds its buffer and inverter
 proc held_spares {group k} {
-    global spare_types kind
+    global spare_types channel_types kind
     set held {}
+    if {[string match c* $group]} {
+        foreach type {buf inv} {
+            if {[info exists kind($group,$type)]} {
+                lappend held {*}$kind($group,$type)
+            }
+        }
+        return $held
+    }
     dict for {type spec} $spare_types {
         if {$type eq "tie" || ($type eq "dff") != ($k == 2)} continue
         if {[info exists kind($group,$type)]} {
@@ -236,14 +445,14 @@ proc held_spares {group k} {
 }
 
 # Match a spare's wiring to the change file: a listed spare must be wired and drive a load, any other stays unwired
-proc match_change {name group wired loads} {
+proc match_change {name group home wired loads} {
     global listed used_count used_groups
     if {[dict exists $listed $name]} {
         incr used_count
-        dict incr used_groups $group
+        dict incr used_groups $home
         if {![llength $wired]} {
             fail "$name is listed in the change file (line [join [dict get $listed $name] {, }]) but unused, every\
-                  input tied by group $group and no load"
+                  input tied by $home and no load"
         } elseif {!$loads} {
             fail "used spare $name drives no load"
         }
@@ -255,14 +464,16 @@ proc match_change {name group wired loads} {
 
 # Check every spare's inputs, outputs and placement
 # A spare that the change file lists is used: it must drive a load, and each input taken off the ties must have one
-# driver. Every other spare stays as the spare stage left it, every input tied low by its group and no load.
+# driver. Every other spare stays as the spare stage left it, every input tied low by its group or site and no load.
 set checked_pins 0
 set used_count 0
 set used_groups {}
 set open_ties {}
 foreach inst $spares {
     set name [$inst getName]
-    regexp {^spare_g([0-9]{2})_([a-z0-9]+)_([0-9]+)$} $name -> group type k
+    regexp {^spare_([gc])([0-9]{2})_([a-z0-9]+)_([0-9]+)$} $name -> letter number type k
+    set group [string map {g {}} $letter$number]
+    set home [expr {$letter eq "g" ? "group $number" : "channel site $number"}]
     set flop [expr {$type eq "dff"}]
     set used [dict exists $listed $name]
     set wired {}
@@ -272,7 +483,7 @@ foreach inst $spares {
     if {$status ni {FIRM LOCKED}} {
         fail "$name is $status, not FIXED" 1
     }
-    # Hold a tie's net to the inputs of its own group's spares, unless the change uses the tie
+    # Hold a tie's net to the inputs of its own group's or site's spares, unless the change uses the tie
     if {$type eq "tie"} {
         foreach iterm [$inst getITerms] {
             if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [[$iterm getMTerm] getIoType] ne "OUTPUT"} continue
@@ -282,12 +493,12 @@ foreach inst $spares {
                 if {$term eq $iterm} continue
                 incr checked_pins
                 incr loads
-                if {[string match *dbBTerm* $term] || ![regexp "^spare_g${group}_" [[$term getInst] getName]] ||
+                if {[string match *dbBTerm* $term] || ![regexp "^spare_$letter${number}_" [[$term getInst] getName]] ||
                     [[$term getMTerm] getIoType] ne "INPUT"} {
                     lappend wired "load [pin_name $term]"
                     if {!$used} {
                         fail "tie net [$net getName] of $name also reaches [pin_name $term], which is not an input of\
-                              a spare of group $group" 1
+                              a spare of $home" 1
                     }
                 }
             }
@@ -305,7 +516,7 @@ foreach inst $spares {
                 lappend open_ties $name
             }
         }
-        match_change $name $group $wired $loads
+        match_change $name $group $home $wired $loads
         continue
     }
     foreach iterm [$inst getITerms] {
@@ -354,7 +565,7 @@ foreach inst $spares {
         set sources [drivers $net ""]
         if {[llength $sources] == 1 && [string match *dbITerm* [lindex $sources 0]]} {
             set source [[lindex $sources 0] getInst]
-            if {[regexp "^spare_g${group}_tie_\\d+\$" [$source getName]] &&
+            if {[regexp "^spare_$letter${number}_tie_\\d+\$" [$source getName]] &&
                 [string match TIELO* [[$source getMaster] getName]]} continue
         }
         lappend wired "input $pin"
@@ -366,23 +577,23 @@ foreach inst $spares {
             }
         } elseif {$flop && $pin eq "SI"} {
             fail "scan input SI of spare flip-flop $name is on net [$net getName] driven by $source_text, in a scan\
-                  chain or not tied low by group $group" 1
+                  chain or not tied low by $home" 1
         } elseif {$flop && $pin eq "CLK"} {
             fail "clock pin CLK of spare flip-flop $name is on net [$net getName] driven by $source_text, not tied low\
-                  by group $group" 1
+                  by $home" 1
         } else {
-            fail "input $pin of $name is on net [$net getName] driven by $source_text, not by a tie cell of group\
-                  $group" 1
+            fail "input $pin of $name is on net [$net getName] driven by $source_text, not by a tie cell of\
+                  $home" 1
         }
     }
-    match_change $name $group $wired $loads
+    match_change $name $group $home $wired $loads
 }
 puts "check-spares: $level $checked_pins pins of [llength $spares] spares checked for ties, loads and placement"
 
 # Count the spares that the change uses and those left
 set group_counts {}
-foreach group [lsort [dict keys $used_groups]] {
-    lappend group_counts "group $group: [dict get $used_groups $group]"
+foreach home [lsort [dict keys $used_groups]] {
+    lappend group_counts "$home: [dict get $used_groups $home]"
 }
 set used_text [expr {[llength $group_counts] ? "$used_count ([join $group_counts {, }])" : $used_count}]
 puts "check-spares: $level spares used $used_text, left [expr {$spare_count - $used_count}] of $spare_count"
@@ -499,14 +710,20 @@ if {[dict size $group_places] && $group_largest >= 0} {
     }
 }
 
-# Report how far the buffers and ties, which the distance rule leaves out, lie from a spare buffer
-# The top's channels and row gap hold only repeaters, clock buffers and ties, and no spare group, so that they stay plain.
-set spare_buffers {}
+# Measure from every buffer and tie to the nearest spare buffer, of a group or of a channel site
+# The clock tree's buffers count too. A change that moves a clock gate or splits a clock net takes its buffer from
+# the nearest spare like any other, and the channel sites reach every row of a channel whatever stands there.
+set spare_buffers $channel_buffers
 foreach inst [expr {[info exists by_type(buf)] ? $by_type(buf) : {}}] {
     lappend spare_buffers {*}[centre $inst]
 }
-if {[llength $spare_buffers] && [llength $buffer_names]} {
-    set far 0
+if {![llength $spare_buffers]} {
+    fail "no spare buffer to measure the buffers and ties against"
+} elseif {![llength $buffer_names]} {
+    fail "no buffers or ties to measure against the spare buffers"
+} else {
+    set far {}
+    set region_worst {}
     set farthest -1.0
     foreach {x y} $buffer_centres cell $buffer_names {
         set nearest 1e30
@@ -514,17 +731,27 @@ if {[llength $spare_buffers] && [llength $buffer_names]} {
             set nearest [expr {min($nearest, hypot($spare_x - $x, $spare_y - $y))}]
         }
         if {$nearest > $limit_dbu} {
-            incr far
+            set region [region_of $x $y]
+            dict incr far $region
+            if {![dict exists $region_worst $region] || $nearest > [lindex [dict get $region_worst $region] 0]} {
+                dict set region_worst $region [list $nearest $cell $x $y]
+            }
         }
         if {$nearest > $farthest} {
             set farthest $nearest
             set farthest_cell [list $cell $x $y]
         }
     }
+    set over [tcl::mathop::+ 0 {*}[dict values $far]]
     lassign $farthest_cell cell x y
-    puts "check-spares: $level buffers and ties apart from the rule: $far of [llength $buffer_names] lie farther than\
-          $distance_limit um from a spare buffer, the farthest $cell at ([format %.2f [um $x]], [format %.2f [um $y]]) um,\
+    puts "check-spares: $level buffers and ties: $over of [llength $buffer_names] lie farther than $distance_limit um\
+          from a spare buffer, the farthest $cell at ([format %.2f [um $x]], [format %.2f [um $y]]) um,\
           [format %.1f [expr {$farthest / $dbu}]] um"
+    dict for {region count} $far {
+        lassign [dict get $region_worst $region] distance cell x y
+        fail "$count buffers and ties in $region lie farther than $distance_limit um from a spare buffer, the worst\
+              $cell at ([format %.2f [um $x]], [format %.2f [um $y]]) um, [format %.1f [expr {$distance / $dbu}]] um"
+    }
 }
 
 # Read the metal revision from the tie pairs of the top

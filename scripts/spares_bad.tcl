@@ -77,6 +77,124 @@ foreach net $nets {
 puts "spares-bad: removed group $group at ([format %.1f [expr {$x / $dbu}]], [format %.1f [expr {$y / $dbu}]]) um,\
       [llength $members($group)] cells and $removed_nets nets"
 
+# Find the channels and row gaps between the blocks, in the order and extent that the check uses
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+set regions {}
+if {$level eq "kru_top"} {
+    set columns {}
+    set rows {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend columns [$box xMin] [$box xMax]
+        dict lappend rows [$box yMin] [$box yMax]
+    }
+    set column_spans [lmap left [lsort -integer [dict keys $columns]] {
+        list $left [tcl::mathfunc::max {*}[dict get $columns $left]]
+    }]
+    set row_spans [lmap bottom [lsort -integer [dict keys $rows]] {
+        list $bottom [tcl::mathfunc::max {*}[dict get $rows $bottom]]
+    }]
+    set number 0
+    foreach west [lrange $column_spans 0 end-1] east [lrange $column_spans 1 end] {
+        lappend regions [list "channel $number" [lindex $west 1] [lindex $row_spans 0 0] [lindex $east 0] [$core yMax]]
+        incr number
+    }
+    set number 0
+    foreach south [lrange $row_spans 0 end-1] north [lrange $row_spans 1 end] {
+        lappend regions [list "row gap $number" [$core xMin] [lindex $south 1] [$core xMax] [lindex $north 0]]
+        incr number
+    }
+}
+
+# Name the channel or row gap that holds a point, or nothing
+proc region_of {x y} {
+    foreach region $::regions {
+        lassign $region name left bottom right top
+        if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+            return $name
+        }
+    }
+    return ""
+}
+
+# Remove the channel site whose loss leaves a channel repeater farthest from every other spare buffer
+# The last site stays, so that a gap in the numbers shows as well as the count.
+if {$level eq "kru_top"} {
+    set site_buffers {}
+    set spare_buffers {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_c([0-9]{2})_} [$inst getName] -> site]} {
+            lappend sites($site) $inst
+            if {[string match *_buf_0 [$inst getName]]} {
+                dict set site_buffers $site [centre $inst]
+            }
+        } elseif {[regexp {^spare_g[0-9]{2}_buf_} [$inst getName]]} {
+            lappend spare_buffers [centre $inst]
+        }
+    }
+    if {[dict size $site_buffers] < 2} {
+        puts "spares-bad: FAIL $level holds [dict size $site_buffers] channel spare buffers, too few to remove one"
+        exit 1
+    }
+    set repeaters {}
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]] || [[$inst getMaster] getType] ne "CORE" ||
+            ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+        lassign [centre $inst] x y
+        if {[region_of $x $y] ne ""} {
+            lappend repeaters [list $inst $x $y]
+        }
+    }
+    set last [lindex [lsort [dict keys $site_buffers]] end]
+    set best ""
+    foreach entry $repeaters {
+        lassign $entry inst x y
+        set nearest ""
+        set distances {}
+        dict for {site point} $site_buffers {
+            lappend distances [list [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}] $site]
+        }
+        foreach point $spare_buffers {
+            lappend distances [list [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}] group]
+        }
+        set distances [lsort -real -index 0 $distances]
+        lassign [lindex $distances 0] first site
+        set after [lindex $distances 1 0]
+        if {$site eq "group" || $site eq $last || $first > 30.0 * $dbu} continue
+        if {$best eq "" || $after > [lindex $best 0]} {
+            set best [list $after $site $inst $x $y]
+        }
+    }
+    if {$best eq "" || [lindex $best 0] <= 30.0 * $dbu} {
+        puts "spares-bad: FAIL no channel site in $level whose removal leaves a channel repeater beyond 30 um"
+        exit 1
+    }
+    lassign $best after site repeater x y
+    lassign [dict get $site_buffers $site] site_x site_y
+    set removed_nets 0
+    foreach inst $sites($site) {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                $iterm disconnect
+                if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+                    odb::dbNet_destroy $net
+                    incr removed_nets
+                }
+            }
+        }
+        odb::dbInst_destroy $inst
+    }
+    puts "spares-bad: removed channel site $site at ([format %.1f [expr {$site_x / $dbu}]],\
+          [format %.1f [expr {$site_y / $dbu}]]) um, [llength $sites($site)] cells and $removed_nets nets"
+    puts "spares-bad: left repeater [$repeater getName] in [region_of $x $y] at ([format %.2f [expr {$x / $dbu}]],\
+          [format %.2f [expr {$y / $dbu}]]) um, [format %.1f [expr {$after / $dbu}]] um from a spare buffer"
+}
+
 # Move one input of a logic cell onto a tie net of another group, so that the tie drives a load outside its spares
 if {$level eq "kru_slice"} {
     set tie_net ""
@@ -130,9 +248,9 @@ if {$level eq "kru_slice"} {
 
 # Name the same cell of another group for the first used spare in a copy of the change file, as a change file with
 # a wrong group number would, so that the used spare is wired but not listed and the named one is listed but unused
-if {$level eq "kru_top"} {
-    set change_file [expr {[info exists ::env(SPARES_CHANGE)] ? [string trim $::env(SPARES_CHANGE)] : ""}]
-    if {$change_file eq "" || ![file isfile $change_file]} {
+set change_file [expr {[info exists ::env(SPARES_CHANGE)] ? [string trim $::env(SPARES_CHANGE)] : ""}]
+if {$level eq "kru_top" && $change_file ne ""} {
+    if {![file isfile $change_file]} {
         puts "spares-bad: FAIL no change file '$change_file' to copy for $level"
         exit 1
     }
@@ -179,6 +297,106 @@ if {$level eq "kru_top"} {
     puts $channel [join $copy \n]
     close $channel
     puts "spares-bad: named $stand_in for spare_g${dropped_group}_$cell in $renamed lines of $::env(BAD_CHANGE)"
+}
+
+# Use two spares of a top without a change, and write a change file that names the wrong group for one of them
+# One group's inverter takes a logic net on its input, and the file names the inverter of the nearest group by
+# number instead. A channel buffer goes in front of one load of a channel repeater and is listed rightly, so that a
+# used channel spare is seen to pass.
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [[$iterm getMTerm] getSigType] eq "SIGNAL" &&
+            [$iterm getNet] ne "NULL" && ![llength [[$iterm getNet] getBTerms]]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+proc nearest_cell {point filter {channels 0}} {
+    set best ""
+    foreach inst [$::block getInsts] {
+        if {[string match spare_* [$inst getName]] || [string match clkbuf* [$inst getName]] ||
+            [[$inst getMaster] getType] ne "CORE" || ![$inst isPlaced] ||
+            ![regexp $filter [[$inst getMaster] getName]] || [output_net $inst] eq ""} continue
+        lassign [centre $inst] x y
+        if {$channels && [region_of $x $y] eq ""} continue
+        set distance [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $inst]
+        }
+    }
+    return [lindex $best 1]
+}
+if {$level eq "kru_top" && $change_file eq ""} {
+    set dropped_group [lindex [lsearch -all -inline -exact -not $groups $group] 0]
+    set dropped spare_g${dropped_group}_inv_0
+    set stand_in ""
+    set ranked [lmap candidate $groups {list [expr {abs([scan $candidate %d] - [scan $dropped_group %d])}] $candidate}]
+    foreach entry [lsort -integer -index 0 $ranked] {
+        set candidate [lindex $entry 1]
+        if {$candidate ni [list $group $dropped_group] && [$block findInst spare_g${candidate}_inv_0] ne "NULL"} {
+            set stand_in spare_g${candidate}_inv_0
+            break
+        }
+    }
+    set spare [$block findInst $dropped]
+    if {$spare eq "NULL" || $stand_in eq ""} {
+        puts "spares-bad: FAIL no group inverter $dropped and another to name for it in $level"
+        exit 1
+    }
+    set source [nearest_cell [centre $spare] {^(NAND|NOR|AND|OR|AO|OA|XOR|XNOR|DFF|SDF)}]
+    if {$source eq ""} {
+        puts "spares-bad: FAIL no logic cell beside $dropped to take a net from"
+        exit 1
+    }
+    set source_pin [output_net $source]
+    [$spare findITerm A] disconnect
+    [$spare findITerm A] connect [$source_pin getNet]
+    puts "spares-bad: wired $dropped/A to net [[$source_pin getNet] getName] of [$source getName]"
+    set lines [list "# Faulty change file: names $stand_in for $dropped" \
+                   "connect  $stand_in  A  =[$source getName]/[[$source_pin getMTerm] getName]"]
+    puts "spares-bad: named $stand_in for $dropped in 1 lines of $::env(BAD_CHANGE)"
+
+    # Put a channel buffer in front of the first load of the nearest channel repeater
+    set site_buffer ""
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_c[0-9]{2}_buf_0$} [$inst getName]]} {
+            set site_buffer $inst
+            break
+        }
+    }
+    set repeater [expr {$site_buffer eq "" ? "" : [nearest_cell [centre $site_buffer] {^BUFx} 1]}]
+    if {$repeater eq ""} {
+        puts "spares-bad: FAIL no channel spare buffer and repeater to join in $level"
+        exit 1
+    }
+    set repeater_pin [output_net $repeater]
+    set load ""
+    foreach iterm [[$repeater_pin getNet] getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+            set load $iterm
+            break
+        }
+    }
+    if {$load eq ""} {
+        puts "spares-bad: FAIL repeater [$repeater getName] drives no load"
+        exit 1
+    }
+    set trial_net [odb::dbNet_create $block eco_spare_trial]
+    $load disconnect
+    $load connect $trial_net
+    [$site_buffer findITerm A] disconnect
+    [$site_buffer findITerm A] connect [$repeater_pin getNet]
+    [$site_buffer findITerm Y] connect $trial_net
+    set load_name "[[$load getInst] getName]  [[$load getMTerm] getName]"
+    lappend lines "connect  [$site_buffer getName]  A  =[$repeater getName]/[[$repeater_pin getMTerm] getName]" \
+                  "connect  $load_name  eco_spare_trial" \
+                  "connect  [$site_buffer getName]  Y  eco_spare_trial"
+    puts "spares-bad: put [$site_buffer getName] in front of [[$load getInst] getName]/[[$load getMTerm] getName] on\
+          the net of repeater [$repeater getName], listed rightly"
+    set channel [open $::env(BAD_CHANGE) w]
+    puts $channel [join $lines \n]
+    close $channel
 }
 
 # Connect the unloaded tie of revision bit 0 to its partner's net
