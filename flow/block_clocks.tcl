@@ -1,10 +1,13 @@
 # Block clock pin levelling
 
-# Every slice holds the same tree, so its registers stand level with the other slices' only when the top's tree
-# reaches the eight clock pins at one time. The tree builder leaves them about 20 ps apart. Each pin's leaf buffer
-# is sized so that every pin arrives with the pin that is latest at its fastest leaf, and after the tree a delay
-# buffer goes beside a pin where sizing falls short. The arrivals are taken late at the slow corner, on the
-# parasitics that the stage has estimated.
+# Every slice holds the same tree, so its registers stand level with the other slices' only when they are reached
+# at one time. The tree builder leaves the eight clock pins about 20 ps apart, and a pin's slew moves the slice's
+# own tree by up to 10 ps more, so the pins are levelled on the arrival at the slice's latest register: the pin's
+# late arrival and the view's max_clock_tree_path at the pin's slew. Each pin's leaf buffer is sized so that every
+# slice arrives with the one that is latest at its fastest leaf, and no earlier than the top's latest register,
+# which keeps the top's registers inside the span of the slices' registers. After the tree a delay buffer goes
+# beside a pin where sizing falls short. The arrivals are taken late at the slow corner, on the parasitics that
+# the stage has estimated.
 
 # Latest arrival of the rising clock at a pin, in ps
 proc late_arrival {pin_name} {
@@ -23,10 +26,62 @@ proc late_arrival {pin_name} {
     return [expr {$latest * 1e12}]
 }
 
+# Read the rising max_clock_tree_path of the slow block view, against the clock pin's slew in ps
+# The view's tree arcs already carry its late derate.
+proc read_tree_table {} {
+    set view [format [lindex $::env(BLOCK_LIBS) 0] slow]
+    set handle [open $view]
+    set text [read $handle]
+    close $handle
+    if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> \
+              template values]} {
+        error "block clocks: $view has no rising max_clock_tree_path"
+    }
+    set pattern [format {lu_table_template\(%s\)\s*\{\s*variable_1\s*:\s*input_net_transition\s*;\s*index_1\("([^"]*)"\)} \
+                     $template]
+    if {![regexp $pattern $text -> index]} {
+        error "block clocks: $view has no slew index for $template"
+    }
+    set slews [split [string map {" " ""} $index] ,]
+    set delays [split [string map {" " ""} $values] ,]
+    if {[llength $slews] != [llength $delays] || [llength $slews] < 2} {
+        error "block clocks: the tree table of $view has [llength $delays] values for [llength $slews] slews"
+    }
+    set ::tree_table [lmap slew $slews delay $delays {list $slew $delay}]
+    puts "block clocks: slice tree from [lindex $delays 0] to [lindex $delays end] ps over slews of\
+          [lindex $slews 0] to [lindex $slews end] ps"
+}
+
+# Latest arrival at a block's registers behind its clock pin, in ps
+proc register_arrival {pin_name} {
+    set pin [get_pins $pin_name]
+    set slew [expr {max([get_property $pin slew_max_rise], 0.0)}]
+    set points $::tree_table
+    set tree [lindex $points end 1]
+    foreach low [lrange $points 0 end-1] high [lrange $points 1 end] {
+        lassign $low low_slew low_delay
+        lassign $high high_slew high_delay
+        if {$slew <= $high_slew} {
+            set tree [expr {$low_delay + ($high_delay - $low_delay) * ($slew - $low_slew) / ($high_slew - $low_slew)}]
+            break
+        }
+    }
+    return [expr {[late_arrival $pin_name] + $tree}]
+}
+
+# Latest arrival at the top's own registers of one clock, in ps
+proc top_register_latest {clock_name} {
+    set latest 0.0
+    foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins -edge_triggered] {
+        set latest [expr {max($latest, [late_arrival [get_full_name $pin]])}]
+    }
+    return $latest
+}
+
 # Arrival at a pin with one instance swapped to another master
 proc try_master {inst_name master pin_name} {
     replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$master] 0]
-    return [late_arrival $pin_name]
+    return [register_arrival $pin_name]
 }
 
 proc driver_of {net} {
@@ -44,6 +99,7 @@ proc level_block_clocks {allow_delay} {
     set leaf_masters $::env(CTS_BLOCK_LEAF_BUFFERS)
     set delay_masters $::env(CTS_BLOCK_DELAY_BUFFERS)
     set tolerance $::env(CTS_BLOCK_TOLERANCE)
+    read_tree_table
 
     # Find the buffer that drives each block's clock pin alone
     set leaves {}
@@ -73,12 +129,16 @@ proc level_block_clocks {allow_delay} {
             }
         }
         replace_cell [get_cells $leaf] [lindex [get_lib_cells */$original] 0]
-        puts "block clocks: $pin at [format %.1f [late_arrival $pin]] ps behind $original, at best [format %.1f $fastest] ps"
+        puts "block clocks: $pin registers at [format %.1f [register_arrival $pin]] ps behind $original, at best\
+              [format %.1f $fastest] ps"
         if {$target eq "" || $fastest > $target} {
             set target $fastest
         }
     }
-    puts "block clocks: clock pins aimed at [format %.1f $target] ps"
+    set top_latest [top_register_latest clk]
+    puts "block clocks: slices' registers aimed at [format %.1f $target] ps, the top's latest register at\
+          [format %.1f $top_latest] ps"
+    set target [expr {max($target, $top_latest)}]
 
     # Size each leaf to the aim
     set delay_index 0
@@ -133,11 +193,11 @@ proc level_block_clocks {allow_delay} {
                 estimate_parasitics -placement
             }
         }
-        set arrival [late_arrival $pin]
+        set arrival [register_arrival $pin]
         lappend spread $arrival
-        puts "block clocks: $pin at [format %.1f $arrival] ps behind $best"
+        puts "block clocks: $pin registers at [format %.1f $arrival] ps behind $best"
     }
-    puts "block clocks: clock pins from [format %.1f [tcl::mathfunc::min {*}$spread]] to\
+    puts "block clocks: slices' registers from [format %.1f [tcl::mathfunc::min {*}$spread]] to\
           [format %.1f [tcl::mathfunc::max {*}$spread]] ps"
 }
 
@@ -146,6 +206,7 @@ proc level_block_clocks {allow_delay} {
 # Of the two thresholds of each leaf, the mix that leaves the smallest spread of the pins is kept.
 proc trim_block_clocks {} {
     set block [ord::get_db_block]
+    read_tree_table
     set pins {}
     set choices {}
     foreach inst [$block getInsts] {
@@ -160,7 +221,7 @@ proc trim_block_clocks {} {
         set options {}
         foreach twin [list ${stem}L ${stem}SL] {
             $leaf swapMaster [[ord::get_db] findMaster $twin]
-            lappend options [list $twin [late_arrival $pin]]
+            lappend options [list $twin [register_arrival $pin]]
         }
         $leaf swapMaster [[ord::get_db] findMaster $master]
         lappend pins [list $pin $leaf $options]
@@ -186,7 +247,7 @@ proc trim_block_clocks {} {
         lassign [lindex $pins $index] pin leaf options
         set twin [lindex [lindex $options [expr {($best_mix >> $index) & 1}]] 0]
         $leaf swapMaster [[ord::get_db] findMaster $twin]
-        puts "block clocks: $pin at [format %.1f [late_arrival $pin]] ps behind $twin"
+        puts "block clocks: $pin registers at [format %.1f [register_arrival $pin]] ps behind $twin"
     }
-    puts "block clocks: clock pins within [format %.1f $best_spread] ps after the trim"
+    puts "block clocks: slices' registers within [format %.1f $best_spread] ps after the trim"
 }
