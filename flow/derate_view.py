@@ -150,7 +150,32 @@ def rewrite_tables(lines, tables, change):
     return result
 
 
-def derate_group(lines, factors, setup_margin, templates, counts, where):
+def period_floor(path):
+    """Largest minimum period of a block view, which the level holding the block cannot clock below."""
+    with open(path) as handle:
+        text = handle.read()
+    periods = []
+    for body in re.findall(r"timing_type\s*:\s*minimum_period\s*;(.*?)\n\s*\}\s*\n\s*\}", text, re.S):
+        for values in re.findall(r'values\s*\(\s*"([^"]*)"', body):
+            periods.extend(float(value) for value in values.split(","))
+    if not periods:
+        sys.exit(f"derate-view: FAIL {path} has no minimum period")
+    return max(periods)
+
+
+def raise_period(lines, floor, counts):
+    """Raise a minimum period check to the floor where it lies below."""
+    def raised(line):
+        head, quoted, tail = line.partition('"')
+        values = [float(value) for value in re.findall(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?", tail)]
+        if values and min(values) < floor:
+            counts["minimum periods raised"] = counts.get("minimum periods raised", 0) + 1
+        return head + quoted + re.sub(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?",
+                                      lambda match: f"{max(float(match.group(0)), floor):.5f}", tail)
+    return rewrite_tables(lines, ("rise_constraint", "fall_constraint"), raised)
+
+
+def derate_group(lines, factors, setup_margin, templates, counts, where, floor=None):
     """Return a timing group with its delay tables scaled, or a check with its margin."""
     text = "".join(lines)
     kind = re.search(r"timing_type\s*:\s*(\w+)\s*;", text)
@@ -161,6 +186,9 @@ def derate_group(lines, factors, setup_margin, templates, counts, where):
     elif kind in DELAY_TYPES:
         late = not early
     elif kind in CHECK_TYPES:
+        if floor is not None and kind == "minimum_period":
+            counts["checks"] += 1
+            return raise_period(lines, floor, counts)
         if setup_margin and kind.startswith(("setup_", "recovery_")):
             counts["checks with the setup margin"] = counts.get("checks with the setup margin", 0) + 1
             return shift_checks(lines, templates, setup_margin, where)
@@ -190,7 +218,10 @@ def main():
     parser.add_argument("--setup-margin", default="",
                         help="ps added to each setup and recovery check, or pairs of constrained pin slew and ps, "
                              "such as 5:1,20:3,80:6")
+    parser.add_argument("--period-floor", default="",
+                        help="view of a block that the level holds, whose minimum period the level's own may not undercut")
     args = parser.parse_args()
+    floor = period_floor(args.period_floor) if args.period_floor else None
     setup_margin = parse_margins(args.setup_margin.split(",")) if args.setup_margin else None
 
     with open(args.source) as handle:
@@ -229,7 +260,7 @@ def main():
             body = "".join(group)
             if re.search(r"timing_type\s*:\s*(rising|falling)_edge", body):
                 (early_pins if "sdf_cond" in body else late_pins).add(pin)
-            output.extend(derate_group(group, (args.early, args.late), setup_margin, templates, counts, where))
+            output.extend(derate_group(group, (args.early, args.late), setup_margin, templates, counts, where, floor))
             group = None
     if group is not None:
         sys.exit(f"derate-view: FAIL {args.source} ends inside a timing group")
@@ -243,6 +274,7 @@ def main():
     note = (f"/* {MARK}: late delay and clock-tree arcs x{args.late:g}, early x{args.early:g}, as the constraints' "
             + (f"derates; hold checks as written, setup and recovery checks {setup_text(setup_margin)}. "
                if setup_margin else "derates; setup and hold checks as written, since they hold the derates. ")
+            + (f"Minimum period no lower than {floor:g} ps, the held block's. " if floor is not None else "")
             + "Do not derate this cell again. */\n")
     output.insert(1 if output and output[0].startswith("/*") else 0, note)
     with open(args.target, "w") as handle:
@@ -250,6 +282,8 @@ def main():
     arcs = ", ".join(f"{count} {name}" for name, count in sorted(counts.items()) if name.endswith(("late", "early")))
     if setup_margin:
         arcs += f", {counts.get('checks with the setup margin', 0)} checks {setup_text(setup_margin)}"
+    if floor is not None:
+        arcs += f", {counts.get('minimum periods raised', 0)} minimum periods raised to {floor:g} ps"
     print(f"derate-view: {args.target}: {arcs}; {counts['checks']} checks as written")
     return 0
 

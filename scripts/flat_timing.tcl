@@ -120,10 +120,12 @@ if {[catch {
     set_propagated_clock [all_clocks]
 
     # Derate the macros as the slice constraints do
-    # The macro has a typical view only, so it takes 10% of derate in place of 5%, and the top's constraints do not
-    # name it because the slices hide it there.
+    # The macro has a typical view only, so it takes 10% of derate in place of 5% on its delays and its checks, and
+    # the top's constraints do not name it because the slices hide it there.
     set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
     set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
+    set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram7_128x64]
+    set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram7_128x64]
 
     # Measure the derate of one slice register's clock-to-output arc
     # The constraints give the slice instances a derate of 1.0 only where they are timing views, so the slices'

@@ -4,7 +4,9 @@
 # writes one figure for each port and side at every operating point; the view one times the Liberty view alone at
 # the same points and compares. Both sessions set port delays of zero on clk, no uncertainty, and at each point one
 # input slew on every input and one load on every output, so the figures are the view's own arcs: setup and hold
-# time at an input, clock to output at an output.
+# time at an input, clock to output at an output. At each slew both also take the clock pin's least period and
+# narrowest pulses. The slice takes a third session first, which reads the slew at every slice input and the load
+# on every slice output from the routed top, and the view session fails where one lies beyond the last point.
 set corner $::env(LIB_CORNER)
 set side $::env(MARGIN_SIDE)
 set level $::env(DESIGN_NAME)
@@ -107,26 +109,146 @@ proc grid_figures {latency_options} {
     return $grid
 }
 
+# Narrowest high and low pulse at the clock pin, from every pulse width check
+# Each check is referred to the pin as the pin's own width of that pulse less the check's slack. A check opened by a
+# rising edge of its clock is one of the pin's high pulses, since ctl_clk takes both edges from clk unchanged.
+proc pulse_figures {} {
+    set clock [get_clocks clk]
+    set high [sta::time_sta_ui [expr {[lindex [$clock waveform] 1] - [lindex [$clock waveform] 0]}]]
+    set widths [dict create rise $high fall [expr {[get_property $clock period] - $high}]]
+    with_output_to_variable text {report_check_types -min_pulse_width -verbose -max_count 100000000 -digits 3}
+    set figures {}
+    foreach block [lrange [split [string map [list "\nPin: " \x01] "\n$text"] \x01] 1 end] {
+        if {![regexp {clock \S+ \((rise|fall) edge\)} $block -> edge] ||
+            ![regexp {\n\s*(-?[\d.]+)\s+slack} $block -> slack]} {
+            error "unparsed pulse width check: [lindex [split $block \n] 0]"
+        }
+        set sense [expr {$edge eq "rise" ? "pulse_high" : "pulse_low"}]
+        set figure [expr {[dict get $widths $edge] - $slack}]
+        if {![dict exists $figures $sense] || $figure > [dict get $figures $sense]} {
+            dict set figures $sense $figure
+        }
+    }
+    return $figures
+}
+
+# Least period of clk: the larger of the cells' own and, in the layout, that of the paths between registers
+# A period of ctl_clk counts at its share of clk's, as both clocks scale together.
+proc period_figure {with_paths} {
+    set period [get_property [get_clocks clk] period]
+    set figure ""
+    with_output_to_variable text {report_check_types -min_period -max_count 100000000 -digits 3 -no_line_splits}
+    foreach {-> pin_period least} [regexp -all -inline -line {^\S+\s+([\d.]+)\s+([\d.]+)\s+-?[\d.]+ \((?:MET|VIOLATED)\)$} $text] {
+        set scaled [expr {$least * $period / $pin_period}]
+        if {$figure eq "" || $scaled > $figure} { set figure $scaled }
+    }
+    if {$with_paths} {
+        with_output_to_variable text {report_clock_min_period}
+        set found 0
+        foreach {-> name least} [regexp -all -inline {(\S+) period_min = (-?[\d.]+)} $text] {
+            set scaled [expr {$least * $period / [get_property [get_clocks $name] period]}]
+            if {$figure eq "" || $scaled > $figure} { set figure $scaled }
+            set found [expr {$found || $name eq "clk"}]
+        }
+        if {!$found} {
+            error "the timer gives no least period of clk"
+        }
+    }
+    return $figure
+}
+
+# Cell libraries of this corner and the macro
+proc read_cell_libraries {platform corner} {
+    set libs {}
+    foreach vt {L SL} {
+        foreach lib [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${corner}_nldm_*.lib*]] {
+            if {![string match *FAKE* $lib]} {
+                lappend libs $lib
+            }
+        }
+    }
+    if {[llength $libs] != 10} {
+        error "found [llength $libs] cell libraries for $corner, not 10"
+    }
+    foreach lib [concat $libs [list $platform/lib/NLDM/fakeram7_128x64.lib]] {
+        read_liberty $lib
+    }
+}
+
 if {[catch {
     set platform $::env(PLATFORM_DIR)
     set_thread_count $::env(NUM_CORES)
 
-    if {$side eq "flat"} {
-        # Read the cells and the macro at this corner alone
-        set libs {}
-        foreach vt {L SL} {
-            foreach lib [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${corner}_nldm_*.lib*]] {
-                if {![string match *FAKE* $lib]} {
-                    lappend libs $lib
+    if {$side eq "top"} {
+        # Link the routed top with the slice's view, as the top's own timing does
+        read_cell_libraries $platform $corner
+        read_liberty $::env(VIEW_LIB)
+        foreach name {NETLIST SPEF SDC_FILE} {
+            if {![file isfile $::env($name)]} {
+                error "$name $::env($name) is missing"
+            }
+        }
+        read_verilog $::env(NETLIST)
+        link_design kru_top
+        read_spef $::env(SPEF)
+        set slices [lsort [lmap cell [get_cells -filter "ref_name == $level" *] {get_full_name $cell}]]
+        if {[llength $slices] != 8} {
+            error "the routed top holds [llength $slices] instances of the $level view, not 8"
+        }
+
+        # Read the top's constraints in the layout mode, which holds no pin at a constant
+        # A constant net has no slew, so the functional mode would leave the scan controls out.
+        set ::env(SIGNOFF_MODE) layout
+        set ::clock_tree_built 1
+        read_sdc $::env(SDC_FILE)
+        set_propagated_clock [all_clocks]
+        if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
+            note "routed top takes extra constraints $::env(EXTRA_SDC)"
+            source $::env(EXTRA_SDC)
+        }
+        note "routed top $::env(NETLIST) with $::env(VIEW_LIB), slices [join $slices {, }]"
+
+        # Write the largest slew at every slice input and the load on every slice output
+        # The load is the net's whole capacitance, its wire and every pin on it, which bounds the load that the
+        # view's tables see.
+        set file [open $::env(MARGIN_TOP_POINTS) w]
+        set largest {}
+        foreach slice $slices {
+            foreach pin [get_pins $slice/*] {
+                set name [get_full_name $pin]
+                set direction [get_property $pin direction]
+                if {$direction eq "input"} {
+                    set value [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+                    set kind [expr {[get_property $pin is_clock] ? "clock" : "input"}]
+                } elseif {$direction eq "output"} {
+                    set net [get_nets -quiet -of_objects $pin]
+                    set value [expr {[llength $net] ? [get_property $net capacitance] : 0.0}]
+                    set kind output
+                } else {
+                    continue
+                }
+                puts $file "$direction $name [format %.3f $value]"
+                if {![dict exists $largest $kind] || $value > [lindex [dict get $largest $kind] 0]} {
+                    dict set largest $kind [list $value $name]
                 }
             }
         }
-        if {[llength $libs] != 10} {
-            error "found [llength $libs] cell libraries for $corner, not 10"
+        close $file
+        foreach {kind label unit} {input "input slew" ps clock "clock slew" ps output "load" fF} {
+            if {![dict exists $largest $kind]} {
+                error "the slices have no $kind pin in the routed top"
+            }
+            lassign [dict get $largest $kind] value name
+            note "routed top largest $label [format %.2f $value] $unit at $name"
         }
-        foreach lib [concat $libs [list $platform/lib/NLDM/fakeram7_128x64.lib]] {
-            read_liberty $lib
-        }
+        note "routed top figures in $::env(MARGIN_TOP_POINTS),\
+            [format %.0f [expr {([clock milliseconds] - $started) / 1000.0}]] s"
+        exit 0
+    }
+
+    if {$side eq "flat"} {
+        # Read the cells and the macro at this corner alone
+        read_cell_libraries $platform $corner
 
         # Link the level, with every slice as its netlist at the top
         foreach name {NETLIST SPEF SDC_FILE} {
@@ -155,7 +277,7 @@ if {[catch {
         }
 
         # Read the level's constraints behind the clock tree, with their derates
-        # The macro takes the slice constraints' 10% at the top as well, as in the flat timing.
+        # The macro takes the slice constraints' 10% at the top as well, on its setup and hold times too.
         set ::clock_tree_built 1
         read_sdc $::env(SDC_FILE)
         set_propagated_clock [all_clocks]
@@ -166,9 +288,50 @@ if {[catch {
         if {$level eq "kru_top"} {
             set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
             set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
+            set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram7_128x64]
+            set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram7_128x64]
         }
         note "flat, [llength [get_cells -hierarchical *]] cells, slices [expr {[llength $slices] ? [join $slices {, }] : {none}}],\
             parasitics $::env(SPEF)"
+
+        # Measure the derate of one slice register's clock-to-output arc, which must be the slice's own 5%
+        # The derate is the rise of the arrival across the arc over the arc's own delay, which the timer gives
+        # without derates.
+        set probe ""
+        foreach cell [lsort [lmap register [all_registers -cells] {get_full_name $register}]] {
+            if {$level eq "kru_top" && ![string match [lindex $slices 0]/* $cell]} continue
+            set clock_pin [get_pins -quiet $cell/CLK]
+            set output [get_pins -quiet $cell/QN]
+            if {[llength $clock_pin] && [llength $output] &&
+                [string is double -strict [get_property $clock_pin arrival_max_rise]]} {
+                set probe $cell
+                break
+            }
+        }
+        if {$probe eq ""} {
+            error "no register of [expr {$level eq "kru_top" ? [lindex $slices 0] : $level}] has a clocked QN"
+        }
+        set arc [get_timing_edges -from $clock_pin -to $output]
+        set derates {}
+        foreach {kind delay wanted} {late max 1.05 early min 0.95} {
+            foreach edge {rise fall} {
+                set plain [get_property $arc delay_${delay}_$edge]
+                set derated [expr {[get_property $output arrival_${delay}_$edge] - [get_property $clock_pin arrival_${delay}_rise]}]
+                if {![string is double -strict $plain] || $plain <= 0} {
+                    error "the clock to output of $probe has no $kind $edge delay"
+                }
+                set derate [expr {$derated / $plain}]
+                dict lappend derates $kind [format %.4f $derate]
+                if {abs($derate - $wanted) > 0.002 && ![info exists wrong]} {
+                    set wrong "slice cell $probe takes a $kind derate of [format %.4f $derate] on its $edge output, not $wanted"
+                }
+            }
+        }
+        note "slice cell derate at $probe ([get_property [get_cells $probe] ref_name]) clock to output,\
+            late [join [dict get $derates late] { and }], early [join [dict get $derates early] { and }] (rise and fall)"
+        if {[info exists wrong]} {
+            error $wrong
+        }
     } else {
         # Wrap the view in a level of its own, each port straight to its pin
         read_liberty $::env(VIEW_LIB)
@@ -207,6 +370,21 @@ if {[catch {
         note "view alone, $::env(VIEW_LIB)"
     }
 
+    # Take the clock checks at every slew, before the uncertainty goes
+    # The view's least period holds the constraints' setup uncertainty, and the timer adds none to a period check,
+    # so the flat side keeps it here.
+    set checks {}
+    foreach slew $slews {
+        set_input_transition $slew [all_inputs]
+        set figures [pulse_figures]
+        set period [period_figure [expr {$side eq "flat"}]]
+        if {$period ne ""} {
+            dict set figures period $period
+        }
+        dict set checks $slew $figures
+        note "clock checks at slew $slew ps: [join [lmap {kind value} $figures {format "%s %.2f ps" $kind $value}] {, }]"
+    }
+
     # Give both sessions the same ports: zero delays on clk and no uncertainty
     set_clock_uncertainty 0 [all_clocks]
     set_input_delay 0 -clock clk [all_inputs -no_clocks]
@@ -224,6 +402,11 @@ if {[catch {
                 }
             }
         }
+        dict for {slew figures} $checks {
+            dict for {kind value} $figures {
+                puts $file "$slew - clk $kind check [format %.3f $value]"
+            }
+        }
         close $file
         note "flat figures at [dict size $grid] points in $table,\
             [format %.0f [expr {([clock milliseconds] - $started) / 1000.0}]] s"
@@ -233,12 +416,15 @@ if {[catch {
     # Read the arcs that the view states for each pin, the clock-tree paths as the clock's, and each output's
     # load limit
     set expected {}
+    set stated_checks {}
     set limits {}
     set pin ""
     set file [open $::env(VIEW_LIB)]
     while {[gets $file line] >= 0} {
         if {[regexp {^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> name]} {
             set pin $name
+        } elseif {[regexp {^\s*clock\s*:\s*true\s*;} $line] && $pin ne "clk"} {
+            error "$::env(VIEW_LIB) has a clock pin $pin, and the check clocks clk alone"
         } elseif {[regexp {^\s*max_capacitance\s*:\s*([\d.eE+-]+)\s*;} $line -> capacitance] && $pin ne ""} {
             dict set limits $pin $capacitance
         } elseif {[regexp {timing_type\s*:\s*(\w+)\s*;} $line -> type]} {
@@ -248,6 +434,8 @@ if {[catch {
                 setup_* - recovery_* { dict set expected $pin late 1 }
                 hold_* - removal_* { dict set expected $pin early 1 }
                 rising_edge - falling_edge - combinational* { dict set expected $pin late 1; dict set expected $pin early 1 }
+                min_pulse_width { dict set stated_checks $pin pulse_high 1; dict set stated_checks $pin pulse_low 1 }
+                minimum_period { dict set stated_checks $pin period 1 }
             }
         }
     }
@@ -263,12 +451,17 @@ if {[catch {
 
     # Read the flat figures
     set flat {}
+    set flat_checks {}
     set file [open $table]
     while {[gets $file line] >= 0} {
         if {[scan $line "%s %s %s %s %s %f" point_slew point_load port kind direction value] != 6} {
             error "unparsed line in $table: $line"
         }
-        dict set flat "$point_slew $point_load" $port $kind [list $direction $value]
+        if {$direction eq "check"} {
+            dict set flat_checks $point_slew $port $kind $value
+        } else {
+            dict set flat "$point_slew $point_load" $port $kind [list $direction $value]
+        }
     }
     close $file
     foreach point [dict keys $grid] {
@@ -342,12 +535,79 @@ if {[catch {
             }
         }
     }
+
+    # Compare the clock checks at each slew: optimism is how much narrower a pulse or shorter a period the view
+    # lets the clock pin take
+    set check_labels {pulse_high "clock pulse high" pulse_low "clock pulse low" period "clock period"}
+    foreach slew $slews {
+        set where "slew $slew ps"
+        dict for {kind label} $check_labels {
+            set stated [dict exists $stated_checks clk $kind]
+            set have_view [dict exists $checks $slew $kind]
+            set have_flat [dict exists $flat_checks $slew clk $kind]
+            if {!$stated || !$have_view || !$have_flat} {
+                set why [expr {!$stated ? "the view states no such check" :
+                               !$have_view ? "the timer finds no such check in the view" : "the layout has no such check"}]
+                lappend unmatched "clk $label at $where: $why"
+                continue
+            }
+            set view [dict get $checks $slew $kind]
+            set flat_value [dict get $flat_checks $slew clk $kind]
+            set optimism [expr {$flat_value - $view}]
+            incr compared
+            puts $report "$slew - clk $kind [format %.2f $view] [format %.2f $flat_value] [format %+.2f $optimism]"
+            dict incr counts $label
+            if {![dict exists $worst_of $label] || $optimism > [lindex [dict get $worst_of $label] 0]} {
+                dict set worst_of $label [list $optimism clk $where]
+            }
+            dict set by_point "$label $slew" [list $optimism clk]
+            if {$worst eq "" || $optimism > [lindex $worst 0]} {
+                set worst [list $optimism clk $label $where]
+            }
+            if {$optimism > $limit} {
+                incr over
+            }
+        }
+    }
     close $report
+
+    # Check every slice pin of the routed top against the last point of its axis
+    set outside {}
+    if {[info exists ::env(MARGIN_TOP_POINTS)] && $::env(MARGIN_TOP_POINTS) ne ""} {
+        set last_slew [tcl::mathfunc::max {*}$slews]
+        set extreme {}
+        set pins 0
+        set file [open $::env(MARGIN_TOP_POINTS)]
+        while {[gets $file line] >= 0} {
+            if {[scan $line "%s %s %f" direction name value] != 3 || $direction ni {input output}} {
+                error "unparsed line in $::env(MARGIN_TOP_POINTS): $line"
+            }
+            incr pins
+            if {$direction eq "input" && $value > $last_slew + 0.01} {
+                lappend outside "input slew [format %.1f $value] ps at $name, over the last point $last_slew ps"
+            } elseif {$direction eq "output" && $value > $largest + 0.01} {
+                lappend outside "load [format %.2f $value] fF at $name, over the last point $largest fF"
+            }
+            if {![dict exists $extreme $direction] || $value > [lindex [dict get $extreme $direction] 0]} {
+                dict set extreme $direction [list $value $name]
+            }
+        }
+        close $file
+        if {![dict exists $extreme input] || ![dict exists $extreme output]} {
+            error "$::env(MARGIN_TOP_POINTS) holds no slice input or no slice output"
+        }
+        lassign [dict get $extreme input] slew_value slew_pin
+        lassign [dict get $extreme output] load_value load_pin
+        note "routed top, $pins slice pins: slews up to [format %.1f $slew_value] ps at $slew_pin against the last point\
+            $last_slew ps, loads up to [format %.2f $load_value] fF at $load_pin against $largest fF"
+    }
 
     # Give the worst optimism of each output side at each load and of each input side at each slew, over every
     # port and the other axis, from which the views' margins are taken
     foreach {label axis values unit} [list "output late" load $loads fF "output early" load $loads fF \
-                                          "input setup" slew $slews ps "input hold" slew $slews ps] {
+                                          "input setup" slew $slews ps "input hold" slew $slews ps \
+                                          "clock pulse high" slew $slews ps "clock pulse low" slew $slews ps \
+                                          "clock period" slew $slews ps] {
         set row {}
         foreach value $values {
             if {[dict exists $by_point "$label $value"]} {
@@ -358,10 +618,10 @@ if {[catch {
     }
 
     # Give one line for each side, then the verdict
-    foreach label [dict values $labels] {
+    foreach label [concat [dict values $labels] [dict values $check_labels]] {
         if {[dict exists $counts $label]} {
             lassign [dict get $worst_of $label] optimism port where
-            note "[format %-13s $label] [format %5d [dict get $counts $label]] arcs, worst optimism [format %+.1f $optimism] ps\
+            note "[format %-16s $label] [format %5d [dict get $counts $label]] arcs, worst optimism [format %+.1f $optimism] ps\
                 at $port ($where)"
         }
     }
@@ -376,8 +636,20 @@ if {[catch {
         (slews $slews ps, loads $loads fF), $beyond output points beyond the output's limit"
     note "worst optimism [format %+.1f $optimism] ps at $port ($label, $where), limit $limit ps,\
         figures in [file rootname $table].rpt, [format %.0f [expr {([clock milliseconds] - $started) / 1000.0}]] s"
+    foreach line [lrange $outside 0 9] {
+        note "BEYOND $line"
+    }
+    set failures {}
     if {[llength $unmatched] || $over} {
-        note "FAIL $over arcs more optimistic than the layout by over $limit ps, [llength $unmatched] arcs unmatched"
+        lappend failures "$over arcs more optimistic than the layout by over $limit ps, [llength $unmatched] arcs unmatched"
+    }
+    if {[llength $outside]} {
+        lappend failures "[llength $outside] slice pins of the routed top beyond the last point"
+    }
+    foreach failure $failures {
+        note "FAIL $failure"
+    }
+    if {[llength $failures]} {
         exit 1
     }
     note "PASS"

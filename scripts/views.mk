@@ -12,7 +12,8 @@ VIEWS_BAD_DIR = $(BUILD_DIR)/views_bad
 # short of the flat layout by an amount that grows with the input slew and is the same at SS, FF and TT (scan_in and
 # s_axil_ inputs), so they take a margin against the constrained pin's slew: the shortfall below plus 1 ps, rounded
 # up to 0.5 ps and held beyond the end points. The slice's checks and every clock-to-output arc of both levels, once
-# derated, are within 0.2 ps of the flat layout at all points of check-view-margins, so they take no margin.
+# derated, are within 0.2 ps of the flat layout at all points of check-view-margins, so they take no margin. The
+# writer leaves the slices out of the top's minimum period, so the top's view takes the slice's as its floor.
 #
 # Worst setup shortfall of the writer's top view at each input slew, alike at every corner, from the "input setup by
 # slew" line of make check-view-margins-bad (every load, routed layout of commit 83bd1f8)
@@ -52,8 +53,9 @@ views-write:
 	        $(SLICE_DIR)/views constraints/kru_top.sdc flow/load.tcl $(VIEW_SCRIPT)" \
 	        "$(VIEWS_WRITER_DIR)/kru_top/$$view $(VIEWS_DIR)/kru_top/kru_top.lef" \
 	        env $(TOP_VIEW_ENV) LIB_CORNER=$${pair#*:} VIEW_NAME=$${pair%%:*} $(PNR_RUN) $(VIEW_SCRIPT) || exit 1; \
-	    $(STAGE) derate-top-$${pair%%:*} $(STAMPS) "$(VIEWS_WRITER_DIR)/kru_top/$$view flow/derate_view.py" \
-	        "$(VIEWS_DIR)/kru_top/$$view" $(DERATE_VIEW) $(TOP_VIEW_MARGINS) $(VIEWS_WRITER_DIR)/kru_top/$$view \
+	    $(STAGE) derate-top-$${pair%%:*} $(STAMPS) "$(VIEWS_WRITER_DIR)/kru_top/$$view flow/derate_view.py \
+	        $(SLICE_DIR)/views/kru_slice_$${pair%%:*}.lib" "$(VIEWS_DIR)/kru_top/$$view" $(DERATE_VIEW) $(TOP_VIEW_MARGINS) \
+	        --period-floor $(SLICE_DIR)/views/kru_slice_$${pair%%:*}.lib $(VIEWS_WRITER_DIR)/kru_top/$$view \
 	        $(VIEWS_DIR)/kru_top/$$view || exit 1; \
 	done
 	@for mode in $(VIEW_MODES); do \
@@ -163,8 +165,9 @@ port-margins:
 
 # View margins of both levels against the routed layouts timed flat, at SS, FF and TT
 # Each level and corner takes a flat session, which writes its figures, and a session of the view alone, which
-# compares them arc by arc. The layouts are the netlists and parasitics of the views folder, with the committed
-# constraints.
+# compares them arc by arc and the clock pin's checks slew by slew. The layouts are the netlists and parasitics of
+# the views folder, with the committed constraints. The slice first takes a session of the routed top with the
+# slice's view, which writes the slew at every slice input and the load on every slice output.
 VIEW_MARGINS_DIR = $(BUILD_DIR)/view_margins
 VIEW_MARGIN_CORNERS := slow:SS fast:FF typical:TT
 VIEW_MARGIN_LIMIT_PS := 1
@@ -173,7 +176,17 @@ VIEW_MARGIN_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(FLAT_THREADS) MARGIN_
 # Operating points of the check: every input slew with every output load
 # The loads are the index points of the views' load tables, from below the smallest pin capacitance up to the
 # largest output limit of the level (92.16 fF at the slice, 368.64 fF at the top). The slews are the index points
-# of the views' slew tables up to 160 ps, and one slew is set on every input, the clock included.
+# of the views' slew tables up to 160 ps, and one slew is set on every input, the clock included. The check fails
+# where the routed top gives a slice pin a slew or load beyond the last point. Extend the slews then with the next
+# index point of the views' slew tables, about 307 ps. The slice's load tables end at its outputs' limit.
+#
+# Largest slew and load that the routed top gives the slices, from the "routed top largest" lines of
+# make check-view-margins (a routed top of release 2.0)
+#
+#   | Corner | Input slew (ps)                  | Clock slew (ps)       | Load (fF)                     |
+#   | SS     | 104.50 at u_slice1/op_length[6]  | 41.40 at u_slice7/clk | 11.05 at u_slice0/acc_data[2] |
+#   | FF     | 77.23 at u_slice1/op_length[5]   | 21.00 at u_slice7/clk | 11.48 at u_slice0/acc_data[2] |
+#   | TT     | 84.39 at u_slice1/op_length[5]   | 27.96 at u_slice7/clk | 11.22 at u_slice0/acc_data[2] |
 VIEW_MARGIN_SLEWS_PS := 5 10 20 40 80 160
 VIEW_MARGIN_LOADS_kru_slice := 0.17 1.44 2.88 5.76 11.52 23.04 46.08 92.16
 VIEW_MARGIN_LOADS_kru_top := 0.17 1.44 2.88 5.76 11.52 23.04 46.08 92.16 184.32 368.64
@@ -182,34 +195,43 @@ VIEW_MARGIN_LAYOUT_kru_slice = NETLIST=$(CURDIR)/$(VIEWS_DIR)/kru_slice/kru_slic
 VIEW_MARGIN_LAYOUT_kru_top = NETLIST=$(CURDIR)/$(VIEWS_DIR)/kru_top/kru_top.v SPEF=$(CURDIR)/$(VIEWS_DIR)/kru_top/kru_top.spef \
                              SLICE_NETLIST=$(CURDIR)/$(VIEWS_DIR)/kru_top/kru_slice.v \
                              SLICE_SPEF=$(CURDIR)/$(VIEWS_DIR)/kru_top/kru_slice.spef SDC_FILE=$(CURDIR)/constraints/kru_top.sdc
+VIEW_MARGIN_ROUTED_TOP = NETLIST=$(CURDIR)/$(VIEWS_DIR)/kru_top/kru_top.v SPEF=$(CURDIR)/$(VIEWS_DIR)/kru_top/kru_top.spef \
+                         SDC_FILE=$(CURDIR)/constraints/kru_top.sdc
 
-# Both sessions of every level and corner: folder of the slice's views, of the top's, output folder
+# Sessions of every level and corner: folder of the slice's views, of the top's, output folder, levels, settings of
+# the routed top's session, settings of the flat session
 define view_margins
 mkdir -p $(3); status=0; \
-for level in kru_slice kru_top; do \
+for level in $(4); do \
     views=$(1); [ $$level = kru_top ] && views=$(2); \
     for pair in $(VIEW_MARGIN_CORNERS); do \
         corner=$${pair#*:}; log=$(3)/$${level}_$$corner.log; \
+        points=; [ $$level = kru_slice ] && points=$(CURDIR)/$(3)/$${level}_$$corner.top; \
         export MARGIN_SLEWS_PS="$(VIEW_MARGIN_SLEWS_PS)" MARGIN_LOADS_FF="$(VIEW_MARGIN_LOADS_kru_slice)"; \
         [ $$level = kru_top ] && MARGIN_LOADS_FF="$(VIEW_MARGIN_LOADS_kru_top)"; \
-        session="env $(VIEW_MARGIN_ENV) DESIGN_NAME=$$level LIB_CORNER=$$corner MARGIN_TABLE=$(CURDIR)/$(3)/$${level}_$$corner.txt"; \
-        rm -f $(3)/$${level}_$$corner.txt; start=$$(date +%s); \
-        { if [ $$level = kru_slice ]; then layout="$(VIEW_MARGIN_LAYOUT_kru_slice)"; else layout="$(VIEW_MARGIN_LAYOUT_kru_top)"; fi; \
-          $$session $$layout MARGIN_SIDE=flat SIGNOFF_MODE=func KRU_NO_DRIVER=1 $(PNR_RUN) scripts/view_margins.tcl && \
-          $$session MARGIN_SIDE=view VIEW_LIB=$(CURDIR)/$$views/$${level}_$${pair%%:*}.lib $(PNR_RUN) scripts/view_margins.tcl; \
+        session="env $(VIEW_MARGIN_ENV) DESIGN_NAME=$$level LIB_CORNER=$$corner MARGIN_TABLE=$(CURDIR)/$(3)/$${level}_$$corner.txt \
+                 MARGIN_TOP_POINTS=$$points"; \
+        view=$(CURDIR)/$$views/$${level}_$${pair%%:*}.lib; \
+        rm -f $(3)/$${level}_$$corner.txt $(3)/$${level}_$$corner.top; start=$$(date +%s); \
+        { if [ $$level = kru_slice ]; then \
+              $$session $(VIEW_MARGIN_ROUTED_TOP) MARGIN_SIDE=top VIEW_LIB=$$view $(5) $(PNR_RUN) scripts/view_margins.tcl; \
+              layout="$(VIEW_MARGIN_LAYOUT_kru_slice)"; \
+          else layout="$(VIEW_MARGIN_LAYOUT_kru_top)"; fi && \
+          $$session $$layout MARGIN_SIDE=flat SIGNOFF_MODE=func KRU_NO_DRIVER=1 $(6) $(PNR_RUN) scripts/view_margins.tcl && \
+          $$session MARGIN_SIDE=view VIEW_LIB=$$view $(PNR_RUN) scripts/view_margins.tcl; \
         } > $$log 2>&1 || status=1; \
-        grep "^view-margins: $$level $$corner: \(.* arcs compared\|.*worst optimism\|\(output\|input\) .* by\|PASS\|FAIL\)" $$log || \
+        grep "^view-margins: $$level $$corner: \(.* arcs compared\|.*worst optimism\|\(output\|input\|clock\) .* by\|routed top .*\|slice cell .*\|BEYOND\|PASS\|FAIL\)" $$log || \
             tail -n 20 $$log; \
-        echo "view-margins: $$level $$corner: both sessions in $$(( $$(date +%s) - start )) s"; \
+        echo "view-margins: $$level $$corner: sessions in $$(( $$(date +%s) - start )) s"; \
         grep -q "^view-margins: $$level $$corner: PASS$$" $$log || status=1; \
     done; \
 done
 endef
 
-.PHONY: check-view-margins check-view-margins-bad
+.PHONY: check-view-margins check-view-margins-bad check-view-margins-slew-bad check-view-margins-derate-bad
 
 check-view-margins: views-write
-	@$(call view_margins,$(VIEWS_DIR)/kru_slice,$(VIEWS_DIR)/kru_top,$(VIEW_MARGINS_DIR)); \
+	@$(call view_margins,$(VIEWS_DIR)/kru_slice,$(VIEWS_DIR)/kru_top,$(VIEW_MARGINS_DIR),kru_slice kru_top,,); \
 	if [ $$status -ne 0 ]; then echo "check-view-margins: FAIL"; exit 1; fi; \
 	echo "check-view-margins: PASS"
 
@@ -219,13 +241,15 @@ check-view-margins: views-write
 # also on inputs that the view lets set up too late, with every arc matched and no other failure.
 check-view-margins-bad: views-write
 	@bad=$(VIEW_MARGINS_DIR)/bad; \
-	$(call view_margins,$(VIEWS_WRITER_DIR)/kru_slice,$(VIEWS_WRITER_DIR)/kru_top,$$bad); \
+	$(call view_margins,$(VIEWS_WRITER_DIR)/kru_slice,$(VIEWS_WRITER_DIR)/kru_top,$$bad,kru_slice kru_top,,); \
 	if [ $$status -eq 0 ]; then echo "check-view-margins-bad: FAIL the check passed the writer's views"; exit 1; fi; \
 	for level in kru_slice kru_top; do \
 	    for pair in $(VIEW_MARGIN_CORNERS); do \
 	        corner=$${pair#*:}; log=$$bad/$${level}_$$corner.log; \
 	        grep -q "^view-margins: $$level $$corner: FAIL [0-9]* arcs more optimistic .*, 0 arcs unmatched$$" $$log || \
 	            { echo "check-view-margins-bad: FAIL $$level $$corner did not fail on optimistic arcs alone"; exit 1; }; \
+	        [ "$$(grep -c "^view-margins: $$level $$corner: FAIL" $$log)" -eq 1 ] || \
+	            { echo "check-view-margins-bad: FAIL $$level $$corner failed for another reason as well"; exit 1; }; \
 	        sides="output.late output.early"; [ $$level = kru_top ] && sides="$$sides input.setup"; \
 	        for side in $$sides; do \
 	            optimism=$$(sed -n "s/^view-margins: $$level $$corner: $${side%.*} $${side#*.} .* arcs, worst optimism \([-+0-9.]*\) ps .*/\1/p" $$log); \
@@ -235,3 +259,39 @@ check-view-margins-bad: views-write
 	    done; \
 	done; \
 	echo "check-view-margins-bad: PASS the check failed on the clock-to-output arcs of the writer's views and the top's setup checks"
+
+# The check must fail once the routed top gives one slice input a slew beyond the last point
+# Only the slice's sessions run, as the top's comparison does not read the routed top. Each corner must fail on
+# that pin alone, with every arc of the view within the limit.
+VIEW_MARGIN_SLOW_INPUT := u_slice5/ld_data\[3\]
+check-view-margins-slew-bad: views-write
+	@bad=$(VIEW_MARGINS_DIR)/slew_bad; \
+	$(call view_margins,$(VIEWS_DIR)/kru_slice,$(VIEWS_DIR)/kru_top,$$bad,kru_slice,EXTRA_SDC=$(CURDIR)/tests/cases/view_margins_slow_input.sdc,); \
+	if [ $$status -eq 0 ]; then echo "check-view-margins-slew-bad: FAIL the check passed a slew beyond the last point"; exit 1; fi; \
+	for pair in $(VIEW_MARGIN_CORNERS); do \
+	    corner=$${pair#*:}; log=$$bad/kru_slice_$$corner.log; \
+	    grep -q "^view-margins: kru_slice $$corner: routed top largest input slew 400.00 ps at $(VIEW_MARGIN_SLOW_INPUT)$$" $$log || \
+	        { echo "check-view-margins-slew-bad: FAIL kru_slice $$corner did not measure the raised slew"; exit 1; }; \
+	    grep -q "^view-margins: kru_slice $$corner: BEYOND input slew 400.0 ps at $(VIEW_MARGIN_SLOW_INPUT), over the last point" $$log && \
+	    [ "$$(grep -c "^view-margins: kru_slice $$corner: BEYOND" $$log)" -eq 1 ] || \
+	        { echo "check-view-margins-slew-bad: FAIL kru_slice $$corner did not find that pin alone beyond the last point"; exit 1; }; \
+	    grep -q "^view-margins: kru_slice $$corner: FAIL 1 slice pins of the routed top beyond the last point$$" $$log && \
+	    [ "$$(grep -c "^view-margins: kru_slice $$corner: FAIL" $$log)" -eq 1 ] || \
+	        { echo "check-view-margins-slew-bad: FAIL kru_slice $$corner failed for another reason"; exit 1; }; \
+	done; \
+	echo "check-view-margins-slew-bad: PASS the check failed on the raised slice input alone"
+
+# The flat session must fail once the slice instances take a derate of 1.0 where they are hierarchical, which
+# reaches their own cells
+# The session stops at the derate, before its grid, so only the top at SS runs.
+check-view-margins-derate-bad: views-write
+	@bad=$(VIEW_MARGINS_DIR)/derate_bad; mkdir -p $$bad; log=$$bad/kru_top_SS.log; \
+	env $(VIEW_MARGIN_ENV) DESIGN_NAME=kru_top LIB_CORNER=SS MARGIN_TABLE=$(CURDIR)/$$bad/kru_top_SS.txt \
+	    MARGIN_SLEWS_PS="$(VIEW_MARGIN_SLEWS_PS)" MARGIN_LOADS_FF="$(VIEW_MARGIN_LOADS_kru_top)" $(VIEW_MARGIN_LAYOUT_kru_top) \
+	    SDC_FILE=$(CURDIR)/tests/cases/view_margins_slice_derate.sdc MARGIN_SIDE=flat SIGNOFF_MODE=func KRU_NO_DRIVER=1 \
+	    $(PNR_RUN) scripts/view_margins.tcl > $$log 2>&1; session=$$?; \
+	grep "^view-margins: kru_top SS: \(slice cell\|FAIL\)" $$log || tail -n 20 $$log; \
+	if [ $$session -eq 0 ]; then echo "check-view-margins-derate-bad: FAIL the session passed slice cells without derate"; exit 1; fi; \
+	grep -q "^view-margins: kru_top SS: FAIL slice cell u_slice0/.* takes a late derate of 1.0000 on its rise output, not 1.05$$" $$log || \
+	    { echo "check-view-margins-derate-bad: FAIL the session failed for a reason other than the derate"; exit 1; }; \
+	echo "check-view-margins-derate-bad: PASS the session found the slice cell without derate"
