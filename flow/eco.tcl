@@ -223,14 +223,16 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 
-# Report the paths through the change
-foreach net {eco_write_error_next eco_read_error_next} {
-    report_checks -path_delay max -through [get_nets $net] -fields {slew capacitance fanout}
-    report_checks -path_delay min -through [get_nets $net] -fields {slew capacitance fanout}
-}
-foreach port {s_axil_bresp[1] s_axil_rresp[1]} {
-    report_checks -path_delay max -to [get_ports $port] -fields {slew capacitance fanout}
-    report_checks -path_delay min -to [get_ports $port] -fields {slew capacitance fanout}
+# Report the worst paths through each net of the change that a path crosses
+# A net of tie cells carries no timed path, so a net without one is named and passed over.
+foreach name $routed_nets {
+    set net [get_nets -quiet $name]
+    if {![llength $net] || ![llength [find_timing_paths -path_delay max -through $net]]} {
+        puts "eco: no timed path through $name"
+        continue
+    }
+    report_checks -path_delay max -through $net -fields {slew capacitance fanout}
+    report_checks -path_delay min -through $net -fields {slew capacitance fanout}
 }
 puts "figure: worst setup slack [format %.2f [sta::worst_slack -max]] ps"
 puts "figure: total negative setup slack [format %.2f [sta::total_negative_slack -max]] ps"
