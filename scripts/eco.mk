@@ -126,3 +126,11 @@ eco-trial:
 	@$(MAKE) --no-print-directory eco-base eco-base-bad eco-top eco-layers eco-layers-bad equiv-top-eco eco-signoff \
 	    ECO_DIR=tests/cases/eco_trial
 	@echo "eco-trial: PASS"
+
+# Routed DEFs of both levels against the committed hashes of the release 2.0 base
+BASE_REFERENCE = eco/base_2_0.sha256
+.PHONY: check-base
+check-base: route-top route-slice
+	@cd $(BUILD_DIR) && sha256sum -c $(CURDIR)/$(BASE_REFERENCE) && \
+	    echo "check-base: PASS both routed DEFs equal the hashes of $(BASE_REFERENCE)" || \
+	    { echo "check-base: FAIL a routed DEF differs from $(BASE_REFERENCE)"; exit 1; }
