@@ -474,42 +474,42 @@ yet, the last column says so.
      - Release 2.0 plan: the instance derate of 1.0 on the slices sits in the one top SDC that the flat sessions also read. There it would reach the slices' own cells, so the SS spread of run 11 (98.5 ps) would read about 16.8 ps less, and the view-margin bad case would compare two underived sides and pass.
      - serious
      - The instance derate applies only where the slices are leaf instances of their view, and every flat session reports one slice leaf cell's derate and fails unless it is 5%.
-     - Flat timing, clock spread and view-margin sessions of release 2.0 (to be run).
+     - Flat timing, clock spread and view-margin sessions of run 14: a slice register at 1.0500 and 0.9500 in each. See R58.
    * - R47
      - Release 2.0 plan: the spare rule covered the channel and row-gap centre lines only, and the 2.70 um of core height that the band, rows and gap leave over was not placed, so a buffer there could lie 67 to 129 um from a spare.
      - serious
      - The plan places the 2.70 um (2.16 um between band and bottom row, within reach of the band groups, and 0.54 um above the top row, with no cell row). The spare check measures every buffer and tie wherever it stands.
-     - ``check-spares`` and its bad case with a repeater out of reach (to be run).
+     - ``check-spares`` of run 14: 0 of 22,464 buffers and ties of the top beyond 30 um, the farthest 22.0 um. ``check-spares-bad`` with a channel repeater 59.2 um from a spare buffer.
    * - R48
      - Release 2.0 plan: the channel spares had no count or prefix, and under ``spare_gNN_`` the check would see 46 groups against 14.
      - minor
      - 32 sites and 96 cells, named ``spare_cNN_``, 1.65% of the logic cells.
-     - ``check-spares`` (to be run).
+     - ``check-spares`` of run 14: 14 groups, 32 channel sites, 446 spares, 1.66%.
    * - R49
      - Release 2.0 plan: the view-margin check took its points beyond whatever the top presented, so its range rule could never fail.
      - minor
      - Committed points, a failure above the last one, and a bad case above it.
-     - ``check-view-margins-bad`` (to be run).
+     - ``check-view-margins-slew-bad``, with a 400 ps slew on one slice input. Run 14: largest slew 108.1 ps at SS.
    * - R50
      - Release 2.0 plan: the slice's hash of run 13 was promised without a thread count, and the spare stage and bench data that change are shared with the slice.
      - minor
      - ``THREADS=8``; channel spares by the top's stage alone; the slice's bench is the top testbench and reads the file, which is no layout input.
-     - Slice rebuilt at 8 threads from commit ``b208206``: routed DEF equal by hash to that of run 13. Again at the 2.0 sign-off.
+     - Slice rebuilt at 8 threads from commit ``b208206``: routed DEF equal by hash to that of run 13, and again in run 14 and a second clean build.
    * - R51
      - Release 2.0 plan: the proof against release 1.2 needs that release's files, which are not in the head's tree.
      - minor
      - Read from the history at ``716dea2``, failing with a message where it is absent.
-     - The proof and its bad case (to be run).
+     - ``equiv-release-1-2`` and its bad case, in run 14's ``make signoff``.
    * - R52
      - Release 2.0 plan: the trial metal change had no place or run of its own, so it could be built by ``make signoff`` and overwrite the top's record.
      - minor
      - Trial and frozen configuration in ``tests/cases/``, its own target, ``--only`` with its own output folder.
-     - The trial (to be run).
+     - ``make eco-trial`` on the base of run 14.
    * - R53
      - Release 2.0 plan: the ``ID`` file had no bad cases and could hold fields that disagree with its word.
      - minor
      - One word, fields taken from it; bad cases for a missing file, an unreadable one and a wrong word.
-     - The benches' bad cases (to be run).
+     - ``check-id-file-bad``, in CI.
    * - R54
      - Release 2.0 plan: the exception table had no row for the instance derate.
      - minor
@@ -519,7 +519,7 @@ yet, the last column says so.
      - Release 2.0 plan: the response slew was held to 142.7 ps, the top's worst slew of release 1.1, not to the other ports of the same run.
      - minor
      - At most the worst slew of the other AXI4-Lite outputs of the same run, reported beside it.
-     - Sign-off's electrical figures of release 2.0 (to be run).
+     - ``check-response-ports`` of run 14: 55.3 and 43.0 ps against 74.8 ps at SS.
    * - R56
      - Release 2.0 plan: the section left out the hold-buffer count and the figures beside run 13, the response slew report, the draw of coverage and mutants over the new RTL, the list of 1.2 tests, the proof of the final netlists, and the contents of the integration notes and README.
      - minor
@@ -530,6 +530,21 @@ yet, the last column says so.
      - minor
      - One definition: latest late arrival minus earliest early one, every cell and net of each path derated once at its own level.
      - Reading of the documents.
+   * - R58
+     - Release 2.0 sources: the first instance derate matched the slices by their cell name alone, and in a flat session the slices are hierarchical instances of that name, so the derate of 1.0 reached every slice cell (a slice register measured 1.0000 late).
+     - serious
+     - The constraints skip hierarchical instances. Every flat session measures one slice register's clock-to-output derate and fails unless it is 1.05 late and 0.95 early.
+     - Flat sessions of run 14: 1.0500 and 0.9500. ``check-flat-derate-bad`` derates the hierarchical instance and fails.
+   * - R59
+     - Release 2.0 layout: with the new tree the top's registers arrived after every slice's, and a weak leaf's slow slew delayed its slice's own tree by up to 8 ps unseen by the pin trim, so the spread with derates reached 108.4 ps at SS.
+     - serious
+     - The slices are levelled on the arrival at their latest register (pin arrival and the view's tree arc at the pin's slew) and aimed no earlier than the top's latest register.
+     - ``check-insertion`` of run 14: 99.9 ps on the flow's extraction, 103.5 ps on the sign-off's, which stays open in ``signoff/pending``.
+   * - R60
+     - Release 2.0 views: the top's view gave a minimum period on ``clk`` 9.3 ps below the flat layout's at FF, because the writer leaves the slices out of it.
+     - minor
+     - The top's views take the slice view's minimum period of the same corner as a floor.
+     - ``check-view-margins`` of run 14, which now compares minimum period and pulse widths.
 
 Mutants that no port shows
 --------------------------

@@ -65,7 +65,9 @@ SS). Derate your own cells and nets as usual. ``make check-view-margins``
 compares every arc of both levels' views with the routed layout timed flat at
 SS, FF and TT, at input slews of 5 to 160 ps and output loads of 0.17 to 92 fF
 (369 fF at the top), and fails where a view is more optimistic by more than
-1 ps.
+1 ps. It also reads the largest slew and load that the routed top gives every
+slice pin, which must lie within those points, and compares the minimum
+period and pulse widths on the clock.
 
 The kit has no layout of the macro, so its cell in the GDS is empty. Merge the
 SRAM release's layout into it, or keep it as a black box, as sign-off does.
@@ -300,6 +302,10 @@ Spare groups, slice    12 in each slice, on a 4 x 3 grid over the   ``spare_gNN_
                        core, beside the lanes and in the middle
 Spare groups, top      14 in one row along the logic band at the    ``spare_gNN_TYPE_K``
                        south edge, 37.7 um apart
+Channel spares         32 sites on the centre lines of the three    ``spare_cNN_buf_0``, ``spare_cNN_inv_0`` and
+                       channels (6 each) and of the row gap (14),   ``spare_cNN_tie_0``, NN from 00 to 31
+                       at most 40 um apart, each one BUFx4, one
+                       INVx2 and one TIELOx1
 Revision pairs         4 tie pairs in the band, near the            ``u_axil_regs.u_metal_revision_0`` to ``_3``,
                        AXI4-Lite block, x = 127.98 to 131.54 um,    each with ``u_high`` and ``u_low``
                        y = 17.55 to 19.17 um (run 11)
@@ -322,6 +328,35 @@ also raises ``METAL_REVISION`` by moving the net of each changed bit from one
 tie of its pair to the other, a few microns of M1 and M2, so that software can
 tell the chips apart. A change of a slice is made in every ``u_slice``
 instance, because the eight are one block.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base: the function of release 1.2 written into the RTL,
+with every mask of ``kru_top`` made again. The slice's layout, GDS, LEF and
+timing views are those of release 1.2, built again from the same inputs and
+equal to them by hash.
+
+=================  ==================================================================================
+Item               What changes for the chip
+=================  ==================================================================================
+Masks              every layer of ``kru_top``, base and metal. ``kru_slice`` is unchanged.
+``ID``             reads ``0x4B525530`` (base revision 3, metal revision 0)
+Ports              no change from release 1.2: the same pins, handshakes, cycles and responses, with
+                   SLVERR on an unlisted offset. ``s_axil_bresp[1]`` and ``s_axil_rresp[1]`` now
+                   come from flip-flops placed and buffered by the flow, like the other AXI4-Lite
+                   outputs, and keep the budget of 1.125 ns.
+Views              new GDS, LEF, netlist, parasitics, constraints and Liberty of ``kru_top``. The
+                   Liberty views keep the 5% margins of release 1.1, and the top's minimum period
+                   is now no lower than the slice's.
+Derates            the top's own sign-off sets a cell derate of 1.0 on the eight slice instances,
+                   whose views carry their margins, as you set it on the ``kru_top`` instance.
+Spares             the 14 groups in the band are whole again, and 32 sites of one buffer, one
+                   inverter and one tie stand in the channels and the row gap.
+=================  ==================================================================================
+
+A later metal change of release 2.0 starts from the routed DEFs whose hashes
+``eco/base_2_0.sha256`` holds.
 
 Release 1.2
 -----------

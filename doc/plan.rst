@@ -520,21 +520,27 @@ with every cell and net of each clock path derated once at its own level, is
 reported beside the skew and held under 100 ps too, so that the skew target
 holds whichever way it is counted.
 
-Inside one slice that derated spread is about 85 ps at SS, so the top must
-bring the eight slice clock pins within about 15 ps of each other. The tree
-builder left them about 20 ps apart, which gave 110.2 ps (run 07). The tree
+Inside one slice that derated spread is about 92 ps at SS, so the eight
+slices' registers must stand within a few ps of each other, and the top's own
+registers must fall inside the span of the slices'. The tree builder left the
+slice clock pins about 20 ps apart, which gave 110.2 ps (run 07). The tree
 stage therefore sizes the buffer that drives each slice's clock pin, and adds
-a delay buffer where sizing falls short, so that every pin arrives with the
-pin that is latest at its fastest buffer. The estimates of the tree stage miss
-the routed wires by up to 14 ps a pin, so a second session on the routed and
-extracted top trims the same buffers by threshold, which keeps their
-footprints and wires. On the final layout the eight pins lie within 9.5 ps
-after the trim, and ``clk`` spreads 98.5 ps with derates at SS and 72.0 ps at
-FF, with 33.4 ps and 33.6 ps of skew (run 11). Release 1.0 spread 93.2 ps at
-SS (run 09). The slice's own tree, built again around the spare groups, now
-spreads its registers by 23.2 ps at SS against 18.0 ps (the sign-off's clock
-skew of the slice), and the unit's earliest register is in lane 1 of
-``u_slice6``.
+a delay buffer where sizing falls short. It levels the slices on the arrival at
+their latest register, the pin's late arrival plus the view's
+``max_clock_tree_path`` at the pin's slew, because a weak leaf's slow slew
+delays the slice's own tree by up to 8 ps. It aims every slice at the one that
+is latest at its fastest buffer, and no earlier than the top's latest
+register. The estimates of the tree stage miss the routed wires by a few ps a
+pin, so a second session on the routed and extracted top trims the same
+buffers by threshold, which keeps their footprints and wires.
+
+Until release 1.2 the levelling used the pin's arrival alone, and the slices'
+pins stood within 9.5 ps after the trim, with ``clk`` spreading 98.5 ps at SS
+(run 11). On the new tree of release 2.0 the same levelling left the top's
+registers 8 ps after every slice's and the spread at 108.4 ps, which the
+levelling on the registers' arrival brought to the figures of run 14. The
+slice's own tree spreads its registers by 23.2 ps at SS against 18.0 ps (the
+sign-off's clock skew of the slice).
 
 Resets
 ------

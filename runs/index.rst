@@ -39,4 +39,8 @@ Run   Commit   Level     Stage reached       Setup ns   TNS ns    Hold ns      O
 13    716dea2  slice     make signoff, PASS  +0.060     0.000     +0.011 FF    0         0      13,853 die          :doc:`13_release_1_2`
 13    716dea2  top 1.2   make signoff, PASS  +0.020     0.000     +0.010 FF    0         0      140,024 die         :doc:`13_release_1_2`
 13    716dea2  both      project checks      +0.040     0.000     +0.010 FF    --        --     --                  :doc:`13_release_1_2`
+14    2c597fd  slice     make signoff, PASS  +0.060     0.000     +0.011 FF    0         0      13,853 die          :doc:`14_release_2_0`
+14    2c597fd  top       make signoff, PASS  +0.065     0.000     +0.010 FF    0         0      140,024 die         :doc:`14_release_2_0`
+14    2c597fd  both      project checks,     +0.049     0.000     +0.010 FF    --        --     --                  :doc:`14_release_2_0`
+                         1 of 22 FAIL
 ====  =======  ========  ==================  =========  ========  ===========  ========  =====  ==================  ===========================
