@@ -44,12 +44,11 @@ CTS_ROOT_BUFFER ?= BUFx16f_ASAP7_75t_L
 CTS_MACRO_BUFFER ?= BUFx6f_ASAP7_75t_L
 CTS_MAX_SKEW ?= 30
 CTS_MAX_SLEW ?= 60
-CTS_BLOCK_LEAF_BUFFERS ?= BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
-                          BUFx16f_ASAP7_75t_L
-CTS_BLOCK_DELAY_BUFFERS ?= BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
-CTS_BLOCK_TOLERANCE ?= 2
+CTS_BLOCK_LEAF_BUFFERS ?= $(foreach vt,L SL,$(foreach size,x3 x4 x6f x8 x10 x12f x16f,BUF$(size)_ASAP7_75t_$(vt)))
+CTS_BLOCK_DELAY_BUFFERS ?= $(foreach vt,L SL,$(foreach size,x2 x3 x4,BUF$(size)_ASAP7_75t_$(vt)))
+CTS_BLOCK_MARGIN ?= 6
 BLOCK_CLOCK_ENV = CTS_BLOCK_LEAF_BUFFERS="$(CTS_BLOCK_LEAF_BUFFERS)" CTS_BLOCK_DELAY_BUFFERS="$(CTS_BLOCK_DELAY_BUFFERS)" \
-                  CTS_BLOCK_TOLERANCE=$(CTS_BLOCK_TOLERANCE)
+                  CTS_BLOCK_MARGIN=$(CTS_BLOCK_MARGIN)
 HOLD_MARGIN ?= 10
 FILL_CELLS ?= FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
@@ -230,14 +229,25 @@ cts-top: spares-top
 	    env $(TOP_ENV) $(CTS_ENV) INPUT_DB=$(CURDIR)/$(TOP_DIR)/3_3_spares.odb $(BLOCK_CLOCK_ENV) $(PNR_RUN) flow/clock_tree.tcl
 	@grep -E "^figure:" $(STAMPS)/cts-top.log
 
-# A second session trims the slices' clock pins on the extracted wires of the routed top
+# After routing, OpenROAD's extractor gives the parasitics of the top and of the slice, and the slices' clock pins
+# are trimmed on them: one session lists each pin's own buffers, a flat session of the top with its slices chooses
+# their thresholds, and a last one gives them those and saves the design.
+TRIM_ENV = SLICE_NETLIST=$(CURDIR)/$(SLICE_DIR)/final/final.v SLICE_SPEF=$(CURDIR)/$(TOP_DIR)/final/kru_slice.spef
 route-top: cts-top
 	@$(STAGE) route-top $(STAMPS) "$(TOP_DIR)/4_cts.odb $(TOP_DIR)/3_3_spares.tsv $(SLICE_DIR)/views constraints/kru_top.sdc \
-	    flow/load.tcl flow/route.tcl flow/block_clocks.tcl flow/trim_block_clocks.tcl flow/report.tcl flow/spare_audit.tcl \
-	    $(PNR_HOOK_FILES)" "$(TOP_DIR)/final/final.odb $(TOP_DIR)/final/final.def $(TOP_DIR)/final/final.v" \
-	    env $(TOP_ENV) $(REPAIR_ENV) CLOCK_TREE_BUILT=1 FILL_CELLS="$(FILL_CELLS)" $(BLOCK_CLOCK_ENV) sh -c \
+	    $(SLICE_DIR)/final/final.def $(SLICE_DIR)/final/final.v flow/load.tcl flow/route.tcl flow/extract.tcl \
+	    flow/block_clocks.tcl flow/trim_block_clocks.tcl flow/trim_flat.tcl flow/report.tcl flow/spare_audit.tcl \
+	    $(PNR_HOOK_FILES)" \
+	    "$(TOP_DIR)/final/final.odb $(TOP_DIR)/final/final.def $(TOP_DIR)/final/final.v $(TOP_DIR)/final/final.spef" \
+	    env $(TOP_ENV) $(REPAIR_ENV) CLOCK_TREE_BUILT=1 FILL_CELLS="$(FILL_CELLS)" $(BLOCK_CLOCK_ENV) $(TRIM_ENV) sh -c \
 	    'env INPUT_DB=$(CURDIR)/$(TOP_DIR)/4_cts.odb $(PNR_RUN) flow/route.tcl && \
-	     env INPUT_DB=$(CURDIR)/$(TOP_DIR)/final/final.odb $(PNR_RUN) flow/trim_block_clocks.tcl'
+	     env EXTRACT_DEF=$(CURDIR)/$(TOP_DIR)/final/final.def EXTRACT_SPEF=$(CURDIR)/$(TOP_DIR)/final/final.spef \
+	         $(OPENROAD) -exit -no_init flow/extract.tcl && \
+	     env BLOCK_LEFS= EXTRACT_DEF=$(CURDIR)/$(SLICE_DIR)/final/final.def EXTRACT_SPEF=$(CURDIR)/$(TOP_DIR)/final/kru_slice.spef \
+	         $(OPENROAD) -exit -no_init flow/extract.tcl && \
+	     env INPUT_DB=$(CURDIR)/$(TOP_DIR)/final/final.odb TRIM_STEP=list $(PNR_RUN) flow/trim_block_clocks.tcl && \
+	     $(PNR_RUN) flow/trim_flat.tcl && \
+	     env INPUT_DB=$(CURDIR)/$(TOP_DIR)/final/final.odb TRIM_STEP=apply $(PNR_RUN) flow/trim_block_clocks.tcl'
 	@grep -E "^figure:" $(STAMPS)/route-top.log
 
 gds-top: route-top gds-slice

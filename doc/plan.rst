@@ -520,27 +520,36 @@ with every cell and net of each clock path derated once at its own level, is
 reported beside the skew and held under 100 ps too, so that the skew target
 holds whichever way it is counted.
 
-Inside one slice that derated spread is about 92 ps at SS, so the eight
+Inside one slice that derated spread is about 94 ps at SS, so the eight
 slices' registers must stand within a few ps of each other, and the top's own
 registers must fall inside the span of the slices'. The tree builder left the
 slice clock pins about 20 ps apart, which gave 110.2 ps (run 07). The tree
-stage therefore sizes the buffer that drives each slice's clock pin, and adds
-a delay buffer where sizing falls short. It levels the slices on the arrival at
-their latest register, the pin's late arrival plus the view's
-``max_clock_tree_path`` at the pin's slew, because a weak leaf's slow slew
-delays the slice's own tree by up to 8 ps. It aims every slice at the one that
-is latest at its fastest buffer, and no earlier than the top's latest
-register. The estimates of the tree stage miss the routed wires by a few ps a
-pin, so a second session on the routed and extracted top trims the same
-buffers by threshold, which keeps their footprints and wires.
+stage therefore puts a delay buffer beside each slice's clock pin and sizes it
+with the leaf buffer that drives it, in either threshold. It levels the slices
+on the arrival at their latest register, the pin's late arrival plus the
+view's ``max_clock_tree_path`` at the pin's slew, because a weak leaf's slow
+slew delays the slice's own tree by up to 8 ps. It aims every slice 6 ps after
+the top's latest register (``CTS_BLOCK_MARGIN``), so that the top's registers
+end inside the slices' span.
+
+The estimates of the tree stage miss the routed wires by a few ps a pin, so
+the routed top is trimmed. Both levels are first extracted with OpenROAD's
+extractor, the kit's rules and via resistances, which is what the sign-off
+extracts. The routing tool's own extraction had placed the slices' clock
+arrivals 14 to 21 ps early against it, unevenly between slices, which left
+run 14 at 103.5 ps with 99.9 ps on the flow's figures. A flat session of the
+top with every slice's routed netlist then tries every mix of thresholds on
+the buffers that serve each slice's clock pin alone (two to three a pin),
+which keeps their footprints and wires, and keeps the mix with the smallest
+span from the earliest early arrival to the latest late one, top included.
 
 Until release 1.2 the levelling used the pin's arrival alone, and the slices'
 pins stood within 9.5 ps after the trim, with ``clk`` spreading 98.5 ps at SS
-(run 11). On the new tree of release 2.0 the same levelling left the top's
-registers 8 ps after every slice's and the spread at 108.4 ps, which the
-levelling on the registers' arrival brought to the figures of run 14. The
-slice's own tree spreads its registers by 23.2 ps at SS against 18.0 ps (the
-sign-off's clock skew of the slice).
+(run 11). On the new tree of release 2.0 the same levelling gave 108.4 ps,
+the levelling on the registers' arrival 103.5 ps (run 14), and the trim on the
+sign-off's extraction the figures of run 15. The slice's own tree spreads its
+registers by 23.2 ps at SS against 18.0 ps (the sign-off's clock skew of the
+slice).
 
 Resets
 ------
@@ -892,8 +901,8 @@ Top         M1 to M7                 M7 to M9
 The flow reads the LVT and SLVT libraries. Synthesis maps flip-flops and
 the clock tree is built in LVT, and repair may move a cell to SLVT where a path
 needs it, flip-flops and clock gates included (a few dozen at each level). The
-trim of the slice clock pins swaps some of their leaf buffers to SLVT on
-purpose. SLVT cells may make up at most 32% of the cells of each level, and a
+levelling and the trim of the slice clock pins put some of their own buffers
+in SLVT on purpose. SLVT cells may make up at most 32% of the cells of each level, and a
 project script counts their share in each routed netlist. LVT is not limited.
 
 Test
@@ -1336,9 +1345,10 @@ Clock tree buffers                 BUFx4, BUFx8, BUFx12f,  LVT; the root drives 
                                    root BUFx16f
 Macro clock buffer                 BUFx6f, 3 um from the   a macro's clock pin loads its leaf like some forty
                                    macro's pin             register pins
-Slice clock pin leaves             BUFx3 to BUFx16f, and   each slice pin is brought within 2 ps of the latest
-                                   BUFx2 to BUFx4 for      pin's fastest leaf on the tree stage's estimates, and
-                                   delay, within 2 ps      the routed trim swaps thresholds only
+Slice clock pin leaves             BUFx3 to BUFx16f, and   each slice pin is aimed 6 ps after the top's latest
+                                   BUFx2 to BUFx4 for      register on the tree stage's estimates, and the routed
+                                   delay, LVT or SLVT,     trim, timed flat on the sign-off's extraction, mixes
+                                   6 ps margin             the thresholds of each pin's own buffers
 Fill                               plain fillers only      the decap cells' metal can break spacing to the wires
                                                            once routing is done
 Spare group pitch                  40 um at most           every point of a tile within 28.3 um of its group, under

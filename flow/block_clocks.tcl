@@ -4,17 +4,23 @@
 # at one time. The tree builder leaves the eight clock pins about 20 ps apart, and a pin's slew moves the slice's
 # own tree by up to 10 ps more, so the pins are levelled on the arrival at the slice's latest register: the pin's
 # late arrival and the view's max_clock_tree_path at the pin's slew. Each pin's leaf buffer is sized so that every
-# slice arrives with the one that is latest at its fastest leaf, and no earlier than the top's latest register,
-# which keeps the top's registers inside the span of the slices' registers. After the tree a delay buffer goes
-# beside a pin where sizing falls short. The arrivals are taken late at the slow corner, on the parasitics that
-# the stage has estimated.
+# slice arrives with the one that is latest at its fastest leaf, and CTS_BLOCK_MARGIN after the top's latest
+# register. After the tree a delay buffer goes beside every pin and is sized with the leaf, in either threshold,
+# to the aim. The arrivals are taken late at the slow corner, on the parasitics that the stage has estimated.
+#
+# The slices' own registers spread over about 94 ps with derates, so the top's registers must lie inside that
+# span for the whole clock to stay within 100 ps. The margin sets the slices after the top at the tree, and the
+# trim on the routed design (flow/trim_flat.tcl) then mixes the thresholds of each pin's own buffers until the
+# span is smallest.
 
-# Latest arrival of the rising clock at a pin, in ps
+# Latest arrival of the rising clock at a pin at the slow corner, in ps
 proc late_arrival {pin_name} {
     set latest ""
     set paths [[lindex [[get_pins $pin_name] vertices] 0] path_iterator rise max]
     while {[$paths has_next]} {
-        set arrival [[$paths next] arrival]
+        set path [$paths next]
+        if {[regexp { (fast|typical) } [$path tag]]} continue
+        set arrival [$path arrival]
         if {$latest eq "" || $arrival > $latest} {
             set latest $arrival
         }
@@ -26,16 +32,16 @@ proc late_arrival {pin_name} {
     return [expr {$latest * 1e12}]
 }
 
-# Read the rising max_clock_tree_path of the slow block view, against the clock pin's slew in ps
-# The view's tree arcs already carry its late derate.
-proc read_tree_table {} {
+# Read a rising clock tree path table of the slow block view, against the clock pin's slew in ps
+# The view's tree arcs already carry its derates, late on the max table and early on the min one.
+proc read_view_table {kind} {
     set view [format [lindex $::env(BLOCK_LIBS) 0] slow]
     set handle [open $view]
     set text [read $handle]
     close $handle
-    if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> \
-              template values]} {
-        error "block clocks: $view has no rising max_clock_tree_path"
+    set pattern [format {timing_type\s*:\s*%s_clock_tree_path\s*;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $kind]
+    if {![regexp $pattern $text -> template values]} {
+        error "block clocks: $view has no rising ${kind}_clock_tree_path"
     }
     set pattern [format {lu_table_template\(%s\)\s*\{\s*variable_1\s*:\s*input_net_transition\s*;\s*index_1\("([^"]*)"\)} \
                      $template]
@@ -45,28 +51,33 @@ proc read_tree_table {} {
     set slews [split [string map {" " ""} $index] ,]
     set delays [split [string map {" " ""} $values] ,]
     if {[llength $slews] != [llength $delays] || [llength $slews] < 2} {
-        error "block clocks: the tree table of $view has [llength $delays] values for [llength $slews] slews"
+        error "block clocks: the $kind tree table of $view has [llength $delays] values for [llength $slews] slews"
     }
-    set ::tree_table [lmap slew $slews delay $delays {list $slew $delay}]
-    puts "block clocks: slice tree from [lindex $delays 0] to [lindex $delays end] ps over slews of\
+    puts "block clocks: slice $kind tree from [lindex $delays 0] to [lindex $delays end] ps over slews of\
           [lindex $slews 0] to [lindex $slews end] ps"
+    return [lmap slew $slews delay $delays {list $slew $delay}]
 }
 
-# Latest arrival at a block's registers behind its clock pin, in ps
-proc register_arrival {pin_name} {
-    set pin [get_pins $pin_name]
-    set slew [expr {max([get_property $pin slew_max_rise], 0.0)}]
-    set points $::tree_table
-    set tree [lindex $points end 1]
+proc read_tree_table {} {
+    set ::tree_table [read_view_table max]
+}
+
+# Delay of a tree table at a slew, by linear interpolation
+proc tree_delay {points slew} {
     foreach low [lrange $points 0 end-1] high [lrange $points 1 end] {
         lassign $low low_slew low_delay
         lassign $high high_slew high_delay
         if {$slew <= $high_slew} {
-            set tree [expr {$low_delay + ($high_delay - $low_delay) * ($slew - $low_slew) / ($high_slew - $low_slew)}]
-            break
+            return [expr {$low_delay + ($high_delay - $low_delay) * ($slew - $low_slew) / ($high_slew - $low_slew)}]
         }
     }
-    return [expr {[late_arrival $pin_name] + $tree}]
+    return [lindex $points end 1]
+}
+
+# Latest arrival at a block's registers behind its clock pin, in ps
+proc register_arrival {pin_name} {
+    set slew [expr {max([get_property [get_pins $pin_name] slew_max_rise], 0.0)}]
+    return [expr {[late_arrival $pin_name] + [tree_delay $::tree_table $slew]}]
 }
 
 # Latest arrival at the top's own registers of one clock, in ps
@@ -98,7 +109,6 @@ proc level_block_clocks {allow_delay} {
     set dbu [$block getDbUnitsPerMicron]
     set leaf_masters $::env(CTS_BLOCK_LEAF_BUFFERS)
     set delay_masters $::env(CTS_BLOCK_DELAY_BUFFERS)
-    set tolerance $::env(CTS_BLOCK_TOLERANCE)
     read_tree_table
 
     # Find the buffer that drives each block's clock pin alone
@@ -136,9 +146,10 @@ proc level_block_clocks {allow_delay} {
         }
     }
     set top_latest [top_register_latest clk]
+    set margin $::env(CTS_BLOCK_MARGIN)
     puts "block clocks: slices' registers aimed at [format %.1f $target] ps, the top's latest register at\
-          [format %.1f $top_latest] ps"
-    set target [expr {max($target, $top_latest)}]
+          [format %.1f $top_latest] ps, margin $margin ps"
+    set target [expr {max($target, $top_latest + $margin)}]
 
     # Size each leaf to the aim
     set delay_index 0
@@ -155,11 +166,10 @@ proc level_block_clocks {allow_delay} {
         }
         replace_cell [get_cells $leaf] [lindex [get_lib_cells */$best] 0]
 
-        # Put a delay buffer beside the pin where the slowest leaf still misses the aim
-        # The buffer stays only where it comes closer to the aim than the leaf alone.
-        if {$allow_delay && $best_miss > $tolerance} {
+        # Put a delay buffer beside every pin, and size it with the leaf to the aim
+        # The pin then has two buffers of its own, whose thresholds the trim on the routed design can mix.
+        if {$allow_delay} {
             set block_iterm [[$block findInst [lindex [split $pin /] 0]] findITerm clk]
-            set leaf_net [$block_iterm getNet]
             lassign [$block_iterm getAvgXY] found x y
             set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 3.0}]]
             insert_buffer -buffer_cell [lindex $delay_masters 0] -load_pins [get_pins $pin] -location $location \
@@ -179,19 +189,9 @@ proc level_block_clocks {allow_delay} {
                     }
                 }
             }
-            if {$delay_miss < $best_miss - 1.0} {
-                replace_cell [get_cells [$delay getName]] [lindex [get_lib_cells */[lindex $delay_best 0]] 0]
-                replace_cell [get_cells $leaf] [lindex [get_lib_cells */[lindex $delay_best 1]] 0]
-                set best "[lindex $delay_best 1], [$delay getName] [lindex $delay_best 0]"
-            } else {
-                set delay_net [$block_iterm getNet]
-                $block_iterm disconnect
-                odb::dbInst_destroy $delay
-                odb::dbNet_destroy $delay_net
-                $block_iterm connect $leaf_net
-                replace_cell [get_cells $leaf] [lindex [get_lib_cells */$best] 0]
-                estimate_parasitics -placement
-            }
+            replace_cell [get_cells [$delay getName]] [lindex [get_lib_cells */[lindex $delay_best 0]] 0]
+            replace_cell [get_cells $leaf] [lindex [get_lib_cells */[lindex $delay_best 1]] 0]
+            set best "[lindex $delay_best 1], [$delay getName] [lindex $delay_best 0]"
         }
         set arrival [register_arrival $pin]
         lappend spread $arrival
@@ -201,53 +201,66 @@ proc level_block_clocks {allow_delay} {
           [format %.1f [tcl::mathfunc::max {*}$spread]] ps"
 }
 
-# Trim the clock pins on the routed design by the leaf buffers' threshold
-# A leaf of the same size in the other threshold keeps its footprint and pins, so the routing stands as it is.
-# Of the two thresholds of each leaf, the mix that leaves the smallest spread of the pins is kept.
-proc trim_block_clocks {} {
-    set block [ord::get_db_block]
-    read_tree_table
-    set pins {}
-    set choices {}
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set net [[$inst findITerm clk] getNet]
-        set leaf [[driver_of $net] getInst]
-        set pin "[$inst getName]/clk"
-        set master [[$leaf getMaster] getName]
-        if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem flavor]} {
-            error "block clocks: leaf [$leaf getName] of $pin is $master, with no threshold twin"
+# Buffers that serve one block's clock pin alone, from the pin back to the first shared net, at most four
+proc own_clock_buffers {iterm} {
+    set buffers {}
+    set net [$iterm getNet]
+    while {[llength [$net getITerms]] == 2} {
+        set driver [driver_of $net]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        set input ""
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+                set input $pin
+            }
         }
-        set options {}
-        foreach twin [list ${stem}L ${stem}SL] {
-            $leaf swapMaster [[ord::get_db] findMaster $twin]
-            lappend options [list $twin [register_arrival $pin]]
-        }
-        $leaf swapMaster [[ord::get_db] findMaster $master]
-        lappend pins [list $pin $leaf $options]
-        puts "block clocks: $pin [join [lmap option $options {format "%s %.1f ps" {*}$option}] {, }]"
+        if {$input eq "" || [llength $buffers] == 4 || ![regexp {^BUF.*_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName]]} break
+        lappend buffers $inst
+        set net [$input getNet]
     }
+    return $buffers
+}
 
-    # Try every mix of thresholds
-    set count [llength $pins]
-    set best_spread inf
-    set best_mix 0
-    for {set mix 0} {$mix < (1 << $count)} {incr mix} {
-        set arrivals {}
-        for {set index 0} {$index < $count} {incr index} {
-            lappend arrivals [lindex [lindex [lindex $pins $index] 2] [expr {($mix >> $index) & 1}] 1]
+# List the buffers that serve each block's clock pin alone, for the flat trim
+proc write_clock_chains {file_name} {
+    set handle [open $file_name w]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set buffers [own_clock_buffers [$inst findITerm clk]]
+        if {![llength $buffers]} {
+            error "block clocks: [$inst getName]/clk has no buffer of its own"
         }
-        set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
-        if {$spread < $best_spread - 0.05} {
-            set best_spread $spread
-            set best_mix $mix
+        puts $handle "[$inst getName]\t[join [lmap buffer $buffers {$buffer getName}] { }]"
+        puts "block clocks: [$inst getName]/clk served alone by [join [lmap buffer $buffers {string cat [$buffer getName] " " [[$buffer getMaster] getName]}] {, }]"
+    }
+    close $handle
+}
+
+# Give the clock buffers the thresholds that the flat trim chose
+# A buffer of the same size in the other threshold keeps its footprint and pins, so the routing stands as it is.
+proc apply_clock_trim {file_name} {
+    set block [ord::get_db_block]
+    set handle [open $file_name]
+    set lines [lsearch -all -inline -not [split [read $handle] \n] {}]
+    close $handle
+    foreach line $lines {
+        lassign [split $line \t] name master
+        set inst [$block findInst $name]
+        set twin [[ord::get_db] findMaster $master]
+        if {$inst eq "NULL" || $twin eq "NULL"} {
+            error "block clocks: the trim names $name as $master, which the design does not hold"
+        }
+        if {[[$inst getMaster] getWidth] != [$twin getWidth]} {
+            error "block clocks: $master is not of the footprint of [[$inst getMaster] getName] at $name"
+        }
+        $inst swapMaster $twin
+    }
+    puts "block clocks: [llength $lines] clock buffers trimmed"
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            puts "block clocks: [$inst getName]/clk registers at [format %.1f [register_arrival [$inst getName]/clk]] ps\
+                  late in the view"
         }
     }
-    for {set index 0} {$index < $count} {incr index} {
-        lassign [lindex $pins $index] pin leaf options
-        set twin [lindex [lindex $options [expr {($best_mix >> $index) & 1}]] 0]
-        $leaf swapMaster [[ord::get_db] findMaster $twin]
-        puts "block clocks: $pin registers at [format %.1f [register_arrival $pin]] ps behind $twin"
-    }
-    puts "block clocks: slices' registers within [format %.1f $best_spread] ps after the trim"
 }
