@@ -539,9 +539,11 @@ extracts. The routing tool's own extraction had placed the slices' clock
 arrivals 14 to 21 ps early against it, unevenly between slices, which left
 run 14 at 103.5 ps with 99.9 ps on the flow's figures. A flat session of the
 top with every slice's routed netlist then tries every mix of thresholds on
-the buffers that serve each slice's clock pin alone (two to three a pin),
-which keeps their footprints and wires, and keeps the mix with the smallest
-span from the earliest early arrival to the latest late one, top included.
+the buffers that serve each slice's clock pin alone (two to three a pin), and
+on the buffer above a pin with only two, which it shares with a neighbouring
+slice and some of the top's registers. A threshold swap keeps the buffer's
+footprint and wires. The trim keeps the mix with the smallest span from the
+earliest early arrival to the latest late one, top included.
 
 Until release 1.2 the levelling used the pin's arrival alone, and the slices'
 pins stood within 9.5 ps after the trim, with ``clk`` spreading 98.5 ps at SS

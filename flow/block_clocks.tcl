@@ -10,8 +10,8 @@
 #
 # The slices' own registers spread over about 94 ps with derates, so the top's registers must lie inside that
 # span for the whole clock to stay within 100 ps. The margin sets the slices after the top at the tree, and the
-# trim on the routed design (flow/trim_flat.tcl) then mixes the thresholds of each pin's own buffers until the
-# span is smallest.
+# trim on the routed design (flow/trim_flat.tcl) then mixes the thresholds of each pin's own buffers, and of the
+# shared buffer above a pin with two, until the span is smallest.
 
 # Latest arrival of the rising clock at a pin at the slow corner, in ps
 proc late_arrival {pin_name} {
@@ -222,7 +222,7 @@ proc own_clock_buffers {iterm} {
     return $buffers
 }
 
-# List the buffers that serve each block's clock pin alone, for the flat trim
+# List the buffers that serve each block's clock pin alone, and the buffer above them, for the flat trim
 proc write_clock_chains {file_name} {
     set handle [open $file_name w]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -231,7 +231,16 @@ proc write_clock_chains {file_name} {
         if {![llength $buffers]} {
             error "block clocks: [$inst getName]/clk has no buffer of its own"
         }
-        puts $handle "[$inst getName]\t[join [lmap buffer $buffers {$buffer getName}] { }]"
+        set parent ""
+        foreach iterm [[lindex $buffers end] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set driver [driver_of [$iterm getNet]]
+                if {$driver ne "" && [regexp {^BUF.*_ASAP7_75t_(L|SL)$} [[[$driver getInst] getMaster] getName]]} {
+                    set parent [[$driver getInst] getName]
+                }
+            }
+        }
+        puts $handle "[$inst getName]\t[join [lmap buffer $buffers {$buffer getName}] { }]\t$parent"
         puts "block clocks: [$inst getName]/clk served alone by [join [lmap buffer $buffers {string cat [$buffer getName] " " [[$buffer getMaster] getName]}] {, }]"
     }
     close $handle

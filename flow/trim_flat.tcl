@@ -74,67 +74,98 @@ foreach pin $sinks {
     regexp {^(u_slice\d+)/} [get_full_name $pin] -> group
     dict lappend groups $group $pin
 }
-lassign [clock_span [dict get $groups top]] top_early top_late
-puts "clock trim: top's registers from [format %.1f $top_early] to [format %.1f $top_late] ps"
 
-# Try every mix of thresholds on each slice's own buffers
+# Read each slice's own buffers and the shared buffer above them
+# A pin with two buffers of its own shares the one above them with a neighbour and with some of the top's
+# registers, and that buffer's threshold is tried too, since two buffers alone step too coarsely.
 set handle [open $results/final/clock_chains.tsv]
 set chains [lsearch -all -inline -not [split [read $handle] \n] {}]
 close $handle
-set pins {}
+set parents {}
 foreach line $chains {
-    lassign [split $line \t] slice buffers
-    set originals [lmap buffer $buffers {get_property [get_cells $buffer] ref_name}]
-    set options {}
-    for {set mix 0} {$mix < (1 << [llength $buffers])} {incr mix} {
-        set masters {}
-        for {set index 0} {$index < [llength $buffers]} {incr index} {
-            regexp {^(.*_ASAP7_75t_)(L|SL)$} [lindex $originals $index] -> stem
-            set master [expr {($mix >> $index) & 1 ? "${stem}SL" : "${stem}L"}]
-            replace_cell [get_cells [lindex $buffers $index]] [lindex [get_lib_cells */$master] 0]
-            lappend masters $master
-        }
-        lappend options [list {*}[clock_span [dict get $groups $slice]] $masters]
+    lassign [split $line \t] slice buffers parent
+    if {[llength $buffers] < 3 && $parent ne "" && $parent ni $parents} {
+        lappend parents $parent
     }
-    foreach buffer $buffers original $originals {
-        replace_cell [get_cells $buffer] [lindex [get_lib_cells */$original] 0]
+}
+puts "clock trim: shared buffers tried [join $parents {, }]"
+
+# Give a list of cells the thresholds of one mix, by bit
+proc set_thresholds {cells mix} {
+    set masters {}
+    for {set index 0} {$index < [llength $cells]} {incr index} {
+        set cell [get_cells [lindex $cells $index]]
+        regexp {^(.*_ASAP7_75t_)(L|SL)$} [get_property $cell ref_name] -> stem
+        set master [expr {($mix >> $index) & 1 ? "${stem}SL" : "${stem}L"}]
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        lappend masters $master
     }
-    lappend pins [list $slice $buffers $options]
-    puts "clock trim: $slice [llength $options] mixes over [join $buffers {, }], registers from\
-          [format %.1f [tcl::mathfunc::min {*}[lmap option $options {lindex $option 0}]]] to\
-          [format %.1f [tcl::mathfunc::max {*}[lmap option $options {lindex $option 1}]]] ps"
+    return $masters
 }
 
-# Try each early arrival as the floor, and give every slice its mix with the least late arrival above it
-set best ""
-set floors [lsort -real -unique [concat {*}[lmap entry $pins {lmap option [lindex $entry 2] {lindex $option 0}}]]]
-foreach floor $floors {
-    set picks {}
-    set early $top_early
-    set late $top_late
-    foreach entry $pins {
-        set pick ""
-        foreach option [lindex $entry 2] {
-            if {[lindex $option 0] < $floor} continue
-            if {$pick eq "" || [lindex $option 1] < [lindex $pick 1]} {
-                set pick $option
-            }
+# Choose each slice's mix for one setting of the shared buffers
+# Each early arrival is tried as the floor, and every slice takes its mix with the least late arrival above it.
+proc choose_mixes {chains groups} {
+    lassign [clock_span [dict get $groups top]] top_early top_late
+    set pins {}
+    foreach line $chains {
+        lassign [split $line \t] slice buffers
+        set options {}
+        for {set mix 0} {$mix < (1 << [llength $buffers])} {incr mix} {
+            set masters [set_thresholds $buffers $mix]
+            lappend options [list {*}[clock_span [dict get $groups $slice]] $masters]
         }
-        if {$pick eq ""} break
-        lappend picks $pick
-        set early [expr {min($early, [lindex $pick 0])}]
-        set late [expr {max($late, [lindex $pick 1])}]
+        lappend pins [list $slice $buffers $options]
     }
-    if {[llength $picks] != [llength $pins]} continue
-    set span [expr {$late - $early}]
-    if {$best eq "" || $span < [lindex $best 0] - 0.05 || ($span < [lindex $best 0] + 0.05 && $late < [lindex $best 1])} {
-        set best [list $span $early $late $picks]
+    set best ""
+    set floors [lsort -real -unique [concat {*}[lmap entry $pins {lmap option [lindex $entry 2] {lindex $option 0}}]]]
+    foreach floor $floors {
+        set picks {}
+        set early $top_early
+        set late $top_late
+        foreach entry $pins {
+            set pick ""
+            foreach option [lindex $entry 2] {
+                if {[lindex $option 0] < $floor} continue
+                if {$pick eq "" || [lindex $option 1] < [lindex $pick 1]} {
+                    set pick $option
+                }
+            }
+            if {$pick eq ""} break
+            lappend picks $pick
+            set early [expr {min($early, [lindex $pick 0])}]
+            set late [expr {max($late, [lindex $pick 1])}]
+        }
+        if {[llength $picks] != [llength $pins]} continue
+        set span [expr {$late - $early}]
+        if {$best eq "" || $span < [lindex $best 0] - 0.05 || ($span < [lindex $best 0] + 0.05 && $late < [lindex $best 1])} {
+            set best [list $span $early $late $picks $top_early $top_late]
+        }
+    }
+    return [list $best $pins]
+}
+
+# Try every setting of the shared buffers
+set best ""
+for {set setting 0} {$setting < (1 << [llength $parents])} {incr setting} {
+    set parent_masters [set_thresholds $parents $setting]
+    lassign [choose_mixes $chains $groups] choice pins
+    puts "clock trim: shared buffers [join $parent_masters {, }], top's registers from\
+          [format %.1f [lindex $choice 4]] to [format %.1f [lindex $choice 5]] ps, a span of\
+          [format %.1f [lindex $choice 0]] ps"
+    if {$best eq "" || [lindex $choice 0] < [lindex $best 0 0] - 0.05 ||
+        ([lindex $choice 0] < [lindex $best 0 0] + 0.05 && [lindex $choice 2] < [lindex $best 0 2])} {
+        set best [list $choice $pins $parent_masters]
     }
 }
+lassign $best choice pins parent_masters
 
 # Write the chosen masters
 set handle [open $results/final/clock_trim.tsv w]
-foreach entry $pins pick [lindex $best 3] {
+foreach parent $parents master $parent_masters {
+    puts $handle "$parent\t$master"
+}
+foreach entry $pins pick [lindex $choice 3] {
     lassign $entry slice buffers
     lassign $pick early late masters
     foreach buffer $buffers master $masters {
@@ -143,6 +174,7 @@ foreach entry $pins pick [lindex $best 3] {
     puts "clock trim: $slice registers from [format %.1f $early] to [format %.1f $late] ps behind [join $masters {, }]"
 }
 close $handle
-lassign $best span early late
+lassign $choice span early late
+puts "clock trim: shared buffers [join $parent_masters {, }]"
 puts "clock trim: clk registers from [format %.1f $early] to [format %.1f $late] ps, a span of [format %.1f $span] ps\
       with derates"
