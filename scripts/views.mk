@@ -16,15 +16,16 @@ VIEWS_BAD_DIR = $(BUILD_DIR)/views_bad
 # writer leaves the slices out of the top's minimum period, so the top's view takes the slice's as its floor.
 #
 # Worst setup shortfall of the writer's top view at each input slew, alike at every corner, from the "input setup by
-# slew" line of make check-view-margins-bad (every load, routed layout of commit 83bd1f8)
+# slew" line of make check-view-margins-bad (every load, routed layout of commit 7a82439, on the parasitics of
+# OpenROAD's extractor)
 #
 #   | Input slew (ps)         |   5 |  10 |  20 |  40 |  80 | 160 |
-#   | Shortfall (ps)          | 0.5 | 1.0 | 2.0 | 3.9 | 5.4 | 5.8 |
-#   | Setup margin (ps)       | 1.5 | 2.0 | 3.0 | 5.0 | 6.5 | 7.0 |
+#   | Shortfall (ps)          | 0.5 | 1.0 | 2.0 | 4.0 | 7.5 | 9.8 |
+#   | Setup margin (ps)       | 1.5 | 2.0 | 3.0 | 5.0 | 8.5 | 11.0 |
 VIEWS_WRITER_DIR = $(BUILD_DIR)/views_writer
 DERATE_VIEW = $(PYTHON) flow/derate_view.py --early 0.95 --late 1.05
 SLICE_VIEW_MARGINS :=
-TOP_VIEW_MARGINS := --setup-margin 5:1.5,10:2,20:3,40:5,80:6.5,160:7
+TOP_VIEW_MARGINS := --setup-margin 5:1.5,10:2,20:3,40:5,80:8.5,160:11
 VIEW_SCRIPT ?= flow/abstract.tcl
 MODE_SDC_SCRIPT := scripts/write_mode_sdc.tcl
 VIEW_MODES := func shift
