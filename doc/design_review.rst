@@ -539,12 +539,17 @@ yet, the last column says so.
      - Release 2.0 layout: with the new tree the top's registers arrived after every slice's, and a weak leaf's slow slew delayed its slice's own tree by up to 8 ps unseen by the pin trim, so the spread with derates reached 108.4 ps at SS.
      - serious
      - The slices are levelled on the arrival at their latest register (pin arrival and the view's tree arc at the pin's slew) and aimed no earlier than the top's latest register.
-     - ``check-insertion`` of run 14: 99.9 ps on the flow's extraction, 103.5 ps on the sign-off's, which stays open in ``signoff/pending``.
+     - ``check-insertion`` of run 14: 99.9 ps on the flow's extraction, 103.5 ps on the sign-off's. Closed by R61.
    * - R60
      - Release 2.0 views: the top's view gave a minimum period on ``clk`` 9.3 ps below the flat layout's at FF, because the writer leaves the slices out of it.
      - minor
      - The top's views take the slice view's minimum period of the same corner as a floor.
      - ``check-view-margins`` of run 14, which now compares minimum period and pulse widths.
+   * - R61
+     - Release 2.0 layout: the routing tool's extraction put the clock arrivals 14 to 24 ps early against the sign-off's, unevenly between slices, and the slices' views give each slice about 5 ps more spread than its layout, so a trim levelled on them left the spread with derates at 103.5 ps at SS on the sign-off's parasitics (run 14).
+     - serious
+     - The route stage extracts both levels with OpenROAD's extractor as the sign-off does, puts a delay buffer beside every slice clock pin, and trims the thresholds of each pin's own buffers, and of the shared buffer above a pin with two, timed flat with every slice's netlist.
+     - ``check-insertion`` of run 16: 96.7 ps at SS and 67.5 ps at FF.
 
 Mutants that no port shows
 --------------------------

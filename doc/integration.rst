@@ -95,15 +95,15 @@ arrival against the earliest early one is held under 100 ps as well.
 ===============  ========  ========  =========  ========  ======================
 Clock, corner    Min ps    Max ps    Mean ps    Skew ps   Spread with derates ps
 ===============  ========  ========  =========  ========  ======================
-``clk``, SS      387.0     485.5     432.0      33.4      98.5
-``ctl_clk``, SS  409.0     478.5     440.7      9.4       69.5
-``clk``, FF      244.4     316.3     275.2      33.6      72.0
-``ctl_clk``, FF  253.2     297.3     272.4      8.1       44.2
+``clk``, SS      438.1     534.8     481.1      25.3      96.7
+``ctl_clk``, SS  452.8     528.2     488.4      7.7       75.4
+``clk``, FF      279.8     347.3     312.0      25.2      67.5
+``ctl_clk``, FF  291.0     337.0     313.4      4.2       46.0
 ===============  ========  ========  =========  ========  ======================
 
-The figures come from run 13 (``make signoff`` from a clean checkout), which
-times the flat design on the sign-off run's parasitics of both levels. The 64
-macro clock pins lie at 399.2 to 482.4 ps at SS.
+The figures come from run 16 (``make signoff`` from a clean checkout of
+release 2.0), which times the flat design on the sign-off run's parasitics of
+both levels. The 64 macro clock pins lie at 450.3 to 531.7 ps at SS.
 
 The flat insertion check measures SS and FF only, so the typical corner has no
 row. Balance the registers that talk to the unit to the mean of the same
@@ -127,7 +127,7 @@ its clock enable. It changes the ``s_axil_`` inputs and samples the
 high, as the interface specification, section Clocks and resets, requires.
 Your paths to and from these ports are then two-cycle paths of ``clk``, and
 their budgets are of the 2.5 ns period. They count from the mean arrival of
-``ctl_clk``, which lies 8.7 ps after that of ``clk`` at SS (run 13).
+``ctl_clk``, which lies 7.3 ps after that of ``clk`` at SS (run 16).
 
 A reset of either domain alone never moves the phase of ``ctl_clk``. While
 both resets are low, ``ctl_clk`` follows ``clk`` and ``ctl_clk_en`` is high in
@@ -233,21 +233,21 @@ unit uses every metal layer up to M9, so route nothing over it.
 ====================================================  ==============================  =========
 Item                                                  Value                           Source
 ====================================================  ==============================  =========
-Power in the sustained workload, whole unit           402.2 mW                        run 13
-Power of one slice, macros included                   48.9 mW, of which 38.3 mW       run 13
+Power in the sustained workload, whole unit           402.3 mW                        run 16
+Power of one slice, macros included                   48.9 mW, of which 38.3 mW       run 16
                                                       in the macros
 Current in each rail                                  575 mA
 VDD bumps, centres in the unit's frame                78, at (20 + 40i, 20 + 40j) um
 VSS bumps, centres in the unit's frame                78, at (40 + 40i, 40 + 40j) um
 Current per bump                                      about 7.4 mA
 Static drop, bumps to any cell or macro               at most 3% per rail (21 mV)     limit
-Share inside a slice, and reached                     0.5% (3.5 mV), 0.45%            run 13
-Share in the top's mesh, and reached                  2.5% (17.5 mV), 1.57% on VDD    run 13
+Share inside a slice, and reached                     0.5% (3.5 mV), 0.45%            run 16
+Share in the top's mesh, and reached                  2.5% (17.5 mV), 1.57% on VDD    run 16
                                                       and 1.55% on VSS
 ====================================================  ==============================  =========
 
 Both bump indices count from 0, with ``i`` up to 12 and ``j`` up to 5. Of
-the unit's 402.2 mW, 391.4 mW are drawn inside the eight slices.
+the unit's 402.3 mW, 391.4 mW are drawn inside the eight slices.
 
 Scan and test mode
 ------------------
@@ -268,23 +268,24 @@ some chains invert. The first two stages of each reset synchronizer and the
 port gates, ten flip-flops in all, are on no chain.
 
 The scan shift check traces and shifts every chain of the routed netlists
-(run 13). Each top chain holds 2,901 to 2,903 flip-flops, 20 lockup latches in
+(run 16). Each top chain holds 2,901 to 2,903 flip-flops, 19 lockup latches in
 all, and the buffers and inverters that the tree and hold repair put on it.
 
 =======  ============  =====================  ==============
 Chains   Flip-flops    Lockup latches         Output
 =======  ============  =====================  ==============
-0, 1     2,901, 2,903  1 each                 inverted
-2, 3     2,902 each    1 each                 as shifted in
-4, 5     2,903 each    2 and 1                inverted
-6, 7     2,902 each    1 each                 as shifted in
-8, 9     2,901, 2,903  2 each                 inverted
-10       2,902         1                      as shifted in
-11       2,903         2                      inverted
-12, 13   2,901, 2,903  1 each                 inverted
-14       2,902         1                      as shifted in
-15       2,903         1                      inverted
+0 to 3   2,901, 2,903  1 each                 inverted
+4, 5     2,901, 2,903  2 and 1                inverted
+6, 7     2,901, 2,903  1 each                 inverted
+8        2,902         1                      as shifted in
+9        2,903         2                      inverted
+10       2,902         2                      as shifted in
+11       2,903         1                      inverted
+12, 14   2,902 each    1 each                 as shifted in
+13, 15   2,903 each    1 each                 inverted
 =======  ============  =====================  ==============
+
+Chains 0 to 7 alternate between 2,901 and 2,903 flip-flops.
 
 ECO provisions
 --------------
@@ -353,6 +354,9 @@ Derates            the top's own sign-off sets a cell derate of 1.0 on the eight
                    whose views carry their margins, as you set it on the ``kru_top`` instance.
 Spares             the 14 groups in the band are whole again, and 32 sites of one buffer, one
                    inverter and one tie stand in the channels and the row gap.
+Clock              the mean arrival of ``clk`` is 481.1 ps at SS and 312.0 ps at FF, against 432.0 and
+                   275.2 ps in 1.2, so balance your registers to the new insertion table. Each slice
+                   clock pin has a delay buffer of its own, and the skew is 25.3 ps.
 =================  ==================================================================================
 
 A later metal change of release 2.0 starts from the routed DEFs whose hashes
@@ -418,37 +422,37 @@ unit's own constraints, with and without the derates.
 ================================  =======  =====  ======  ===============================
 Pins                              Edge     Layer  Count   Along the edge (um)
 ================================  =======  =====  ======  ===============================
-``ld_``, ``st_``                  south    M5     1,028   4.14 to 528.88
+``ld_``, ``st_``                  south    M5     1,028   4.72 to 528.78
 ``cmd_``, ``ret_``                west     M4     132     2.22 to 23.72
-``clk``, ``rst_n``                west     M4     2       12.68 and 22.28
-``s_axil_``                       north    M5     106     123.76 to 529.16
+``clk``, ``rst_n``                west     M4     2       12.68 and 23.15
+``s_axil_``                       north    M5     106     153.80 to 529.16
 ``scan_``, ``test_mode``          north    M5     34      2.22 to 525.90
-``ctl_clk_en``, ``ctl_rst_n``     north    M5     2       190.19 and 212.56
+``ctl_clk_en``, ``ctl_rst_n``     north    M5     2       135.18 and 197.39
 ================================  =======  =====  ======  ===============================
 
 Every pin lies on the edge that the floorplan gives its group, and both
 supplies are on M9. The four stream handshakes (``ld_valid``, ``ld_ready``,
-``st_valid``, ``st_ready``) lie at x = 260.46 to 270.44 um, under the channel
+``st_valid``, ``st_ready``) lie at x = 260.46 to 260.75 um, under the channel
 between slice columns 1 and 2, because they reach every bit of both streams.
 
 The margins below are those of ``make read-views`` on the views and layout
-of run 13, with your registers at the mean arrival of the insertion table
-(432.0 ps for ``clk`` at SS and 275.2 ps at FF).
+of run 16, with your registers at the mean arrival of the insertion table
+(481.1 ps for ``clk`` at SS and 312.0 ps at FF).
 
 =======================================  ========  ===============  ===============
 Ports                                    Budget    Setup margin     Hold margin
                                          ps        SS ps            FF ps
 =======================================  ========  ===============  ===============
-``ld_data``, ``ld_valid``, ``st_ready``  680       +72.3            +59.3
-``st_data``, ``st_valid``, ``ld_ready``  625       +198.5           +10.3
-``cmd_data``, ``cmd_valid``              500       +461.2           +65.3
-``cmd_ready``                            500       +402.0           +74.0
-``ret_ready``                            500       +197.7           +73.7
-``ret_data``, ``ret_valid``              500       +355.6           +58.6
-``s_axil_`` inputs                       1,125     +538.8           +112.0
-``s_axil_`` outputs                      1,125     +558.7           +122.1
-``ctl_clk_en``                           500       +324.2           +143.6
-``scan_in``, ``scan_out``                500       +162.5           +94.4
+``ld_data``, ``ld_valid``, ``st_ready``  680       +94.4            +45.8
+``st_data``, ``st_valid``, ``ld_ready``  625       +188.2           +21.2
+``cmd_data``, ``cmd_valid``              500       +455.5           +50.0
+``cmd_ready``                            500       +358.9           +84.9
+``ret_ready``                            500       +242.1           +54.5
+``ret_data``, ``ret_valid``              500       +348.0           +63.4
+``s_axil_`` inputs                       1,125     +697.9           +109.0
+``s_axil_`` outputs                      1,125     +724.1           +143.0
+``ctl_clk_en``                           500       +212.4           +177.7
+``scan_in``, ``scan_out``                500       +78.5            +71.0
 =======================================  ========  ===============  ===============
 
 The reading shows the following, which you must allow for.
@@ -456,9 +460,9 @@ The reading shows the following, which you must allow for.
 * Every arc of the timing views carries the unit's 5% derates (see Hand-off
   views), so the reading applies no derate to the unit's instance, and every
   group meets its budget at SS and FF. The slice's views, which the top was
-  built and timed against, carry the same margins. The top's own constraints
-  derate every cell by 5%, the slice instances too, so the slices' arcs count
-  the variation twice in the top's sign-off, which is pessimistic.
+  built and timed against, carry the same margins, and the top's own
+  constraints set a derate of 1.0 on the slice instances, so each variation
+  is counted once.
 * Time the unit with a propagated clock. With an ideal clock, OpenSTA takes
   the unit's registers to the clock pin by the view's least clock-tree path,
   which is not the mean arrival that the budgets count from.

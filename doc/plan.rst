@@ -549,7 +549,7 @@ Until release 1.2 the levelling used the pin's arrival alone, and the slices'
 pins stood within 9.5 ps after the trim, with ``clk`` spreading 98.5 ps at SS
 (run 11). On the new tree of release 2.0 the same levelling gave 108.4 ps,
 the levelling on the registers' arrival 103.5 ps (run 14), and the trim on the
-sign-off's extraction the figures of run 15. The slice's own tree spreads its
+sign-off's extraction the figures of run 16. The slice's own tree spreads its
 registers by 23.2 ps at SS against 18.0 ps (the sign-off's clock skew of the
 slice).
 

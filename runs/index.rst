@@ -43,4 +43,12 @@ Run   Commit   Level     Stage reached       Setup ns   TNS ns    Hold ns      O
 14    2c597fd  top       make signoff, PASS  +0.065     0.000     +0.010 FF    0         0      140,024 die         :doc:`14_release_2_0`
 14    2c597fd  both      project checks,     +0.049     0.000     +0.010 FF    --        --     --                  :doc:`14_release_2_0`
                          1 of 22 FAIL
+15    7a82439  slice     make signoff, PASS  +0.060     0.000     +0.011 FF    0         0      13,853 die          :doc:`15_release_2_0_signoff`
+15    7a82439  top       make signoff, PASS  +0.041     0.000     +0.010 FF    0         0      140,024 die         :doc:`15_release_2_0_signoff`
+15    7a82439  both      project checks,     +0.046     0.000     +0.010 FF    --        --     --                  :doc:`15_release_2_0_signoff`
+                         1 of 22 FAIL
+16    d3be179  slice     make signoff, PASS  +0.060     0.000     +0.011 FF    0         0      13,853 die          :doc:`15_release_2_0_signoff`
+16    d3be179  top       make signoff, PASS  +0.041     0.000     +0.010 FF    0         0      140,024 die         :doc:`15_release_2_0_signoff`
+16    d3be179  both      project checks,     +0.046     0.000     +0.010 FF    --        --     --                  :doc:`15_release_2_0_signoff`
+                         22 of 22 PASS
 ====  =======  ========  ==================  =========  ========  ===========  ========  =====  ==================  ===========================

@@ -19,19 +19,19 @@ kru_top,bench_dot_latency_cycles,36
 kru_top,bench_elements_per_cycle,16
 kru_top,bench_sram_read_cycles,1
 kru_top,bench_tile_elements,4096
-kru_top,cell_area_um2,6467.21
+kru_top,cell_area_um2,6578.99
 kru_top,core_area_um2,136609
 kru_top,die_area_um2,140024
 kru_top,excepted_endpoints,32
 kru_top,exceptions,5
-kru_top,hold_slack_ns,0.009974
+kru_top,hold_slack_ns,0.010026
 kru_top,max_delays_ns,1.25
 kru_top,period_ns,1.25
-kru_top,power_mw,402.198
-kru_top,setup_slack_ns,0.065365
+kru_top,power_mw,402.331
+kru_top,setup_slack_ns,0.040618
 kru_top,synth_cells,26903
 kru_top,timed_endpoints,38448
-kru_top,wire_length_um,501172
+kru_top,wire_length_um,503533
 kru_top_eco,bench_dot_latency_cycles,36
 kru_top_eco,bench_elements_per_cycle,16
 kru_top_eco,bench_sram_read_cycles,1
