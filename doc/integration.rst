@@ -54,17 +54,17 @@ Every timing view carries the on-chip variation of the unit's own sign-off.
 Its clock-to-output and clock-tree-path arcs are scaled by 1.05 on the late
 side and 0.95 on the early side, and its setup and hold checks were written
 with the same 5% derates. The top's setup and recovery checks carry 1.5 to
-7 ps more, growing with the input slew, which their writer left out. Timing a path against a view is therefore no more
-optimistic than timing it flat on the routed layout with the derates, within
-the check's limit of 1 ps. The
-first lines of each view say that the margins are in. Do not derate the
+11 ps more, growing with the input slew, which their writer left out. Timing a
+path against a view is therefore no more optimistic than timing it flat on the
+routed layout with the derates, within the check's limit of 1 ps. The first
+lines of each view say that the margins are in. Do not derate the
 ``kru_top`` instance again: leave it out of any ``set_timing_derate`` on cells,
 or give it ``-cell_delay 1.0`` of its own. Derating it counts the variation
 twice, which costs about 5% of each arc (some 45 ps on the unit's outputs at
 SS). Derate your own cells and nets as usual. ``make check-view-margins``
 compares every arc of both levels' views with the routed layout timed flat at
 SS, FF and TT, at input slews of 5 to 160 ps and output loads of 0.17 to 92 fF
-(369 fF at the top), and fails where a view is more optimistic by more than
+(737 fF at the top), and fails where a view is more optimistic by more than
 1 ps. It also reads the largest slew and load that the routed top gives every
 slice pin, which must lie within those points, and compares the minimum
 period and pulse widths on the clock.

@@ -1356,7 +1356,7 @@ Fill                               plain fillers only      the decap cells' meta
 Spare group pitch                  40 um at most           every point of a tile within 28.3 um of its group, under
                                                            the 30 um reach
 Timing view margins                1.05 late, 0.95 early,  the constraints' 5% derates, which the view writer leaves
-                                   top setup 1.5 to 7 ps   out of the delay arcs, and the setup time that it leaves
+                                   top setup 1.5 to 11 ps  out of the delay arcs, and the setup time that it leaves
                                                            out of the top's input checks
 =================================  ======================  ========================================================
 
