@@ -10,11 +10,9 @@ if {![info exists ::clock_tree_built]} {
 }
 
 # Core clock
-if {$mode eq "shift"} {
-    create_clock -name clk -period 10000 [get_ports clk]
-} else {
-    create_clock -name clk -period 1250 [get_ports clk]
-}
+# The 900 MHz grade runs the core at 1,111 ps.
+set clk_period [expr {$mode eq "shift" ? 10000 : 1111}]
+create_clock -name clk -period $clk_period [get_ports clk]
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
@@ -45,19 +43,21 @@ if {![info exists ::env(KRU_NO_DRIVER)]} {
 }
 
 # Port budgets
+# Outside the slice, inputs take 28% of the period and outputs 36%, the split of the 800 MHz grade's 350 and
+# 450 ps. Both still cover the 300 and 220 ps that the band needs.
 set inputs [all_inputs -no_clocks]
 set outside [at_mean_arrival clk]
 if {$mode eq "shift"} {
-    set_input_delay {*}$outside -max 4000 $inputs
-    set_input_delay {*}$outside -min 0 $inputs
-    set_output_delay {*}$outside -max 4000 [all_outputs]
-    set_output_delay {*}$outside -min 0 [all_outputs]
+    set input_share 0.40
+    set output_share 0.40
 } else {
-    set_input_delay {*}$outside -max 350 $inputs
-    set_input_delay {*}$outside -min 0 $inputs
-    set_output_delay {*}$outside -max 450 [all_outputs]
-    set_output_delay {*}$outside -min 0 [all_outputs]
+    set input_share 0.28
+    set output_share 0.36
 }
+set_input_delay {*}$outside -max [expr {$input_share * $clk_period}] $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max [expr {$output_share * $clk_period}] [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
 
 # Variation
 set_timing_derate -early -cell_delay 0.95

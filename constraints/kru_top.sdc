@@ -26,11 +26,9 @@ proc ports_named {direction patterns {excluded {}}} {
 }
 
 # Core clock
-if {$mode eq "shift"} {
-    create_clock -name clk -period 10000 [get_ports clk]
-} else {
-    create_clock -name clk -period 1250 [get_ports clk]
-}
+# The 900 MHz grade runs the core at 1,111 ps and the control domain at twice that.
+set clk_period [expr {$mode eq "shift" ? 10000 : 1111}]
+create_clock -name clk -period $clk_period [get_ports clk]
 
 # Divided control clock
 # The divider's clock gate passes every other core pulse in the functional mode, and every pulse in the shift mode,
@@ -71,41 +69,45 @@ if {![info exists ::env(KRU_NO_DRIVER)]} {
 }
 
 # Port budgets
+# Each budget is the share of its clock's period that lies outside the unit, as in the 800 MHz grade: load in
+# 54.4%, store out 50%, command in and return out 40%, AXI4-Lite 45% of the ctl_clk period, the rest 40%.
 set core_outside [at_mean_arrival clk]
 set control_outside [at_mean_arrival ctl_clk]
 set resets [get_ports {rst_n ctl_rst_n}]
 set axi_inputs [ports_named in s_axil_*]
 set axi_outputs [ports_named out s_axil_*]
 if {$mode eq "shift"} {
-    set_input_delay {*}$core_outside -max 4000 [ports_named in * {rst_n ctl_rst_n}]
+    set_input_delay {*}$core_outside -max [expr {0.40 * $clk_period}] [ports_named in * {rst_n ctl_rst_n}]
     set_input_delay {*}$core_outside -min 0 [ports_named in * {rst_n ctl_rst_n}]
-    set_output_delay {*}$core_outside -max 4000 [ports_named out *]
+    set_output_delay {*}$core_outside -max [expr {0.40 * $clk_period}] [ports_named out *]
     set_output_delay {*}$core_outside -min 0 [ports_named out *]
 } else {
+    set control_period [expr {2 * $clk_period}]
+
     set stream_inputs [ports_named in {ld_* st_*}]
     set stream_outputs [ports_named out {ld_* st_*}]
-    set_input_delay {*}$core_outside -max 680 $stream_inputs
+    set_input_delay {*}$core_outside -max [expr {0.544 * $clk_period}] $stream_inputs
     set_input_delay {*}$core_outside -min 0 $stream_inputs
-    set_output_delay {*}$core_outside -max 625 $stream_outputs
+    set_output_delay {*}$core_outside -max [expr {0.50 * $clk_period}] $stream_outputs
     set_output_delay {*}$core_outside -min 0 $stream_outputs
 
     set command_inputs [ports_named in {cmd_* ret_*}]
     set command_outputs [ports_named out {cmd_* ret_*}]
-    set_input_delay {*}$core_outside -max 500 $command_inputs
+    set_input_delay {*}$core_outside -max [expr {0.40 * $clk_period}] $command_inputs
     set_input_delay {*}$core_outside -min 0 $command_inputs
-    set_output_delay {*}$core_outside -max 500 $command_outputs
+    set_output_delay {*}$core_outside -max [expr {0.40 * $clk_period}] $command_outputs
     set_output_delay {*}$core_outside -min 0 $command_outputs
 
-    set_input_delay {*}$control_outside -max 1125 $axi_inputs
+    set_input_delay {*}$control_outside -max [expr {0.45 * $control_period}] $axi_inputs
     set_input_delay {*}$control_outside -min 0 $axi_inputs
-    set_output_delay {*}$control_outside -max 1125 $axi_outputs
+    set_output_delay {*}$control_outside -max [expr {0.45 * $control_period}] $axi_outputs
     set_output_delay {*}$control_outside -min 0 $axi_outputs
 
     set other_inputs [ports_named in {scan_* test_mode}]
     set other_outputs [ports_named out {scan_* ctl_clk_en}]
-    set_input_delay {*}$core_outside -max 500 $other_inputs
+    set_input_delay {*}$core_outside -max [expr {0.40 * $clk_period}] $other_inputs
     set_input_delay {*}$core_outside -min 0 $other_inputs
-    set_output_delay {*}$core_outside -max 500 $other_outputs
+    set_output_delay {*}$core_outside -max [expr {0.40 * $clk_period}] $other_outputs
     set_output_delay {*}$core_outside -min 0 $other_outputs
 }
 
@@ -115,7 +117,7 @@ if {$mode eq "shift"} {
 # input delay, as for every port, from the registers' mean clock arrival, so a path from the pin has the period less
 # that arrival. The paths run on through the clear arcs of the flip-flops that the resets clear.
 set_input_delay {*}$core_outside 0 $resets
-set_max_delay 1250 -ignore_clock_latency -from $resets
+set_max_delay 1111 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # Variation

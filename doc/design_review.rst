@@ -550,6 +550,61 @@ yet, the last column says so.
      - serious
      - The route stage extracts both levels with OpenROAD's extractor as the sign-off does, puts a delay buffer beside every slice clock pin, and trims the thresholds of each pin's own buffers, and of the shared buffer above a pin with two, timed flat with every slice's netlist.
      - ``check-insertion`` of run 16: 96.7 ps at SS and 67.5 ps at FF.
+   * - R62
+     - Release 3.0 plan: four failing crossings from ``wr_pending`` into the store band's count of owed beats had no fix, and a register on the OR would let a STORE issue under a LOAD whose slices had not yet raised ``wr_pending``.
+     - serious
+     - No register is added on the scoreboard path. The crossings were carry chains of the owed count built for 1.25 ns, and synthesis at the grade's period closes them.
+     - Run 19: level crossings, ``wr_pending`` among them, at +116.1 ps at SS.
+   * - R63
+     - Release 3.0 plan: the ready output's budget seemed to leave 182 ps from the slice clock pin, less than the slice's tree and clock-to-output.
+     - minor
+     - The plan says that every budget counts from the mean clock arrival at the slice's registers, as the constraints set it.
+     - Run 19: slice setup +57.0 ps at SS with the 80% output budget.
+   * - R64
+     - Release 3.0 plan: the round trip's budget left out the skew and derates between two slices' registers, so 470 ps outside and 600 ps inside overran the period.
+     - serious
+     - The trip is tabled stage by stage with 50 ps for skew and derates, and the valid inputs take 65% of the period (349 ps left) in place of 60%.
+     - Run 19 before the change: level crossings +116.1 ps. The release run.
+   * - R65
+     - Release 3.0 plan: capturing on the slice's own ready could overwrite a beat still in use (``LANES`` = 1, or a word that waits for the write buffer).
+     - serious
+     - None needed in the RTL: the ready registers still see ``ld_valid`` and ``op_valid``, the lane takes a beat in its valid cycle, and with ``LANES`` = 1 ready stays low for the second half. The plan states the rule.
+     - ``workload``, ``lengths``, ``partial_load``, ``hazards`` and the random runs. ``LANES`` = 1 is synthesized for its size only and is not simulated.
+   * - R66
+     - Release 3.0 plan: landing only the data under each column would leave the flags of segment 8 one cycle early, and a beat count or gate enable taken from the slice pins would close before segment 8.
+     - serious
+     - Valid, data, carry and flags land in one stage, the merge counts beats and gathers flags from the landed copy, and the gate enable does not depend on the beats.
+     - ``specials``, ``short_dots`` and the random runs against the model.
+   * - R67
+     - Release 3.0 plan: a delay buffer of at least 20 ps beside a pin 4 ps early would set that slice 16 ps late and push the spread with derates over 100 ps.
+     - serious
+     - The delay buffer is sized together with the leaf to the aim, which brings a pin within a few ps however early it was. The plan gives the levelling's figure.
+     - Run 19: the eight pins within 2.2 ps at the tree stage, spread with derates 95.1 ps. ``check-insertion`` of the release run.
+   * - R68
+     - Release 3.0 plan: the merge's fix cited a clock plan that does not touch its path, and the section both kept the tree in ps and shortened it.
+     - minor
+     - The merge rests on synthesis at the grade's period with its figure, and the tree's length is given as measured.
+     - Run 19: merge +65.9 ps, carry resolution +74.6 ps.
+   * - R69
+     - Release 3.0 plan: the landing registers under the bottom-row slices have no logic in front and become hold-critical at FF, and hold repaired on the flow's extraction can miss the sign-off's.
+     - minor
+     - Hold is repaired on the extraction that the sign-off uses, after detailed routing, with a 10 ps margin, and the flat sessions time it.
+     - Flat timing and sign-off of the release run.
+   * - R70
+     - Release 3.0 plan: some 560 landing flip-flops with hold multiplexers would take the top over its 28,000-cell ceiling.
+     - minor
+     - The landing registers load in every cycle and take no multiplexer.
+     - Synthesis of run 19: 27,484 cells.
+   * - R71
+     - Release 3.0 plan: the equivalence claims missed the changed revision constant, and a mutant restoring the old capture enable cannot be killed.
+     - minor
+     - Both sides of the unit proofs take the 3.0 revision constants. The mutant is listed with its reason if drawn.
+     - ``equiv-units-2-0`` and its bad case.
+   * - R72
+     - Release 3.0 plan: budgets rounded (556 and 1,000 ps), OCV on the port paths stated as 40 ps without the uncertainty, hold buffer counts that did not add up, the 2.0 power and drop figures without their run, and the counting clock of the port openings unnamed.
+     - minor
+     - Budgets to 0.1 ps, 31 ps of OCV and 10 ps of uncertainty, the counts reconciled, run 16 named, ``clk`` cycles.
+     - Reading of the documents.
 
 Mutants that no port shows
 --------------------------

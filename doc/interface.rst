@@ -15,8 +15,9 @@ of this document, because the slice is delivered and timed on its own.
 Clocks and resets
 -----------------
 
-``clk`` is the core clock (800 MHz, 1.25 ns). The control clock ``ctl_clk``
-(400 MHz) is made inside the unit by dividing ``clk`` by two, so it is
+``clk`` is the core clock, 900 MHz (1.111 ns) in release 3.0 and 800 MHz
+(1.25 ns) in release 2.0 and earlier. The control clock ``ctl_clk`` (450 MHz
+and 400 MHz) is made inside the unit by dividing ``clk`` by two, so it is
 synchronous to ``clk`` and its rising edges fall on every other rising edge of
 ``clk``. The output ``ctl_clk_en`` is high in exactly the ``clk`` cycles that
 end on a rising edge of ``ctl_clk``. A master on ``clk`` that talks to the
@@ -327,7 +328,7 @@ Release 1.1 and earlier answer OKAY to every access.
 ======  ===============  ======  ==========  ================================================
 Offset  Name             Access  Reset       Content
 ======  ===============  ======  ==========  ================================================
-0x000   ``ID``           RO      0x4B525530  identification, see below
+0x000   ``ID``           RO      0x4B525540  identification, see below
 0x004   ``CONTROL``      RW      0           bit 0 PAUSE: while 1, ``cmd_ready`` is low
 0x008   ``STATUS``       RO      --          bit 0 CORE_RESET, bit 1 BUSY, bit 2 PAUSED
 0x00C   ``FLAGS``        RW1C    0           sticky flags, see below
@@ -342,7 +343,7 @@ Offset  Name             Access  Reset       Content
 Bits   Field           Value     Content
 =====  ==============  ========  ==========================================
 31:8   UNIT            0x4B5255  unit code, ``KRU`` in ASCII
-7:4    BASE_REVISION   3         revision of the base layers
+7:4    BASE_REVISION   4         revision of the base layers
 3:0    METAL_REVISION  0         revision of the metal layers on that base
 =====  ==============  ========  ==========================================
 
@@ -350,8 +351,8 @@ A release that changes any base layer (the cells and their placement) raises
 BASE_REVISION by one and sets METAL_REVISION to 0. A release that changes only
 metal layers keeps BASE_REVISION and raises METAL_REVISION by one. Each bit of
 METAL_REVISION is set by metal alone, so its value is the one that the metal
-masks of the released chip give. Release 2.0, a new base with the responses
-of release 1.2, reads ``0x4B525530``. Earlier releases read the values below.
+masks of the released chip give. Release 3.0, the 900 MHz grade on a new
+base, reads ``0x4B525540``. Earlier releases read the values below.
 
 =======  ==============  ===============================================
 Release  ``ID``          Layout
@@ -359,7 +360,8 @@ Release  ``ID``          Layout
 1.0      ``0x4B525501``  first base, before the revision byte was split
 1.1      ``0x4B525520``  base revision 2
 1.2      ``0x4B525521``  metal revision 1 on the base of release 1.1
-2.0      ``0x4B525530``  base revision 3
+2.0      ``0x4B525530``  base revision 3, with the responses of release 1.2
+3.0      ``0x4B525540``  base revision 4, the 900 MHz grade
 =======  ==============  ===============================================
 
 ``STATUS.CORE_RESET`` is 1 while the core domain is in reset. ``STATUS.BUSY`` is
@@ -405,8 +407,10 @@ passes the rounding stages.
 The latency of a DOT is counted from the cycle in which its last element is
 read from the SRAM to the cycle in which its first return beat is on
 ``ret_data`` with ``ret_valid`` high, and it is at most 48 ``clk`` cycles with
-``ret_ready`` high. Each slice sends a DOT's sum to the top in ten cycles, so
-short DOTs follow each other at most once every ten cycles. DOTs of 64 elements
+``ret_ready`` high. Release 3.0 registers each slice's sum in the top before
+the first adder, so its results leave one cycle later than those of release
+2.0, within the same bound. Each slice sends a DOT's sum to the top in ten
+cycles, so short DOTs follow each other at most once every ten cycles. DOTs of 64 elements
 or fewer run ten cycles apart, and DOTs of 65 to 128 elements twelve cycles
 apart.
 

@@ -1322,6 +1322,279 @@ the runs record: the base held to its hash, the stage, the layer check, the proo
 the changed netlist against the trial's patched RTL, and sign-off's frozen,
 routing, DRC and LVS checks.
 
+Release 3.0 speed grade
+-----------------------
+
+Release 3.0 is a faster part for the same socket: the function, the ports, the
+outlines, the pins and the layer use of release 2.0, closed at 900 MHz
+(``clk`` 1.111 ns, ``ctl_clk`` 2.222 ns). ``ID`` reads ``0x4B525540``
+(``BASE_REVISION`` 4, ``METAL_REVISION`` 0). Every target of 2.0 holds but for
+two that the grade moves: the static drop is shared 0.6% to the slice and 2.4%
+to the top, because the slice's own drop grows with its current, and the
+slice's outline is fixed, so its starting utilization follows from the
+netlist instead of setting the outline.
+
+Port budgets keep 2.0's split of each period between the unit and its
+neighbours, as shares of the period.
+
+================================  =========  ===========  ===============
+Interface                         Share      800 MHz      900 MHz
+================================  =========  ===========  ===============
+Load stream in, ``st_ready``      54.4%      680 ps       604.4 ps
+Store stream out, ``ld_ready``    50%        625 ps       555.5 ps
+Command in, return out            40%        500 ps       444.4 ps
+AXI4-Lite, of the ``ctl_clk``     45%        1,125 ps     999.9 ps
+period
+Other functional ports            40%        500 ps       444.4 ps
+Every port in the shift mode      40% of     4,000 ps     4,000 ps
+                                  10 ns
+Reset inputs to the               one        1,250 ps     1,111 ps
+synchronizers                     period
+================================  =========  ===========  ===============
+
+Release 2.0 at 900 MHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+Run 16's routed layouts, timed unchanged at 1.111 ns with the grade's budgets
+(``make grade-paths``, run 17), miss setup at SS at both levels and
+meet hold at FF everywhere. Each endpoint is counted once, in the group of its
+worst path.
+
+=====================================  ==========  ==========  ===============================================
+Group (SS setup)                       Worst ps    Failing     Worst path, stage by stage
+=====================================  ==========  ==========  ===============================================
+Slice lane multiplier and FMA          -73.2       167         41 cells, 1,110 ps; wires 4 ps; skew 31 ps,
+                                                               14 ps of it returned as CRPR
+Slice product aligner                  -89.4       9           36 cells, 1,114 ps; wires 9 ps; skew 29 ps
+Slice segment update                   -71.4       85          37 cells, 1,097 ps; wires 13 ps; skew 26 ps
+Slice read path, slice control         +702.0,     0           3 and 22 cells
+                                       +105.6
+Top level crossings (views)            -98.5       60          slice ``acc_data`` to the column adder: 31
+                                                               stages, 328 ps of them in the view, wires 31 ps
+Top merge, carry resolution            -30.8,      5, 1        column to half adder, 31 cells, 1,044 ps;
+                                       -14.5                   skew 71 ps, 51 ps returned as CRPR
+Load and store spines, finisher,       +2.1 to     0           the spines' worst paths start at input
+                                                               ports, 604.4 ps after the registers' mean
+                                                               clock
+return queue, AXI4-Lite, command       +351.2
+decode
+=====================================  ==========  ==========  ===============================================
+
+The slice's three failing groups are carry chains: the product's negation,
+the multiplier's final adders and the FMA's alignment adder, and the segment
+adders, each a row of about 35 full adders or OR gates with almost no wire.
+The RTL writes each of them as one operator, and synthesis builds each
+operator to the clock that it is given: at 1.25 ns it built ripple chains,
+because its estimate met the clock with no time to spare and it trades spare
+time for area. The failing crossings of the top are the slices' collection
+registers driving the column adders of the merge through up to 150 um of wire
+in one cycle, and four paths from ``wr_pending`` into the store band's count of
+owed beats.
+
+Causes and fixes
+~~~~~~~~~~~~~~~~
+
+=====================================  ===================================  ======================================
+Group                                  Cause                                Fix
+=====================================  ===================================  ======================================
+Lane multiplier and FMA, product       carry chains built for 1.25 ns       synthesis at the grade's period, which
+aligner, segment update                                                     builds carry networks where time is
+                                                                            short; no RTL change
+Crossings into the merge               150 um of wire and a 66-bit adder    a landing register for each slice's
+                                       in one cycle                         ``acc_`` beat in the band under its
+                                                                            column; one cycle more on the return
+Merge, carry resolution, and           carry chains built for 1.25 ns       synthesis at the grade's period
+``wr_pending`` into the count of
+owed store beats
+Ready and valid round trips            the band ANDs all eight slices'      the slice takes the load beat and the
+(``ld_ready`` to ``ld_valid``,         ready outputs in the same cycle;     operation whenever its own ready is
+``op_ready`` to ``op_valid``)          a resynthesized slice let its        high, so ``ld_valid`` and
+                                       valid inputs fan out to every        ``op_valid`` skip the capture
+                                       capture enable                       registers; tighter budgets on these
+                                                                            four ports
+=====================================  ===================================  ======================================
+
+The round trips did not fail on run 16's layouts but failed by 95 ps on the
+first routed trial of the grade (run 18). There the capturing slice spent
+368 ps from its ``ld_valid`` pin to a capture register: ``ld_valid`` drove the
+enables of 80 capture registers through weak buffers that the 28% budget
+allowed, and three hold buffers followed the enable. With the capture on the
+slice's own ready, the late input no longer reaches the capture registers,
+only the valid flag, the beat count and the start of a LOAD that follows a
+LOAD.
+
+The fixes that rest on synthesis at the grade's period are measured on the
+trial layouts: resynthesized alone, the slice routed with every slice group
+passing (run 18, +35.8 ps at SS on the flow's figures), and with all the fixes
+the merge ends at +65.9 ps, the carry resolution at +74.6 ps and the level
+crossings, ``wr_pending`` among them, at +116.1 ps (run 19).
+
+The landing stage registers every part of a slice's beat in one cycle: the
+valid, the 64 data bits, the carry and the flags. The merge counts its beats,
+finds the first and the last and gathers the flags from the landed copy alone,
+so the flags of segment 8 stay with segment 8. The registers load in every
+cycle without an enable, so they take no hold multiplexer (the top's
+synthesis counts 27,484 cells against its ceiling of 28,000), and they sit on
+the merge's gated clock, whose enable is the count of legal DOTs between issue
+and their last finisher beat and does not depend on the beats. Under the
+bottom-row slices the landing registers stand close to the slice pins, so
+hold repair pads them at FF.
+
+The capture on the slice's own ready rests on one rule: a capture register is
+loaded again only after its contents have been used. With ``LANES`` = 2 the
+lane takes the load beat in the one cycle in which ``load_in_valid`` is high,
+as it did in release 2.0, and the operation waits in its registers only while
+``wait_valid`` is high, when ``op_ready`` is low. With ``LANES`` = 1 the
+slice's ready stays low in the cycle after a transfer, as before, so the beat
+is held for its second half. Both ready registers still see ``ld_valid`` and
+``op_valid``, and no interlock changes. The capture registers are in
+``kru_slice_ctrl``. A mutant that restores the old enable is equal at every
+port and would survive, and is listed with that reason if the draw finds it.
+
+A pipeline stage goes only where no port sees it. The landing registers add
+one cycle to the dot-product return, which the testbench measures as 37 of the
+48 cycles allowed (36 in release 2.0). The STORE latency of 11 cycles and the
+port openings after reset do not move. The slice's registers and its
+interlocks do not change, and the two capture enables change only what a
+capture register holds while its valid flag is low, which nothing reads.
+Every unit whose RTL is unchanged is proved equal to release 2.0's unit
+(``make equiv-units-2-0``), both sides with the 3.0 revision constants of
+``kru_axil_regs``, and the locked testbench, coverage and mutants at both
+levels carry the proof of function for ``kru_merge`` and ``kru_slice_ctrl``.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+The parts outside the slice are those of the timing split between the levels,
+and they do not scale with the period. At 1.111 ns the band needs 300 ps in
+front of a slice input and 220 ps after a slice output, and 28% and 36% of the
+period (311 and 400 ps) still cover them, so the slice keeps 2.0's shares.
+
+Every budget counts from the mean clock arrival at the slice's registers, so
+what it leaves in the slice is the clock-to-output and the path to the pin, or
+the path from the pin and the setup time. The ready and valid round trips are
+timed from register to register across both levels and need budgets of their
+own. Stage by stage, the worst trip of run 18 ran from ``u_slice7``'s
+``ld_ready`` register to a capture register of ``u_slice4``:
+
+================================================================  ==========
+Part of the trip (SS, with derates)                               ps
+================================================================  ==========
+Period less the setup uncertainty                                 1,071
+Skew and derates between the two slices' registers, after the     50
+common part of the tree
+Pin to pin in the top, wire, buffers and the AND of eight, on     470
+the longest trip (378 on the trip of run 18)
+Left for both slices' own parts                                   551
+Launching slice, clock to output and path to the pin              182
+Capturing slice, pin to register and setup                        349
+================================================================  ==========
+
+============================================  =========  ==========  ===================
+Ports                                         Input      Output      Left in the slice
+============================================  =========  ==========  ===================
+Every other port                              28%        36%         760 ps in, 671 ps
+                                                                     out
+``ld_valid``, ``op_valid``                    65%                    349 ps
+``ld_ready``, ``op_ready``                               80%         182 ps
+============================================  =========  ==========  ===================
+
+Clock plan
+~~~~~~~~~~
+
+The insertion cap of 600 ps and the skew limit of 100 ps are absolute, so the
+structure of the tree stays that of release 2.0: the slice's own tree of 140
+to 200 ps, the top's tree to the slice pins and to its own registers, and the
+spread with derates under 100 ps at SS and FF. At 900 MHz the 5% derates on a
+500 ps tree cost a path about 50 ps of its 1,111 ps, less the common part that
+the pessimism removal returns. On the grade's netlists the tree came out about
+55 ps shorter than in release 2.0 (``clk`` registers from 383.5 to 478.5 ps at
+SS, run 19, against 438.1 to 534.8 ps), with no setting changed.
+
+On the trial layout the top's own registers ended 20 to 30 ps before the
+slices' registers, and the levelling could not close the gap, because it put
+a delay buffer of at least 20 ps beside every slice pin, even where the top's
+registers already stood earlier than the slices. The levelling now adds the
+delay buffer only to a pin that its leaf buffer leaves more than 3 ps early
+(``CTS_BLOCK_TOLERANCE``) against the levelling's aim, and sizes a delay
+buffer and the leaf together to the aim where it goes in. The routed trim
+mixes the thresholds of the one or two buffers that each pin then owns. In
+run 19 four pins kept their leaf alone, and the eight stood within 2.2 ps of
+each other at the tree stage.
+
+Hold buffers
+~~~~~~~~~~~~
+
+The top's hold buffers rose from 7,889 in release 1.1 to 11,293 in release
+2.0, all of them in the band and all but 17 on ``clk`` to ``clk`` paths. None
+sits on a slice pin, and the slice clock trim, the slices' margin over the
+top's registers and ``ctl_clk`` ask for none. Timed flat with every hold
+buffer set to zero delay, the routed top of release 2.0 needs about 4,300 of
+them, against 3,500 in release 1.1:
+
+==============================================  ============  ============
+Short of hold at FF, with the buffers at zero   Release 1.1   Release 2.0
+==============================================  ============  ============
+``ld_data`` into the load entries               by 32.8 ps    by 39.7 ps
+Scan links between registers on other leaves    2,019 links   2,597 links
+Slice outputs into the merge                    none          2, by 4 to 6
+                                                              ps
+==============================================  ============  ============
+
+The port paths are short by the OCV on the insertion delay and the hold
+uncertainty, because an input delay shares no clock path with its capturing
+register: 5% early and late on a 313 ps tree at FF is about 31 ps, and 10 ps
+of uncertainty come on top. The scan links grew with the
+number of leaves of the tree (290 against 179).
+
+Counting a chain of buffers once where several endpoints share it, that is
+about 4,300 buffers. The rest were added by the hold repair at global routing,
+which times the clock on estimates. There the east branch of the top's tree (the finisher, the
+merge and band columns 2 and 3) stood 46 ps behind the west branch, where
+the port's reference register sits, against 11 ps once the routed design is
+extracted. That repair inserted 4,878 buffers (2,306 in release 1.1), and with
+every buffer of the route stage at zero delay, 6,402 with the 1,524 of the
+routed repair, the routed release 2.0 still meets hold at every endpoint but
+one scan link (0.16 ps short at SS). Release
+3.0 therefore repairs hold after the tree and after detailed routing, on
+extracted wires, and no longer at global routing. The shorter tree of the
+grade also lowers the OCV that the port paths need.
+
+Power and static drop
+~~~~~~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock at the same activity per cycle, and the
+leakage does not change. Release 2.0 drew 402.33 mW in the workload at
+800 MHz (48.93 mW a slice, run 16), so the grade is expected at about 450 mW,
+55 mW a slice, or a little more: the faster carry networks, the landing
+registers and the capture registers add cells, although the landing and
+capture registers change state only when their inputs do. The static drop
+scales with the current: 0.45% in the slice and 1.57% in the top at 800 MHz
+(run 16) become about 0.51% and 1.77%, against 0.6% and 2.4%.
+The macros count 2.8125 mW each, 2.5 mW scaled with the clock.
+
+Latency at the ports
+~~~~~~~~~~~~~~~~~~~~
+
+====================================================  =============  =============
+Latency                                               Release 2.0    Release 3.0
+====================================================  =============  =============
+One-beat STORE, command to ``st_valid``               11 cycles      11 cycles
+Ports open after a reset's release, ``clk`` cycles    within 5       within 5
+Dot product, bound measured by the testbench          36 of 48       37 of 48
+Dot product, as built (see Dot-product latency)       31             32
+====================================================  =============  =============
+
+Outlines
+~~~~~~~~
+
+The outlines of release 2.0 are fixed numbers in the floorplan: the slice's
+core is 121.770 x 109.620 um in a 123.930 x 111.780 um die, and the top keeps
+its 21.60 um band and its 531.360 x 263.520 um die. The 900 MHz slice netlist
+starts at 52.5% of that core against 2.0's 52%. The floorplan check takes the
+die and core from these numbers and holds the slice's starting utilization
+between 50% and the placement density of 65%.
+
 Flow settings
 -------------
 

@@ -51,4 +51,9 @@ Run   Commit   Level     Stage reached       Setup ns   TNS ns    Hold ns      O
 16    d3be179  top       make signoff, PASS  +0.041     0.000     +0.010 FF    0         0      140,024 die         :doc:`15_release_2_0_signoff`
 16    d3be179  both      project checks,     +0.046     0.000     +0.010 FF    --        --     --                  :doc:`15_release_2_0_signoff`
                          22 of 22 PASS
+17    d3be179  slice     run 16 at 1.111 ns  -0.089     --        +0.011 FF    --        --     13,853 die          :doc:`17_grade_900`
+17    d3be179  top       run 16 at 1.111 ns  -0.099     --        +0.010 FF    --        --     140,024 die         :doc:`17_grade_900`
+17    d3be179  both      flat at 1.111 ns    -0.093     --        +0.010 FF    --        --     --                  :doc:`17_grade_900`
+18    trial    both      routed, 1.111 ns    -0.095     -1.453    +0.012 FF    0         0      140,024 die         :doc:`17_grade_900`
+19    trial    both      routed, 1.111 ns    +0.023     0.000     +0.010 FF    0         0      140,024 die         :doc:`17_grade_900`
 ====  =======  ========  ==================  =========  ========  ===========  ========  =====  ==================  ===========================
