@@ -19,8 +19,11 @@ TOP_DIR := $(BUILD_DIR)/kru_top
 
 # Released top: the routed base that TOP_DIR holds
 TOP_FINAL_DIR = $(TOP_DIR)/final
-TOP_SIGNOFF_NAME = kru_top
 TOP_DESIGN = designs/kru_top.json
+
+# Sign-off configurations of the 900 MHz grade, which also name their output folders under build/signoff
+SLICE_SIGNOFF_NAME = kru_slice_900
+TOP_SIGNOFF_NAME = kru_top_900
 
 # Slow-corner cells for synthesis and counts, macro last
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -29,10 +32,10 @@ SLOW_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz
 MACRO_LIB = $(LIB_DIR)/fakeram7_128x64.lib
 
 # Floorplan settings
-SLICE_UTILIZATION ?= 0.52
-SLICE_ASPECT_RATIO ?= 0.90
+SLICE_CORE_WIDTH ?= 121.770
+SLICE_CORE_HEIGHT ?= 109.620
 TOP_CHANNEL ?= 10.0
-TOP_BAND_UTILIZATION ?= 0.40
+TOP_BAND_HEIGHT ?= 21.60
 MACRO_HALO ?= 2.0
 MACRO_STACK_GAP ?= 2.16
 PLACE_DENSITY ?= 0.65
@@ -66,7 +69,7 @@ TOP_ENV = $(PNR_ENV) DESIGN_NAME=kru_top SDC_FILE=$(CURDIR)/constraints/kru_top.
         floorplan-slice global-place-slice place-slice spares-slice cts-slice route-slice gds-slice abstract-slice floorplan-top place-top \
         spares-top cts-top route-top gds-top \
         pictures signoff check-layouts \
-        check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-bad check-placed-slice check-placed-bad \
+        check-floorplan check-floorplan-slice-start check-floorplan-slice check-floorplan-top check-floorplan-bad check-placed-slice check-placed-bad \
         early early-slice early-top equiv-slice equiv-top equiv-top-bad ci-flow times clean-flow
 
 # Run-time platform without the withdrawn memories
@@ -117,8 +120,8 @@ check-macros-bad:
 floorplan-slice: synth-slice
 	@$(STAGE) floorplan-slice $(STAMPS) "$(SLICE_DIR)/synth/netlist.v constraints/kru_slice.sdc flow/load.tcl \
 	    flow/slice_floorplan.tcl flow/slice_grid.tcl flow/scan_swap.tcl" "$(SLICE_DIR)/2_floorplan.odb $(SLICE_DIR)/2_floorplan.def" \
-	    env $(SLICE_ENV) NETLIST=$(CURDIR)/$(SLICE_DIR)/synth/netlist.v CORE_UTILIZATION=$(SLICE_UTILIZATION) \
-	    CORE_ASPECT_RATIO=$(SLICE_ASPECT_RATIO) CORE_MARGIN=1.08 MACRO_STACK_GAP=$(MACRO_STACK_GAP) $(PNR_RUN) flow/slice_floorplan.tcl
+	    env $(SLICE_ENV) NETLIST=$(CURDIR)/$(SLICE_DIR)/synth/netlist.v CORE_WIDTH=$(SLICE_CORE_WIDTH) \
+	    CORE_HEIGHT=$(SLICE_CORE_HEIGHT) CORE_MARGIN=1.08 MACRO_STACK_GAP=$(MACRO_STACK_GAP) $(PNR_RUN) flow/slice_floorplan.tcl
 
 global-place-slice: floorplan-slice
 	@$(STAGE) global-place-slice $(STAMPS) "$(SLICE_DIR)/2_floorplan.odb constraints/kru_slice.sdc flow/load.tcl \
@@ -200,7 +203,7 @@ floorplan-top: synth-top abstract-slice
 	    constraints/kru_top.sdc flow/load.tcl flow/top_floorplan.tcl flow/top_grid.tcl flow/scan_swap.tcl" \
 	    "$(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/2_floorplan.def" \
 	    env $(TOP_ENV) NETLIST=$(CURDIR)/$(TOP_DIR)/synth/netlist.v CHANNEL_WIDTH=$(TOP_CHANNEL) \
-	    BAND_UTILIZATION=$(TOP_BAND_UTILIZATION) CORE_MARGIN=2.16 $(PNR_RUN) flow/top_floorplan.tcl
+	    BAND_HEIGHT=$(TOP_BAND_HEIGHT) CORE_MARGIN=2.16 $(PNR_RUN) flow/top_floorplan.tcl
 
 place-top: floorplan-top
 	@$(STAGE) global-place-top $(STAMPS) "$(TOP_DIR)/2_floorplan.odb $(SLICE_DIR)/views constraints/kru_top.sdc flow/load.tcl \
@@ -269,25 +272,37 @@ pictures: gds-slice gds-top
 	    --mark-prefix u_axil_regs.u_metal_revision_ --out doc/images/kru_top_spares.png
 
 # Floorplan and scan targets on the layouts
-# Each run keeps its full log and prints the check's own lines.
-CHECK_FLOORPLAN = env PLATFORM_DIR=$(PLATFORM_DIR) LIMITS_DIR=$(CURDIR)/signoff MACRO_HALO=$(MACRO_HALO) \
-                  PLACE_DENSITY=$(PLACE_DENSITY) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+# Each run keeps its full log and prints the check's own lines. Each level's outline is its core's width and height
+# and the margin of its floorplan stage. The top's follows from the slice, the channels and the band, and stays
+# that of the 800 MHz grade.
+SLICE_OUTLINE = $(SLICE_CORE_WIDTH) $(SLICE_CORE_HEIGHT) 1.08
+TOP_OUTLINE = 527.040 259.200 2.16
+CHECK_FLOORPLAN = env PLATFORM_DIR=$(PLATFORM_DIR) SLICE_LIMITS=$(CURDIR)/signoff/$(SLICE_SIGNOFF_NAME).limits.toml \
+                  TOP_LIMITS=$(CURDIR)/signoff/$(TOP_SIGNOFF_NAME).limits.toml SLICE_OUTLINE="$(SLICE_OUTLINE)" \
+                  TOP_OUTLINE="$(TOP_OUTLINE)" MACRO_HALO=$(MACRO_HALO) PLACE_DENSITY=$(PLACE_DENSITY) \
+                  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 define check_floorplan
 	@mkdir -p $(STAMPS)
 	@env CHECK_STAGE=$(2) CHECK_DEF=$(3) MAX_ROUTING_LAYER=$(4) $(5) $(CHECK_FLOORPLAN) > $(STAMPS)/$(1).log 2>&1; \
 	    status=$$?; grep "check-floorplan" $(STAMPS)/$(1).log || tail -n 20 $(STAMPS)/$(1).log; exit $$status
 endef
 
-check-floorplan-slice: place-slice
+check-floorplan-slice-start: floorplan-slice
 	$(call check_floorplan,check-floorplan-slice-start,floorplan,$(SLICE_DIR)/2_floorplan.def,M6)
+
+check-floorplan-slice: check-floorplan-slice-start place-slice
 	$(call check_floorplan,check-floorplan-slice,detail,$(SLICE_DIR)/3_2_detail_place.def,M6)
 
 check-floorplan-top: place-top
-	$(call check_floorplan,check-floorplan-top,detail,$(TOP_DIR)/3_2_detail_place.def,M7,BLOCK_LEFS=$(CURDIR)/$(SLICE_DIR)/views/kru_slice.lef SCAN_EXCLUDE='*first_stage* *second_stage*')
+	$(call check_floorplan,check-floorplan-top,detail,$(TOP_DIR)/3_2_detail_place.def,M7,BLOCK_LEFS=$(CURDIR)/$(SLICE_DIR)/views/kru_slice.lef \
+	    SLICE_DEF=$(SLICE_DIR)/final/final.def SCAN_EXCLUDE='*first_stage* *second_stage*')
 
 check-floorplan: check-floorplan-slice check-floorplan-top
 
-# The check must fail on a floorplan with faults
+# The check must fail on floorplans with faults
+# The second slice case is one site wider than the outline and too full for it. The top case counts its slices'
+# memories in the first slice case, which holds one, and its rows cover only the band's first row, so its core is
+# not the outline's either. Its ld_data[128] stands in the channel just west of column 2.
 check-floorplan-bad: setup
 	@mkdir -p $(STAMPS)
 	@if env CHECK_STAGE=detail CHECK_DEF=tests/cases/bad_slice_floorplan.def MAX_ROUTING_LAYER=M6 $(CHECK_FLOORPLAN) \
@@ -298,12 +313,29 @@ check-floorplan-bad: setup
 	@grep -q "FAIL 1 fakeram7_128x64 macros, 8 wanted" $(STAMPS)/check-floorplan-bad.log || \
 	    { echo "check-floorplan-bad: FAIL the check missed the slice's missing macros"; exit 1; }
 	@echo "check-floorplan-bad: PASS the check failed as expected and found the missing macros"
+	@log=$(STAMPS)/check-floorplan-bad-outline.log; \
+	if env CHECK_STAGE=floorplan CHECK_DEF=tests/cases/bad_slice_outline.def MAX_ROUTING_LAYER=M6 \
+	        BLOCK_LEFS=$(CURDIR)/tests/cases/bad_slice_logic.lef $(CHECK_FLOORPLAN) > $$log 2>&1; then \
+	    grep check-floorplan $$log; echo "check-floorplan-bad: FAIL the check passed a slice off its outline"; exit 1; \
+	fi; \
+	grep check-floorplan $$log; \
+	grep -q "FAIL die is 123.984 x 111.780 um at (0.000, 0.000), not the outline's 123.930 x 111.780 um" $$log && \
+	grep -q "FAIL core is 121.824 x 109.620 um at (1.080, 1.080), not the outline's 121.770 x 109.620 um" $$log || \
+	    { echo "check-floorplan-bad: FAIL the check missed the slice's die and core off the outline"; exit 1; }; \
+	grep -q "FAIL starting utilization 0.702 is outside 0.50 to $(PLACE_DENSITY)$$" $$log || \
+	    { echo "check-floorplan-bad: FAIL the check missed the starting utilization over the placement density"; exit 1; }; \
+	if grep "check-floorplan: FAIL" $$log | grep -v "FAIL \(die\|core\) is \|FAIL starting utilization\|FAIL 3 findings"; then \
+	    echo "check-floorplan-bad: FAIL the check failed the wide slice for another reason"; exit 1; fi; \
+	echo "check-floorplan-bad: PASS the check found the slice's die and core off the outline and its starting utilization"
 	@log=$(STAMPS)/check-floorplan-bad-top.log; \
 	if env CHECK_STAGE=detail CHECK_DEF=tests/cases/bad_top_floorplan.def MAX_ROUTING_LAYER=M7 \
-	        BLOCK_LEFS=$(CURDIR)/tests/cases/bad_top_slice.lef $(CHECK_FLOORPLAN) > $$log 2>&1; then \
+	        BLOCK_LEFS=$(CURDIR)/tests/cases/bad_top_slice.lef SLICE_DEF=tests/cases/bad_slice_floorplan.def \
+	        $(CHECK_FLOORPLAN) > $$log 2>&1; then \
 	    grep check-floorplan $$log; echo "check-floorplan-bad: FAIL the check passed a faulty top floorplan"; exit 1; \
 	fi; \
 	grep check-floorplan $$log; \
+	grep -q "FAIL core is 529.200 x 0.270 um at (2.160, 2.160), not the outline's 527.040 x 259.200 um" $$log || \
+	    { echo "check-floorplan-bad: FAIL the check missed the top's core off the outline"; exit 1; }; \
 	for pin in ld_valid st_ready; do \
 	    grep -q "FAIL pin $$pin at x .* is outside the middle channel" $$log || \
 	        { echo "check-floorplan-bad: FAIL the check missed $$pin outside the middle channel"; exit 1; }; \
@@ -316,17 +348,21 @@ check-floorplan-bad: setup
 	    echo "check-floorplan-bad: FAIL the check faulted a buffer in the row gap"; exit 1; fi; \
 	grep -q "FAIL 7 kru_slice blocks, 8 wanted" $$log && grep -q "FAIL no kru_slice block u_slice7$$" $$log || \
 	    { echo "check-floorplan-bad: FAIL the check missed the missing slice"; exit 1; }; \
-	for pin in "ld_data\[64\] at x .* is outside column 1," "st_data\[511\] at x .* is outside column 3,"; do \
-	    grep -q "FAIL pin $$pin" $$log || { echo "check-floorplan-bad: FAIL the check missed a stream bit under the wrong column"; exit 1; }; \
+	grep -q "FAIL 7 fakeram7_128x64 macros in all, 64 wanted$$" $$log || \
+	    { echo "check-floorplan-bad: FAIL the check missed the memory total of seven slices of one memory"; exit 1; }; \
+	for pin in "ld_data\[64\] at x .* is outside column 1," "ld_data\[128\] at x .* is outside column 2," \
+	        "st_data\[511\] at x .* is outside column 3,"; do \
+	    grep -q "FAIL pin $$pin" $$log || { echo "check-floorplan-bad: FAIL the check missed a stream bit outside its column"; exit 1; }; \
 	done; \
-	if grep "FAIL pin \(ld_data\[0\]\|ld_data\[128\]\|st_data\[300\]\) " $$log; then \
+	if grep "FAIL pin \(ld_data\[0\]\|st_data\[300\]\) " $$log; then \
 	    echo "check-floorplan-bad: FAIL the check faulted a stream bit under its own column"; exit 1; fi; \
 	grep -q "FAIL 1019 of 1024 stream bit pins are missing or not placed" $$log || \
 	    { echo "check-floorplan-bad: FAIL the check missed the missing stream bits"; exit 1; }; \
 	grep -q "FAIL band utilization 0\.731 is over 0\.65" $$log || \
 	    { echo "check-floorplan-bad: FAIL the check missed the over-full band"; exit 1; }; \
-	echo "check-floorplan-bad: PASS the check found the handshakes, the flip-flop in the row gap, the missing slice, \
-	the stream bits missing or under the wrong columns and the full band"
+	echo "check-floorplan-bad: PASS the check found the top's core off the outline, the handshakes, the flip-flop in the \
+	row gap, the missing slice, the memory total, the stream bits missing, under the wrong columns or in a channel, and \
+	the full band"
 
 # Constraints, macros and supplies after global placement, in both modes
 # A constraint that names nothing shows as a warning of the timer while the SDC is read.
@@ -353,7 +389,7 @@ check-placed-bad: global-place-slice
 
 # Early sign-off of constraints and taps
 early-slice: global-place-slice
-	signoff run signoff/kru_slice.toml --early $(SLICE_DIR)/3_1_global_place.def
+	signoff run signoff/$(SLICE_SIGNOFF_NAME).toml --early $(SLICE_DIR)/3_1_global_place.def
 
 early-top: synth-top
 	signoff run signoff/$(TOP_SIGNOFF_NAME).toml --early $(TOP_DIR)/synth/netlist.v
@@ -403,7 +439,7 @@ equiv-top-bad: equiv-top
 	@echo "equiv-top-bad: PASS the proof failed as expected"
 
 # Continuous integration: the slice through global placement and its checks
-ci-flow: check-macros-bad check-floorplan-bad check-placed-bad check-placed-slice check-macros
+ci-flow: check-macros-bad check-floorplan-bad check-floorplan-slice-start check-placed-bad check-placed-slice check-macros
 	$(call check_floorplan,check-floorplan-slice-global,global,$(SLICE_DIR)/3_1_global_place.def,M6)
 	@$(PYTHON) scripts/count_cells.py $(SLICE_DIR)/synth/netlist.v --label kru_slice --max-slvt-pct $(SLVT_MAX_PCT) \
 	    $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIB))
@@ -422,13 +458,13 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 FUNCTION_THREADS ?= 7
 check-function:
 	@mkdir -p $(BUILD_DIR)/logs
-	@echo "check-function: kru_slice and $(TOP_SIGNOFF_NAME), checks $(FUNCTION_CHECKS)"
-	@signoff run signoff/kru_slice.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_THREADS) \
-	    --out $(BUILD_DIR)/signoff/function_kru_slice > $(BUILD_DIR)/logs/function_kru_slice.log 2>&1 & slice=$$!; \
+	@echo "check-function: $(SLICE_SIGNOFF_NAME) and $(TOP_SIGNOFF_NAME), checks $(FUNCTION_CHECKS)"
+	@signoff run signoff/$(SLICE_SIGNOFF_NAME).toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_THREADS) \
+	    --out $(BUILD_DIR)/signoff/function_$(SLICE_SIGNOFF_NAME) > $(BUILD_DIR)/logs/function_slice.log 2>&1 & slice=$$!; \
 	signoff run signoff/$(TOP_SIGNOFF_NAME).toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_THREADS) \
 	    --out $(BUILD_DIR)/signoff/function_$(TOP_SIGNOFF_NAME) > $(BUILD_DIR)/logs/function_top.log 2>&1; top=$$?; \
 	wait $$slice; slice=$$?; \
-	cat $(BUILD_DIR)/logs/function_kru_slice.log $(BUILD_DIR)/logs/function_top.log; \
+	cat $(BUILD_DIR)/logs/function_slice.log $(BUILD_DIR)/logs/function_top.log; \
 	if [ $$slice -ne 0 ] || [ $$top -ne 0 ]; then echo "check-function: FAIL"; exit 1; fi; \
 	echo "check-function: PASS"
 
@@ -442,12 +478,12 @@ check-function:
 SIGNOFF_RECORD ?=
 signoff: gds-slice abstract-slice gds-top synth-top
 	@mkdir -p $(STAMPS); \
-	for level in kru_slice $(TOP_SIGNOFF_NAME); do \
+	for level in $(SLICE_SIGNOFF_NAME) $(TOP_SIGNOFF_NAME); do \
 	    log=$(STAMPS)/signoff_$$level.log; rm -f $$log $$log.exit $$log.time; start=$$(date +%s); \
 	    { signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_RECORD); echo $$? > $$log.exit; } 2>&1 | tee $$log; \
 	    echo $$(( $$(date +%s) - start )) > $$log.time; \
 	done
-	@$(MAKE) --no-print-directory signoff-checks SIGNOFF_LEVELS="kru_slice $(TOP_SIGNOFF_NAME)"
+	@$(MAKE) --no-print-directory signoff-checks SIGNOFF_LEVELS="$(SLICE_SIGNOFF_NAME) $(TOP_SIGNOFF_NAME)"
 
 # Every project check on the final layouts, after the flow
 check-layouts: gds-slice gds-top synth-top
@@ -474,6 +510,7 @@ include scripts/checks.mk
 
 # Flat timing, insertion delay and hand-off views
 include scripts/flat.mk
+include scripts/grade.mk
 include scripts/views.mk
 
 # Every project check on the final layouts

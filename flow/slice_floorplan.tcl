@@ -22,19 +22,19 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization $::env(CORE_UTILIZATION)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-puts "floorplan: cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2, core [format %.1f $core_area] um2 at $utilization"
 
-# Size the core in whole rows and sites
+# Take the outline of the 800 MHz grade, so that either grade fits one place in the chip
+# The 900 MHz netlist is larger, and a core sized from its area would grow the die.
 set row_height 0.270
 set site_width 0.054
-set aspect $::env(CORE_ASPECT_RATIO)
 set margin $::env(CORE_MARGIN)
-set core_width [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $aspect / $row_height) * $row_height}]
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts "floorplan: cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2, starting utilization\
+      [format %.1f [expr {100 * $utilization}]]% of the core"
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

@@ -40,12 +40,15 @@ if {$row_pitch - $slice_height > 12.0} {
     set row_pitch [expr {floor(($slice_height + 12.0) / $step_y) * $step_y}]
 }
 set core_width [expr {3 * $column_pitch + ceil($slice_width / $step_x) * $step_x}]
-set band_height [expr {ceil($own_area / $::env(BAND_UTILIZATION) / $core_width / $step_y) * $step_y}]
+
+# Keep the band of the 800 MHz grade, whose height followed from its own cells at 40%
+set band_height $::env(BAND_HEIGHT)
 set band_gap $step_y
 set core_height [expr {$band_height + $band_gap + $row_pitch + ceil($slice_height / $step_y) * $step_y}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts "floorplan: own cells [format %.1f $own_area] um2, band [format %.2f $band_height] um at $::env(BAND_UTILIZATION)"
+puts "floorplan: own cells [format %.1f $own_area] um2, band [format %.2f $band_height] um at\
+      [format %.1f [expr {100 * $own_area / $core_width / $band_height}]]%"
 puts "floorplan: slice [format %.3f $slice_width] x [format %.3f $slice_height] um, pitch [format %.3f $column_pitch] x [format %.3f $row_pitch] um"
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \

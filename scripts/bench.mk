@@ -9,7 +9,7 @@ ID_BAD_DIR = $(CHECKS_DIR)/id_file_bad
 BENCH_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/kru_top.json'))['bench']['files']))")
 BENCH_MODELS = models/fakeram7_128x64.v tests/scan/ICGx1_ASAP7_75t_L.v tests/scan/TIEHIx1_ASAP7_75t_L.v \
                tests/scan/TIELOx1_ASAP7_75t_L.v
-ID_TB_RUN = $(subst {files},$(ID_BAD_DIR)/tb/files.f,$(subst {top},kru_top_tb,$(SIM_FILES_RUN))) +test=axil +period_ns=1.25
+ID_TB_RUN = $(subst {files},$(ID_BAD_DIR)/tb/files.f,$(subst {top},kru_top_tb,$(SIM_FILES_RUN))) +test=axil +period_ns=1.111
 ID_RESET_INPUTS = --design designs/kru_top.json --ram-model models/fakeram7_128x64.v --scenario both
 
 .PHONY: check-id-file-bad check-id-file-bad-tb check-id-file-bad-reset

@@ -25,8 +25,23 @@ proc um {value} {
     return [expr {double($value) / $dbu}]
 }
 
-# Read the routing limits of the level
-set limits_file $::env(LIMITS_DIR)/$level.limits.toml
+# Read the routing limits and the outline of the level
+switch $level {
+    kru_slice {
+        set limits_file $::env(SLICE_LIMITS)
+        set outline $::env(SLICE_OUTLINE)
+        set chains_wanted 4
+    }
+    kru_top {
+        set limits_file $::env(TOP_LIMITS)
+        set outline $::env(TOP_OUTLINE)
+        set chains_wanted 16
+    }
+    default {
+        fail "unknown level $level"
+        exit 1
+    }
+}
 if {![file exists $limits_file]} {
     fail "no limits file $limits_file"
     exit 1
@@ -36,27 +51,45 @@ if {![regexp -line {^top_layer\s*=\s*"(M[0-9])"} $limits -> top_layer]} {
     fail "no top_layer in $limits_file"
     exit 1
 }
-switch $level {
-    kru_slice {
-        set chains_wanted 4
-        set utilization_range {0.50 0.54}
-    }
-    kru_top {
-        set chains_wanted 16
-        set utilization_range {0.0 0.80}
-    }
-    default {
-        fail "unknown level $level"
-        exit 1
-    }
-}
-if {$::env(CHECK_STAGE) ne "floorplan"} {
-    lset utilization_range 0 0.0
-    lset utilization_range 1 0.75
+set density_limit [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : ""}]
+if {![string is double -strict $density_limit] || $density_limit <= 0 || $density_limit > 1} {
+    fail "no placement density to hold the utilization to, PLACE_DENSITY is '$density_limit'"
+    exit 1
 }
 
-# Check the utilization of the core
+# Check the die and core against the outline, to the database unit
+# The outline is the core's width and height and the margin round it, so the die is the core and twice the margin.
+lassign $outline outline_width outline_height outline_margin
+if {[llength $outline] != 3 || ![string is double -strict $outline_width] || ![string is double -strict $outline_height] ||
+    ![string is double -strict $outline_margin]} {
+    fail "the outline '$outline' is not a core width, core height and margin in um"
+    exit 1
+}
+proc to_dbu {value} {
+    global dbu
+    return [expr {round($value * $dbu)}]
+}
+set die [$block getDieArea]
 set core [$block getCoreArea]
+set wanted_die [list 0 0 [to_dbu [expr {$outline_width + 2 * $outline_margin}]] [to_dbu [expr {$outline_height + 2 * $outline_margin}]]]
+set wanted_core [list [to_dbu $outline_margin] [to_dbu $outline_margin] [to_dbu [expr {$outline_margin + $outline_width}]] \
+                     [to_dbu [expr {$outline_margin + $outline_height}]]]
+proc box_text {box} {
+    lassign $box x0 y0 x1 y1
+    return "[format %.3f [um [expr {$x1 - $x0}]]] x [format %.3f [um [expr {$y1 - $y0}]]] um at ([format %.3f [um $x0]],\
+            [format %.3f [um $y0]])"
+}
+foreach {name area wanted} [list die $die $wanted_die core $core $wanted_core] {
+    set found [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]]
+    if {$found ne $wanted} {
+        fail "$name is [box_text $found], not the outline's [box_text $wanted]"
+    }
+}
+puts "check-floorplan: $level die [box_text [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]], core\
+      [box_text [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]], outline core $outline_width x\
+      $outline_height um with a $outline_margin um margin"
+
+# Sort the level's instances into macros and cells
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used 0.0
 set macro_area 0.0
@@ -73,17 +106,22 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The slice counts its macros with its cells; the top counts its own cells over the core that the slices leave
+# Check the utilization of the slice's core, macros with the cells
+# The outline is fixed, so the floorplan's starting utilization lies between the lower bound of 50% and the
+# placement density that global placement then spreads the cells to. Later stages add buffers and spares.
 if {$level eq "kru_slice"} {
+    if {$::env(CHECK_STAGE) eq "floorplan"} {
+        set utilization_range [list 0.50 $density_limit]
+    } else {
+        set utilization_range {0.0 0.75}
+    }
     set utilization [expr {($used + $macro_area) / $core_area}]
-    set free_area $core_area
-} else {
-    set free_area [expr {$core_area - $macro_area}]
-    set utilization [expr {$used / $free_area}]
-}
-puts "check-floorplan: $level utilization [format %.3f $utilization] of [format %.1f $free_area] um2"
-if {$utilization < [lindex $utilization_range 0] || $utilization > [lindex $utilization_range 1]} {
-    fail "utilization [format %.3f $utilization] is outside $utilization_range"
+    set label [expr {$::env(CHECK_STAGE) eq "floorplan" ? "starting utilization" : "utilization"}]
+    puts "check-floorplan: $level $label [format %.3f $utilization] ([format %.1f [expr {100 * $utilization}]]%),\
+          [format %.1f $used] um2 of cells and [format %.1f $macro_area] um2 of macros on [format %.1f $core_area] um2 of core"
+    if {$utilization < [lindex $utilization_range 0] || $utilization > [lindex $utilization_range 1]} {
+        fail "$label [format %.3f $utilization] is outside [lindex $utilization_range 0] to [lindex $utilization_range 1]"
+    }
 }
 
 # Check the macro orientations and edges
@@ -111,8 +149,8 @@ foreach inst $macros {
 puts "check-floorplan: [llength $macros] macros checked for orientation"
 
 # Count the macros of the level
-# The top sees each slice as one block, so its 64 macros are the eight slices times the eight that the slice's own
-# check counts.
+# The slice holds eight memories and the top eight slices. The top's DEF shows each slice as one block, so the
+# memories inside them are counted in the slice's DEF, and the design holds 64 in all.
 set macro_master [expr {$level eq "kru_slice" ? "fakeram7_128x64" : "kru_slice"}]
 set macro_kind [expr {$level eq "kru_slice" ? "macros" : "blocks"}]
 set counted [lmap inst $macros {expr {[[$inst getMaster] getName] eq $macro_master ? $inst : [continue]}}]
@@ -128,8 +166,29 @@ if {$level eq "kru_slice"} {
             fail "no $macro_master block u_slice$index"
         }
     }
-    puts "check-floorplan: [llength $counted] of 8 $macro_master $macro_kind, [expr {[llength $counted] * 8}] fakeram7_128x64 macros\
-          at the slice's 8 each"
+
+    # Count the memories in the slice's DEF
+    set slice_def [expr {[info exists ::env(SLICE_DEF)] ? $::env(SLICE_DEF) : ""}]
+    set slice_memories ""
+    if {$slice_def eq "" || ![file readable $slice_def]} {
+        fail "no slice DEF '$slice_def' to count the memories in the slices"
+    } else {
+        set text [read [open $slice_def]]
+        if {![regexp {\nCOMPONENTS [0-9]+ ;(.*?)\nEND COMPONENTS} $text -> components]} {
+            fail "$slice_def has no COMPONENTS section"
+        } else {
+            set slice_memories [regexp -all -line {^\s*-\s+\S+\s+fakeram7_128x64\M} $components]
+        }
+    }
+    if {$slice_memories ne ""} {
+        set own_memories [llength [lmap inst $macros {expr {[[$inst getMaster] getName] eq "fakeram7_128x64" ? $inst : [continue]}}]]
+        set memories [expr {[llength $counted] * $slice_memories + $own_memories}]
+        puts "check-floorplan: [llength $counted] of 8 $macro_master $macro_kind, $slice_memories fakeram7_128x64 macros in the\
+              slice's DEF and $own_memories in the top, $memories of 64 in all"
+        if {$memories != 64} {
+            fail "$memories fakeram7_128x64 macros in all, 64 wanted"
+        }
+    }
 }
 
 # Check the channels between neighbouring macros or blocks
@@ -217,15 +276,12 @@ if {$level eq "kru_top" && [llength $macros]} {
 }
 
 # Check the utilization of the logic band
-# The band ends at the keep-out of the lowest slices. Only cells wholly inside it count, because the partial rows
-# above its edge lie in the channels. The limit is the flow's placement density, since global placement spreads the
+# The band runs from the core's foot to the keep-out of the lowest slices, and its free sites are those of the rows
+# wholly inside it less the taps. The top's own cells are all that it places outside its slices: unplaced cells
+# count in the band, where global placement puts them, and placed cells count unless their centre lies above the
+# band's edge, in the channels. The limit is the flow's placement density, since global placement spreads the
 # top's logic over the band alone.
 if {$level eq "kru_top"} {
-    set density_limit [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : ""}]
-    if {![string is double -strict $density_limit] || $density_limit <= 0 || $density_limit > 1} {
-        fail "no placement density to hold the band to, PLACE_DENSITY is '$density_limit'"
-        set density_limit 0.0
-    }
     set slices [lmap inst $macros {expr {[[$inst getMaster] getName] eq "kru_slice" ? $inst : [continue]}}]
     if {![llength $slices]} {
         fail "no slice above the band, so no band to measure"
@@ -241,13 +297,23 @@ if {$level eq "kru_top"} {
         set tap_area 0.0
         set cell_area 0.0
         set spare_area 0.0
+        set unplaced 0
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
-            if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || [[$inst getBBox] yMax] > $band_edge} continue
+            if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
+            set box [$inst getBBox]
+            if {[$inst isPlaced] && ([$box yMin] + [$box yMax]) / 2 > $band_edge} continue
             set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
             if {[$master getType] eq "CORE_WELLTAP"} {
-                set tap_area [expr {$tap_area + $area}]
-            } elseif {[string match spare_* [$inst getName]]} {
+                if {[$inst isPlaced]} {
+                    set tap_area [expr {$tap_area + $area}]
+                }
+                continue
+            }
+            if {![$inst isPlaced]} {
+                incr unplaced
+            }
+            if {[string match spare_* [$inst getName]]} {
                 set spare_area [expr {$spare_area + $area}]
             } else {
                 set cell_area [expr {$cell_area + $area}]
@@ -258,11 +324,12 @@ if {$level eq "kru_top"} {
             fail "no free rows in the band below [um $band_edge] um"
         } else {
             set band_utilization [expr {($cell_area + $spare_area) / $free_sites}]
-            puts "check-floorplan: band [um [$core yMin]] to [um $band_edge] um, [format %.1f $cell_area] um2 of cells and\
-                  [format %.1f $spare_area] um2 of spares on [format %.1f $free_sites] um2 of free sites,\
-                  utilization [format %.3f $band_utilization]"
+            set label [expr {$::env(CHECK_STAGE) eq "floorplan" ? "starting utilization" : "utilization"}]
+            puts "check-floorplan: band [um [$core yMin]] to [um $band_edge] um, [format %.1f $cell_area] um2 of the top's own\
+                  cells ($unplaced not placed yet) and [format %.1f $spare_area] um2 of spares on [format %.1f $free_sites] um2 of\
+                  free sites, $label [format %.3f $band_utilization] ([format %.1f [expr {100 * $band_utilization}]]%)"
             if {$band_utilization > $density_limit} {
-                fail "band utilization [format %.3f $band_utilization] is over $density_limit"
+                fail "band $label [format %.3f $band_utilization] is over $density_limit"
             }
         }
     }
@@ -337,9 +404,10 @@ if {$level eq "kru_top"} {
     }
 }
 
-# Check that each stream bit lies under its column
-# Slice s stands in column s & 3 and takes bits 64s to 64s + 63 of ld_data and st_data. A column spans its slices,
-# widened by half the narrowest channel on each side, so a pin fails once another column is nearer.
+# Check that each stream bit lies under the column of the slices whose bits it carries
+# Slice s stands in column s & 3 and takes bits 64s to 64s + 63 of ld_data and st_data through the load and store
+# bands, so column c carries bits 64c to 64c + 63 and 64(c + 4) to 64(c + 4) + 63. A pin's centre must lie between
+# the west and east edges of its column's slices, with no allowance for the channels.
 if {$level eq "kru_top"} {
     set spans {}
     foreach index {0 1 2 3 4 5 6 7} {
@@ -357,8 +425,6 @@ if {$level eq "kru_top"} {
     if {[dict size $spans] != 4} {
         fail "slices found in [dict size $spans] of 4 columns, so the stream bits cannot be checked"
     } else {
-        set gaps [lmap column {0 1 2} {expr {[lindex [dict get $spans [expr {$column + 1}]] 0] - [lindex [dict get $spans $column] 1]}}]
-        set slack [expr {[tcl::mathfunc::min {*}$gaps] / 2}]
         set missing {}
         set outside 0
         set worst ""
@@ -373,16 +439,16 @@ if {$level eq "kru_top"} {
                 set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
                 set column [expr {($bit / 64) & 3}]
                 lassign [dict get $spans $column] left right
-                set offset [expr {max($left - [$box xMin], [$box xMax] - $right)}]
+                set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
+                set offset [expr {max($left - $centre, $centre - $right)}]
                 if {$worst eq "" || $offset > $worst} {
                     set worst $offset
                     set worst_pin $name
                 }
-                if {$offset > $slack} {
+                if {$offset > 0} {
                     incr outside
                     if {$outside <= 40} {
-                        fail "pin $name at x [um [$box xMin]] is outside column $column, [um [expr {$left - $slack}]] to\
-                              [um [expr {$right + $slack}]] um"
+                        fail "pin $name at x [format %.3f [um $centre]] is outside column $column, [um $left] to [um $right] um"
                     }
                 }
             }
@@ -394,8 +460,8 @@ if {$level eq "kru_top"} {
             fail "[llength $missing] of 1024 stream bit pins are missing or not placed, [lindex $missing 0] first"
         }
         if {$worst ne ""} {
-            puts "check-floorplan: [expr {1024 - [llength $missing]}] stream bits checked against their columns with\
-                  [format %.3f [um $slack]] um of slack, worst [format %.3f [um $worst]] um past the slices at $worst_pin"
+            puts "check-floorplan: [expr {1024 - [llength $missing]}] stream bits checked against their columns, worst\
+                  [format %.3f [um [expr {abs($worst)}]]] um [expr {$worst > 0 ? "past" : "inside"}] the slices' edges at $worst_pin"
         }
     }
 }

@@ -12,28 +12,35 @@ OUTLINES = {"kru_slice": (123.93, 111.78), "kru_top": (531.36, 263.52)}
 SUPPLY_LAYERS = {"kru_slice": "M6", "kru_top": "M9"}
 SLICE_COUNT = 8
 
+# Clock periods of the 900 MHz grade in ps
+CORE_PERIOD = 1111.0
+CONTROL_PERIOD = 2 * CORE_PERIOD
+SHIFT_PERIOD = 10000.0
+
 # Clocks of each mode: name -> (period ps, generated)
 CLOCKS = {
-    ("kru_slice", "func"): {"clk": (1250.0, False)},
-    ("kru_slice", "shift"): {"clk": (10000.0, False)},
-    ("kru_top", "func"): {"clk": (1250.0, False), "ctl_clk": (2500.0, True)},
-    ("kru_top", "shift"): {"clk": (10000.0, False), "ctl_clk": (10000.0, True)},
+    ("kru_slice", "func"): {"clk": (CORE_PERIOD, False)},
+    ("kru_slice", "shift"): {"clk": (SHIFT_PERIOD, False)},
+    ("kru_top", "func"): {"clk": (CORE_PERIOD, False), "ctl_clk": (CONTROL_PERIOD, True)},
+    ("kru_top", "shift"): {"clk": (SHIFT_PERIOD, False), "ctl_clk": (SHIFT_PERIOD, True)},
 }
 
 # Port budgets of each mode: (direction, patterns, clock, max ps), first match wins
+# Each budget is the constraints' share of its clock's period.
 BUDGETS = {
-    ("kru_slice", "func"): [("in", ["*"], "clk", 350.0), ("out", ["*"], "clk", 450.0)],
-    ("kru_slice", "shift"): [("in", ["*"], "clk", 4000.0), ("out", ["*"], "clk", 4000.0)],
+    ("kru_slice", "func"): [("in", ["*"], "clk", 0.28 * CORE_PERIOD), ("out", ["*"], "clk", 0.36 * CORE_PERIOD)],
+    ("kru_slice", "shift"): [("in", ["*"], "clk", 0.40 * SHIFT_PERIOD), ("out", ["*"], "clk", 0.40 * SHIFT_PERIOD)],
     ("kru_top", "func"): [
         ("in", ["rst_n", "ctl_rst_n"], "clk", 0.0),
-        ("in", ["ld_*", "st_*"], "clk", 680.0), ("out", ["ld_*", "st_*"], "clk", 625.0),
-        ("in", ["cmd_*", "ret_*"], "clk", 500.0), ("out", ["cmd_*", "ret_*"], "clk", 500.0),
-        ("in", ["s_axil_*"], "ctl_clk", 1125.0), ("out", ["s_axil_*"], "ctl_clk", 1125.0),
-        ("in", ["scan_*", "test_mode"], "clk", 500.0), ("out", ["scan_*", "ctl_clk_en"], "clk", 500.0),
+        ("in", ["ld_*", "st_*"], "clk", 0.544 * CORE_PERIOD), ("out", ["ld_*", "st_*"], "clk", 0.50 * CORE_PERIOD),
+        ("in", ["cmd_*", "ret_*"], "clk", 0.40 * CORE_PERIOD), ("out", ["cmd_*", "ret_*"], "clk", 0.40 * CORE_PERIOD),
+        ("in", ["s_axil_*"], "ctl_clk", 0.45 * CONTROL_PERIOD), ("out", ["s_axil_*"], "ctl_clk", 0.45 * CONTROL_PERIOD),
+        ("in", ["scan_*", "test_mode"], "clk", 0.40 * CORE_PERIOD),
+        ("out", ["scan_*", "ctl_clk_en"], "clk", 0.40 * CORE_PERIOD),
     ],
     ("kru_top", "shift"): [
         ("in", ["rst_n", "ctl_rst_n"], "clk", 0.0),
-        ("in", ["*"], "clk", 4000.0), ("out", ["*"], "clk", 4000.0),
+        ("in", ["*"], "clk", 0.40 * SHIFT_PERIOD), ("out", ["*"], "clk", 0.40 * SHIFT_PERIOD),
     ],
 }
 CASE_VALUES = {"func": "0", "shift": "1"}
@@ -220,6 +227,11 @@ def check_spef(path, level):
     report(f"{path}: design {design.group(1) if design else 'none'}, {nets} nets")
 
 
+def reset_bound(line):
+    bound = re.search(r"\]\]?\s+([\d.]+)$", line)
+    return float(bound.group(1)) if bound else None
+
+
 def sdc_commands(path):
     lines = []
     pending = ""
@@ -330,11 +342,11 @@ def check_sdc(path, level, mode, ports):
     # Exceptions
     if level == "kru_top":
         bound = [line for line in commands if line.startswith("set_max_delay") and "-ignore_clock_latency" in line
-                 and "{rst_n}" in line and "{ctl_rst_n}" in line and re.search(r"\]\]?\s+1250(\.0+)?$", line)]
+                 and "{rst_n}" in line and "{ctl_rst_n}" in line and reset_bound(line) == CORE_PERIOD]
         released = [line for line in commands if line.startswith("set_false_path -hold") and "{rst_n}" in line
                     and "{ctl_rst_n}" in line]
         if not bound:
-            fail(f"{path} has no 1250 ps bound on the reset inputs")
+            fail(f"{path} has no {CORE_PERIOD:g} ps bound on the reset inputs")
         if not released:
             fail(f"{path} has no hold exception on the reset inputs")
     clock_text = ", ".join(f"{name} {period:g} ps{' generated' if kind else ''}" for name, (period, kind) in sorted(found.items()))

@@ -95,7 +95,7 @@ check-sram-read-bad:
 	    tb/kru_tb_pkg.sv tb/kru_top_tb.sv > $(SRAM_BAD_DIR)/build.log 2>&1 || \
 	    { tail -n 20 $(SRAM_BAD_DIR)/build.log; echo "check-sram-read-bad: FAIL the testbench did not build"; exit 1; }
 	@log=$(SRAM_BAD_DIR)/workload.log; \
-	if $(SRAM_BAD_DIR)/obj/bench +test=workload +period_ns=1.25 > $$log 2>&1; then \
+	if $(SRAM_BAD_DIR)/obj/bench +test=workload +period_ns=1.111 > $$log 2>&1; then \
 	    echo "check-sram-read-bad: FAIL the testbench passed a second read cycle"; exit 1; fi; \
 	grep -E "one-beat STORE|^FIGURE sram_read_cycles|^BENCH" $$log | head -n 6; \
 	grep -q "^FIGURE sram_read_cycles 2$$" $$log || \

@@ -1,7 +1,7 @@
 # Metal-only changes on a routed base
 
 # A change folder holds the change file (change.tsv), the patches of its RTL, benches and cases (*.patch), the hashes
-# of the routed base that it was written on (base.sha256) and its frozen sign-off configuration (kru_top.toml). Its
+# of the routed base that it was written on (base.sha256) and its frozen sign-off configuration (kru_top_900.toml). Its
 # design description is the top's, written with the patched copies' paths. The base keeps the committed RTL and flow, the patches go to a copy in the
 # build folder, and the change itself is a stage on the routed base database. No change is released at this base,
 # so ECO_DIR names the trial change, which flips revision bit 0.
@@ -14,7 +14,7 @@ ECO_SOURCE_DIRS = rtl tb model tests/cases tests/scan
 ECO_RTL_FILES = $(patsubst %,$(ECO_SRC)/%,$(RTL_FILES))
 ECO_CHANGE = $(ECO_DIR)/change.tsv
 ECO_BASE_HASH = $(ECO_DIR)/base.sha256
-ECO_SIGNOFF = $(ECO_DIR)/kru_top.toml
+ECO_SIGNOFF = $(ECO_DIR)/kru_top_900.toml
 ECO_SIGNOFF_CHECKS ?= frozen,routing,drc,lvs,equiv,rtl
 ECO_LAYERS ?= M2-M4
 

@@ -19,7 +19,7 @@ FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(FLAT_THREADS) SIGNOFF_MODE=f
 define flat_session
 top_spef=$(BUILD_DIR)/signoff/$(TOP_SIGNOFF_NAME)/parasitics/$(1).spef; \
 [ "$$top_spef" -nt $(TOP_FINAL_DIR)/final.spef ] || top_spef=$(TOP_FINAL_DIR)/final.spef; \
-slice_spef=$(BUILD_DIR)/signoff/kru_slice/parasitics/$(1).spef; \
+slice_spef=$(BUILD_DIR)/signoff/$(SLICE_SIGNOFF_NAME)/parasitics/$(1).spef; \
 [ "$$slice_spef" -nt $(SLICE_DIR)/final/final.spef ] || slice_spef=$(SLICE_DIR)/final/final.spef; \
 start=$$(date +%s); \
 env $(FLAT_ENV) LIB_CORNER=$(1) FLAT_REPORTS="$(2)" REPORT_DIR=$(CURDIR)/$(FLAT_DIR)/$(1) \
@@ -96,7 +96,7 @@ exceptions:
 read-path:
 	@mkdir -p $(FLAT_DIR); log=$(FLAT_DIR)/read_path.log; \
 	env PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(CURDIR)/$(SLICE_DIR)/final/final.v SDC_FILE=$(CURDIR)/constraints/kru_slice.sdc \
-	    SPEF_FILE=$(CURDIR)/$(BUILD_DIR)/signoff/kru_slice/parasitics/SS.spef SIGNOFF_MODE=func \
+	    SPEF_FILE=$(CURDIR)/$(BUILD_DIR)/signoff/$(SLICE_SIGNOFF_NAME)/parasitics/SS.spef SIGNOFF_MODE=func \
 	    $(PNR_RUN) scripts/read_path.tcl > $$log 2>&1; status=$$?; \
 	grep "^read-path:" $$log || tail -n 20 $$log; exit $$status
 

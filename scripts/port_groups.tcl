@@ -14,23 +14,24 @@ proc matches_any {name patterns} {
     return 0
 }
 
-# Label, direction, patterns, your side's clock, budget in ps, cycles, arcs expected
+# Label, direction, patterns, your side's clock, your side's percent of the cycles, cycles of clk, arcs expected
+# The shares are those of the constraints, so each budget follows the grade's period.
 set port_groups {
-    {"load stream in" input {ld_*} core_side 680 1 yes}
-    {"store stream ready in" input {st_*} core_side 680 1 yes}
-    {"load ready out" output {ld_*} core_side 625 1 yes}
-    {"store stream out" output {st_*} core_side 625 1 yes}
-    {"command in" input {cmd_*} core_side 500 1 yes}
-    {"command ready out" output {cmd_*} core_side 500 1 yes}
-    {"scalar return ready in" input {ret_*} core_side 500 1 yes}
-    {"scalar return out" output {ret_*} core_side 500 1 yes}
-    {"AXI4-Lite in" input {s_axil_*} control_side 1125 2 yes}
-    {"AXI4-Lite out" output {s_axil_*} control_side 1125 2 yes}
-    {"clock enable out" output {ctl_clk_en} core_side 500 1 yes}
-    {"scan in" input {scan_in*} core_side 500 1 yes}
-    {"scan out" output {scan_out*} core_side 500 1 yes}
-    {"scan enable and test mode" input {scan_en test_mode} core_side 500 1 no}
-    {"resets" input {rst_n ctl_rst_n} core_side 0 1 yes}
+    {"load stream in" input {ld_*} core_side 54.4 1 yes}
+    {"store stream ready in" input {st_*} core_side 54.4 1 yes}
+    {"load ready out" output {ld_*} core_side 50.0 1 yes}
+    {"store stream out" output {st_*} core_side 50.0 1 yes}
+    {"command in" input {cmd_*} core_side 40.0 1 yes}
+    {"command ready out" output {cmd_*} core_side 40.0 1 yes}
+    {"scalar return ready in" input {ret_*} core_side 40.0 1 yes}
+    {"scalar return out" output {ret_*} core_side 40.0 1 yes}
+    {"AXI4-Lite in" input {s_axil_*} control_side 45.0 2 yes}
+    {"AXI4-Lite out" output {s_axil_*} control_side 45.0 2 yes}
+    {"clock enable out" output {ctl_clk_en} core_side 40.0 1 yes}
+    {"scan in" input {scan_in*} core_side 40.0 1 yes}
+    {"scan out" output {scan_out*} core_side 40.0 1 yes}
+    {"scan enable and test mode" input {scan_en test_mode} core_side 40.0 1 no}
+    {"resets" input {rst_n ctl_rst_n} core_side 0.0 1 yes}
 }
 
 proc group_ports {direction patterns} {

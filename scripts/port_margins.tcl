@@ -13,7 +13,7 @@ foreach pass {derated plain} {
         unset_timing_derate
     }
     foreach group $port_groups {
-        lassign $group label direction patterns side budget cycles expected
+        lassign $group label direction patterns side share cycles expected
         set parts {}
         foreach {kind delay} {setup max hold min} {
             set path [worst_path $direction [group_ports $direction $patterns] $delay]

@@ -4,7 +4,7 @@ set views $::env(VIEWS_DIR)
 set platform $::env(PLATFORM_DIR)
 set corner $::env(VIEW_CORNER)
 set work $::env(WORK_DIR)
-set period 1250.0
+set period 1111.0
 set setup_uncertainty 40.0
 set hold_uncertainty 10.0
 set faults 0
@@ -214,7 +214,8 @@ note "$corner: your registers on clk at $core_latency ps, on ctl_clk at $control
 
 # Give your side of each group its budget, and the AXI4-Lite paths two cycles of clk
 foreach group $port_groups {
-    lassign $group label direction patterns side budget cycles expected
+    lassign $group label direction patterns side share cycles expected
+    set budget [expr {$share / 100.0 * $cycles * $period}]
     set group_ports [group_ports $direction $patterns]
     dict set members $label $group_ports
     if {$direction eq "input"} {
@@ -236,11 +237,12 @@ foreach group $port_groups {
 # For an input the unit's need is its setup or hold time at the pin, for an output its clock to output. The
 # margin is what is left of the budget's cycle after your side has taken the budget.
 foreach group $port_groups {
-    lassign $group label direction patterns side budget cycles expected
+    lassign $group label direction patterns side share cycles expected
+    set budget [expr {$share / 100.0 * $cycles * $period}]
     set group_ports [dict get $members $label]
     set late [worst_path $direction $group_ports max]
     set early [worst_path $direction $group_ports min]
-    set head "$corner: [format %-26s $label] [format %4d [llength $group_ports]] ports, budget [format %4d $budget] ps"
+    set head "$corner: [format %-26s $label] [format %4d [llength $group_ports]] ports, budget [format %6.1f $budget] ps"
     if {![llength $late] && ![llength $early]} {
         if {$expected eq "no"} {
             note "$head, no arc (the functional timing views hold them constant)"

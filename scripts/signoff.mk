@@ -48,7 +48,8 @@ CHECK_ROUTED_FILES = found=0; for file in $(ROUTED_FILES); do \
 CHECK_SLVT = $(PYTHON) scripts/count_cells.py --max-slvt-pct $(SLVT_MAX_PCT) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIB))
 SLICE_FLOORPLAN_ENV = CHECK_STAGE=detail CHECK_DEF=$(SLICE_DIR)/final/final.def MAX_ROUTING_LAYER=M6
 TOP_FLOORPLAN_ENV = CHECK_STAGE=detail CHECK_DEF=$(TOP_FINAL_DIR)/final.def MAX_ROUTING_LAYER=M7 \
-                    BLOCK_LEFS=$(CURDIR)/$(SLICE_DIR)/views/kru_slice.lef SCAN_EXCLUDE='*first_stage* *second_stage*'
+                    BLOCK_LEFS=$(CURDIR)/$(SLICE_DIR)/views/kru_slice.lef SLICE_DEF=$(SLICE_DIR)/final/final.def \
+                    SCAN_EXCLUDE='*first_stage* *second_stage*'
 
 flat_check = $(call project_check,flat-timing $(1),^flat-timing: $(1) PASS$$,(setup|hold)_worst_$(1)_ps,\
                  $(SUB_MAKE) flat-timing FLAT_CORNERS=$(1))
@@ -73,9 +74,9 @@ signoff-checks:
 	    $(CHECK_SLVT) --label "kru_top routed" $(TOP_FINAL_DIR)/final.v)
 	$(call project_check,withdrawn-macros,^check-macros: PASS$$,instances of,\
 	    $(PYTHON) scripts/check_macros.py $(SLICE_DIR)/final/final.v $(TOP_FINAL_DIR)/final.v)
-	$(call project_check,floorplan kru_slice,^check-floorplan: PASS$$,(chains hold|of 8 |band .* utilization|stream bits checked),\
+	$(call project_check,floorplan kru_slice,^check-floorplan: PASS$$,(chains hold|of 8 |utilization [0-9]|stream bits checked),\
 	    env $(SLICE_FLOORPLAN_ENV) $(CHECK_FLOORPLAN))
-	$(call project_check,floorplan kru_top,^check-floorplan: PASS$$,(chains hold|of 8 |band .* utilization|stream bits checked),\
+	$(call project_check,floorplan kru_top,^check-floorplan: PASS$$,(chains hold|of 8 |utilization [0-9]|stream bits checked),\
 	    env $(TOP_FLOORPLAN_ENV) $(CHECK_FLOORPLAN))
 	$(call project_check,scan-shift kru_slice,^scan-shift: PASS slice,^scan-shift: slice: [0-9]+ chains,\
 	    $(SUB_MAKE) check-scan SCAN_LEVELS=slice)
@@ -87,8 +88,8 @@ signoff-checks:
 	    $(SUB_MAKE) check-reset-x-routed)
 	$(call project_check,spares,^check-spares: PASS kru_slice and kru_top$$,^check-spares: kru_[a-z]+ (groups|share|spares used|largest distance [0-9]|metal revision),\
 	    $(SUB_MAKE) check-spares)
-	$(call project_check,release-1-2-rtl,^equiv-release-1-2-bad: PASS,^equiv-release-1-2: (PASS|both sides),\
-	    $(SUB_MAKE) equiv-release-1-2-bad)
+	$(call project_check,units-2-0-rtl,^equiv-units-2-0-bad: PASS,^equiv-units-2-0: (PASS|FAIL|both sides),\
+	    $(SUB_MAKE) equiv-units-2-0 equiv-units-2-0-bad)
 	$(call project_check,response-ports,^check-response-ports: PASS$$,^response-ports: (SS|FF) (response|worst slew),\
 	    $(SUB_MAKE) check-response-ports)
 	$(call project_check,view-margins,^check-view-margins: PASS$$,^view-margins: kru_[a-z]+ (SS|FF|TT): worst optimism,\

@@ -365,7 +365,7 @@ if {[catch {
         # Clock the view from a port on its pin
         # The clock is propagated, so that the view's arcs count from its pin. With an ideal clock, the timer would
         # move the view's registers back by its clock-tree path.
-        create_clock -name clk -period 1250 [get_ports clk]
+        create_clock -name clk -period 1111 [get_ports clk]
         set_propagated_clock [get_clocks clk]
         note "view alone, $::env(VIEW_LIB)"
     }

@@ -103,7 +103,7 @@ views-bad: views-write
 	if $(PYTHON) scripts/check_views.py $(VIEWS_BAD_DIR) > $$log 2>&1; then \
 	    cat $$log; echo "views-bad: FAIL the check passed a bad view folder"; exit 1; fi; \
 	grep "views: FAIL" $$log; \
-	grep -q "FAIL $(VIEWS_BAD_DIR)/kru_top/kru_top_shift.sdc clock clk has period 1250 ps, not 10000 ps" $$log || \
+	grep -q "FAIL $(VIEWS_BAD_DIR)/kru_top/kru_top_shift.sdc clock clk has period 1111 ps, not 10000 ps" $$log || \
 	    { echo "views-bad: FAIL the check did not find the functional clock in the shift constraints"; exit 1; }; \
 	grep -q "FAIL $(VIEWS_BAD_DIR)/kru_slice/kru_slice.lef is missing" $$log || \
 	    { echo "views-bad: FAIL the check did not find the missing slice LEF"; exit 1; }; \

@@ -1,5 +1,5 @@
-# Slice partition sign-off
-include = "signoff/kru_slice.limits.toml"
+# Slice partition sign-off, 900 MHz grade
+include = "signoff/kru_slice_900.limits.toml"
 design = "designs/kru_slice.json"
 
 [files]
@@ -7,12 +7,12 @@ synth = "build/kru_slice/synth/netlist.v"
 def = "build/kru_slice/final/final.def"
 gds = "build/kru_slice/final/final.gds"
 
-# Slice port budgets, derived in the plan's timing split between the levels
+# Slice port budgets, as shares of the period, from the timing split between the levels
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.35]
-output_ns = [0.0, 0.45]
+input_pct = [0.0, 28.0]
+output_pct = [0.0, 36.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 

@@ -1,11 +1,11 @@
-# Sign-off of the trial metal change on the routed base, not released
-include = ["signoff/kru_top.limits.toml", "signoff/kru_top_power.toml"]
-design = "build/eco_trial/design.json"
+# Top-level sign-off, 900 MHz grade
+include = ["signoff/kru_top_900.limits.toml", "signoff/kru_top_power.toml"]
+design = "designs/kru_top.json"
 
 [files]
-synth = "build/eco_trial/synth/netlist.v"
-def = "build/eco_trial/final/final.def"
-gds = "build/eco_trial/final/final.gds"
+synth = "build/kru_top/synth/netlist.v"
+def = "build/kru_top/final/final.def"
+gds = "build/kru_top/final/final.gds"
 
 # The slice instances take no second derate, since their views carry the slice's own 5% margins
 [timing]
@@ -20,6 +20,7 @@ name = "kru_slice"
 lef = "build/kru_slice/views/kru_slice.lef"
 gds = "build/kru_slice/final/final.gds"
 lib = { slow = "build/kru_slice/views/kru_slice_slow.lib", fast = "build/kru_slice/views/kru_slice_fast.lib", typical = "build/kru_slice/views/kru_slice_typical.lib" }
+report = "build/signoff/kru_slice_900/report.json"
 
 [[mode]]
 name = "func"
@@ -65,10 +66,3 @@ reason = "byte address bits below the 32-bit word, which the registers ignore"
 what = "unread_input"
 names = ["s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
 reason = "no register has a writable bit above bit 7, so these data bits and byte strobes select nothing"
-
-# Everything but the wires and vias of the change stays as in the routed base, and M5 and above as they are
-[frozen]
-start = "build/kru_top/final/final.def"
-keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "the trial moves the readers of revision bit 0 from the pair's tie-low to its tie-high, which changes wires on M1 to M4 and no cell"
