@@ -27,6 +27,35 @@ for lib in "$@"; do
     libraries="$libraries'inputs/$(basename "$lib")', "
 done
 
+# Name the clocks, the resets held low and the inputs held at 0, those of both levels unless the caller sets them
+# The checker refuses a name that is not an input of the top, so a unit without one of them gives an empty list.
+clocks=""
+for name in ${EQUIV_CLOCKS-clk}; do
+    clocks="$clocks'$name', "
+done
+job_settings=""
+if [ "$(echo ${EQUIV_CLOCKS-clk} | wc -w)" -gt 1 ]; then
+    job_settings="control_rule: off
+"
+fi
+resets=""
+for name in ${EQUIV_RESETS-rst_n}; do
+    resets="$resets$name: 0, "
+done
+if [ -n "$resets" ]; then
+    job_settings="${job_settings}reset: {${resets%, }}
+reset_cycles: 2
+"
+fi
+constants=""
+for name in ${EQUIV_CONSTANTS-scan_en}; do
+    constants="$constants$name: 0, "
+done
+if [ -n "$constants" ]; then
+    job_settings="${job_settings}constants: {${constants%, }}
+"
+fi
+
 cat > "$work_dir/job.yaml" <<JOB
 input_paths:
   - ['inputs/reference.v', 'inputs/reference.v.boxes']
@@ -37,11 +66,8 @@ liberty_files: [${libraries%, }]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['clk']
-constants: {scan_en: 0}
-reset: {rst_n: 0}
-reset_cycles: 2
-hints: ['inputs/stages']
+clock: [${clocks%, }]
+${job_settings}hints: ['inputs/stages']
 threads: $threads
 budget_wall_s: 3600
 report_json: 'report.json'
