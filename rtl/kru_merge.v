@@ -16,6 +16,29 @@ module kru_merge (
   genvar c;
   genvar h;
 
+  // Land the slices' beats under their columns
+  // The top row's collection registers are about 150 um from the band, which leaves no time for the column adder
+  // in the same cycle at 900 MHz, so every beat is registered in the band first.
+  reg [7:0]      landed_valid;
+  reg [8*64-1:0] landed_data;
+  reg [8*3-1:0]  landed_carry;
+  reg [8*3-1:0]  landed_flags;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      landed_valid <= 8'd0;
+      landed_flags <= 24'd0;
+    end else begin
+      landed_valid <= acc_valid;
+      landed_flags <= acc_flags;
+    end
+  end
+
+  always @(posedge clk) begin
+    landed_data <= acc_data;
+    landed_carry <= acc_carry;
+  end
+
   // Track the segment index of the arriving beat
   reg [3:0] beat;
   reg       beat_first;
@@ -26,7 +49,7 @@ module kru_merge (
       beat <= 4'd0;
       beat_first <= 1'b1;
       beat_last <= 1'b0;
-    end else if (acc_valid[0]) begin
+    end else if (landed_valid[0]) begin
       beat <= beat_last ? 4'd0 : beat + 4'd1;
       beat_first <= beat_last;
       beat_last <= beat == 4'd7;
@@ -43,12 +66,12 @@ module kru_merge (
       kru_merge_pair u_column (
         .clk       (clk),
         .rst_n     (rst_n),
-        .in_valid  (acc_valid[c] & acc_valid[c+4]),
+        .in_valid  (landed_valid[c] & landed_valid[c+4]),
         .in_first  (beat_first),
-        .a_data    (acc_data[64*c +: 64]),
-        .a_carry   (acc_carry[3*c +: 3]),
-        .b_data    (acc_data[64*(c+4) +: 64]),
-        .b_carry   (acc_carry[3*(c+4) +: 3]),
+        .a_data    (landed_data[64*c +: 64]),
+        .a_carry   (landed_carry[3*c +: 3]),
+        .b_data    (landed_data[64*(c+4) +: 64]),
+        .b_carry   (landed_carry[3*(c+4) +: 3]),
         .out_valid (column_valid[c]),
         .out_first (column_first[c]),
         .out_data  (column_data[64*c +: 64])
@@ -98,8 +121,8 @@ module kru_merge (
   reg [2:0] flags_half;
   reg       last_column;
   reg       last_half;
-  wire      last_in = acc_valid[0] & beat_last;
-  wire [2:0] flags_in = acc_flags[2:0] | acc_flags[5:3] | acc_flags[8:6] | acc_flags[11:9] | acc_flags[14:12] | acc_flags[17:15] | acc_flags[20:18] | acc_flags[23:21];
+  wire      last_in = landed_valid[0] & beat_last;
+  wire [2:0] flags_in = landed_flags[2:0] | landed_flags[5:3] | landed_flags[8:6] | landed_flags[11:9] | landed_flags[14:12] | landed_flags[17:15] | landed_flags[20:18] | landed_flags[23:21];
 
   always @(posedge clk) begin
     if (!rst_n) begin

@@ -15,7 +15,8 @@ revision_value = $(shell sed -n "s/.*localparam \[3:0\]  *$(1) = 4'd\([0-9]*\);.
 # Units whose RTL stays as in release 2.0
 UNITS_SAME_AS_2_0 = kru_axil_regs kru_bank kru_clock_divider kru_clock_gate kru_cmd kru_load_band kru_lzc \
                     kru_metal_bit kru_reset_sync kru_ret_queue kru_slice_ctrl kru_sram_128x64 kru_status \
-                    kru_store_band
+                    kru_store_band kru_mul24 kru_fma kru_product_align kru_lane_math kru_lane kru_superacc \
+                    kru_merge_pair kru_finisher
 
 # Clocks, resets held low and inputs held at 0 of each unit's proof, where they differ from the default
 # The checker refuses a name that is not an input of the unit.
@@ -26,6 +27,9 @@ UNIT_CLOCKS_kru_metal_bit =
 UNIT_CLOCKS_kru_reset_sync = clk release_clk
 UNIT_RESETS = rst_n
 UNIT_RESETS_kru_clock_divider =
+UNIT_RESETS_kru_fma =
+UNIT_RESETS_kru_mul24 =
+UNIT_RESETS_kru_product_align =
 UNIT_RESETS_kru_clock_gate =
 UNIT_RESETS_kru_lzc =
 UNIT_RESETS_kru_metal_bit =
@@ -36,6 +40,7 @@ UNIT_CONSTANTS =
 # Parameter sets with which the design instantiates a unit, comma-separated; default stands for none given
 UNIT_PARAMETERS = default
 UNIT_PARAMETERS_kru_lzc = WIDTH=65,COUNT_WIDTH=7 WIDTH=77,COUNT_WIDTH=7
+UNIT_PARAMETERS_kru_lane_math = TAG_WIDTH=8
 UNIT_PARAMETERS_kru_metal_bit = VALUE=0 VALUE=1
 UNIT_PARAMETERS_kru_reset_sync = PORTS=1 PORTS=2
 
