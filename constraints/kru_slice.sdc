@@ -59,6 +59,16 @@ set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max [expr {$output_share * $clk_period}] [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
+# Ready and valid round trips through the band
+# ld_valid and op_valid are ANDs of all eight slices' ready outputs, formed in the band in the same cycle. The
+# longest trip, from a top-row slice down to the band and up to the far top-row slice, takes about 470 ps at SS
+# outside the slices, and the skew between two slices about 50 ps, which leaves 551 ps for the launching and the
+# capturing slice together: 182 ps for the ready output and 349 ps for the valid input.
+if {$mode ne "shift"} {
+    set_input_delay {*}$outside -max [expr {0.65 * $clk_period}] [get_ports {ld_valid op_valid}]
+    set_output_delay {*}$outside -max [expr {0.80 * $clk_period}] [get_ports {ld_ready op_ready}]
+}
+
 # Variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -95,8 +95,11 @@ module kru_slice_ctrl #(
   wire accept_work = accept & ((op_length != 13'd0) | (op_code == OP_DOT));
   wire accept_write = accept & (op_length != 13'd0) & ((op_code == OP_LOAD) | (op_code == OP_AXPY) | (op_code == OP_XPAY));
 
+  // Capture whenever the slot is free, valid or not
+  // op_valid is the AND of all eight slices' ready outputs and arrives late, as ld_valid does, so it only sets
+  // wait_valid. An operation captured without it is never read, because wait_valid stays low.
   always @(posedge clk) begin
-    if (accept) begin
+    if (op_ready) begin
       wait_code <= op_code;
       wait_dst <= op_dst;
       wait_src <= op_src;
@@ -407,8 +410,11 @@ module kru_slice_ctrl #(
     end
   end
 
+  // Capture whenever the port is ready, valid or not
+  // ld_valid is the AND of all eight slices' ready outputs and reaches the slice late in the cycle, so it only
+  // qualifies load_in_valid. The words captured without it are never read, because load_in_valid stays low.
   always @(posedge clk) begin
-    if (load_take) begin
+    if (ld_ready) begin
       load_in_data <= ld_data;
       load_in_beat <= load_beat;
       load_in_last <= load_beat == run_beats - 1'b1;

@@ -14,7 +14,7 @@ revision_value = $(shell sed -n "s/.*localparam \[3:0\]  *$(1) = 4'd\([0-9]*\);.
 
 # Units whose RTL stays as in release 2.0
 UNITS_SAME_AS_2_0 = kru_axil_regs kru_bank kru_clock_divider kru_clock_gate kru_cmd kru_load_band kru_lzc \
-                    kru_metal_bit kru_reset_sync kru_ret_queue kru_slice_ctrl kru_sram_128x64 kru_status \
+                    kru_metal_bit kru_reset_sync kru_ret_queue kru_sram_128x64 kru_status \
                     kru_store_band kru_mul24 kru_fma kru_product_align kru_lane_math kru_lane kru_superacc \
                     kru_merge_pair kru_finisher
 

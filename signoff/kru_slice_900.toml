@@ -16,6 +16,22 @@ output_pct = [0.0, 36.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
+# The valid inputs that the band forms from all eight ready outputs, and those ready outputs, take the tighter
+# budgets of the plan's round trips through the band
+[[timing.port]]
+name = ["ld_valid", "op_valid"]
+modes = ["func"]
+input_pct = [0.0, 65.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["ld_ready", "op_ready"]
+modes = ["func"]
+output_pct = [0.0, 80.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
