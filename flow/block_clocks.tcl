@@ -5,8 +5,8 @@
 # own tree by up to 10 ps more, so the pins are levelled on the arrival at the slice's latest register: the pin's
 # late arrival and the view's max_clock_tree_path at the pin's slew. Each pin's leaf buffer is sized so that every
 # slice arrives with the one that is latest at its fastest leaf, and CTS_BLOCK_MARGIN after the top's latest
-# register. After the tree a delay buffer goes beside every pin and is sized with the leaf, in either threshold,
-# to the aim. The arrivals are taken late at the slow corner, on the parasitics that the stage has estimated.
+# register. After the tree a delay buffer goes beside each pin that the leaf leaves more than CTS_BLOCK_TOLERANCE
+# early, and is sized with the leaf, in either threshold, to the aim. The arrivals are taken late at the slow corner, on the parasitics that the stage has estimated.
 #
 # The slices' own registers spread over about 94 ps with derates, so the top's registers must lie inside that
 # span for the whole clock to stay within 100 ps. The margin sets the slices after the top at the tree, and the
@@ -166,9 +166,13 @@ proc level_block_clocks {allow_delay} {
         }
         replace_cell [get_cells $leaf] [lindex [get_lib_cells */$best] 0]
 
-        # Put a delay buffer beside every pin, and size it with the leaf to the aim
-        # The pin then has two buffers of its own, whose thresholds the trim on the routed design can mix.
-        if {$allow_delay} {
+        # Put a delay buffer beside a pin that the leaf alone leaves early, and size it with the leaf to the aim
+        # A delay buffer adds some 20 ps even at its fastest, so a pin that the leaf brings within a few ps of the
+        # aim keeps the leaf alone: where the top's registers end early, every delay buffer would set its slice
+        # after them by that much. The pin then has one or two buffers of its own, whose thresholds the trim on the
+        # routed design can mix.
+        set early [expr {$target - [register_arrival $pin]}]
+        if {$allow_delay && $early > $::env(CTS_BLOCK_TOLERANCE)} {
             set block_iterm [[$block findInst [lindex [split $pin /] 0]] findITerm clk]
             lassign [$block_iterm getAvgXY] found x y
             set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 3.0}]]

@@ -5,12 +5,14 @@ set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
 file mkdir $results/final
 
-# Route globally and repair on the routes' estimates
+# Route globally and repair setup on the routes' estimates
+# Hold waits for the extracted wires after detailed routing. The estimates at this point put the top's east clock
+# branch 46 ps behind the west one, against 11 ps once extracted, and hold repair here inserted 4,878 buffers that
+# the routed design did not need.
 global_route
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route
