@@ -173,11 +173,26 @@ if {$level eq "kru_slice"} {
     if {$slice_def eq "" || ![file readable $slice_def]} {
         fail "no slice DEF '$slice_def' to count the memories in the slices"
     } else {
-        set text [read [open $slice_def]]
-        if {![regexp {\nCOMPONENTS [0-9]+ ;(.*?)\nEND COMPONENTS} $text -> components]} {
+        # Read the section line by line, because a pattern over the whole file takes minutes with the fill cells
+        set handle [open $slice_def]
+        set section none
+        set count 0
+        while {[gets $handle line] >= 0} {
+            if {$section eq "none" && [string match "COMPONENTS *" $line]} {
+                set section components
+            } elseif {$section eq "components" && [string match "END COMPONENTS*" $line]} {
+                set section done
+                break
+            } elseif {$section eq "components" && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master] &&
+                      $master eq "fakeram7_128x64"} {
+                incr count
+            }
+        }
+        close $handle
+        if {$section ne "done"} {
             fail "$slice_def has no COMPONENTS section"
         } else {
-            set slice_memories [regexp -all -line {^\s*-\s+\S+\s+fakeram7_128x64\M} $components]
+            set slice_memories $count
         }
     }
     if {$slice_memories ne ""} {
