@@ -176,8 +176,8 @@ VIEW_MARGIN_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(FLAT_THREADS) MARGIN_
 
 # Operating points of the check: every input slew with every output load
 # The loads are the index points of the views' load tables, from below the smallest pin capacitance up to the
-# largest output limit of the level (92.16 fF at the slice, 737.28 fF at the top, where the routed repair may
-# drive a long output with a BUFx16f). The slews are the index points
+# largest output limit of the level (368.64 fF at the slice, whose ld_ready is driven by a BUFx16f for its
+# round-trip budget, and 737.28 fF at the top, where the routed repair may drive a long output with a BUFx16f). The slews are the index points
 # of the views' slew tables up to 160 ps, and one slew is set on every input, the clock included. The check fails
 # where the routed top gives a slice pin a slew or load beyond the last point. Extend the slews then with the next
 # index point of the views' slew tables, about 307 ps. The slice's load tables end at its outputs' limit.
@@ -190,7 +190,7 @@ VIEW_MARGIN_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(FLAT_THREADS) MARGIN_
 #   | FF     | 77.23 at u_slice1/op_length[5]   | 21.00 at u_slice7/clk | 11.48 at u_slice0/acc_data[2] |
 #   | TT     | 84.39 at u_slice1/op_length[5]   | 27.96 at u_slice7/clk | 11.22 at u_slice0/acc_data[2] |
 VIEW_MARGIN_SLEWS_PS := 5 10 20 40 80 160
-VIEW_MARGIN_LOADS_kru_slice := 0.17 1.44 2.88 5.76 11.52 23.04 46.08 92.16
+VIEW_MARGIN_LOADS_kru_slice := 0.17 1.44 2.88 5.76 11.52 23.04 46.08 92.16 184.32 368.64
 VIEW_MARGIN_LOADS_kru_top := 0.17 1.44 2.88 5.76 11.52 23.04 46.08 92.16 184.32 368.64 737.28
 VIEW_MARGIN_LAYOUT_kru_slice = NETLIST=$(CURDIR)/$(VIEWS_DIR)/kru_slice/kru_slice.v SPEF=$(CURDIR)/$(VIEWS_DIR)/kru_slice/kru_slice.spef \
                                SDC_FILE=$(CURDIR)/constraints/kru_slice.sdc
