@@ -120,8 +120,10 @@ check-macros-bad:
 # Slice layout
 floorplan-slice: synth-slice
 	@$(STAGE) floorplan-slice $(STAMPS) "$(SLICE_DIR)/synth/netlist.v constraints/kru_slice.sdc flow/load.tcl \
-	    flow/slice_floorplan.tcl flow/slice_grid.tcl flow/scan_swap.tcl" "$(SLICE_DIR)/2_floorplan.odb $(SLICE_DIR)/2_floorplan.def" \
-	    env $(SLICE_ENV) NETLIST=$(CURDIR)/$(SLICE_DIR)/synth/netlist.v CORE_WIDTH=$(SLICE_CORE_WIDTH) \
+	    flow/slice_floorplan.tcl flow/slice_grid.tcl flow/scan_swap.tcl flow/pins/kru_slice.tsv" \
+	    "$(SLICE_DIR)/2_floorplan.odb $(SLICE_DIR)/2_floorplan.def" \
+	    env $(SLICE_ENV) NETLIST=$(CURDIR)/$(SLICE_DIR)/synth/netlist.v PIN_TABLE=$(CURDIR)/flow/pins/kru_slice.tsv \
+	    CORE_WIDTH=$(SLICE_CORE_WIDTH) \
 	    CORE_HEIGHT=$(SLICE_CORE_HEIGHT) CORE_MARGIN=1.08 MACRO_STACK_GAP=$(MACRO_STACK_GAP) $(PNR_RUN) flow/slice_floorplan.tcl
 
 global-place-slice: floorplan-slice
@@ -201,9 +203,10 @@ abstract-slice: route-slice
 # Top layout
 floorplan-top: synth-top abstract-slice
 	@$(STAGE) floorplan-top $(STAMPS) "$(TOP_DIR)/synth/netlist.v $(SLICE_DIR)/views/kru_slice.lef $(SLICE_DIR)/views/kru_slice_slow.lib \
-	    constraints/kru_top.sdc flow/load.tcl flow/top_floorplan.tcl flow/top_grid.tcl flow/scan_swap.tcl" \
+	    constraints/kru_top.sdc flow/load.tcl flow/top_floorplan.tcl flow/top_grid.tcl flow/scan_swap.tcl flow/pins/kru_top.tsv" \
 	    "$(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/2_floorplan.def" \
-	    env $(TOP_ENV) NETLIST=$(CURDIR)/$(TOP_DIR)/synth/netlist.v CHANNEL_WIDTH=$(TOP_CHANNEL) \
+	    env $(TOP_ENV) NETLIST=$(CURDIR)/$(TOP_DIR)/synth/netlist.v PIN_TABLE=$(CURDIR)/flow/pins/kru_top.tsv \
+	    CHANNEL_WIDTH=$(TOP_CHANNEL) \
 	    BAND_HEIGHT=$(TOP_BAND_HEIGHT) CORE_MARGIN=2.16 $(PNR_RUN) flow/top_floorplan.tcl
 
 place-top: floorplan-top

@@ -73,3 +73,28 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL*}
 if {[info exists ::env(INPUT_DB)]} {
     set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 }
+
+# Put every signal pin where the table of a released layout has it
+# A later grade must drop into the chip floorplan of the release, so its pins keep their places, layers and shapes.
+proc place_pins_from_table {file_name} {
+    set block [ord::get_db_block]
+    set handle [open $file_name]
+    set placed {}
+    while {[gets $handle line] >= 0} {
+        if {[string match "#*" $line] || $line eq ""} continue
+        lassign [split $line \t] name layer x y width height
+        if {[$block findBTerm $name] eq "NULL"} {
+            error "pins: the table names $name, which the design does not have"
+        }
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        dict set placed $name 1
+    }
+    close $handle
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {![dict exists $placed [$bterm getName]]} {
+            error "pins: [$bterm getName] has no place in $file_name"
+        }
+    }
+    puts "pins: [dict size $placed] pins placed from $file_name"
+}

@@ -131,6 +131,10 @@ set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {2 * $third}] $di
 set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $third [expr {2 * $third}]] -pin_names $middle_pins
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.192 -corner_avoidance 2
 
+# Keep the pins of release 2.0
+# The regions above derived them for release 2.0, and every later grade puts each pin back where 2.0 had it.
+place_pins_from_table $::env(PIN_TABLE)
+
 # Build the power grid
 source $::env(FLOW_DIR)/slice_grid.tcl
 

@@ -123,6 +123,10 @@ set_io_pin_constraint -region [format "left:%.3f-%.3f" $margin $band_top] -pin_n
 set_io_pin_constraint -region [format "top:%.3f-%.3f" $margin [expr {$die_width - $margin}]] -pin_names $north
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096 -corner_avoidance 2
 
+# Keep the pins of release 2.0
+# The regions above derived them for release 2.0, and every later grade puts each pin back where 2.0 had it.
+place_pins_from_table $::env(PIN_TABLE)
+
 # Build the power grid
 source $::env(FLOW_DIR)/top_grid.tcl
 
