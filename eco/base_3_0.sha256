@@ -1,2 +1,2 @@
-5502e6ab595694e7e39aa4f6084be211fbb4e2f8107fe86a5dee243a0ed766e5  kru_slice/final/final.def
-b25daa0a16f8f6da5559a569ea425c5451ce7dcf9fa2a2953761c3a22b45883e  kru_top/final/final.def
+11c4d31e4fafbd321669367550155356ac41fca48f85955f27c0ddd081194b37  kru_slice/final/final.def
+35228be9359d4b8082767069b6ddc00b1353dbb6128a06699d2aa7ce63e91ac1  kru_top/final/final.def
