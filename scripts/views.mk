@@ -176,7 +176,7 @@ VIEW_MARGIN_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(FLAT_THREADS) MARGIN_
 
 # Operating points of the check: every input slew with every output load
 # The loads are the index points of the views' load tables, from below the smallest pin capacitance up to the
-# largest output limit of the level (368.64 fF at the slice, whose ld_ready is driven by a BUFx16f for its
+# largest output limit of the level (368.64 fF at the slice, whose ld_ready is driven by a BUFx12f for its
 # round-trip budget, and 737.28 fF at the top, where the routed repair may drive a long output with a BUFx16f). The slews are the index points
 # of the views' slew tables up to 160 ps, and one slew is set on every input, the clock included. The check fails
 # where the routed top gives a slice pin a slew or load beyond the last point. Extend the slews then with the next
