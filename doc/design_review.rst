@@ -605,6 +605,26 @@ yet, the last column says so.
      - minor
      - Budgets to 0.1 ps, 31 ps of OCV and 10 ps of uncertainty, the counts reconciled, run 16 named, ``clk`` cycles.
      - Reading of the documents.
+   * - R73
+     - Release 3.0 layout: the pin placer follows each netlist, so the grade's first release run kept the edges and layers of release 2.0's pins but moved 1,235 of the top's 1,304 signal pins by up to 112 um, and the part no longer dropped into 2.0's place.
+     - serious
+     - Both floorplans place every pin from the pin tables of release 2.0's routed DEFs in ``flow/pins/``.
+     - Run 21 found it. The release run after ``09a4938``.
+   * - R74
+     - Release 3.0 layout: ``s_axil_bresp[1]`` reached 40.9 ps of slew at FF against 39.0 ps for the worst other AXI4-Lite output, because its last buffer stands 55 um from its pin.
+     - minor
+     - None yet: a port buffer at the pin changes the routed base. Listed in ``signoff/pending``.
+     - ``check-response-ports`` of run 21.
+   * - R75
+     - Release 3.0 views: the slice's ``ld_ready``, now driven by a strong buffer for its round-trip budget, takes up to 368.64 fF, beyond the view margin check's slice grid of 92.16 fF.
+     - minor
+     - The slice's grid reaches 368.64 fF.
+     - ``check-view-margins`` of run 21 failed on it, and passed with the new grid on the same layouts.
+   * - R76
+     - Release 3.0 checks: the floorplan check counted the slice's memories with one pattern over the whole routed slice DEF (47 MB) and did not end in 23 minutes.
+     - minor
+     - The COMPONENTS section is read line by line (2 s).
+     - Run 21; ``check-floorplan-bad`` still fails on the memory total.
 
 Mutants that no port shows
 --------------------------

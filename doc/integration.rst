@@ -33,7 +33,7 @@ Timing       ``kru_top_fast.lib``                       FF, 0.77 V, 0 C
 Timing       ``kru_top_typical.lib``                    TT, 0.70 V, 25 C
 Netlist      ``kru_top.v``, ``kru_slice.v``             routed, the top with ``u_slice0`` to ``u_slice7``
 Parasitics   ``kru_top.spef``, ``kru_slice.spef``       routed, the slice's for each ``u_slice`` instance
-Constraints  ``kru_top_func.sdc``                       functional mode, ``clk`` at 1.25 ns
+Constraints  ``kru_top_func.sdc``                       functional mode, ``clk`` at 1.111 ns
 Constraints  ``kru_top_shift.sdc``                      shift mode, ``clk`` at 10 ns
 ===========  =========================================  =====================================================
 
@@ -77,7 +77,7 @@ slice instance.
 Clocks
 ------
 
-``clk`` is the only clock input, 800 MHz. Its pin is on the west edge, on M4
+``clk`` is the only clock input, 900 MHz. Its pin is on the west edge, on M4
 at y = 12.59 um, between the ``cmd_`` and ``ret_`` pins. The timing views give
 its load, transition limit, minimum period and pulse widths at each corner,
 and ``make read-views`` prints them for SS and FF.
@@ -115,18 +115,18 @@ from an undriven clock pin.
 Control clock and the AXI4-Lite master
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The control clock ``ctl_clk`` (400 MHz) is made inside the unit by a clock
+The control clock ``ctl_clk`` (450 MHz) is made inside the unit by a clock
 gate that passes every other ``clk`` pulse, and has no pin. The ``s_axil_``
 ports belong to it. The output ``ctl_clk_en``, a copy of the divider's phase
 register, is high in the ``clk`` cycles that end on a rising edge of
-``ctl_clk``. It is an ordinary ``clk`` output with a 0.5 ns budget.
+``ctl_clk``. It is an ordinary ``clk`` output with a 0.444 ns budget.
 
 Drive the AXI4-Lite port from a master on ``clk`` that uses ``ctl_clk_en`` as
 its clock enable. It changes the ``s_axil_`` inputs and samples the
 ``s_axil_`` outputs only at the end of a cycle in which ``ctl_clk_en`` is
 high, as the interface specification, section Clocks and resets, requires.
 Your paths to and from these ports are then two-cycle paths of ``clk``, and
-their budgets are of the 2.5 ns period. They count from the mean arrival of
+their budgets are of the 2.222 ns period. They count from the mean arrival of
 ``ctl_clk``, which lies 7.3 ps after that of ``clk`` at SS (run 16).
 
 A reset of either domain alone never moves the phase of ``ctl_clk``. While
@@ -173,20 +173,23 @@ Port timing
 
 The budgets below are the time that your side of each path may take. For an
 input it runs from the clock edge to the pin, and for an output from the pin
-to your register, setup included. All minimum delays are 0. The unit's side
+to your register, setup included. Each is the share of its clock's period that
+release 2.0 gave the chip at 800 MHz, so a chip that met the 800 MHz part's
+budgets by a fixed delay must check them again at 900 MHz. All minimum delays
+are 0. The unit's side
 allows for 40 ps of setup and 10 ps of hold uncertainty, and for 5% derates
 early and late.
 
-==================================================  ===========  ========  =========
-Ports                                               Clock        Input ns  Output ns
-==================================================  ===========  ========  =========
-``ld_``, ``st_``                                    ``clk``      0.68      0.625
-``cmd_``, ``ret_``                                  ``clk``      0.5       0.5
-``s_axil_``                                         ``ctl_clk``  1.125     1.125
-``scan_in``, ``scan_out``, ``ctl_clk_en``           ``clk``      0.5       0.5
-``scan_en``, ``test_mode``                          ``clk``      0.5       --
-Every port in the shift mode, ``clk`` at 10 ns      ``clk``      4.0       4.0
-==================================================  ===========  ========  =========
+==================================================  ===========  ==============  ==============
+Ports                                               Clock        Input ns        Output ns
+==================================================  ===========  ==============  ==============
+``ld_``, ``st_``                                    ``clk``      0.604 (54.4%)   0.556 (50%)
+``cmd_``, ``ret_``                                  ``clk``      0.444 (40%)     0.444 (40%)
+``s_axil_``                                         ``ctl_clk``  1.000 (45%)     1.000 (45%)
+``scan_in``, ``scan_out``, ``ctl_clk_en``           ``clk``      0.444 (40%)     0.444 (40%)
+``scan_en``, ``test_mode``                          ``clk``      0.444 (40%)     --
+Every port in the shift mode, ``clk`` at 10 ns      ``clk``      4.0             4.0
+==================================================  ===========  ==============  ==============
 
 ``test_mode`` is held constant in both modes, 0 in the functional one and 1
 in the shift one. ``scan_en`` is held at 0 in the functional mode and is a
@@ -329,6 +332,40 @@ also raises ``METAL_REVISION`` by moving the net of each changed bit from one
 tie of its pair to the other, a few microns of M1 and M2, so that software can
 tell the chips apart. A change of a slice is made in every ``u_slice``
 instance, because the eight are one block.
+
+Release 3.0 (in progress)
+-------------------------
+
+Release 3.0 is the 900 MHz speed grade of release 2.0, not yet released: its
+last run (run 23) leaves the clock spread with derates and one response slew
+open. The clock frequencies and port budgets above are the grade's, and the
+insertion, power, scan and margin tables above are release 2.0's (run 16)
+until release 3.0 is signed off. It keeps 2.0's
+outline, pins, pin edges and layer use, so it drops into the same place of the
+chip floorplan, and every handshake and cycle count at the ports but one.
+
+=================  ==================================================================================
+Item               What changes for the chip
+=================  ==================================================================================
+Clocks             ``clk`` at 900 MHz (1.111 ns) and ``ctl_clk`` at 450 MHz, made inside as before
+Port budgets       the same shares of the period as release 2.0 (see Port timing), so each budget in
+                   ns is 11% shorter
+Latency            a DOT returns one cycle later, within the bound of 48 cycles (37 in the testbench,
+                   36 in release 2.0). The one-beat STORE takes 11 cycles and the ports open within
+                   5 ``clk`` cycles of a reset's release, as before.
+``ID``             reads ``0x4B525540`` (base revision 4, metal revision 0)
+Masks              every layer of both levels is made again. The outline (531.36 x 263.52 um), the
+                   pins and their layers, and the use of M8 and M9 for power stay those of 2.0.
+Power and drop     451.9 mW in the workload (402.3 mW in 2.0), about 645 mA a rail; the static drop is
+                   shared 0.6% to the slice and 2.4% to the top and reached 0.47% and 1.76% (run 23)
+Clock              the mean arrival of ``clk`` is 453.8 ps at SS in run 23, against 481.1 ps in 2.0;
+                   balance your registers to the insertion table of the release that you take
+Views              new views of both levels, written from the 3.0 layouts
+=================  ==================================================================================
+
+A later metal change of release 3.0 starts from the routed DEFs whose hashes
+``eco/base_3_0.sha256`` holds. Build the base at ``THREADS=8``, as the hashes
+were taken.
 
 Release 2.0
 -----------

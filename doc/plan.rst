@@ -202,6 +202,10 @@ Worst slack through any macro output (slot-3 merge into           +736.5
 ``u_lane0.write_word``)
 ================================================================  ==========
 
+At 1.111 ns the paths through the macro outputs keep about 700 ps (+702.0 ps
+on release 2.0's layout, run 17, and +705.7 ps on a trial layout of the grade,
+run 19).
+
 Datapath
 --------
 
@@ -365,14 +369,16 @@ Segment update                                                           1      
 Copy to the collection register                                          1           1
 Slice to band                                                            2           0
 Remaining segments on the ``acc_`` bus                                   9           8
+Landing register in the band (release 3.0)                               0           1
 Merge tree, three levels                                                 3           3
 Finisher                                                                 5           5
 Return queue to the ``ret_`` pins                                        2           2
-Total                                                                    33          31
+Total                                                                    33          32
 =======================================================================  ==========  ==========
 
 As built, the last update falls in cycle ``L+11``, the copy in ``L+12``, the
-first ``acc_`` beat in ``L+13`` and the ninth in ``L+21``. The testbench
+first ``acc_`` beat in ``L+13`` and the ninth in ``L+21``. Release 3.0 lands
+each beat in the band one cycle later, and release 2.0 built 31 cycles. The testbench
 measures an upper bound of the latency over runs of DOTs, as the interface
 specification describes.
 
@@ -380,9 +386,9 @@ specification describes.
 Figure                             Cycles
 =================================  ==================
 Bound                              48
-As built                           31
-Reserve                            17
-Worst bound in the testbench       36
+As built                           32
+Reserve                            16
+Worst bound in the testbench       37
 =================================  ==================
 
 Testbench measurements
@@ -390,8 +396,9 @@ Testbench measurements
 
 The testbench prints four figures, which the sign-off's bench check reads
 from the workload run on the RTL and holds to the specification's goals. The
-values below are those of runs 08 and 09, and every run since the testbench gained
-each figure has printed the same.
+values below are those of release 3.0. Every run from run 08 to run 16
+printed the same but for ``dot_latency_cycles``, which was 36 before the
+landing registers of release 3.0.
 
 =======================  ========  ==========  ==============================================================
 Figure                   Measured  Goal        Counted from and to
@@ -401,7 +408,7 @@ Figure                   Measured  Goal        Counted from and to
 ``sram_read_cycles``     1         1 max       a one-beat STORE on an idle unit, command handshake to
                                                ``st_valid``, 11 cycles less the ten other stages of the
                                                interface specification's table
-``dot_latency_cycles``   36        48 max      the bound on the last element read to the first return beat,
+``dot_latency_cycles``   37        48 max      the bound on the last element read to the first return beat,
                                                the worst over the runs of DOTs
 ``elements_per_cycle``   16.0      16 min      back-to-back DOTs of 4,096 elements, from the spacing of
                                                their returns (256 cycles each)
@@ -472,10 +479,10 @@ while the commands ahead of it finish.
 Clocks
 ------
 
-``clk`` has a 1.25 ns period. ``ctl_clk`` has a 2.5 ns period and is made from
-``clk`` by a clock gate in the wrapper ``kru_clock_divider``, which passes
-every other ``clk`` pulse. Its high phase is therefore one ``clk`` high phase,
-0.625 ns. The gate's enable is a phase register that toggles in every cycle,
+``clk`` has a 1.111 ns period in release 3.0 (1.25 ns before). ``ctl_clk``
+has twice that period and is made from ``clk`` by a clock gate in the wrapper
+``kru_clock_divider``, which passes every other ``clk`` pulse. Its high phase
+is therefore one ``clk`` high phase, 0.556 ns. The gate's enable is a phase register that toggles in every cycle,
 and ``ctl_clk_en`` is a copy of it. The gate is held open in test mode and
 while both resets are asserted. Paths between the two clocks are synchronous
 single-cycle paths with no exception.
@@ -654,7 +661,9 @@ Budget set at the slice pins                                  350        450
 ============================================================  =========  ==========
 
 The slice keeps 1.25 - 0.35 - 0.04 = 0.86 ns from an input pin to its first
-register and 0.76 ns from its last register to an output pin. Each slice
+register and 0.76 ns from its last register to an output pin. Release 3.0
+keeps the same shares of the period, 28% and 36%, and gives the ready and
+valid round trips budgets of their own (section Release 3.0 speed grade). Each slice
 output comes from a register. Most inputs reach a register through its load
 enable. ``op_valid`` and ``ld_valid`` form those enables, and ``op_hold`` stops
 the store stages directly.
@@ -1594,6 +1603,14 @@ its 21.60 um band and its 531.360 x 263.520 um die. The 900 MHz slice netlist
 starts at 52.5% of that core against 2.0's 52%. The floorplan check takes the
 die and core from these numbers and holds the slice's starting utilization
 between 50% and the placement density of 65%.
+
+The pins keep release 2.0's places as well as its edges and layers. The pin
+placer follows each netlist, and the first release run of the grade (run 21)
+moved 1,235 of the top's 1,304 signal pins by up to 112 um along their edges.
+``flow/pins/`` holds the pin tables of release 2.0's routed DEFs, written by
+``scripts/pin_table.py`` with the DEFs' hashes in their headers, and both
+floorplans place every pin from them after the regions that first chose
+them.
 
 Flow settings
 -------------

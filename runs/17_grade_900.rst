@@ -1,11 +1,11 @@
-Runs 17 to 19: release 2.0 at 900 MHz and the first trials of the grade
-=======================================================================
+Runs 17 to 20: release 2.0 at 900 MHz and the trials of the grade
+=================================================================
 
 Run 17 times release 2.0's routed layouts of run 16 (commit ``d3be179``) at
 the 900 MHz grade without changing them: ``make grade-paths`` with
 ``GRADE_BUILD`` on run 16's build folder, ``clk`` at 1.111 ns, ``ctl_clk`` at
 2.222 ns and the grade's port budgets, each level and corner in a session of
-its own on the sign-off's parasitics of run 16. Runs 18 and 19 are trial
+its own on the sign-off's parasitics of run 16. Runs 18 to 20 are trial
 layouts of the grade from the working tree, built with ``make route-top
 THREADS=8`` into folders of their own. They decided the fixes of release 3.0
 and were not signed off.
@@ -131,13 +131,13 @@ With the fixes (run 19)
 Run 19 adds those fixes. Every group passes at SS and FF at every level, on
 the flow's extraction:
 
-======  =====================  ============  ============  =============
-Level   SS setup, worst ps     Worst group   FF hold ps    FF setup ps
-======  =====================  ============  ============  =============
-slice   +57.0                  slice control +11.3         +108.5
-top     +23.4                  store spine   +10.2         +212.1
-flat    +30.3                  store spine   +10.2         +209.8
-======  =====================  ============  ============  =============
+======  ===================  ==============  ============  =============
+Level   SS setup, worst ps   Worst group     FF hold ps    FF setup ps
+======  ===================  ==============  ============  =============
+slice   +57.0                slice control   +11.3         +108.5
+top     +23.4                store spine     +10.2         +212.1
+flat    +30.3                store spine     +10.2         +209.8
+======  ===================  ==============  ============  =============
 
 ::
 
@@ -148,6 +148,30 @@ flat    +30.3                  store spine   +10.2         +209.8
 Four of the eight pins kept their leaf alone. The top holds 11,085 hold
 buffers, about as many as release 2.0, because the repair at global routing
 still ran.
+
+Hold repaired on extracted wires (run 20)
+-----------------------------------------
+
+Run 20 drops the hold repair at global routing and keeps the rest of run 19
+(commit ``476b171`` holds both). The top's hold buffers fall from 11,085 to
+8,828, of which the routed repair inserted 3,438, and setup gains the time that
+the surplus buffers took:
+
+======  ==============  ===============  ============  =============
+Level   SS setup ps     SS hold ps       FF hold ps    FF setup ps
+======  ==============  ===============  ============  =============
+slice   +55.8           +26.7            +11.1         +108.8
+top     +54.3           +31.2            +10.6         +209.5
+flat    +53.5           +26.7            +8.3          +203.5
+======  ==============  ===============  ============  =============
+
+::
+
+    clock trim: clk registers from 365.8 to 459.3 ps, a span of 93.6 ps with derates
+
+With four pins on their leaf alone, seven buffers above the pins are shared,
+and the routed trim tried 128 mixes of them: the route stage took 1,378 s
+against 219 s in run 19, at six threads against eight.
 
 Not checked in these runs: sign-off, the view margins, the spares check and
 the project checks, which belong to the release run.

@@ -56,4 +56,13 @@ Run   Commit   Level     Stage reached       Setup ns   TNS ns    Hold ns      O
 17    d3be179  both      flat at 1.111 ns    -0.093     --        +0.010 FF    --        --     --                  :doc:`17_grade_900`
 18    trial    both      routed, 1.111 ns    -0.095     -1.453    +0.012 FF    0         0      140,024 die         :doc:`17_grade_900`
 19    trial    both      routed, 1.111 ns    +0.023     0.000     +0.010 FF    0         0      140,024 die         :doc:`17_grade_900`
+20    trial    both      routed, 1.111 ns    +0.054     0.000     +0.008 FF    0         0      140,024 die         :doc:`17_grade_900`
+21    476b171  slice     make signoff, PASS  +0.054     0.000     +0.011 FF    0         0      13,853 die          :doc:`21_release_3_0`
+21    476b171  top       make signoff, PASS  +0.050     0.000     +0.011 FF    0         0      140,024 die         :doc:`21_release_3_0`
+21    476b171  both      project checks,     +0.046     0.000     +0.006 FF    --        --     --                  :doc:`21_release_3_0`
+                         3 of 22 FAIL
+23    09a4938  slice     make signoff, PASS  +0.071     0.000     +0.011 FF    0         0      13,853 die          :doc:`21_release_3_0`
+23    09a4938  top       make signoff, PASS  +0.057     0.000     +0.010 FF    0         0      140,024 die         :doc:`21_release_3_0`
+23    09a4938  both      project checks,     +0.062     0.000     +0.001 FF    --        --     --                  :doc:`21_release_3_0`
+                         2 of 22 FAIL
 ====  =======  ========  ==================  =========  ========  ===========  ========  =====  ==================  ===========================
