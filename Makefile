@@ -44,12 +44,22 @@ SLVT_MAX_PCT := 32
 # Clock tree, repair and routing settings
 CTS_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CTS_ROOT_BUFFER ?= BUFx16f_ASAP7_75t_L
-CTS_MACRO_BUFFER ?= BUFx6f_ASAP7_75t_L
 CTS_MAX_SKEW ?= 30
 CTS_MAX_SLEW ?= 60
+
+# Build the slice's tree without BUFx4, to a 50 ps edge, and drive each macro with a BUFx12f
+# In run 23 its middle level of BUFx4 reached 91 ps of slew and its BUFx6f on each macro's 25 fF came 12 ps behind
+# the leaves, so the slice spread its sinks over 64.5 ps with derates at SS. These settings gave 42.5 ps on the same
+# placement.
+SLICE_CTS_BUFFERS ?= BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+SLICE_CTS_MAX_SLEW ?= 50
+CTS_MACRO_BUFFER ?= BUFx12f_ASAP7_75t_L
 CTS_BLOCK_LEAF_BUFFERS ?= $(foreach vt,L SL,$(foreach size,x3 x4 x6f x8 x10 x12f x16f,BUF$(size)_ASAP7_75t_$(vt)))
 CTS_BLOCK_DELAY_BUFFERS ?= $(foreach vt,L SL,$(foreach size,x2 x3 x4,BUF$(size)_ASAP7_75t_$(vt)))
-CTS_BLOCK_MARGIN ?= 6
+# End the slices' registers 3 ps before the top's latest register
+# The slices' own spread fell to about 75 ps with derates, under the top's own 82 ps, so they stand inside the
+# top's span. Aimed 6 ps after it, two slices took a delay buffer whose routed wire came 24 ps slower than estimated.
+CTS_BLOCK_MARGIN ?= -3
 CTS_BLOCK_TOLERANCE ?= 3
 BLOCK_CLOCK_ENV = CTS_BLOCK_LEAF_BUFFERS="$(CTS_BLOCK_LEAF_BUFFERS)" CTS_BLOCK_DELAY_BUFFERS="$(CTS_BLOCK_DELAY_BUFFERS)" \
                   CTS_BLOCK_MARGIN=$(CTS_BLOCK_MARGIN) CTS_BLOCK_TOLERANCE=$(CTS_BLOCK_TOLERANCE)
@@ -158,7 +168,8 @@ spares-slice: place-slice
 cts-slice: spares-slice
 	@$(STAGE) cts-slice $(STAMPS) "$(SLICE_DIR)/3_3_spares.odb $(SLICE_DIR)/3_3_spares.tsv constraints/kru_slice.sdc flow/load.tcl \
 	    flow/clock_tree.tcl flow/report.tcl flow/spare_audit.tcl $(PNR_HOOK_FILES)" "$(SLICE_DIR)/4_cts.odb $(SLICE_DIR)/4_cts.def" \
-	    env $(SLICE_ENV) $(CTS_ENV) INPUT_DB=$(CURDIR)/$(SLICE_DIR)/3_3_spares.odb CTS_MACROS_ON_LEAVES=fakeram7_128x64 \
+	    env $(SLICE_ENV) $(CTS_ENV) $(SLICE_CTS_HOOKS) CTS_BUFFERS="$(SLICE_CTS_BUFFERS)" \
+	    INPUT_DB=$(CURDIR)/$(SLICE_DIR)/3_3_spares.odb CTS_MACROS_ON_LEAVES=fakeram7_128x64 \
 	    $(PNR_RUN) flow/clock_tree.tcl
 	@grep -E "^figure:" $(STAMPS)/cts-slice.log
 

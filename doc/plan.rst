@@ -1630,17 +1630,23 @@ Core margin                        1.08 um slice,          four and eight rows, 
                                    2.16 um top
 Hold margin in repair              10 ps                   room for the difference between the flow's extraction
                                                            and sign-off's, and for the levels timed flat
-Clock tree skew and slew bounds    30 ps, 60 ps            the slew limit of the clock pins at TT; 30 ps of skew
-                                                           in each level leaves the two levels within the 100 ps
-                                                           limit with derates counted twice
-Clock tree buffers                 BUFx4, BUFx8, BUFx12f,  LVT; the root drives the whole tree from the pin
-                                   root BUFx16f
-Macro clock buffer                 BUFx6f, 3 um from the   a macro's clock pin loads its leaf like some forty
-                                   macro's pin             register pins
-Slice clock pin leaves             BUFx3 to BUFx16f, and   each slice pin is aimed 6 ps after the top's latest
-                                   BUFx2 to BUFx4 for      register on the tree stage's estimates, and the routed
-                                   delay, LVT or SLVT,     trim, timed flat on the sign-off's extraction, mixes
-                                   6 ps margin             the thresholds of each pin's own buffers
+Clock tree skew and slew bounds    30 ps; 60 ps top,       the slew limit of the clock pins at TT; 30 ps of skew
+                                   50 ps slice             in each level leaves the two levels within the 100 ps
+                                                           limit with derates counted twice; the slice's sharper
+                                                           edge evens out its middle level
+Clock tree buffers                 top BUFx4, BUFx8,       LVT; the root drives the whole tree from the pin; the
+                                   BUFx12f; slice BUFx8,   slice leaves out BUFx4, whose slew reached 91 ps on its
+                                   BUFx12f; root BUFx16f   middle level
+Macro clock buffer                 BUFx12f, 3 um from the  a macro's clock pin (25 fF) loads its leaf like some
+                                   macro's pin             forty register pins, and a BUFx12f drives it as fast
+                                                           as a leaf drives its registers
+Slice clock pin leaves             BUFx3 to BUFx16f, and   each slice's latest register is aimed 3 ps before the
+                                   BUFx2 to BUFx4 for      top's latest register on the tree stage's estimates,
+                                   delay, LVT or SLVT,     and the routed trim, timed flat on the sign-off's
+                                   -3 ps margin            extraction, mixes the thresholds of each pin's own
+                                                           buffers
+North output wires                 M4 to M7                the outputs' wires run up to 57 um along the margin
+                                                           above the top row of slices, where M2 slowed them
 Fill                               plain fillers only      the decap cells' metal can break spacing to the wires
                                                            once routing is done
 Spare group pitch                  40 um at most           every point of a tile within 28.3 um of its group, under

@@ -5,12 +5,13 @@
 # own tree by up to 10 ps more, so the pins are levelled on the arrival at the slice's latest register: the pin's
 # late arrival and the view's max_clock_tree_path at the pin's slew. Each pin's leaf buffer is sized so that every
 # slice arrives with the one that is latest at its fastest leaf, and CTS_BLOCK_MARGIN after the top's latest
-# register. After the tree a delay buffer goes beside each pin that the leaf leaves more than CTS_BLOCK_TOLERANCE
-# early, and is sized with the leaf, in either threshold, to the aim. The arrivals are taken late at the slow corner, on the parasitics that the stage has estimated.
+# register (a negative margin sets them before it). After the tree a delay buffer goes beside each pin that the leaf
+# leaves more than CTS_BLOCK_TOLERANCE early, and is sized with the leaf, in either threshold, to the aim. The
+# arrivals are taken late at the slow corner, on the parasitics that the stage has estimated.
 #
-# The slices' own registers spread over about 94 ps with derates, so the top's registers must lie inside that
-# span for the whole clock to stay within 100 ps. The margin sets the slices after the top at the tree, and the
-# trim on the routed design (flow/trim_flat.tcl) then mixes the thresholds of each pin's own buffers, and of the
+# Each slice's registers and the top's own both spread over 75 to 85 ps with derates, so for the whole clock to
+# stay within 100 ps the slices must end within a few ps of the top's latest register. The trim on the routed
+# design (flow/trim_flat.tcl) then mixes the thresholds of each pin's own buffers, and of the
 # shared buffer above a pin with two, until the span is smallest.
 
 # Latest arrival of the rising clock at a pin at the slow corner, in ps

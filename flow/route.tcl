@@ -5,6 +5,9 @@ set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
 file mkdir $results/final
 
+# Give chosen nets their layers ahead of routing
+run_hook PRE_GLOBAL_ROUTE_TCL
+
 # Route globally and repair setup on the routes' estimates
 # Hold waits for the extracted wires after detailed routing. The estimates at this point put the top's east clock
 # branch 46 ps behind the west one, against 11 ps once extracted, and hold repair here inserted 4,878 buffers that
