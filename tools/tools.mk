@@ -16,9 +16,13 @@ PNR_RUN = $(PNR_TOOL) -exit
 # is repaired on extracted wires.
 PNR_HOOKS = CTS_ARGS="-max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)" \
             POST_CTS_TCL=$(CURDIR)/tools/pnr_post_cts.tcl \
+            PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/pnr_pre_route.tcl \
             POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/pnr_post_route.tcl \
             POST_FILL_TCL=$(CURDIR)/tools/pnr_post_fill.tcl
-PNR_HOOK_FILES = tools/pnr_post_cts.tcl tools/pnr_post_route.tcl tools/pnr_post_fill.tcl
+PNR_HOOK_FILES = tools/pnr_post_cts.tcl tools/pnr_pre_route.tcl tools/pnr_post_route.tcl tools/pnr_post_fill.tcl
+
+# The slice's tree aims at a sharper edge than the top's
+SLICE_CTS_HOOKS = CTS_ARGS="-max_skew $(CTS_MAX_SKEW) -max_slew $(SLICE_CTS_MAX_SLEW)"
 
 # Layers of each net of a metal change, and the check of its wiring
 ECO_HOOKS = ECO_ROUTING_TCL=$(CURDIR)/tools/pnr_eco_routing.tcl POST_ECO_ROUTE_TCL=$(CURDIR)/tools/pnr_post_eco_route.tcl
