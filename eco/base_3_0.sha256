@@ -1,2 +1,2 @@
-11c4d31e4fafbd321669367550155356ac41fca48f85955f27c0ddd081194b37  kru_slice/final/final.def
-35228be9359d4b8082767069b6ddc00b1353dbb6128a06699d2aa7ce63e91ac1  kru_top/final/final.def
+78f28dd9cfd97955ce93f9c436ff1538e11808ff42dfc0447ec03ee9d62f4705  kru_slice/final/final.def
+d55394a31bda18007af20fc7abbe5a8d4c6f8789c2f7f5f69d983acf36be3db5  kru_top/final/final.def
