@@ -58,16 +58,19 @@ set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROU
 puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um, aspect [format %.2f [expr {$die_width / $die_height}]]"
 
 # Place slice s in column s & 3, in the bottom row for s < 4, pins facing the band
+# The top row stands one step below the core's top rows, so that two rows of cells lie beyond its keep-out along the
+# north edge, where the last buffers of the north outputs can stand near their pins.
+set north_rows $step_y
 foreach inst $slices {
     if {![regexp {^u_slice([0-7])$} [$inst getName] -> index]} {
         error "floorplan: unexpected slice instance [$inst getName]"
     }
     set x [expr {$margin + ($index & 3) * $column_pitch}]
-    set y [expr {$margin + $band_height + $band_gap + ($index >= 4 ? $row_pitch : 0)}]
+    set y [expr {$margin + $band_height + $band_gap + ($index >= 4 ? $row_pitch - $north_rows : 0)}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
     $inst setPlacementStatus FIRM
 }
-puts "floorplan: channels [format %.3f [expr {$column_pitch - $slice_width}]] um between columns, [format %.3f [expr {$row_pitch - $slice_height}]] um between rows"
+puts "floorplan: channels [format %.3f [expr {$column_pitch - $slice_width}]] um between columns, [format %.3f [expr {$row_pitch - $north_rows - $slice_height}]] um between rows"
 
 # Keep standard cells off the slices, and let only buffers into the channels
 # The channels and the row gap take a soft blockage, which repair and the clock tree may fill with buffers and
