@@ -65,4 +65,14 @@ Run   Commit   Level     Stage reached       Setup ns   TNS ns    Hold ns      O
 23    09a4938  top       make signoff, PASS  +0.057     0.000     +0.010 FF    0         0      140,024 die         :doc:`21_release_3_0`
 23    09a4938  both      project checks,     +0.062     0.000     +0.001 FF    --        --     --                  :doc:`21_release_3_0`
                          2 of 22 FAIL
+24    aff8bbe  slice     routed trials       +0.057     0.000     +0.011 FF    0         --     13,853 die          :doc:`24_slice_tree`
+24    aff8bbe  both      flat trials         +0.027     0.000     +0.006 FF    0         --     140,024 die         :doc:`24_slice_tree`
+25    89464b2  slice     make signoff, PASS  +0.065     0.000     +0.011 FF    0         0      13,853 die          :doc:`25_release_3_0`
+25    89464b2  top       make signoff, PASS  +0.033     0.000     +0.012 FF    0         0      140,024 die         :doc:`25_release_3_0`
+25    89464b2  both      project checks,     +0.026     0.000     +0.005 FF    --        --     --                  :doc:`25_release_3_0`
+                         1 of 22 FAIL
+26    f920752  slice     make signoff, PASS  +0.065     0.000     +0.011 FF    0         0      13,853 die          :doc:`25_release_3_0`
+26    f920752  top       make signoff, PASS  +0.035     0.000     +0.011 FF    0         0      140,024 die         :doc:`25_release_3_0`
+26    f920752  both      project checks,     +0.035     0.000     +0.011 FF    --        --     --                  :doc:`25_release_3_0`
+                         22 of 22 PASS
 ====  =======  ========  ==================  =========  ========  ===========  ========  =====  ==================  ===========================
