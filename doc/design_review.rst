@@ -613,8 +613,8 @@ yet, the last column says so.
    * - R74
      - Release 3.0 layout: ``s_axil_bresp[1]`` reached 40.9 ps of slew at FF against 39.0 ps for the worst other AXI4-Lite output, because its last buffer stands 55 um from its pin.
      - minor
-     - None yet: a port buffer at the pin changes the routed base. Listed in ``signoff/pending``.
-     - ``check-response-ports`` of run 21.
+     - No cell can stand nearer the pin, because the top row of slices reaches the core's edge, so the wire is the fix. The north outputs' wires are kept on M4 and above, where M2 had slowed them (61.6 to 53.3 ps at FF on run 24's trial), and the top row of slices stands one 2.16 um step lower, so that the strip along the north edge, where some 140 north nets run over the slices' blocked M1 to M6, is 4.86 um high instead of 2.70 um. The net then runs on M6 at 35.2 ps (routed trial after run 25).
+     - ``check-response-ports`` of runs 21, 23 and 25 failed at FF (53.3 against 51.3 ps in run 25); run 26 with the lower top row.
    * - R75
      - Release 3.0 views: the slice's ``ld_ready``, now driven by a strong buffer for its round-trip budget, takes up to 368.64 fF, beyond the view margin check's slice grid of 92.16 fF.
      - minor
@@ -625,6 +625,16 @@ yet, the last column says so.
      - minor
      - The COMPONENTS section is read line by line (2 s).
      - Run 21; ``check-floorplan-bad`` still fails on the memory total.
+   * - R77
+     - Release 3.0 layout: with 2.0's pins the slice's tree put BUFx4 buffers on its middle level (slew up to 91 ps) and a BUFx6f on each macro's 25 fF clock pin, 12 ps behind the leaves, so each slice spread its registers over 64.5 ps with derates and ``clk`` over 108.5 ps flat.
+     - serious
+     - The slice's tree takes BUFx8 and BUFx12f only, at a 50 ps slew aim, with a BUFx12f on each macro: 42.5 ps in the slice.
+     - Run 24; ``check-insertion`` of the release run.
+   * - R78
+     - Release 3.0 layout: aimed 6 ps after the top's latest register, two slice pins took delay buffers whose routed wire came 24 ps slower than the tree stage's estimate, and the trim, which only swaps thresholds, left slice 2 22 ps late (105.1 ps).
+     - serious
+     - The slices, whose own spread now lies under the top's, are aimed 3 ps before the top's latest register, and none needs a delay buffer.
+     - Run 24; ``check-insertion`` of the release run.
 
 Mutants that no port shows
 --------------------------

@@ -535,9 +535,9 @@ stage therefore puts a delay buffer beside each slice's clock pin and sizes it
 with the leaf buffer that drives it, in either threshold. It levels the slices
 on the arrival at their latest register, the pin's late arrival plus the
 view's ``max_clock_tree_path`` at the pin's slew, because a weak leaf's slow
-slew delays the slice's own tree by up to 8 ps. It aims every slice 6 ps after
-the top's latest register (``CTS_BLOCK_MARGIN``), so that the top's registers
-end inside the slices' span.
+slew delays the slice's own tree by up to 8 ps. In release 2.0 it aimed every
+slice 6 ps after the top's latest register (``CTS_BLOCK_MARGIN``), so that the
+top's registers ended inside the slices' span.
 
 The estimates of the tree stage miss the routed wires by a few ps a pin, so
 the routed top is trimmed. Both levels are first extracted with OpenROAD's
@@ -559,6 +559,16 @@ the levelling on the registers' arrival 103.5 ps (run 14), and the trim on the
 sign-off's extraction the figures of run 16. The slice's own tree spreads its
 registers by 23.2 ps at SS against 18.0 ps (the sign-off's clock skew of the
 slice).
+
+Release 3.0 changes both sides of that balance (run 24). The slice's tree
+now takes BUFx8 and BUFx12f only, at a 50 ps slew aim, and each macro's
+clock buffer is a BUFx12f, so a slice spreads its sinks over about 43 ps with
+derates from its own pin, against 64.5 ps in run 23, and over about 75 ps
+once the top's tree in front of it is derated too. That is less than the
+top's own registers, about 82 ps, so the slices now stand inside the top's
+span: the levelling aims each slice's latest register 3 ps before the top's
+latest register (``CTS_BLOCK_MARGIN`` = -3), and no pin then needs a delay
+buffer.
 
 Resets
 ------
@@ -842,7 +852,8 @@ comes out at 2 to 1.
 Item                                   Value
 =====================================  ==============================================
 Column pitch                           134.352 um, a channel of 10.422 um
-Row pitch                              123.120 um, a row gap of 11.340 um
+Row pitch                              123.120 um, a row gap of 11.340 um (9.180 um
+                                       from release 3.0, see Outlines)
 Band                                   21.60 um at 40% of the top's cell area
 Die                                    531.360 x 263.520 um, 2.02 to 1, 0.140 mm2
 =====================================  ==============================================
@@ -1299,13 +1310,15 @@ band to the north edge, and of the row gap, at most 40 um apart along the line
 and 20 um from each end. A point of a 10.4 um channel then lies within
 sqrt(20^2 + 5.2^2) = 20.7 um of a channel spare, and legalization moves a spare
 by at most 2 um, so every channel repeater and tie lies within 30 um of a spare
-buffer (20.8 um in the row gap of 11.34 um). A channel of 237.6 um takes six
+buffer (20.8 um in the row gap of 11.34 um, 20.5 um in that of 9.18 um of
+release 3.0). A channel of 237.6 um takes six
 sites and the row gap of 527.04 um fourteen, so the top gets 32 channel sites
 and 96 cells, named ``spare_cNN_TYPE_K`` so that they are not counted as band
 groups. With them the spares are about 1.65% of the top's logic cells, within
 the 2% limit. The 2.16 um strip between the band and the bottom row lies
 within reach of the band groups, and the 0.54 um above the top row holds no
-row of cells. The channel spares are put in by the top's spare stage alone,
+row of cells (in release 3.0 two rows stand above the top row's keep-out, see
+Outlines). The channel spares are put in by the top's spare stage alone,
 so the slice's flow inputs do not change. The spare check counts the channel spares, checks that each stands in
 a channel or the row gap, and measures the reach of every buffer and tie of the
 level to its nearest spare buffer. Its bad cases include a channel repeater out
@@ -1612,6 +1625,22 @@ moved 1,235 of the top's 1,304 signal pins by up to 112 um along their edges.
 floorplans place every pin from them after the regions that first chose
 them.
 
+The top row of slices stands one 2.16 um step lower than in release 2.0, so
+that the row gap is 9.180 um instead of 11.340 um and the strip between the
+top row and the north edge is 4.86 um high instead of 2.70 um (the 2.16 um
+core margin included). Cells reach the north edge only in the channels, so
+each north output runs from its last buffer in a channel up to 60 um along
+that strip, beside the other north ports' wires, some 140 nets, over slices
+whose outlines block M1 to M6. In run 25 the router took ``s_axil_bresp[1]``
+51 um on M4 there, and its slew at FF (53.3 ps) came over that of every other
+AXI4-Lite output (51.3 ps). With the wider strip the same net runs 58 um on
+M6 at 35.2 ps (run 26). The row gap stays a plain channel, well under 12 um,
+and its spares stay on its centre line. The two rows of cells that the lower
+slices leave above their keep-out lie under the channels' soft blockage like
+the rest of the channels, so only repair may put buffers there, and the spare
+check holds each such buffer within 30 um of a spare buffer as everywhere
+else.
+
 Flow settings
 -------------
 
@@ -1645,8 +1674,10 @@ Slice clock pin leaves             BUFx3 to BUFx16f, and   each slice's latest r
                                    delay, LVT or SLVT,     and the routed trim, timed flat on the sign-off's
                                    -3 ps margin            extraction, mixes the thresholds of each pin's own
                                                            buffers
-North output wires                 M4 to M7                the outputs' wires run up to 57 um along the margin
+North output wires                 M4 to M7                the outputs' wires run up to 60 um along the margin
                                                            above the top row of slices, where M2 slowed them
+Top row of slices                  one 2.16 um step below  a 4.86 um strip along the north edge for the north
+                                   the core's top rows     ports' wires, and a row gap of 9.18 um
 Fill                               plain fillers only      the decap cells' metal can break spacing to the wires
                                                            once routing is done
 Spare group pitch                  40 um at most           every point of a tile within 28.3 um of its group, under
