@@ -95,15 +95,16 @@ arrival against the earliest early one is held under 100 ps as well.
 ===============  ========  ========  =========  ========  ======================
 Clock, corner    Min ps    Max ps    Mean ps    Skew ps   Spread with derates ps
 ===============  ========  ========  =========  ========  ======================
-``clk``, SS      438.1     534.8     481.1      25.3      96.7
-``ctl_clk``, SS  452.8     528.2     488.4      7.7       75.4
-``clk``, FF      279.8     347.3     312.0      25.2      67.5
-``ctl_clk``, FF  291.0     337.0     313.4      4.2       46.0
+``clk``, SS      434.6     523.4     476.7      23.7      88.9
+``ctl_clk``, SS  449.1     517.2     482.9      2.1       68.1
+``clk``, FF      272.1     344.1     302.8      32.0      72.0
+``ctl_clk``, FF  282.7     324.9     303.7      1.6       42.2
 ===============  ========  ========  =========  ========  ======================
 
-The figures come from run 16 (``make signoff`` from a clean checkout of
-release 2.0), which times the flat design on the sign-off run's parasitics of
-both levels. The 64 macro clock pins lie at 450.3 to 531.7 ps at SS.
+The figures come from run 26 (``make signoff`` from a clean checkout of
+release 3.0), which times the flat design on the sign-off run's parasitics of
+both levels. The 64 macro clock pins lie at 436.4 to 518.2 ps at SS. Release
+2.0's table (run 16, mean 481.1 ps at SS) is in that release's commit.
 
 The flat insertion check measures SS and FF only, so the typical corner has no
 row. Balance the registers that talk to the unit to the mean of the same
@@ -127,7 +128,7 @@ its clock enable. It changes the ``s_axil_`` inputs and samples the
 high, as the interface specification, section Clocks and resets, requires.
 Your paths to and from these ports are then two-cycle paths of ``clk``, and
 their budgets are of the 2.222 ns period. They count from the mean arrival of
-``ctl_clk``, which lies 7.3 ps after that of ``clk`` at SS (run 16).
+``ctl_clk``, which lies 6.2 ps after that of ``clk`` at SS (run 26).
 
 A reset of either domain alone never moves the phase of ``ctl_clk``. While
 both resets are low, ``ctl_clk`` follows ``clk`` and ``ctl_clk_en`` is high in
@@ -236,21 +237,23 @@ unit uses every metal layer up to M9, so route nothing over it.
 ====================================================  ==============================  =========
 Item                                                  Value                           Source
 ====================================================  ==============================  =========
-Power in the sustained workload, whole unit           402.3 mW                        run 16
-Power of one slice, macros included                   48.9 mW, of which 38.3 mW       run 16
+Power in the sustained workload, whole unit           452.8 mW                        run 26
+Power of one slice, macros included                   55.0 mW, of which 43.0 mW       run 26
                                                       in the macros
-Current in each rail                                  575 mA
+Current in each rail                                  647 mA
 VDD bumps, centres in the unit's frame                78, at (20 + 40i, 20 + 40j) um
 VSS bumps, centres in the unit's frame                78, at (40 + 40i, 40 + 40j) um
-Current per bump                                      about 7.4 mA
+Current per bump                                      about 8.3 mA
 Static drop, bumps to any cell or macro               at most 3% per rail (21 mV)     limit
-Share inside a slice, and reached                     0.5% (3.5 mV), 0.45%            run 16
-Share in the top's mesh, and reached                  2.5% (17.5 mV), 1.57% on VDD    run 16
-                                                      and 1.55% on VSS
+Share inside a slice, and reached                     0.6% (4.2 mV), 0.53%            run 26
+Share in the top's mesh, and reached                  2.4% (16.8 mV), 1.74% on VDD    run 26
+                                                      and 1.75% on VSS
 ====================================================  ==============================  =========
 
 Both bump indices count from 0, with ``i`` up to 12 and ``j`` up to 5. Of
-the unit's 402.3 mW, 391.4 mW are drawn inside the eight slices.
+the unit's 452.8 mW, 440.3 mW are drawn inside the eight slices. Release 2.0
+drew 402.3 mW at 800 MHz with 0.45% and 1.57% of drop against shares of 0.5%
+and 2.5% (run 16).
 
 Scan and test mode
 ------------------
@@ -271,24 +274,23 @@ some chains invert. The first two stages of each reset synchronizer and the
 port gates, ten flip-flops in all, are on no chain.
 
 The scan shift check traces and shifts every chain of the routed netlists
-(run 16). Each top chain holds 2,901 to 2,903 flip-flops, 19 lockup latches in
+(run 26). Each top chain holds 2,937 to 2,939 flip-flops, 17 lockup latches in
 all, and the buffers and inverters that the tree and hold repair put on it.
 
-=======  ============  =====================  ==============
-Chains   Flip-flops    Lockup latches         Output
-=======  ============  =====================  ==============
-0 to 3   2,901, 2,903  1 each                 inverted
-4, 5     2,901, 2,903  2 and 1                inverted
-6, 7     2,901, 2,903  1 each                 inverted
-8        2,902         1                      as shifted in
-9        2,903         2                      inverted
-10       2,902         2                      as shifted in
-11       2,903         1                      inverted
-12, 14   2,902 each    1 each                 as shifted in
-13, 15   2,903 each    1 each                 inverted
-=======  ============  =====================  ==============
+=============  ============  =====================  ==============
+Chains         Flip-flops    Lockup latches         Output
+=============  ============  =====================  ==============
+0, 2, 4, 6     2,937 each    1 each                 inverted
+1, 3, 5, 7     2,938 each    1 each                 as shifted in
+8              2,937         1                      inverted
+9              2,939         2                      inverted
+10, 12, 14     2,937 each    1 each                 inverted
+11, 13, 15     2,939 each    1 each                 inverted
+=============  ============  =====================  ==============
 
-Chains 0 to 7 alternate between 2,901 and 2,903 flip-flops.
+Which chains invert follows the scan flip-flops' inverted outputs along each
+routed chain, so it can change with every new base, as it did from release
+2.0 to 3.0. Take it from the notes of the release that you integrate.
 
 ECO provisions
 --------------
@@ -311,8 +313,8 @@ Channel spares         32 sites on the centre lines of the three    ``spare_cNN_
                        at most 40 um apart, each one BUFx4, one
                        INVx2 and one TIELOx1
 Revision pairs         4 tie pairs in the band, near the            ``u_axil_regs.u_metal_revision_0`` to ``_3``,
-                       AXI4-Lite block, x = 127.98 to 131.54 um,    each with ``u_high`` and ``u_low``
-                       y = 17.55 to 19.17 um (run 11)
+                       AXI4-Lite block, x = 128.41 to 130.09 um,    each with ``u_high`` and ``u_low``
+                       y = 16.74 to 18.90 um (run 26)
 =====================  ===========================================  =============================================
 
 Each group holds 25 LVT cells: inverters, buffers, NAND, NOR, AND, OR,
@@ -333,16 +335,14 @@ tie of its pair to the other, a few microns of M1 and M2, so that software can
 tell the chips apart. A change of a slice is made in every ``u_slice``
 instance, because the eight are one block.
 
-Release 3.0 (in progress)
--------------------------
+Release 3.0
+-----------
 
-Release 3.0 is the 900 MHz speed grade of release 2.0, not yet released: its
-last run (run 23) leaves the clock spread with derates and one response slew
-open. The clock frequencies and port budgets above are the grade's, and the
-insertion, power, scan and margin tables above are release 2.0's (run 16)
-until release 3.0 is signed off. It keeps 2.0's
-outline, pins, pin edges and layer use, so it drops into the same place of the
-chip floorplan, and every handshake and cycle count at the ports but one.
+Release 3.0 is the 900 MHz speed grade of release 2.0, signed off in run 26.
+The clock frequencies, port budgets, insertion, power, scan and margin tables
+above are the grade's. It keeps 2.0's outline, pins, pin edges and layer use,
+so it drops into the same place of the chip floorplan, and every handshake and
+cycle count at the ports but one.
 
 =================  ==================================================================================
 Item               What changes for the chip
@@ -356,10 +356,12 @@ Latency            a DOT returns one cycle later, within the bound of 48 cycles 
 ``ID``             reads ``0x4B525540`` (base revision 4, metal revision 0)
 Masks              every layer of both levels is made again. The outline (531.36 x 263.52 um), the
                    pins and their layers, and the use of M8 and M9 for power stay those of 2.0.
-Power and drop     451.9 mW in the workload (402.3 mW in 2.0), about 645 mA a rail; the static drop is
-                   shared 0.6% to the slice and 2.4% to the top and reached 0.47% and 1.76% (run 23)
-Clock              the mean arrival of ``clk`` is 453.8 ps at SS in run 23, against 481.1 ps in 2.0;
-                   balance your registers to the insertion table of the release that you take
+Power and drop     452.8 mW in the workload (402.3 mW in 2.0), about 647 mA a rail; the static drop is
+                   shared 0.6% to the slice and 2.4% to the top and reached 0.53% and 1.75%
+Clock              the mean arrival of ``clk`` is 476.7 ps at SS and 302.8 ps at FF, against 481.1 and
+                   312.0 ps in 2.0, so balance your registers to the insertion table above
+Scan               the same sixteen chains, each of 2,937 to 2,939 flip-flops, and another set of
+                   inverting chains (see Scan and test mode)
 Views              new views of both levels, written from the 3.0 layouts
 =================  ==================================================================================
 
@@ -473,23 +475,27 @@ supplies are on M9. The four stream handshakes (``ld_valid``, ``ld_ready``,
 between slice columns 1 and 2, because they reach every bit of both streams.
 
 The margins below are those of ``make read-views`` on the views and layout
-of run 16, with your registers at the mean arrival of the insertion table
-(481.1 ps for ``clk`` at SS and 312.0 ps at FF).
+of run 26, with your registers at the mean arrival of the insertion table
+(476.7 ps for ``clk`` at SS and 302.8 ps at FF, 482.9 and 303.7 ps for
+``ctl_clk``).
 
 =======================================  ========  ===============  ===============
 Ports                                    Budget    Setup margin     Hold margin
                                          ps        SS ps            FF ps
 =======================================  ========  ===============  ===============
-``ld_data``, ``ld_valid``, ``st_ready``  680       +94.4            +45.8
-``st_data``, ``st_valid``, ``ld_ready``  625       +188.2           +21.2
-``cmd_data``, ``cmd_valid``              500       +455.5           +50.0
-``cmd_ready``                            500       +358.9           +84.9
-``ret_ready``                            500       +242.1           +54.5
-``ret_data``, ``ret_valid``              500       +348.0           +63.4
-``s_axil_`` inputs                       1,125     +697.9           +109.0
-``s_axil_`` outputs                      1,125     +724.1           +143.0
-``ctl_clk_en``                           500       +212.4           +177.7
-``scan_in``, ``scan_out``                500       +78.5            +71.0
+``ld_data``, ``ld_valid``                604.4     +41.6            +44.3
+``st_ready``                             604.4     +59.8            +50.9
+``st_data``, ``st_valid``                555.5     +170.8           +14.0
+``ld_ready``                             555.5     +170.1           +88.8
+``cmd_data``, ``cmd_valid``              444.4     +359.9           +53.4
+``cmd_ready``                            444.4     +260.3           +110.2
+``ret_ready``                            444.4     +148.4           +65.2
+``ret_data``, ``ret_valid``              444.4     +255.6           +71.8
+``s_axil_`` inputs                       999.9     +560.2           +113.1
+``s_axil_`` outputs                      999.9     +624.1           +149.5
+``ctl_clk_en``                           444.4     +200.4           +152.6
+``scan_in``                              444.4     +156.4           +98.2
+``scan_out``                             444.4     +132.7           +94.1
 =======================================  ========  ===============  ===============
 
 The reading shows the following, which you must allow for.

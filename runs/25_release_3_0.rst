@@ -1,5 +1,5 @@
 Runs 25 and 26: release runs of the 900 MHz grade with the new slice tree
-========================================================================
+=========================================================================
 
 Each run is one ``make signoff THREADS=8 SIGNOFF_RECORD=--record`` from a
 clean checkout with an empty build folder, in a folder where sign-off's lock
