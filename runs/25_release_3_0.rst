@@ -169,7 +169,12 @@ Response slew at FF, against the others    53.3 against 51.3 ps  35.2 against 46
 =========================================  ====================  ====================
 
 The top's tree came out 52 ps longer in run 26 (mean arrival 476.7 ps
-against 424.7 ps at SS), within the 600 ps cap, with less skew (23.7 ps). Its
-cause was not traced; the insertion check holds the cap, the skew and the
-spread, and the port budgets count from the mean arrival that the integration
-notes give.
+against 424.7 ps at SS), within the 600 ps cap, with less skew (23.7 ps).
+Already at the tree stage its arrivals ran from 343.4 to 524.8 ps against
+263.5 to 450.6 ps. The tree builder placed its root buffer
+(``clkbuf_0_clk``, BUFx16f) at (75.1, 23.2) um, 73 um from the ``clk`` pin,
+where in run 25 it stood at the pin, at (2.3, 12.4) um; the wire to it alone
+takes 9 ps at FF, and the levels below it differ. Why the lower top row of
+slices moved the root was not traced. The insertion check holds the cap, the
+skew and the spread, and the port budgets count from the mean arrival that
+the integration notes give.
