@@ -351,8 +351,9 @@ Clocks             ``clk`` at 900 MHz (1.111 ns) and ``ctl_clk`` at 450 MHz, mad
 Port budgets       the same shares of the period as release 2.0 (see Port timing), so each budget in
                    ns is 11% shorter
 Latency            a DOT returns one cycle later, within the bound of 48 cycles (37 in the testbench,
-                   36 in release 2.0). The one-beat STORE takes 11 cycles and the ports open within
-                   5 ``clk`` cycles of a reset's release, as before.
+                   36 in release 2.0). The one-beat STORE takes 11 cycles, and the core ports open 4
+                   or 5 and the AXI4-Lite port 4 to 7 ``clk`` cycles after a reset's release, as
+                   before.
 ``ID``             reads ``0x4B525540`` (base revision 4, metal revision 0)
 Masks              every layer of both levels is made again. The outline (531.36 x 263.52 um), the
                    pins and their layers, and the use of M8 and M9 for power stay those of 2.0.

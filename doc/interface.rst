@@ -67,8 +67,11 @@ While only ``ctl_rst_n`` is low:
 
 While both resets are low, the clock divider is reset and ``ctl_clk`` follows
 ``clk``, so that both domains see clock edges during reset. ``ctl_clk_en`` is
-then high in every cycle. After both resets have been released the divider runs
-again, and a reset of either domain alone never moves the phase of ``ctl_clk``.
+then high in every cycle. The divider runs again as soon as either reset has
+been released: ``ctl_clk_en`` is first low in the third ``clk`` cycle after the
+one in which that reset input rises, or the fourth when its first synchronizer
+stage misses the edge. A reset of either domain alone never moves the phase of
+``ctl_clk``.
 
 Ports
 -----
@@ -337,6 +340,8 @@ Offset  Name             Access  Reset       Content
 0x018   ``ERROR_COUNT``  RO      0           illegal commands accepted, modulo 2^32
 ======  ===============  ======  ==========  ================================================
 
+Bits that the tables do not list read as 0, and writes to them are ignored.
+
 ``ID`` identifies the unit and the revision of its layout.
 
 =====  ==============  ========  ==========================================
@@ -366,7 +371,7 @@ Release  ``ID``          Layout
 
 ``STATUS.CORE_RESET`` is 1 while the core domain is in reset. ``STATUS.BUSY`` is
 1 while an accepted command has not finished or a return beat waits to leave.
-``STATUS.PAUSED`` is 1 when ``CONTROL.PAUSE`` is 1 and no command is in flight.
+``STATUS.PAUSED`` is 1 when ``CONTROL.PAUSE`` is 1 and ``STATUS.BUSY`` is 0.
 
 =====  ================  =============================================================
 Bit    FLAGS bit         Set when
@@ -384,9 +389,20 @@ Bit    FLAGS bit         Set when
 ``FLAGS`` and the three counters belong to the core domain. They are kept on
 ``clk``, so no one-cycle event is missed, and are cleared only by ``rst_n``. A
 write of 1 to a ``FLAGS`` bit clears it. When an event sets a bit in the same
-cycle in which a write clears it, the bit stays set. ``CONTROL`` belongs to the
-control domain and returns to zero with ``ctl_rst_n``. Setting PAUSE stops new
-commands from being accepted. Commands already accepted finish.
+cycle in which a write clears it, the bit stays set.
+
+A read returns the values that the registers hold in the ``clk`` cycle before
+``s_axil_rvalid`` rises. A command handshake on ``cmd_`` shows in
+``CMD_COUNT``, ``ERROR_COUNT``, ``FLAGS.ERROR`` and ``STATUS.BUSY`` two ``clk``
+cycles later, and the handshake of a DOT's last return beat in ``DOT_COUNT``
+one cycle later. ``DOT_NAN``, ``DOT_INF`` and ``DOT_OVERFLOW`` are set before
+the DOT's last return beat leaves, and the FMA flags of an update before
+``STATUS.BUSY`` reads 0 after it.
+
+``CONTROL`` belongs to the control domain and returns to zero with
+``ctl_rst_n``. Setting PAUSE stops new commands from being accepted. Commands
+already accepted finish. A write of ``CONTROL`` acts on ``cmd_ready`` from the
+``clk`` cycle after the first one in which its ``s_axil_bvalid`` is high.
 
 A read and a write of the same register that are in flight at the same time may
 be ordered either way: the read returns the value from before or from after the
@@ -397,8 +413,9 @@ Performance
 
 The unit processes one element per lane per cycle, 16 elements per cycle in
 all, and keeps that rate over back-to-back commands of one kind whose lengths
-are multiples of 64. The slice partition section lists the sequences that cost
-a frame. Over a run of ``K``
+are multiples of 64, except DOTs of 128 elements or fewer (see below) and a
+command that must wait for an earlier write of one of its vectors. The slice
+partition section lists the sequences that cost a frame. Over a run of ``K``
 back-to-back DOTs of 4,096 elements with ``ret_ready`` high, the first return
 beats of two DOTs of the same form leave exactly 256 cycles apart. A raw DOT's
 first beat leaves eight cycles earlier than an FP64 result would, because it
@@ -418,8 +435,9 @@ At the ports the read of the last element is not seen, so a testbench measures
 an upper bound of the latency over a run of DOTs that begins while no command
 is in flight and contains no other command. For the DOT of length ``L``
 accepted in cycle ``t_acc``, the last element read takes place no earlier than
-``t_acc + 4*ceil(L/64) - 2``, and no earlier than ``max(4*ceil(L/64), 10)``
-cycles after the last element read of the DOT before it in the run. The bound
+``t_acc + 4*ceil(L/64) - 2``, and no earlier than the spacing of back-to-back
+DOTs of length ``L`` after the last element read of the DOT before it in the
+run: 10 cycles up to 64 elements, 12 for 65 to 128, and ``4*ceil(L/64)`` above. The bound
 is counted from the later of these two cycles.
 
 A STORE shows the SRAM read latency at the ports. On an idle unit (no command
@@ -502,14 +520,49 @@ Port                  Dir    Width  Description
 
 The slice takes an operation in a cycle in which ``op_valid`` and ``op_ready``
 are both high. It may take the next operation while the previous one is still
-running. It starts a DOT after a DOT, a STORE after a STORE, and any operation
-after a LOAD whose length is a multiple of 64, without a gap once the previous
-operation has issued its last read. Other sequences cost one or more frames of
-four cycles, because the bank slots of the two operations would collide. A DOT,
-AXPY or XPAY after a STORE waits for the store buffers to drain, an operation
-after a LOAD, AXPY or XPAY that ends inside a word leaves a frame for the
-read-modify-write of that word, and a LOAD after an AXPY or XPAY waits until no
-FMA word is left to write. A slice masks its own elements by the length, since its element ``i`` of
+running, and starts it as the table below gives, with ``op_hold`` low and
+``LANES`` = 2. The distance is counted from the first read of the previous
+operation's last frame to the first read of the next operation, or from a
+LOAD's last beat and to a LOAD's first beat. One frame, 4 cycles, is a start
+without a gap. A sequence costs more where the bank slots of the two
+operations would collide: a word that the previous operation ends inside needs
+a frame for its read-modify-write, a LOAD waits until no FMA word is left to
+write, and a DOT, AXPY or XPAY waits for the store buffers to drain.
+
+==============================  ==========================  ==========================================
+Previous operation              Next operation              Distance in cycles
+==============================  ==========================  ==========================================
+AXPY or XPAY, length a          AXPY or XPAY                4
+multiple of 64
+AXPY or XPAY, other length      AXPY or XPAY                8
+AXPY or XPAY                    DOT                         4
+AXPY or XPAY                    LOAD                        20, once the last FMA word is written
+DOT                             AXPY, XPAY or LOAD          4
+DOT of 1 element or more        DOT of 129 elements or      4
+                                more
+DOT of 1 element or more        DOT of 65 to 128 elements   8
+DOT of 1 element or more        DOT of 1 to 64 elements     10 after a DOT of 64 elements or fewer,
+                                                            else 12
+DOT of 1 element or more        DOT of length 0             12
+DOT of length 0                 DOT of 65 elements or more  4
+DOT of length 0                 DOT of 1 to 64 elements     8
+DOT of length 0                 DOT of length 0             9
+AXPY, XPAY or DOT               STORE                       4, or 8 when the STORE's first read fills
+                                                            the second store buffer
+STORE                           STORE or LOAD               4
+STORE                           DOT, AXPY or XPAY           4 and the number of slots that the STORE's
+                                                            last frame sends, 5 to 8
+LOAD, length a multiple of 64   LOAD                        1, the beats continue
+LOAD, other length              LOAD                        6 to 9
+LOAD                            DOT or STORE                2 to 5
+LOAD, length a multiple of 64   AXPY or XPAY                2 to 5
+LOAD, other length              AXPY or XPAY                6 to 9
+==============================  ==========================  ==========================================
+
+A LOAD, STORE, AXPY or XPAY of length 0 is taken and dropped, and never
+starts. A DOT of length 0 takes one frame.
+
+A slice masks its own elements by the length, since its element ``i`` of
 lane ``l`` is element ``16i + 2s + l`` of the vector.
 
 ``wr_pending[v]`` is high from the cycle after a LOAD, AXPY or XPAY with

@@ -1602,7 +1602,8 @@ Latency at the ports
 Latency                                               Release 2.0    Release 3.0
 ====================================================  =============  =============
 One-beat STORE, command to ``st_valid``               11 cycles      11 cycles
-Ports open after a reset's release, ``clk`` cycles    within 5       within 5
+Core ports open after a reset's release               4 or 5 cycles  4 or 5 cycles
+AXI4-Lite port opens after a reset's release          4 to 7 cycles  4 to 7 cycles
 Dot product, bound measured by the testbench          36 of 48       37 of 48
 Dot product, as built (see Dot-product latency)       31             32
 ====================================================  =============  =============
