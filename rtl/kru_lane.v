@@ -55,7 +55,7 @@ module kru_lane #(
   output wire                 window_nan,
   output wire                 window_pos_inf,
   output wire                 window_neg_inf,
-  output wire                 math_done,
+  output wire [1:0]           math_done,
   output wire [3:0]           fma_flags,
 
   output wire                 write_last,
@@ -164,7 +164,8 @@ module kru_lane #(
   assign window_nan = window_valid & math_nan;
   assign window_pos_inf = window_valid & math_pos_inf;
   assign window_neg_inf = window_valid & math_neg_inf;
-  assign math_done = math_dot_valid | math_fma_valid;
+  // Count both completions, because a DOT element issued two cycles after an FMA element leaves with it
+  assign math_done = {1'b0, math_dot_valid} + {1'b0, math_fma_valid};
 
   wire fma_counted = math_fma_valid & math_fma_tag[TAG_MASK];
 

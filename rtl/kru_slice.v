@@ -75,7 +75,7 @@ module kru_slice #(
 
   // Lanes to control and accumulator
   wire [LANES-1:0]     lane_busy;
-  wire                 lane_math_done;
+  wire [1:0]           lane_math_done;
   wire [LANES*4-1:0]   lane_fma_flags;
   wire                 lane_write_last;
   wire                 lane_write_fma;

@@ -59,7 +59,7 @@ module kru_slice_ctrl #(
   input  wire                 write_fma,
   input  wire [1:0]           write_vector,
   input  wire [LANES*4-1:0]   lane_fma_flags,
-  input  wire                 math_done,
+  input  wire [1:0]           math_done,
   input  wire                 dot_update,
   input  wire                 lane_busy,
   input  wire                 collect_busy,
@@ -624,7 +624,7 @@ module kru_slice_ctrl #(
     if (!rst_n) begin
       math_count <= 6'd0;
     end else begin
-      math_count <= math_count + {5'd0, issue_valid} - {5'd0, math_done};
+      math_count <= math_count + {5'd0, issue_valid} - {4'd0, math_done};
     end
   end
 
