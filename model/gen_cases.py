@@ -757,6 +757,74 @@ def keep_flags():
     return case
 
 
+def dot_after_update():
+    case = Case("dot_after_update", 110)
+    for vector in (X, R, P, Q):
+        case.load_narrow(vector, FULL)
+    update_lengths = [3, 17, 1, 16, 64, 33, 100]
+    one_frame = [64, 33, 48, 32, 63]
+    assorted = [64, 1, 16, 17, 65, 100, 128, 256]
+
+    # Runs of pairs as count, DOT lengths and forms (True for raw), each cycled over the run
+    # DOTs of 32 to 64 elements fill one frame in every slice. The run of length-0 DOTs comes last, so that a DOT
+    # that does not return has no later DOT behind it and shows as a hang.
+    runs = [
+        (36, one_frame, [False]),
+        (36, one_frame, [True]),
+        (36, assorted, [False, True]),
+        (64, [0], [False, False, False, True]),
+    ]
+
+    # Issue each DOT right behind an update of the other two vectors, swapping the pairs from run to run
+    for number, (pairs, dot_lengths, forms) in enumerate(runs):
+        written, read = ((P, R), (X, Q)) if number % 2 == 0 else ((X, Q), (P, R))
+        dot_pairs = [read, read[::-1], (read[0], read[0]), (read[1], read[1])]
+        for index in range(pairs):
+            y, x = written if index % 2 == 0 else written[::-1]
+            update = case.axpy if index % 4 < 2 else case.xpay
+            update(y, x, nonzero_scalar(case.rng), update_lengths[index % len(update_lengths)])
+            a, b = dot_pairs[index // 4 % len(dot_pairs)]
+            case.dot(a, b, dot_lengths[index % len(dot_lengths)], raw=forms[index % len(forms)])
+
+    # Return the updated prefixes
+    for vector in (X, R, P, Q):
+        case.store(vector, 112)
+    return case
+
+
+def raw_workload():
+    case = Case("raw_workload", 111)
+
+    # Load and return the whole tile
+    for vector in (X, R, P, Q):
+        case.load_random(vector, FULL)
+    for vector in (X, R, P, Q):
+        case.store(vector, FULL)
+
+    # Run six back-to-back raw DOTs, two in a keep chain
+    case.dot(X, R, FULL, raw=True)
+    case.dot(P, Q, FULL, raw=True)
+    case.dot(X, P, FULL, raw=True)
+    case.dot(R, Q, FULL, raw=True)
+    case.dot(Q, Q, FULL, keep=True, raw=True)
+    case.dot(X, X, FULL, raw=True)
+    return case
+
+
+def raw_short_dots():
+    case = Case("raw_short_dots", 112)
+    for vector in (X, R, P, Q):
+        case.load_random(vector, 64)
+    pairs = [(a, b) for a in (X, R, P, Q) for b in (X, R, P, Q)]
+
+    # Run back-to-back raw DOTs at 1, 16, 33 and 64 elements
+    for length in (1, 16, 33, 64):
+        for index in range(16):
+            a, b = pairs[(index * 5) % len(pairs)]
+            case.dot(a, b, length, keep=index % 6 == 5, raw=True)
+    return case
+
+
 class RandomMix:
     """Random legal and illegal commands, with lengths biased to the edges."""
 
@@ -878,7 +946,7 @@ def random_mix_2():
 
 
 BUILDERS = [workload, lengths, partial_load, hazards, specials, illegal, short_dots, keep_overflow, keep_flags,
-            random_mix_1, random_mix_2]
+            random_mix_1, random_mix_2, dot_after_update, raw_workload, raw_short_dots]
 
 
 def main():
@@ -893,7 +961,7 @@ def main():
     total_bytes = 0
     total_cycles = 0
     mismatches = []
-    print("%-13s %8s %8s %8s %8s %8s %8s" % ("case", "commands", "load", "store", "return", "cycles", "bytes"))
+    print("%-16s %8s %8s %8s %8s %8s %8s" % ("case", "commands", "load", "store", "return", "cycles", "bytes"))
     for builder in BUILDERS:
         case = builder()
         files = case.files()
@@ -908,7 +976,7 @@ def main():
                 path.write_text(text)
         total_bytes += size
         total_cycles += case.cycles
-        print("%-13s %8d %8d %8d %8d %8d %8d" % ((case.name,) + tuple(case.counts) + (case.cycles, size)))
+        print("%-16s %8d %8d %8d %8d %8d %8d" % ((case.name,) + tuple(case.counts) + (case.cycles, size)))
         sys.stdout.flush()
     print("total %d bytes, about %d cycles" % (total_bytes, total_cycles))
 
