@@ -533,4 +533,5 @@ include scripts/signoff.mk
 include scripts/spares.mk
 include scripts/eco.mk
 include scripts/bench.mk
+include scripts/cases.mk
 include scripts/release.mk
