@@ -4,6 +4,7 @@ module kru_axil_regs (
   input  wire        ctl_clk,
   input  wire        rst_n,
   input  wire        port_open,
+  input  wire        port_clocked,
   input  wire        test_enable,
 
   // AXI4-Lite port
@@ -89,11 +90,12 @@ module kru_axil_regs (
   assign s_axil_rresp = {read_error & port_open, 1'b0};
   assign s_axil_rdata = read_data;
 
-  wire       address_taken = s_axil_awvalid & s_axil_awready;
-  wire       data_taken = s_axil_wvalid & s_axil_wready;
-  wire       response_taken = s_axil_bvalid & s_axil_bready;
-  wire       read_taken = s_axil_arvalid & s_axil_arready;
-  wire       result_taken = s_axil_rvalid & s_axil_rready;
+  // Take handshakes by the clocked gate
+  wire       address_taken = s_axil_awvalid & awready & port_clocked;
+  wire       data_taken = s_axil_wvalid & wready & port_clocked;
+  wire       response_taken = bvalid & port_clocked & s_axil_bready;
+  wire       read_taken = s_axil_arvalid & arready & port_clocked;
+  wire       result_taken = rvalid & port_clocked & s_axil_rready;
 
   // Capture the write address and data
   always @(posedge axil_clk) begin

@@ -4,6 +4,7 @@ module kru_cmd (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        port_open,
+  input  wire        port_clocked,
   input  wire        pause,
 
   // Command port
@@ -79,7 +80,7 @@ module kru_cmd (
     if (!rst_n) begin
       port_valid <= 1'b0;
     end else begin
-      port_valid <= cmd_valid & cmd_ready;
+      port_valid <= cmd_valid & ready & port_clocked;
     end
   end
 

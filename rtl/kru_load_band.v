@@ -4,6 +4,7 @@ module kru_load_band (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         port_open,
+  input  wire         port_clocked,
 
   // Load port
   input  wire [511:0] ld_data,
@@ -33,7 +34,7 @@ module kru_load_band (
   reg         ready;
 
   wire        full = count == 2'd3;
-  wire        transfer = ld_valid & ld_ready;
+  wire        transfer = ld_valid & ready & port_clocked;
   wire        present = count != 2'd0;
   wire        take = present & (&slice_ld_ready);
 

@@ -8,7 +8,8 @@ module kru_reset_sync #(
   input  wire             reset_in_n,
   output wire             stable_n,
   output wire             reset_n,
-  output reg  [PORTS-1:0] port_open
+  output reg  [PORTS-1:0] port_open,
+  output reg  [PORTS-1:0] port_clocked
 );
 
   reg             first_stage;
@@ -44,6 +45,15 @@ module kru_reset_sync #(
       port_armed <= {PORTS{second_stage}};
       port_open <= port_armed;
     end
+  end
+
+  // Copy the port gates on clock edges
+  // The logic takes its transfers by this copy, which rises with port_open and falls on the first edge after an
+  // assertion. It may take the transfer of the cycle in which the reset falls, whose beat a valid source still
+  // holds, and never a later one. An assertion close to an edge can leave the copy metastable or high one cycle
+  // longer, as it can a synchronizer's first stage, and a held beat may then be taken twice.
+  always @(posedge release_clk) begin
+    port_clocked <= port_armed;
   end
 
   // Hand out the synchronized resets

@@ -4,6 +4,7 @@ module kru_ret_queue (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        port_open,
+  input  wire        port_clocked,
 
   // Return port
   output wire [63:0] ret_data,
@@ -123,11 +124,12 @@ module kru_ret_queue (
   reg         port_valid;
   reg  [63:0] port_data;
   reg         port_last;
-  wire        advance = ~port_valid | (ret_valid & ret_ready);
+  wire        sent = port_valid & port_clocked & ret_ready;
+  wire        advance = ~port_valid | sent;
 
   assign ret_valid = port_valid & port_open;
   assign ret_data = port_data;
-  assign dot_returned = ret_valid & ret_ready & port_last;
+  assign dot_returned = sent & port_last;
 
   // Keep the state of each slot
   wire [63:0] slot_data [0:15];

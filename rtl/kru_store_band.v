@@ -4,6 +4,7 @@ module kru_store_band (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         port_open,
+  input  wire         port_clocked,
 
   // Store port
   output wire [511:0] st_data,
@@ -34,7 +35,8 @@ module kru_store_band (
 
   wire        full = count == 2'd3;
   wire        arrive = (|slice_st_valid) & ~op_hold;
-  wire        advance = ~port_valid | (st_valid & st_ready);
+  wire        sent = port_valid & port_clocked & st_ready;
+  wire        advance = ~port_valid | sent;
   wire        present = count != 2'd0;
   wire        leave = advance & present;
 
@@ -117,7 +119,7 @@ module kru_store_band (
     if (!rst_n) begin
       owed <= 13'd0;
     end else begin
-      owed <= owed + (store_add ? {4'd0, store_beats} : 13'd0) - {12'd0, st_valid & st_ready};
+      owed <= owed + (store_add ? {4'd0, store_beats} : 13'd0) - {12'd0, sent};
     end
   end
 

@@ -63,32 +63,36 @@ module kru_top (
   wire        core_stable_n;
   wire        core_reset_n;
   wire [1:0]  core_port_open;
+  wire [1:0]  core_port_clocked;
   wire        control_stable_n;
   wire        control_reset_n;
   wire        control_port_open;
+  wire        control_port_clocked;
   wire        ctl_clk;
   wire        ctl_edge;
 
   kru_reset_sync #(
     .PORTS (2)
   ) u_core_reset (
-    .clk         (clk),
-    .release_clk (clk),
-    .reset_in_n  (rst_n),
-    .stable_n    (core_stable_n),
-    .reset_n     (core_reset_n),
-    .port_open   (core_port_open)
+    .clk          (clk),
+    .release_clk  (clk),
+    .reset_in_n   (rst_n),
+    .stable_n     (core_stable_n),
+    .reset_n      (core_reset_n),
+    .port_open    (core_port_open),
+    .port_clocked (core_port_clocked)
   );
 
   kru_reset_sync #(
     .PORTS (1)
   ) u_control_reset (
-    .clk         (clk),
-    .release_clk (ctl_clk),
-    .reset_in_n  (ctl_rst_n),
-    .stable_n    (control_stable_n),
-    .reset_n     (control_reset_n),
-    .port_open   (control_port_open)
+    .clk          (clk),
+    .release_clk  (ctl_clk),
+    .reset_in_n   (ctl_rst_n),
+    .stable_n     (control_stable_n),
+    .reset_n      (control_reset_n),
+    .port_open    (control_port_open),
+    .port_clocked (control_port_clocked)
   );
 
   // Control clock
@@ -144,6 +148,7 @@ module kru_top (
     .clk              (clk),
     .rst_n            (core_reset_n),
     .port_open        (core_port_open[0]),
+    .port_clocked     (core_port_clocked[0]),
     .pause            (pause),
     .cmd_data         (cmd_data),
     .cmd_valid        (cmd_valid),
@@ -180,6 +185,7 @@ module kru_top (
     .clk            (clk),
     .rst_n          (core_reset_n),
     .port_open      (core_port_open[1]),
+    .port_clocked   (core_port_clocked[1]),
     .ld_data        (ld_data),
     .ld_valid       (ld_valid),
     .ld_ready       (ld_ready),
@@ -195,6 +201,7 @@ module kru_top (
     .clk            (clk),
     .rst_n          (core_reset_n),
     .port_open      (core_port_open[1]),
+    .port_clocked   (core_port_clocked[1]),
     .st_data        (st_data),
     .st_valid       (st_valid),
     .st_ready       (st_ready),
@@ -507,6 +514,7 @@ module kru_top (
     .clk              (clk),
     .rst_n            (core_reset_n),
     .port_open        (core_port_open[0]),
+    .port_clocked     (core_port_clocked[0]),
     .ret_data         (ret_data),
     .ret_valid        (ret_valid),
     .ret_ready        (ret_ready),
@@ -562,6 +570,7 @@ module kru_top (
     .ctl_clk        (ctl_clk),
     .rst_n          (control_reset_n),
     .port_open      (control_port_open),
+    .port_clocked   (control_port_clocked),
     .test_enable    (test_enable),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),
