@@ -112,13 +112,24 @@ if {$mode eq "shift"} {
 }
 
 # Asynchronous resets
-# Both resets are asserted asynchronously and released through two-stage synchronizers, so their paths get a bound
-# of one clk period in place of a setup check, and no hold check. The bound counts from the clock edge, and the
-# input delay, as for every port, from the registers' mean clock arrival, so a path from the pin has the period less
-# that arrival. The paths run on through the clear arcs of the flip-flops that the resets clear.
+# Both resets are asserted asynchronously and released through two-stage synchronizers. Their paths into the
+# synchronizers' first stages and into the clear pins of the port gates, and on through the clear arcs to the gated
+# ready and valid outputs and to the data pins of the second port gates and of the gates' clocked copies, get a bound
+# of one clk period in place of a setup check, and no hold check. Any other path from a reset keeps the checks of a
+# synchronous input. The bound counts from the clock edge, and the input delay, as for every port, from the
+# registers' mean clock arrival, so a path from the pin has the period less that arrival.
+set reset_ends [get_pins {u_core_reset.first_stage*/D u_control_reset.first_stage*/D u_core_reset.port_open*/D
+                          u_control_reset.port_open*/D u_core_reset.port_clocked*/D u_control_reset.port_clocked*/D}]
+foreach pin [all_registers -async_pins] {
+    set name [get_full_name $pin]
+    if {[string match u_core_reset.* $name] || [string match u_control_reset.* $name]} {
+        lappend reset_ends $pin
+    }
+}
+lappend reset_ends {*}[ports_named out {ld_ready st_valid cmd_ready ret_valid s_axil_*ready s_axil_*valid s_axil_*resp*}]
 set_input_delay {*}$core_outside 0 $resets
-set_max_delay 1111 -ignore_clock_latency -from $resets
-set_false_path -hold -from $resets
+set_max_delay 1111 -ignore_clock_latency -from $resets -to $reset_ends
+set_false_path -hold -from $resets -to $reset_ends
 
 # Variation
 set_timing_derate -early -cell_delay 0.95
