@@ -523,6 +523,9 @@ bump-sources: gds-top
 include tools/sim.mk
 include scripts/checks.mk
 
+# Reset port gates
+include scripts/reset_gates.mk
+
 # Flat timing, insertion delay and hand-off views
 include scripts/flat.mk
 include scripts/grade.mk
