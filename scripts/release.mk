@@ -13,10 +13,8 @@ REVISION_PATTERN = localparam \[3:0\]  *$(1) = 4'd[0-9]*;
 revision_value = $(shell sed -n "s/.*localparam \[3:0\]  *$(1) = 4'd\([0-9]*\);.*/\1/p" rtl/kru_axil_regs.v)
 
 # Units whose RTL stays as in release 2.0
-UNITS_SAME_AS_2_0 = kru_axil_regs kru_bank kru_clock_divider kru_clock_gate kru_cmd kru_load_band kru_lzc \
-                    kru_metal_bit kru_reset_sync kru_ret_queue kru_sram_128x64 kru_status \
-                    kru_store_band kru_mul24 kru_fma kru_product_align kru_lane_math kru_lane kru_superacc \
-                    kru_merge_pair kru_finisher
+UNITS_SAME_AS_2_0 = kru_bank kru_clock_divider kru_clock_gate kru_lzc kru_metal_bit kru_sram_128x64 kru_status \
+                    kru_mul24 kru_fma kru_product_align kru_lane_math kru_lane kru_superacc kru_merge_pair kru_finisher
 
 # Clocks, resets held low and inputs held at 0 of each unit's proof, where they differ from the default
 # The checker refuses a name that is not an input of the unit.
