@@ -14,7 +14,7 @@ revision_value = $(shell sed -n "s/.*localparam \[3:0\]  *$(1) = 4'd\([0-9]*\);.
 
 # Units whose RTL stays as in release 2.0
 UNITS_SAME_AS_2_0 = kru_bank kru_clock_divider kru_clock_gate kru_lzc kru_metal_bit kru_sram_128x64 kru_status \
-                    kru_mul24 kru_fma kru_product_align kru_lane_math kru_lane kru_superacc kru_merge_pair kru_finisher
+                    kru_mul24 kru_fma kru_product_align kru_lane_math kru_superacc kru_merge_pair kru_finisher
 
 # Clocks, resets held low and inputs held at 0 of each unit's proof, where they differ from the default
 # The checker refuses a name that is not an input of the unit.
