@@ -186,7 +186,11 @@ module kru_slice_ctrl #(
   wire phase_free = ~run_valid & ~issue_active & (fma_words == 7'd0) & store_idle & ~load_in_valid & ~lane_busy & ~gap_pending;
   wire decision = (slot == 2'd3) | phase_free;
   wire gap_block = gap_pending | (finishing & run_is_fma & run_partial);
-  wire collect_ready = collect_wait <= (wait_zero ? 10'd1 : wait_quads);
+
+  // Hold a DOT of length 0 until the collection wait has run out
+  // One cycle sooner, its segments would follow those of the DOT before it
+  // with no idle cycle, which the finisher needs between two raw DOTs.
+  wire collect_ready = collect_wait <= (wait_zero ? 10'd0 : wait_quads);
 
   reg can_start;
 
