@@ -29,7 +29,7 @@ module kru_cmd (
   output wire [8:0]  store_beats,
 
   // Return reservation
-  input  wire [4:0]  return_free,
+  input  wire [6:0]  return_free,
   output wire        reserve,
   output wire        reserve_legal,
   output wire        reserve_raw,
@@ -155,7 +155,7 @@ module kru_cmd (
   wire        clear = (touched & blocked) == 4'd0;
 
   // Check the return room
-  wire [4:0]  return_need = head_raw ? 5'd10 : 5'd1;
+  wire [6:0]  return_need = head_raw ? 7'd10 : 7'd1;
   wire        return_room = return_free >= return_need;
 
   // Issue in order

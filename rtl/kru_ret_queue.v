@@ -11,7 +11,7 @@ module kru_ret_queue (
   input  wire        ret_ready,
 
   // Reservation in command order
-  output wire [4:0]  free,
+  output wire [6:0]  free,
   input  wire        reserve,
   input  wire        reserve_legal,
   input  wire        reserve_raw,
@@ -45,75 +45,79 @@ module kru_ret_queue (
   // slots of a legal DOT later, while the slots of an illegal DOT are marked
   // ready at once with its error beats, so the beats of both leave in DOT
   // order.
-  reg  [4:0]  reserve_pointer;
-  reg  [4:0]  read_pointer;
-  wire [4:0]  used = reserve_pointer - read_pointer;
-  wire [3:0]  reserve_count = reserve_raw ? 4'd10 : 4'd1;
+  reg  [6:0]  reserve_pointer;
+  reg  [6:0]  read_pointer;
+  wire [6:0]  used = reserve_pointer - read_pointer;
+  wire [5:0]  reserve_count = reserve_raw ? 6'd10 : 6'd1;
 
-  assign free = 5'd16 - used;
+  // Offer 64 slots
+  // A raw DOT in a run of raw DOTs of one length issues while up to 47 slots
+  // are still held by those before it, 30 at 4,096 elements. With 64 slots, a
+  // power of two, each finds its ten at once and the pointers wrap on their own.
+  assign free = 7'd64 - used;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      reserve_pointer <= 5'd0;
+      reserve_pointer <= 7'd0;
     end else if (reserve) begin
       reserve_pointer <= reserve_pointer + {1'b0, reserve_count};
     end
   end
 
   // Record the form of each legal DOT
-  reg         form_raw [0:15];
-  reg         form_overflow [0:15];
-  reg  [3:0]  form_base [0:15];
-  reg  [4:0]  form_tail;
-  reg  [4:0]  merge_head;
-  reg  [4:0]  finish_head;
+  reg         form_raw [0:63];
+  reg         form_overflow [0:63];
+  reg  [5:0]  form_base [0:63];
+  reg  [6:0]  form_tail;
+  reg  [6:0]  merge_head;
+  reg  [6:0]  finish_head;
 
   always @(posedge clk) begin
     if (reserve & reserve_legal) begin
-      form_raw[form_tail[3:0]] <= reserve_raw;
-      form_overflow[form_tail[3:0]] <= reserve_overflow;
-      form_base[form_tail[3:0]] <= reserve_pointer[3:0];
+      form_raw[form_tail[5:0]] <= reserve_raw;
+      form_overflow[form_tail[5:0]] <= reserve_overflow;
+      form_base[form_tail[5:0]] <= reserve_pointer[5:0];
     end
   end
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      form_tail <= 5'd0;
-      merge_head <= 5'd0;
+      form_tail <= 7'd0;
+      merge_head <= 7'd0;
     end else begin
       if (reserve & reserve_legal) begin
-        form_tail <= form_tail + 5'd1;
+        form_tail <= form_tail + 7'd1;
       end
       if (sum_valid & sum_last) begin
-        merge_head <= merge_head + 5'd1;
+        merge_head <= merge_head + 7'd1;
       end
     end
   end
 
   // Hold the form from the first sum beat to the last
-  assign dot_raw = form_raw[merge_head[3:0]];
-  assign dot_overflow = form_overflow[merge_head[3:0]];
+  assign dot_raw = form_raw[merge_head[5:0]];
+  assign dot_overflow = form_overflow[merge_head[5:0]];
 
   // Place the finisher beats in their slots
-  reg  [3:0]  finish_next;
+  reg  [5:0]  finish_next;
   reg         finish_first;
-  wire [3:0]  finish_slot = finish_first ? form_base[finish_head[3:0]] : finish_next;
+  wire [5:0]  finish_slot = finish_first ? form_base[finish_head[5:0]] : finish_next;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      finish_head <= 5'd0;
+      finish_head <= 7'd0;
       finish_first <= 1'b1;
     end else if (finish_valid) begin
       finish_first <= finish_last;
       if (finish_last) begin
-        finish_head <= finish_head + 5'd1;
+        finish_head <= finish_head + 7'd1;
       end
     end
   end
 
   always @(posedge clk) begin
     if (finish_valid) begin
-      finish_next <= finish_slot + 4'd1;
+      finish_next <= finish_slot + 6'd1;
     end
   end
 
@@ -130,27 +134,27 @@ module kru_ret_queue (
   assign dot_returned = ret_valid & ret_ready & port_last;
 
   // Keep the state of each slot
-  wire [63:0] slot_data [0:15];
-  wire [1:0]  slot_kind [0:15];
-  wire        slot_last [0:15];
-  wire [15:0] slot_ready;
+  wire [63:0] slot_data [0:63];
+  wire [1:0]  slot_kind [0:63];
+  wire        slot_last [0:63];
+  wire [63:0] slot_ready;
 
-  wire [3:0]  head = read_pointer[3:0];
+  wire [5:0]  head = read_pointer[5:0];
   wire        head_ready = slot_ready[head];
   wire        leave = advance & head_ready;
 
   genvar slot;
 
   generate
-    for (slot = 0; slot < 16; slot = slot + 1) begin : g_slot
-      localparam [3:0] INDEX = slot;
+    for (slot = 0; slot < 64; slot = slot + 1) begin : g_slot
+      localparam [5:0] INDEX = slot;
 
       reg  [63:0] data;
       reg  [1:0]  kind;
       reg         last;
       reg         ready;
 
-      wire [3:0]  offset = INDEX - reserve_pointer[3:0];
+      wire [5:0]  offset = INDEX - reserve_pointer[5:0];
       wire        reserved = reserve & (offset < reserve_count);
       wire        filled = finish_valid & (finish_slot == INDEX);
       wire        emptied = leave & (head == INDEX);
@@ -169,12 +173,12 @@ module kru_ret_queue (
 
       always @(posedge clk) begin
         if (reserved) begin
-          last <= offset == (reserve_count - 4'd1);
+          last <= offset == (reserve_count - 6'd1);
           if (reserve_legal) begin
             kind <= KIND_RESULT;
           end else if (~reserve_raw) begin
             kind <= KIND_NAN;
-          end else if (offset == 4'd9) begin
+          end else if (offset == 6'd9) begin
             kind <= KIND_FLAGS;
           end else begin
             kind <= KIND_ZERO;
@@ -209,11 +213,11 @@ module kru_ret_queue (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      read_pointer <= 5'd0;
+      read_pointer <= 7'd0;
       port_valid <= 1'b0;
     end else begin
       if (leave) begin
-        read_pointer <= read_pointer + 5'd1;
+        read_pointer <= read_pointer + 7'd1;
       end
       if (advance) begin
         port_valid <= head_ready;
@@ -228,6 +232,6 @@ module kru_ret_queue (
     end
   end
 
-  assign busy = (used != 5'd0) | port_valid;
+  assign busy = (used != 7'd0) | port_valid;
 
 endmodule

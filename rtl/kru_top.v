@@ -130,7 +130,7 @@ module kru_top (
   wire [8:0]   load_beats;
   wire         store_add;
   wire [8:0]   store_beats;
-  wire [4:0]   return_free;
+  wire [6:0]   return_free;
   wire         reserve;
   wire         reserve_legal;
   wire         reserve_raw;
