@@ -3,6 +3,7 @@
 module kru_ret_queue (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        test_enable,
   input  wire        port_open,
   input  wire        port_clocked,
 
@@ -188,10 +189,20 @@ module kru_ret_queue (
         end
       end
 
-      always @(posedge clk) begin
-        if (filled) begin
-          data <= finish_data;
-        end
+      // Gate the data clock of each slot
+      // A slot's 64 data bits change only when the finisher fills it, so a clock gate takes the place of an enable
+      // multiplexer on every bit, which would add about 4,000 cells to the top.
+      wire        data_clk;
+
+      kru_clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (filled),
+        .test_enable (test_enable),
+        .gated_clk   (data_clk)
+      );
+
+      always @(posedge data_clk) begin
+        data <= finish_data;
       end
 
       assign slot_data[slot] = data;

@@ -513,6 +513,7 @@ module kru_top (
   kru_ret_queue u_ret_queue (
     .clk              (clk),
     .rst_n            (core_reset_n),
+    .test_enable      (test_enable),
     .port_open        (core_port_open[0]),
     .port_clocked     (core_port_clocked[0]),
     .ret_data         (ret_data),
