@@ -315,9 +315,11 @@ check-floorplan-top: place-top
 check-floorplan: check-floorplan-slice check-floorplan-top
 
 # The check must fail on floorplans with faults
-# The second slice case is one site wider than the outline and too full for it. The top case counts its slices'
-# memories in the first slice case, which holds one, and its rows cover only the band's first row, so its core is
-# not the outline's either. Its ld_data[128] stands in the channel just west of column 2.
+# The second slice case is one site wider than the outline and too full for it. The third lies on the outline,
+# and one of two cell sizes starts it at 58.0%, under the placement density but over the window, or at 48.0%,
+# under it. The top case counts its slices' memories in the first slice case, which holds one, and its rows cover
+# only the band's first row, so its core is not the outline's either. Its ld_data[128] stands in the channel just
+# west of column 2.
 check-floorplan-bad: setup
 	@mkdir -p $(STAMPS)
 	@if env CHECK_STAGE=detail CHECK_DEF=tests/cases/bad_slice_floorplan.def MAX_ROUTING_LAYER=M6 $(CHECK_FLOORPLAN) \
@@ -337,11 +339,25 @@ check-floorplan-bad: setup
 	grep -q "FAIL die is 123.984 x 111.780 um at (0.000, 0.000), not the outline's 123.930 x 111.780 um" $$log && \
 	grep -q "FAIL core is 121.824 x 109.620 um at (1.080, 1.080), not the outline's 121.770 x 109.620 um" $$log || \
 	    { echo "check-floorplan-bad: FAIL the check missed the slice's die and core off the outline"; exit 1; }; \
-	grep -q "FAIL starting utilization 0.702 is outside 0.50 to $(PLACE_DENSITY)$$" $$log || \
-	    { echo "check-floorplan-bad: FAIL the check missed the starting utilization over the placement density"; exit 1; }; \
+	grep -q "FAIL starting utilization 0.702 is outside 0.50 to 0.54$$" $$log || \
+	    { echo "check-floorplan-bad: FAIL the check missed the starting utilization over its window"; exit 1; }; \
 	if grep "check-floorplan: FAIL" $$log | grep -v "FAIL \(die\|core\) is \|FAIL starting utilization\|FAIL 3 findings"; then \
 	    echo "check-floorplan-bad: FAIL the check failed the wide slice for another reason"; exit 1; fi; \
 	echo "check-floorplan-bad: PASS the check found the slice's die and core off the outline and its starting utilization"
+	@for side in high:0.580 low:0.480; do \
+	    case=$${side%:*}; utilization=$${side#*:}; log=$(STAMPS)/check-floorplan-bad-start-$$case.log; \
+	    if env CHECK_STAGE=floorplan CHECK_DEF=tests/cases/bad_slice_start.def MAX_ROUTING_LAYER=M6 \
+	            BLOCK_LEFS=$(CURDIR)/tests/cases/bad_slice_start_$$case.lef $(CHECK_FLOORPLAN) > $$log 2>&1; then \
+	        grep check-floorplan $$log; \
+	        echo "check-floorplan-bad: FAIL the check passed a starting utilization of $$utilization"; exit 1; \
+	    fi; \
+	    grep check-floorplan $$log; \
+	    grep -q "FAIL starting utilization $$utilization is outside 0.50 to 0.54$$" $$log || \
+	        { echo "check-floorplan-bad: FAIL the check missed the starting utilization of $$utilization"; exit 1; }; \
+	    if grep "check-floorplan: FAIL" $$log | grep -v "FAIL starting utilization\|FAIL 1 findings"; then \
+	        echo "check-floorplan-bad: FAIL the check failed the slice at $$utilization for another reason"; exit 1; fi; \
+	done; \
+	echo "check-floorplan-bad: PASS the check found the slices on the outline starting at 58.0% and 48.0%, outside 50% to 54%"
 	@log=$(STAMPS)/check-floorplan-bad-top.log; \
 	if env CHECK_STAGE=detail CHECK_DEF=tests/cases/bad_top_floorplan.def MAX_ROUTING_LAYER=M7 \
 	        BLOCK_LEFS=$(CURDIR)/tests/cases/bad_top_slice.lef SLICE_DEF=tests/cases/bad_slice_floorplan.def \

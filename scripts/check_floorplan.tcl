@@ -107,11 +107,11 @@ foreach inst [$block getInsts] {
 }
 
 # Check the utilization of the slice's core, macros with the cells
-# The outline is fixed, so the floorplan's starting utilization lies between the lower bound of 50% and the
-# placement density that global placement then spreads the cells to. Later stages add buffers and spares.
+# The slice is laid out to start at 52% of its core, so the floorplan stage holds it to 50% to 54%, and never over
+# the placement density that global placement then spreads the cells to. Later stages add buffers and spares.
 if {$level eq "kru_slice"} {
     if {$::env(CHECK_STAGE) eq "floorplan"} {
-        set utilization_range [list 0.50 $density_limit]
+        set utilization_range [list 0.50 [expr {min(0.54, $density_limit)}]]
     } else {
         set utilization_range {0.0 0.75}
     }
