@@ -4,6 +4,7 @@
 FLAT_DIR = $(BUILD_DIR)/flat
 FLAT_THREADS ?= 4
 FLAT_CORNERS := SS FF TT
+FLAT_SHIFT_CORNERS := SS FF TT
 INSERTION_CORNERS := SS FF
 SLICE_INSTANCES := $(foreach index,0 1 2 3 4 5 6 7,u_slice$(index))
 CLOCK_INSERTION_LIMITS_PS ?= clk 600 ctl_clk 700
@@ -28,7 +29,7 @@ env $(FLAT_ENV) LIB_CORNER=$(1) FLAT_REPORTS="$(2)" REPORT_DIR=$(CURDIR)/$(FLAT_
 echo "$(1) session: $$(( $$(date +%s) - start )) s, exit $$session, log in $(3)"
 endef
 
-.PHONY: flat-timing check-insertion check-insertion-bad
+.PHONY: flat-timing flat-shift check-insertion check-insertion-bad
 
 # Setup and hold of the top with its slices flat, at each corner
 flat-timing:
@@ -41,6 +42,21 @@ flat-timing:
 	done; \
 	if [ $$status -ne 0 ]; then echo "flat-timing: FAIL"; exit 1; fi; \
 	echo "flat-timing: PASS"
+
+# Shift-mode setup and hold of the top with its slices flat, at each corner, with every path across the slice pins
+# The slices' timing views hold the functional mode, so only a flat session checks the scan enable into each slice
+# and the chain links between the levels.
+flat-shift:
+	@mkdir -p $(FLAT_DIR); status=0; \
+	for corner in $(FLAT_SHIFT_CORNERS); do \
+	    log=$(FLAT_DIR)/flat_shift_$$corner.log; \
+	    $(call flat_session,$$corner,shift,$$log,$(CLOCK_INSERTION_LIMITS_PS),SIGNOFF_MODE=shift \
+	        REPORT_DIR=$(CURDIR)/$(FLAT_DIR)/shift_$$corner); \
+	    grep "^flat-shift:" $$log || tail -n 20 $$log; \
+	    [ $$session -eq 0 ] && grep -q "^flat-shift: $$corner PASS$$" $$log || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "flat-shift: FAIL"; exit 1; fi; \
+	echo "flat-shift: PASS"
 
 # Insertion delay and skew of both clocks at every flip-flop and macro clock pin, flat
 check-insertion:
@@ -78,6 +94,35 @@ check-flat-derate-bad:
 	grep -q "^clock-insertion: FAIL slice cell .* takes a late derate of 1.0000, not 1.05$$" $$log || \
 	    { echo "check-flat-derate-bad: FAIL the session failed for a reason other than the derate"; exit 1; }; \
 	echo "check-flat-derate-bad: PASS the session found the slice cell without derate"
+
+# The shift session must fail on a scan enable that comes too late for the slices, on one that no clock launches,
+# and on one held low, which leaves the slices' scan enable pins without a path
+.PHONY: check-flat-shift-bad
+check-flat-shift-bad:
+	@mkdir -p $(FLAT_DIR); \
+	for case in late untimed enable_held; do \
+	    log=$(FLAT_DIR)/flat_shift_$$case.log; \
+	    $(call flat_session,SS,shift,$$log,$(CLOCK_INSERTION_LIMITS_PS),SIGNOFF_MODE=shift \
+	        REPORT_DIR=$(CURDIR)/$(FLAT_DIR)/shift_$$case SDC_FILE=$(CURDIR)/tests/cases/flat_shift_$$case.sdc); \
+	    { grep "^flat-shift: \(crossing scan_enable\|FAIL\)" $$log || tail -n 20 $$log; } | head -n 12; \
+	    if [ $$session -eq 0 ]; then echo "check-flat-shift-bad: FAIL the session passed flat_shift_$$case.sdc"; exit 1; fi; \
+	done; \
+	log=$(FLAT_DIR)/flat_shift_late.log; \
+	grep -q "^flat-shift: FAIL scan_enable setup slack at SS is -[0-9.]* ps$$" $$log || \
+	    { echo "check-flat-shift-bad: FAIL the session missed the late scan enable into the slices"; exit 1; }; \
+	if grep "^flat-shift: FAIL" $$log | grep -v "FAIL \(scan_enable \)\?setup slack at SS is -"; then \
+	    echo "check-flat-shift-bad: FAIL the late scan enable failed for another reason"; exit 1; fi; \
+	log=$(FLAT_DIR)/flat_shift_untimed.log; \
+	grep -q "^flat-shift: FAIL scan_enable endpoint u_slice[0-7]/.*/SE behind u_slice[0-7]/scan_en has no setup check$$" $$log || \
+	    { echo "check-flat-shift-bad: FAIL the session missed the slice endpoints of the unclocked scan enable"; exit 1; }; \
+	if grep "^flat-shift: FAIL" $$log | grep -v "FAIL scan_enable "; then \
+	    echo "check-flat-shift-bad: FAIL the unclocked scan enable failed for another reason"; exit 1; fi; \
+	log=$(FLAT_DIR)/flat_shift_enable_held.log; \
+	grep -q "^flat-shift: FAIL scan_enable has no setup path across the levels$$" $$log || \
+	    { echo "check-flat-shift-bad: FAIL the session missed the scan enable pins without a path"; exit 1; }; \
+	if grep "^flat-shift: FAIL" $$log | grep -v "FAIL scan_enable \(pin u_slice[0-7]/scan_en carries no\|has no\) \(setup\|hold\) path"; then \
+	    echo "check-flat-shift-bad: FAIL the held scan enable failed for another reason"; exit 1; fi; \
+	echo "check-flat-shift-bad: PASS the session found the late scan enable, its unchecked endpoints and its pins without a path"
 
 # Endpoints that the top's reset exceptions cover, in each sign-off mode
 .PHONY: exceptions

@@ -2,11 +2,17 @@
 
 set corner_roles {SS slow FF fast TT typical}
 set failures {}
-set prefix [expr {"timing" in $::env(FLAT_REPORTS) ? "flat-timing" : "clock-insertion"}]
+if {"timing" in $::env(FLAT_REPORTS)} {
+    set prefix flat-timing
+} elseif {"shift" in $::env(FLAT_REPORTS)} {
+    set prefix flat-shift
+} else {
+    set prefix clock-insertion
+}
 
 # Print a figure of this corner
 proc figure {name value {unit _ps}} {
-    puts "flat-timing: ${name}_$::corner$unit $value"
+    puts "$::prefix: ${name}_$::corner$unit $value"
 }
 
 # Worst paths of one kind, one line each, and their full report in a file
@@ -14,7 +20,7 @@ proc report_paths {kind side count report arguments} {
     set ends [find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1 -sort_by_slack \
                   {*}$arguments]
     foreach end [lrange $ends 0 4] {
-        puts "flat-timing: path $kind $::corner [format %.2f [sta::time_sta_ui [$end slack]]] ps from\
+        puts "$::prefix: path $kind $::corner [format %.2f [sta::time_sta_ui [$end slack]]] ps from\
               [get_full_name [$end startpoint]] to [get_full_name [$end endpoint]]"
     }
     report_checks -path_delay $side -group_path_count $count -endpoint_path_count 1 -sort_by_slack \
@@ -31,6 +37,105 @@ proc check_slack {name value} {
         lappend ::failures "$name has no timed path"
     } elseif {$value < 0} {
         lappend ::failures "$name is [format %.2f $value] ps"
+    }
+}
+
+# Tell whether case analysis holds a pin at a constant, or blocks every arc out of it
+# A path that stops at such a pin has nothing to check, like the scan enable's branch into the clock gates'
+# test enables, which test_mode holds open in the shift mode, or a gate input that a constant side input masks.
+proc held_constant {pin} {
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+        return 1
+    }
+    set arcs 0
+    foreach vertex [$pin vertices] {
+        set edges [$vertex out_edge_iterator]
+        while {[$edges has_next]} {
+            set edge [$edges next]
+            incr arcs
+            if {![$edge is_disabled_constant]} {
+                $edges finish
+                return 0
+            }
+        }
+        $edges finish
+    }
+    return [expr {$arcs > 0}]
+}
+
+# Time every path through one group of slice pins, and find the endpoints behind them that no path checks
+# Each pin's endpoints are those that its fanout reaches through the arcs that the timer uses. Every one of them
+# must have a setup and a hold path through that pin, unless a constant holds it. With every_pin set, each pin of
+# the group must also carry a path of each kind.
+proc time_crossing {group pins every_pin} {
+    set kinds {max setup min hold}
+    set counts {max 0 min 0 max_top 0 min_top 0}
+    set worst {max "" min ""}
+    set pathless {}
+    set held {}
+    set untimed 0
+    foreach pin $pins {
+        set pin_name [get_full_name $pin]
+        set reached [get_fanout -from $pin -endpoints_only -flat -trace_arcs enabled]
+        foreach side {max min} {
+            set timed {}
+            foreach end [find_timing_paths -path_delay $side -through $pin -group_path_count 1000000 -endpoint_path_count 1] {
+                set start [get_full_name [$end startpoint]]
+                set endpoint [get_full_name [$end endpoint]]
+                dict set timed $endpoint 1
+                dict incr counts $side
+                if {![string match u_slice*/* $start] || ![string match u_slice*/* $endpoint]} {
+                    dict incr counts ${side}_top
+                }
+                set slack [sta::time_sta_ui [$end slack]]
+                if {[dict get $worst $side] eq "" || $slack < [dict get $worst $side]} {
+                    dict set worst $side $slack
+                }
+            }
+            if {![dict size $timed]} {
+                dict set pathless $pin_name 1
+                if {$every_pin} {
+                    lappend ::failures "$group pin $pin_name carries no [dict get $kinds $side] path"
+                }
+            }
+            foreach endpoint $reached {
+                set endpoint_name [get_full_name $endpoint]
+                if {[dict exists $timed $endpoint_name]} continue
+                if {[held_constant $endpoint]} {
+                    dict set held $endpoint_name 1
+                    continue
+                }
+                incr untimed
+                if {$untimed <= 20} {
+                    lappend ::failures "$group endpoint $endpoint_name behind $pin_name has no [dict get $kinds $side] check"
+                }
+            }
+        }
+    }
+    if {$untimed > 20} {
+        lappend ::failures "$group has [expr {$untimed - 20}] more endpoints without a check"
+    }
+
+    # Report the group and check its slack
+    set text {}
+    foreach side {max min} {
+        set value [dict get $worst $side]
+        if {$value eq ""} {
+            lappend text none
+        } else {
+            lappend text [format %.2f $value]
+        }
+    }
+    puts "$::prefix: crossing $group $::corner: [expr {[llength $pins] - [dict size $pathless]}] of [llength $pins] pins\
+          timed, [dict get $counts max] setup and [dict get $counts min] hold paths, [dict get $counts max_top] and\
+          [dict get $counts min_top] of them with an end in the top, worst setup [lindex $text 0] ps, hold\
+          [lindex $text 1] ps, $untimed endpoints unchecked, [dict size $held] held constant"
+    foreach side {max min} {
+        if {[dict get $counts $side] == 0} {
+            lappend ::failures "$group has no [dict get $kinds $side] path across the levels"
+        } else {
+            check_slack "$group [dict get $kinds $side] slack at $::corner" [dict get $worst $side]
+        }
     }
 }
 
@@ -186,7 +291,7 @@ if {[catch {
                          [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
         if {$loads > 0} {
             incr unannotated
-            puts "flat-timing: unannotated net [get_full_name $net]"
+            puts "$prefix: unannotated net [get_full_name $net]"
         }
     }
 
@@ -248,13 +353,79 @@ if {[catch {
         }
     }
 
+    if {"shift" in $::env(FLAT_REPORTS)} {
+        # Check that the constraints are the shift mode's
+        # The shift mode holds test_mode high, and every slice must see it so through the top's buffers. A slice
+        # pin is hierarchical here, so the value is read on the leaf pins of its net.
+        if {$::env(SIGNOFF_MODE) ne "shift"} {
+            error "the shift reports need SIGNOFF_MODE shift, not $::env(SIGNOFF_MODE)"
+        }
+        set held 0
+        foreach slice $slices {
+            set values {}
+            foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $slice/test_mode]]] {
+                if {![get_property $pin is_hierarchical]} {
+                    dict set values [sta::pin_sim_logic_value $pin] 1
+                }
+            }
+            if {[dict keys $values] eq "1"} {
+                incr held
+            }
+        }
+        puts "flat-shift: shift timing at $corner, clk period [format %.0f [get_property [get_clocks clk] period]] ps,\
+              test_mode at 1 on $held of [llength $slices] slices"
+        if {$held != [llength $slices]} {
+            lappend failures "test_mode reads 1 on $held of [llength $slices] slices"
+        }
+
+        # Report setup and hold over the whole design
+        set setup_worst [sta::worst_slack -max]
+        set hold_worst [sta::worst_slack -min]
+        figure setup_worst [format %.2f $setup_worst]
+        figure setup_tns [format %.2f [sta::total_negative_slack -max]]
+        figure hold_worst [format %.2f $hold_worst]
+        figure hold_tns [format %.2f [sta::total_negative_slack -min]]
+        figure unannotated_nets $unannotated ""
+        report_paths setup max 20 $report_dir/setup.rpt {}
+        report_paths hold min 20 $report_dir/hold.rpt {}
+        check_slack "setup slack at $corner" $setup_worst
+        check_slack "hold slack at $corner" $hold_worst
+        if {$unannotated > 0} {
+            lappend failures "$unannotated loaded nets have no parasitics"
+        }
+
+        # Time the paths across the slice pins, by group
+        # The scan enable runs from the top's scan_en to every slice, and each scan input and output is a link of
+        # a chain, to or from a lockup latch or port of the top or another chain of the same slice. The data pins
+        # carry the capture paths at the shift clock.
+        set scan_enables [get_pins [lmap slice $slices {string cat $slice /scan_en}]]
+        set scan_inputs [get_pins [lmap slice $slices {string cat $slice {/scan_in[*]}}]]
+        set scan_outputs [get_pins [lmap slice $slices {string cat $slice {/scan_out[*]}}]]
+        set data_pins {}
+        foreach pin [get_pins [lmap slice $slices {string cat $slice /*}]] {
+            if {![regexp {/(scan_en|scan_in\[\d+\]|scan_out\[\d+\]|test_mode|clk)$} [get_full_name $pin]]} {
+                lappend data_pins $pin
+            }
+        }
+        puts "flat-shift: slice pins [llength $scan_enables] scan enables, [llength $scan_inputs] scan inputs,\
+              [llength $scan_outputs] scan outputs, [llength $data_pins] others"
+        time_crossing scan_enable $scan_enables 1
+        time_crossing scan_input $scan_inputs 1
+        time_crossing scan_output $scan_outputs 1
+        time_crossing data $data_pins 0
+        report_paths crossing-setup max 50 $report_dir/crossing_setup.rpt \
+            [list -through [concat $scan_enables $scan_inputs $scan_outputs]]
+        report_paths crossing-hold min 50 $report_dir/crossing_hold.rpt \
+            [list -through [concat $scan_enables $scan_inputs $scan_outputs]]
+    }
+
     # Give the verdict of this corner
-    if {"timing" in $::env(FLAT_REPORTS)} {
+    if {"timing" in $::env(FLAT_REPORTS) || "shift" in $::env(FLAT_REPORTS)} {
         foreach failure $failures {
-            puts "flat-timing: FAIL $failure"
+            puts "$prefix: FAIL $failure"
         }
         if {![llength $failures]} {
-            puts "flat-timing: $corner PASS"
+            puts "$prefix: $corner PASS"
         }
     }
 

@@ -53,11 +53,13 @@ TOP_FLOORPLAN_ENV = CHECK_STAGE=detail CHECK_DEF=$(TOP_FINAL_DIR)/final.def MAX_
 
 flat_check = $(call project_check,flat-timing $(1),^flat-timing: $(1) PASS$$,(setup|hold)_worst_$(1)_ps,\
                  $(SUB_MAKE) flat-timing FLAT_CORNERS=$(1))
+shift_check = $(call project_check,flat-shift $(1),^flat-shift: $(1) PASS$$,^flat-shift: ((setup|hold)_worst_$(1)_ps|crossing),\
+                  $(SUB_MAKE) flat-shift FLAT_SHIFT_CORNERS=$(1))
 insertion_check = $(call project_check,clock-insertion $(1),^clock-insertion: $(1) PASS$$,_$(1)_(max|skew)_ps,\
                       $(SUB_MAKE) check-insertion INSERTION_CORNERS=$(1))
 
 # Expect the sign-off levels, fifteen checks and one check for each corner
-PROJECT_CHECK_COUNT = $$(( 15 + $(words $(SIGNOFF_LEVELS) $(FLAT_CORNERS) $(INSERTION_CORNERS)) ))
+PROJECT_CHECK_COUNT = $$(( 15 + $(words $(SIGNOFF_LEVELS) $(FLAT_CORNERS) $(FLAT_SHIFT_CORNERS) $(INSERTION_CORNERS)) ))
 
 .PHONY: signoff-checks
 
@@ -95,6 +97,7 @@ signoff-checks:
 	$(call project_check,view-margins,^check-view-margins: PASS$$,^view-margins: kru_[a-z]+ (SS|FF|TT): worst optimism,\
 	    $(SUB_MAKE) check-view-margins)
 	$(foreach corner,$(FLAT_CORNERS),$(call flat_check,$(corner))$(newline))
+	$(foreach corner,$(FLAT_SHIFT_CORNERS),$(call shift_check,$(corner))$(newline))
 	$(foreach corner,$(INSERTION_CORNERS),$(call insertion_check,$(corner))$(newline))
 	$(call project_check,read-views,^read-views: PASS$$,^read-views: (slow|fast): PASS,$(SUB_MAKE) read-views)
 	@echo "project checks: summary"; cat $(PROJECT_SUMMARY); \
