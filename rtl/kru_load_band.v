@@ -58,13 +58,17 @@ module kru_load_band (
   end
 
   // Track the beats still owed to accepted LOADs
+  // Both counts are formed ahead and the transfer only selects one, so that ld_valid reaches a multiplexer select.
   wire [12:0] owed_added = owed + (load_add ? {4'd0, load_beats} : 13'd0);
+  wire [12:0] owed_taken = owed_added - 13'd1;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       owed <= 13'd0;
+    end else if (transfer) begin
+      owed <= owed_taken;
     end else begin
-      owed <= owed_added - {12'd0, transfer};
+      owed <= owed_added;
     end
   end
 

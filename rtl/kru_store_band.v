@@ -113,13 +113,19 @@ module kru_store_band (
   endgenerate
 
   // Count the store beats still to leave
+  // Both counts are formed ahead and st_ready only selects one, because its input budget leaves no time for the
+  // subtraction behind it.
   reg  [12:0] owed;
+  wire [12:0] owed_added = owed + (store_add ? {4'd0, store_beats} : 13'd0);
+  wire [12:0] owed_sent = owed_added - 13'd1;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       owed <= 13'd0;
+    end else if (sent) begin
+      owed <= owed_sent;
     end else begin
-      owed <= owed + (store_add ? {4'd0, store_beats} : 13'd0) - {12'd0, sent};
+      owed <= owed_added;
     end
   end
 
