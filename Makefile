@@ -521,7 +521,8 @@ check-layouts: gds-slice gds-top synth-top
 	@$(MAKE) --no-print-directory signoff-checks
 
 # Continuous integration
-ci: check-model check-function check-id-file-bad ci-flow equiv-slice equiv-top equiv-top-bad early
+ci: check-model check-function check-id-file-bad check-cases check-cases-bad check-reset-gates check-reset-gates-bad ci-flow \
+    equiv-slice equiv-top equiv-top-bad early
 	@echo "ci: PASS"
 
 # Run time of each stage

@@ -58,8 +58,8 @@ shift_check = $(call project_check,flat-shift $(1),^flat-shift: $(1) PASS$$,^fla
 insertion_check = $(call project_check,clock-insertion $(1),^clock-insertion: $(1) PASS$$,_$(1)_(max|skew)_ps,\
                       $(SUB_MAKE) check-insertion INSERTION_CORNERS=$(1))
 
-# Expect the sign-off levels, fifteen checks and one check for each corner
-PROJECT_CHECK_COUNT = $$(( 15 + $(words $(SIGNOFF_LEVELS) $(FLAT_CORNERS) $(FLAT_SHIFT_CORNERS) $(INSERTION_CORNERS)) ))
+# Expect the sign-off levels, seventeen checks and one check for each corner
+PROJECT_CHECK_COUNT = $$(( 17 + $(words $(SIGNOFF_LEVELS) $(FLAT_CORNERS) $(FLAT_SHIFT_CORNERS) $(INSERTION_CORNERS)) ))
 
 .PHONY: signoff-checks
 
@@ -100,6 +100,8 @@ signoff-checks:
 	$(foreach corner,$(FLAT_SHIFT_CORNERS),$(call shift_check,$(corner))$(newline))
 	$(foreach corner,$(INSERTION_CORNERS),$(call insertion_check,$(corner))$(newline))
 	$(call project_check,read-views,^read-views: PASS$$,^read-views: (slow|fast): PASS,$(SUB_MAKE) read-views)
+	$(call project_check,cases,^check-cases: PASS$$,^FIGURE (elements_per_cycle|dot_latency_cycles),$(SUB_MAKE) check-cases)
+	$(call project_check,reset-gates,^check-reset-gates: PASS,^check-reset-gates: PASS,$(SUB_MAKE) check-reset-gates)
 	@echo "project checks: summary"; cat $(PROJECT_SUMMARY); \
 	checks=$$(grep -c "^project check" $(PROJECT_SUMMARY)); \
 	failed=$$(grep -c "^project check [^:]*: FAIL" $(PROJECT_SUMMARY)); \
