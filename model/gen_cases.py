@@ -822,6 +822,20 @@ def raw_short_dots():
         for index in range(16):
             a, b = pairs[(index * 5) % len(pairs)]
             case.dot(a, b, length, keep=index % 6 == 5, raw=True)
+
+    # Close runs of raw DOTs with raw DOTs of length 0, given as the leading lengths and the count of zeros
+    # The first run carries on the one above. Every run ends in its DOTs of length 0 and then a STORE of length 0,
+    # because the testbench bounds a DOT's first return beat only by the DOTs of nonzero length before it and would
+    # take a DOT behind one of length 0 as late. The STORE makes the next run start on an idle unit.
+    runs = [([], 3), ([0], 5), ([1] * 4, 3), ([16] * 4, 4), ([33, 64, 1], 2), ([64] * 4, 3)]
+    count = 0
+    for number, (leading, zeros) in enumerate(runs):
+        if number > 0:
+            case.store(X, 0)
+        for length in leading + [0] * zeros:
+            a, b = pairs[(count * 7) % len(pairs)]
+            case.dot(a, b, length, keep=count % 4 == 3, raw=True)
+            count += 1
     return case
 
 
