@@ -35,7 +35,8 @@ check-cases: $(CASES_DIR)/obj/bench
 # Each fault patch, applied to a copy of the RTL, must fail the cases named with it
 # An entry is PATCH:CASE or PATCH:CASE,CASE. An empty patch, /dev/null for one, leaves the copy as the RTL is.
 CASES_FAULTS ?= tests/cases/math_count_single.patch:dot_after_update \
-                tests/cases/ret_queue_16.patch:raw_workload,raw_short_dots
+                tests/cases/ret_queue_16.patch:raw_workload,raw_short_dots \
+                tests/cases/dot_zero_wait.patch:raw_short_dots
 
 check-cases-bad:
 	@[ -n "$(strip $(CASES_FAULTS))" ] || { echo "check-cases-bad: FAIL no fault in CASES_FAULTS"; exit 1; }; \
