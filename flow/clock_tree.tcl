@@ -99,6 +99,7 @@ if {[info exists ::env(CTS_BLOCK_LEAF_BUFFERS)]} {
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+buffer_port_loads BUFx2_ASAP7_75t_L
 detailed_placement
 improve_placement
 detailed_placement

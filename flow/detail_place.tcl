@@ -15,6 +15,7 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
+buffer_port_loads BUFx2_ASAP7_75t_L
 detailed_placement
 improve_placement
 detailed_placement

@@ -98,3 +98,35 @@ proc place_pins_from_table {file_name} {
     }
     puts "pins: [dict size $placed] pins placed from $file_name"
 }
+
+# Put a buffer back between each input port and the logic cells on its net
+# Repair can move a load of a port buffer onto the port's own net, and sign-off wants a buffer between every
+# switching input and its logic. Clock nets and hardened blocks are left as they are.
+proc buffer_port_loads {buffer_cell} {
+    set block [ord::get_db_block]
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set count 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND CLOCK}} continue
+        if {[$bterm getName] in $clock_ports} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || [string match BUF* [$master getName]]} continue
+            lappend loads [$iterm getName]
+        }
+        if {[llength $loads] == 0} continue
+        insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $loads]
+        puts "port buffers: [$bterm getName] had [llength $loads] logic loads on its net, now behind a $buffer_cell"
+        incr count
+    }
+    puts "port buffers: $count input ports given a buffer in front of their logic"
+}
