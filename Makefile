@@ -45,7 +45,7 @@ SLVT_MAX_PCT := 32
 CTS_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CTS_ROOT_BUFFER ?= BUFx16f_ASAP7_75t_L
 CTS_MAX_SKEW ?= 30
-CTS_MAX_SLEW ?= 60
+CTS_MAX_SLEW ?= 55
 
 # Build the slice's tree without BUFx4, to a 50 ps edge, and drive each macro with a BUFx12f
 # In run 23 its middle level of BUFx4 reached 91 ps of slew and its BUFx6f on each macro's 25 fF came 12 ps behind

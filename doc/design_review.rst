@@ -635,6 +635,46 @@ yet, the last column says so.
      - serious
      - The slices, whose own spread now lies under the top's, are aimed 3 ps before the top's latest register, and none needs a delay buffer.
      - Run 24; ``check-insertion`` of the release run.
+   * - R79
+     - Release 3.0: a DOT issued right behind an AXPY or XPAY of other vectors. The lane's DOT path is 5 cycles deep and its FMA path 7, so a DOT element issued two cycles after an FMA element completes in the same cycle, and the one-bit completion signal counts both as one. The slice's 6-bit work count gains two for each such DOT and wraps at the 30th, stopping the gated lane and accumulator clocks with products in flight: that DOT returns the previous sum added in, and with DOTs of length 0 the 62nd never returns.
+     - serious
+     - The lane counts its completions of the cycle in two bits, and the work count subtracts both. No other counter of the RTL takes two events of one side in a cycle.
+     - ``make check-cases``, case ``dot_after_update`` (172 update-then-DOT pairs, both forms and length 0); ``make check-cases-bad`` fails it on the one-bit count.
+   * - R80
+     - Release 3.0: back-to-back raw DOTs. Each reserves 10 of the return queue's 16 slots at issue, so the second issues only when four beats of the first have left: two DOTs of 4,096 elements return 284 cycles apart (14.4 elements per cycle) and raw DOTs of 16 elements 32 apart, against 256 and 10.
+     - serious
+     - The return queue has 64 slots, with a clock gate on each slot's data, and every record of DOTs in flight grows with it.
+     - ``make check-cases``, cases ``raw_workload`` (256-cycle spacing) and ``raw_short_dots`` (latency at the 10-cycle spacing); ``make check-cases-bad`` fails both on the 16-slot queue.
+   * - R81
+     - Release 3.1 before its release run: with raw DOTs back to back, a raw DOT of length 0 right after another raw DOT puts its nine segments on the merge with no idle cycle after those of the DOT before it, the finisher loses the earlier DOT's flag beat, and the unit hangs.
+     - serious
+     - A DOT of length 0 starts only once the collection wait has run out, 10 cycles after a DOT of length 0 and 12 after a longer one.
+     - ``make check-cases``, case ``raw_short_dots`` (raw DOTs of length 0 behind raw DOTs of 0 to 64 elements); ``make check-cases-bad`` fails it on the old bound.
+   * - R82
+     - Release 3.0: a reset falls late in a cycle in which a load beat transfers. The port gate clears at once, and the load band, command unit, store band, return queue and AXI4-Lite block took their transfer enables from the gated outputs, so one edge could take the beat into the write slot and not the count, and a bank word could be written with neither its old nor its new contents.
+     - serious
+     - Each block takes its transfers by a clocked copy of its port gate, which opens with the port and closes on the first edge after the assertion. The reset exceptions end at the synchronizers, the port gates, the copies and the gated outputs.
+     - ``make check-reset-gates`` on the synthesized top, and ``check-reset-gates-bad`` on the RTL without the copies; sign-off's crossing and exception checks.
+   * - R83
+     - Release 3.0: the floorplan check accepted a slice starting utilization from 50% up to the placement density of 65%, so a start far from the specification's 52% passed.
+     - minor
+     - The window at the floorplan stage is 50% to 54% again, and the later stages keep their bounds.
+     - ``make check-floorplan-bad``, with slices starting at 48.0% and 58.0%.
+   * - R84
+     - Release 3.0: the shift mode was timed at each level alone, and the slices' views are written in the functional mode, so the paths from the top's ``scan_en`` to the slices' ``scan_en`` pins and the chain links between the levels ended at slice pins without a check.
+     - serious
+     - The shift mode is timed flat on both levels' netlists and parasitics, setup and hold at SS, FF and TT, in ``make signoff``.
+     - Project checks ``flat-shift SS``, ``FF`` and ``TT``; ``make check-flat-shift-bad`` with a late, an untimed and a held ``scan_en``.
+   * - R85
+     - Release 3.1 before its release run: the store band's count of beats still to leave took ``st_ready`` through the clocked port gate and a 13-bit subtraction, and missed setup by 17.8 ps at SS in the first layout with the larger band.
+     - minor
+     - Both load and store bands form the count with and without the transfer and let the transfer select one.
+     - The release run's setup at SS.
+   * - R86
+     - Release 3.1 before its release run: repair moved the slice's OR of ``scan_en`` and ``test_mode`` onto the ``scan_en`` port net, and sign-off's port buffer check failed; the clocked copies shared the cleared first stage with the port gate, which sign-off's crossing check does not accept as a synchronizer.
+     - minor
+     - A buffer is put back in front of each input port's logic after repair at placement and at the tree. Each copy has a cleared first stage of its own.
+     - The release run's electrical and crossing checks.
 
 Mutants that no port shows
 --------------------------

@@ -41,7 +41,12 @@ and leaves reset on one clock edge. The domain's ports, however, close as soon
 as the reset input falls: every ready and valid output of the domain is forced
 low by a flip-flop with an asynchronous clear, and opens again only in the
 cycle in which the domain's logic leaves reset. No port therefore accepts or
-offers a transfer while the logic behind it is in reset. The domain leaves
+offers a transfer while the logic behind it is in reset. In the ``clk`` cycle
+in which a reset input falls, the unit may still take the transfer that a
+valid source offers, although the ready output falls during that cycle.
+Likewise a beat that a valid output offers in that cycle may count as sent
+with ``ready`` high, although the valid output falls. No transfer takes place
+in a later cycle. The domain leaves
 reset four to seven ``clk`` cycles after its reset input rises. For the control
 domain this happens on a rising edge of ``ctl_clk``.
 

@@ -280,7 +280,12 @@ DOT length            Spacing of back-to-back DOTs (cycles)
 
 A DOT of up to 64 elements starts as soon as the lanes are idle, which gives 10
 cycles. A DOT of 65 to 128 elements must wait for a slot 3, which costs two
-cycles against the 10 of the bus.
+cycles against the 10 of the bus. A DOT of length 0 makes its one update at the
+start of its frame, so it starts only once the collection wait has run out.
+One cycle sooner its segments would follow those of the DOT before it with no
+idle cycle, and the finisher, which needs one between two raw DOTs, would lose
+the earlier DOT's flag beat. A DOT of length 0 therefore comes 10 cycles after
+a DOT of length 0 and 12 after a longer one.
 
 Merge and finisher
 ~~~~~~~~~~~~~~~~~~
@@ -339,9 +344,15 @@ flag.
 Return queue
 ~~~~~~~~~~~~
 
-The return queue has 16 slots of 64 bits, enough for one raw DOT and six
-single-beat DOTs in flight. Each DOT reserves its 1 or 10 slots in command
-order when it issues. The slots of an illegal DOT are ready at once with its
+The return queue has 64 slots of 64 bits. Each DOT reserves its 1 or 10 slots
+in command order when it issues, and holds them until its last beat leaves, 53
+cycles after the issue of a DOT of up to 128 elements. Back-to-back raw DOTs of
+64 elements or fewer issue every 10 cycles, so the DOTs before one raw DOT
+still hold up to 45 slots when it issues, and it needs 55. Raw DOTs of 129 to
+192 elements need 57, and runs of 4,096 elements 40. With 64 slots, a power of
+two, no raw DOT in a run of one length waits for room, and the pointers wrap on
+their own. Each slot's data register takes a gated clock that the finisher's
+fill opens, in place of an enable multiplexer on each of the 4,096 bits. The slots of an illegal DOT are ready at once with its
 error beats, and the finisher fills the slots of a legal DOT later. The head
 slot leaves through the ``ret_`` port register once it is ready, so the beats
 leave in DOT order. A beat reaches ``ret_data`` two cycles after it leaves the
@@ -587,6 +598,7 @@ Port gates         two on ``clk``, cleared asynchronously by   one on ``ctl_clk`
                    ``rst_n``                                   asynchronously by ``ctl_rst_n``
 Ports gated        ``cmd_ready`` and ``ret_valid`` by one,     every ``s_axil_`` ready and valid
                    ``ld_ready`` and ``st_valid`` by the other
+Clocked copies     two on ``clk``, one for each port gate      one on ``ctl_clk``
 Logic              synchronous reset from the final stage      synchronous reset from the final stage
 =================  ==========================================  ==========================================
 
@@ -604,6 +616,22 @@ and run on the final stage's clock, so a port opens on the edge on which its
 logic leaves reset. The final stage drives one buffered reset tree, timed as a
 single-cycle path. There is no test-mode bypass, because the final stage is a
 scan flip-flop that the chains control.
+
+The port gates act on the output ports alone. A port block takes its transfers
+by a clocked copy of its gate, a flip-flop without a clear that samples the
+first port gate on the same clock as the second, so the copy opens on the same
+edge as the port and closes on the first edge after the assertion. The logic
+may therefore take the transfer of the cycle in which the reset falls, whose
+beat a valid source still holds, and takes none in a later cycle, so it never
+takes a beat twice. Had the blocks enabled their registers by the gated ready
+or valid outputs, as up to release 3.0, the assertion would reach them part
+way through a cycle, and one edge could take a load beat into the write slot
+and not into the count. The copy samples a signal that changes without
+reference to ``clk``, as a synchronizer's first stage does. An assertion within
+its capture window can leave it metastable or high one cycle longer, and a
+held beat may then be taken twice. ``make check-reset-gates`` holds the
+synthesized top to this scheme: each port gate reaches only output ports, the
+flip-flops of its own synchronizer and its clocked copy.
 
 The control domain's final stage and port gate run on ``ctl_clk``. A release
 launched from a ``clk`` edge between two ``ctl_clk`` edges would leave only
@@ -708,11 +736,13 @@ func    ``set_case_analysis 0`` on ``scan_en`` and    the functional mode times 
 shift   ``set_case_analysis 1`` on ``test_mode``      test mode holds every clock gate and the  none removed
         (both levels)                                 divider open, and ``scan_en`` stays a     from a path
                                                       timed input
-both    ``set_max_delay 1250 -ignore_clock_latency    asynchronous reset inputs, asserted at    8 in each mode
-        -from {rst_n ctl_rst_n}`` (top)               once and released through the
-                                                      synchronizers, get a one-cycle bound
+both    ``set_max_delay 1111 -ignore_clock_latency    asynchronous reset inputs, asserted at    @@EXC_SIGNOFF@@ in each mode
+        -from {rst_n ctl_rst_n} -to`` the             once and released through the
+        synchronizers' first stages, the port gates,  synchronizers, get a one-cycle bound
+        their clocked copies and the gated outputs
+        (top)
 both    ``set_false_path -hold -from {rst_n           the same, with no hold check, because     as above
-        ctl_rst_n}`` (top)                            assertion is asynchronous
+        ctl_rst_n} -to`` the same ends (top)          assertion is asynchronous
 layout  ``set_false_path -setup -from scan_en``       the scan enable's setup belongs to the    layout stages
         (both levels)                                 shift mode's 10 ns, and its hold is       only
                                                       repaired
@@ -729,17 +759,15 @@ all     ``set_timing_derate -cell_delay 1.0`` early   the slice's timing views a
 
 The generated clock ``ctl_clk`` is defined on the divider's clock-gate output,
 an inner pin, in both modes. Every path that the reset exceptions cover starts
-at ``rst_n`` or ``ctl_rst_n``. The sign-off run records 8 endpoints for each
-of the two reset exceptions in each mode (run 08), 32 in all: the six clear
-pins of the synchronizer and port-gate flip-flops and the data pins of the two
-synchronizers' first stages. ``make exceptions`` follows the paths on
-through the clear arcs of those flip-flops into the registers that the
-synchronized resets and the port gates drive, and finds 726 endpoints in each
-mode: the nine gated ready and valid outputs, 531 store-band registers behind
-the gated ``st_valid``, 87 in the return queue, 37 in the AXI4-Lite block, 32
-status registers, 18 in the load band, and the synchronizers, port gates and
-command unit. These are the assertion of a reset reaching the logic at once,
-which the reason states.
+at ``rst_n`` or ``ctl_rst_n`` and ends at a pin that the command names: the
+data pins of the two synchronizers' first stages, the clear pins of the port
+gates, and, through the clear arcs, the data pins of the second port gates and
+of the clocked copies and the gated ready and valid outputs. The sign-off run
+records @@EXC_SIGNOFF@@ endpoints for each of the two reset exceptions in each mode (run
+@@RUN@@). ``make exceptions`` follows the paths through the clear arcs and finds
+@@EXC_MAKE@@ endpoints in each mode, all of them ends that the command names. No
+register of the logic lies behind the port gates, which ``make
+check-reset-gates`` also shows on the synthesized netlist.
 
 Floorplan
 ---------
@@ -820,11 +848,11 @@ Store skid buffer, three entries and port register of 512 bits, control        2
 Command unit, port register, four-entry queue, operation register, keep chain  365
 Merge tree, four column and two half adders and the center                     516
 Finisher, segment tracking, four stages, raw delay and output                  1,032
-Return queue, 16 slots of 68 bits, DOT forms, pointers and port register       1,280
+Return queue, 64 slots of 68 bits, DOT forms, pointers and port register       4,972
 Flags, three counters and the busy level                                       105
 AXI4-Lite block                                                                78
-Reset synchronizers, port gates and clock divider                              11
-Total                                                                          7,016
+Reset synchronizers, port gates, their clocked copies and clock divider        14
+Total                                                                          10,711
 =============================================================================  =============
 
 The first synthesis of ``kru_top`` counts 26,909 cells, of which 7,023 are
@@ -841,6 +869,16 @@ Band at 40%, over the core width of 524.0 um                        21.4 um
 Band, rounded up to 2.16 um steps                                   21.6 um, 11,319 um2
 Band utilization at the start                                       40%
 ==================================================================  ==========================
+
+Release 3.1 keeps this band. Its return queue of 64 slots adds 3,692
+flip-flops, and the top's own cells come to 6,365.6 um2 at the floorplan,
+55.9% of the band, where the rule above would ask for a band of 30.24 um. A
+taller band would make the die 8.64 um taller and move every north pin in the
+chip floorplan, so the band keeps release 2.0's outline instead, and the
+floorplan check holds it to the placement density of 65% at every stage
+(61.4% after placement and @@BAND@@ routed, run @@RUN@@). The synthesis of release
+3.1 counts 11,293 registers, the 582 landing and capture registers of release
+3.0 among them.
 
 The core is inset 2.16 um from the die, and the band spans its full width.
 The column pitch is the slice width plus a channel of about 10 um, and the row
@@ -941,8 +979,8 @@ close their chain behind one. Clock gates are the wrapper ``kru_clock_gate``
 around the ASAP7 ICG cell, whose test-enable pin takes ``scan_en`` or
 ``test_mode``, so that ``test_mode`` high holds every gate open, as the
 interface specification, section Test, requires. The gates serve each lane,
-the accumulator, the merge tree and finisher, the
-AXI4-Lite block and the control clock. The chains shift at 100 MHz, with the
+the accumulator, the merge tree and finisher, each of the return queue's 64
+data slots, the AXI4-Lite block and the control clock. The chains shift at 100 MHz, with the
 scan ports' budgets at 40% of the 10 ns period. The spare flip-flops (see ECO
 provisions) are on no chain until a metal change uses them, and the checks of
 the chains count the unused ones apart.
@@ -1660,10 +1698,13 @@ Core margin                        1.08 um slice,          four and eight rows, 
                                    2.16 um top
 Hold margin in repair              10 ps                   room for the difference between the flow's extraction
                                                            and sign-off's, and for the levels timed flat
-Clock tree skew and slew bounds    30 ps; 60 ps top,       the slew limit of the clock pins at TT; 30 ps of skew
-                                   50 ps slice             in each level leaves the two levels within the 100 ps
-                                                           limit with derates counted twice; the slice's sharper
-                                                           edge evens out its middle level
+Clock tree skew and slew bounds    30 ps; 55 ps top,       the slew limit of 60 ps at the clock pins at TT, less
+                                   50 ps slice             a margin for leaves whose sinks spread along the band,
+                                                           as the return queue's gated slots do (61.0 ps at a
+                                                           60 ps aim, run 29); 30 ps of skew in each level leaves
+                                                           the two levels within the 100 ps limit with derates
+                                                           counted twice; the slice's sharper edge evens out its
+                                                           middle level
 Clock tree buffers                 top BUFx4, BUFx8,       LVT; the root drives the whole tree from the pin; the
                                    BUFx12f; slice BUFx8,   slice leaves out BUFx4, whose slew reached 91 ps on its
                                    BUFx12f; root BUFx16f   middle level
@@ -1716,6 +1757,13 @@ finisher's 129-bit normalizing shift and rounding add the rest. The band and
 the die follow the new count (see Floorplan), which stays within the top's
 sign-off limit of 28,000 cells. The unit is therefore 8 x 25,460 + 26,909 =
 230,589 cells and 64 macros at synthesis.
+
+Release 3.1 synthesizes the slice to 27,101 cells and the top to 33,792, of
+which 11,293 are flip-flops. The 64-slot return queue adds 3,692 flip-flops
+and about 6,500 cells to the top, with a clock gate on each slot's data, where
+enable multiplexers would have added about 4,000 more. The specification plans
+28,000 cells for the top and lets synthesis reach 1.5 times that, 42,000
+logic cells with buffers and ties aside.
 
 RTL freeze
 ----------
