@@ -115,9 +115,11 @@ if {$mode eq "shift"} {
 # Both resets are asserted asynchronously and released through two-stage synchronizers. Their paths into the
 # synchronizers' first stages and into the clear pins of the port gates, and on through the clear arcs to the gated
 # ready and valid outputs and to the data pins of the second port gates and of the gates' clocked copies, get a bound
-# of one clk period in place of a setup check, and no hold check. Any other path from a reset keeps the checks of a
-# synchronous input. The bound counts from the clock edge, and the input delay, as for every port, from the
-# registers' mean clock arrival, so a path from the pin has the period less that arrival.
+# of one clk period in place of a setup check, and no hold check. Any other path from a reset keeps the setup check
+# of a synchronous input. The bound counts from the clock edge, and the input delay, as for every port, from the
+# registers' mean clock arrival, so a path from the pin has the period less that arrival. The hold exception names
+# the reset pins alone, because a timing view written with it ending at inner pins keeps hold arcs on the reset
+# inputs that no path of the layout checks, and those ends are the only ones that a reset reaches.
 set reset_ends [get_pins {u_core_reset.first_stage*/D u_control_reset.first_stage*/D u_core_reset.port_open*/D
                           u_control_reset.port_open*/D u_core_reset.port_clocked*/D u_control_reset.port_clocked*/D}]
 foreach pin [all_registers -async_pins] {
@@ -129,7 +131,7 @@ foreach pin [all_registers -async_pins] {
 lappend reset_ends {*}[ports_named out {ld_ready st_valid cmd_ready ret_valid s_axil_*ready s_axil_*valid s_axil_*resp*}]
 set_input_delay {*}$core_outside 0 $resets
 set_max_delay 1111 -ignore_clock_latency -from $resets -to $reset_ends
-set_false_path -hold -from $resets -to $reset_ends
+set_false_path -hold -from $resets
 
 # Variation
 set_timing_derate -early -cell_delay 0.95

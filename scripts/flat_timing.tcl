@@ -73,6 +73,7 @@ proc time_crossing {group pins every_pin} {
     set worst {max "" min ""}
     set pathless {}
     set held {}
+    set open_outputs {}
     set untimed 0
     foreach pin $pins {
         set pin_name [get_full_name $pin]
@@ -101,6 +102,12 @@ proc time_crossing {group pins every_pin} {
             foreach endpoint $reached {
                 set endpoint_name [get_full_name $endpoint]
                 if {[dict exists $timed $endpoint_name]} continue
+
+                # Skip an output that drives no net, such as a full adder's unused sum, since nothing checks it
+                if {[get_property $endpoint direction] eq "output" && [get_nets -quiet -of_objects $endpoint] eq ""} {
+                    dict set open_outputs $endpoint_name 1
+                    continue
+                }
                 if {[held_constant $endpoint]} {
                     dict set held $endpoint_name 1
                     continue
@@ -129,7 +136,7 @@ proc time_crossing {group pins every_pin} {
     puts "$::prefix: crossing $group $::corner: [expr {[llength $pins] - [dict size $pathless]}] of [llength $pins] pins\
           timed, [dict get $counts max] setup and [dict get $counts min] hold paths, [dict get $counts max_top] and\
           [dict get $counts min_top] of them with an end in the top, worst setup [lindex $text 0] ps, hold\
-          [lindex $text 1] ps, $untimed endpoints unchecked, [dict size $held] held constant"
+          [lindex $text 1] ps, $untimed endpoints unchecked, [dict size $held] held constant, [dict size $open_outputs] open outputs"
     foreach side {max min} {
         if {[dict get $counts $side] == 0} {
             lappend ::failures "$group has no [dict get $kinds $side] path across the levels"
