@@ -75,4 +75,20 @@ Run   Commit   Level     Stage reached       Setup ns   TNS ns    Hold ns      O
 26    f920752  top       make signoff, PASS  +0.035     0.000     +0.011 FF    0         0      140,024 die         :doc:`25_release_3_0`
 26    f920752  both      project checks,     +0.035     0.000     +0.011 FF    --        --     --                  :doc:`25_release_3_0`
                          22 of 22 PASS
+27    efde72a  both      make signoff, PASS  +0.035     0.000     +0.011 FF    0         0      140,024 die         :doc:`27_release_3_1`
+                         22 of 22 PASS
+28    52ff552  top       routed only         -0.012     -0.056    +0.005 FF    0         0      140,024 die         :doc:`27_release_3_1`
+29    c4d0524  both      sign-off, FAIL      +0.010     0.000     --           0         --     140,024 die         :doc:`27_release_3_1`
+30    eca5909  slice     make signoff, PASS  +0.077     0.000     +0.011 FF    0         0      13,853 die          :doc:`27_release_3_1`
+30    eca5909  top       make signoff, PASS  +0.033     0.000     +0.000 FF    0         0      140,024 die         :doc:`27_release_3_1`
+30    eca5909  both      project checks,     +0.040     0.000     -0.002 FF    --        --     --                  :doc:`27_release_3_1`
+                         6 of 27 FAIL
+31    a84ef45  top       make signoff, PASS  +0.013     0.000     +0.007 FF    0         0      140,024 die         :doc:`27_release_3_1`
+31    a84ef45  both      project checks,     +0.021     0.000     +0.007 FF    --        --     --                  :doc:`27_release_3_1`
+                         4 of 27 FAIL
+32    7b8d4fb  slice     make signoff, PASS  +0.077     0.000     +0.011 FF    0         0      13,853 die          :doc:`27_release_3_1`
+32    7b8d4fb  top       make signoff, PASS  +0.013     0.000     +0.007 FF    0         0      140,024 die         :doc:`27_release_3_1`
+32    7b8d4fb  both      project checks,     +0.021     0.000     +0.007 FF    --        --     --                  :doc:`27_release_3_1`
+                         2 of 27 FAIL
+33    7b8d4fb  top       routed trial        -0.262     -118.011  -0.120 FF    0         7,713  140,024 die         :doc:`27_release_3_1`
 ====  =======  ========  ==================  =========  ========  ===========  ========  =====  ==================  ===========================

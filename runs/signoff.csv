@@ -19,18 +19,18 @@ kru_slice_900,bench_dot_latency_cycles,37
 kru_slice_900,bench_elements_per_cycle,16
 kru_slice_900,bench_sram_read_cycles,1
 kru_slice_900,bench_tile_elements,4096
-kru_slice_900,cell_area_um2,4528.48
+kru_slice_900,cell_area_um2,4522.15
 kru_slice_900,core_area_um2,13348.4
 kru_slice_900,die_area_um2,13852.9
 kru_slice_900,excepted_endpoints,0
 kru_slice_900,exceptions,3
-kru_slice_900,hold_slack_ns,0.011054
+kru_slice_900,hold_slack_ns,0.010994
 kru_slice_900,period_ns,1.111
-kru_slice_900,power_mw,55.0366
-kru_slice_900,setup_slack_ns,0.064944
-kru_slice_900,synth_cells,26952
+kru_slice_900,power_mw,55.0866
+kru_slice_900,setup_slack_ns,0.077039
+kru_slice_900,synth_cells,27093
 kru_slice_900,timed_endpoints,26109
-kru_slice_900,wire_length_um,172195
+kru_slice_900,wire_length_um,167893
 kru_top,bench_dot_latency_cycles,36
 kru_top,bench_elements_per_cycle,16
 kru_top,bench_sram_read_cycles,1
@@ -52,19 +52,19 @@ kru_top_900,bench_dot_latency_cycles,37
 kru_top_900,bench_elements_per_cycle,16
 kru_top_900,bench_sram_read_cycles,1
 kru_top_900,bench_tile_elements,4096
-kru_top_900,cell_area_um2,6399.34
+kru_top_900,cell_area_um2,9349.48
 kru_top_900,core_area_um2,136609
 kru_top_900,die_area_um2,140024
-kru_top_900,excepted_endpoints,32
+kru_top_900,excepted_endpoints,44
 kru_top_900,exceptions,5
-kru_top_900,hold_slack_ns,0.010823
+kru_top_900,hold_slack_ns,0.006806
 kru_top_900,max_delays_ns,1.111
 kru_top_900,period_ns,1.111
-kru_top_900,power_mw,452.846
-kru_top_900,setup_slack_ns,0.03544
-kru_top_900,synth_cells,27305
-kru_top_900,timed_endpoints,41284
-kru_top_900,wire_length_um,509058
+kru_top_900,power_mw,453.436
+kru_top_900,setup_slack_ns,0.013482
+kru_top_900,synth_cells,34145
+kru_top_900,timed_endpoints,59907
+kru_top_900,wire_length_um,658968
 kru_top_eco,bench_dot_latency_cycles,36
 kru_top_eco,bench_elements_per_cycle,16
 kru_top_eco,bench_sram_read_cycles,1
