@@ -675,6 +675,16 @@ yet, the last column says so.
      - minor
      - A buffer is put back in front of each input port's logic after repair at placement and at the tree. Each copy has a cleared first stage of its own.
      - The release run's electrical and crossing checks.
+   * - R87
+     - Release 3.1: the band keeps release 2.0's height and outline, and the 64-slot return queue and its repair fill it to 79.6% after routing, over the placement density of 65% to which the floorplan check holds it.
+     - minor
+     - None in this release. A top placed at a density of 0.82 left 7,713 routing violations and missed setup by 262 ps (run 33), so the band, and the die with it, would have to grow.
+     - Project check ``floorplan kru_top``; listed in ``signoff/pending``.
+   * - R88
+     - Release 3.1: the return queue's 64 gated slot trees hold the latest ``clk`` registers, and the spread with derates reaches 119.2 ps at SS, over the project's limit of 100 ps, while the skew without derates is 49.9 ps.
+     - minor
+     - None in this release. A bound of 30 um on each leaf cluster was tried with the denser placement (run 33), which did not reach routing with timing.
+     - Project check ``clock-insertion SS``; listed in ``signoff/pending``.
 
 Mutants that no port shows
 --------------------------

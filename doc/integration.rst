@@ -89,22 +89,25 @@ The table gives the arrival of each clock at every flip-flop and macro clock
 pin of both levels, timed flat. Minimum and maximum are the earliest early
 and latest late arrivals with the 5% derates, against the caps of 600 ps for
 ``clk`` and 700 ps for ``ctl_clk``. Mean and skew are those of the arrivals
-without derates, and the skew limit is 100 ps. The spread of the latest late
-arrival against the earliest early one is held under 100 ps as well.
+without derates, and the skew limit is 100 ps. The project also holds the
+spread of the latest late arrival against the earliest early one under 100
+ps, which ``clk`` misses at SS in release 3.1.
 
 ===============  ========  ========  =========  ========  ======================
 Clock, corner    Min ps    Max ps    Mean ps    Skew ps   Spread with derates ps
 ===============  ========  ========  =========  ========  ======================
-``clk``, SS      434.6     523.4     476.7      23.7      88.9
-``ctl_clk``, SS  449.1     517.2     482.9      2.1       68.1
-``clk``, FF      272.1     344.1     302.8      32.0      72.0
-``ctl_clk``, FF  282.7     324.9     303.7      1.6       42.2
+``clk``, SS      430.1     549.3     476.6      49.9      119.2
+``ctl_clk``, SS  444.6     517.6     479.2      7.4       73.0
+``clk``, FF      264.3     354.2     299.7      48.0      89.9
+``ctl_clk``, FF  275.9     322.2     297.3      6.7       46.2
 ===============  ========  ========  =========  ========  ======================
 
-The figures come from run 26 (``make signoff`` from a clean checkout of
-release 3.0), which times the flat design on the sign-off run's parasitics of
-both levels. The 64 macro clock pins lie at 436.4 to 518.2 ps at SS. Release
-2.0's table (run 16, mean 481.1 ps at SS) is in that release's commit.
+The figures come from run 32 (``make signoff`` from a clean checkout of
+release 3.1), which times the flat design on the sign-off run's parasitics of
+both levels. The 64 macro clock pins lie at 434.6 to 520.7 ps at SS. The
+latest registers are the return queue's, behind the clock gates of its 64
+slots. Release 3.0's table (run 26, mean 476.7 ps at SS) is in that release's
+commit.
 
 The flat insertion check measures SS and FF only, so the typical corner has no
 row. Balance the registers that talk to the unit to the mean of the same
@@ -128,7 +131,7 @@ its clock enable. It changes the ``s_axil_`` inputs and samples the
 high, as the interface specification, section Clocks and resets, requires.
 Your paths to and from these ports are then two-cycle paths of ``clk``, and
 their budgets are of the 2.222 ns period. They count from the mean arrival of
-``ctl_clk``, which lies 6.2 ps after that of ``clk`` at SS (run 26).
+``ctl_clk``, which lies 2.6 ps after that of ``clk`` at SS (run 32).
 
 A reset of either domain alone never moves the phase of ``ctl_clk``. While
 both resets are low, ``ctl_clk`` follows ``clk`` and ``ctl_clk_en`` is high in
@@ -144,7 +147,7 @@ are active low and may be asserted at any time, without reference to ``clk``.
 * Keep ``clk`` running while a reset is low, because the unit synchronizes
   both the assertion and the release.
 * Release at any time. The core domain leaves reset four or five ``clk``
-  cycles later, and the control domain four to seven cycles later, on a
+  cycles later, and the control domain five to seven cycles later, on a
   ``ctl_clk`` edge. The ports of each domain open on the edge on which its
   logic leaves reset.
 
@@ -237,23 +240,24 @@ unit uses every metal layer up to M9, so route nothing over it.
 ====================================================  ==============================  =========
 Item                                                  Value                           Source
 ====================================================  ==============================  =========
-Power in the sustained workload, whole unit           452.8 mW                        run 26
-Power of one slice, macros included                   55.0 mW, of which 43.0 mW       run 26
+Power in the sustained workload, whole unit           453.4 mW                        run 32
+Power of one slice, macros included                   55.1 mW, of which 43.0 mW       run 32
                                                       in the macros
-Current in each rail                                  647 mA
+Current in each rail                                  648 mA
 VDD bumps, centres in the unit's frame                78, at (20 + 40i, 20 + 40j) um
 VSS bumps, centres in the unit's frame                78, at (40 + 40i, 40 + 40j) um
 Current per bump                                      about 8.3 mA
 Static drop, bumps to any cell or macro               at most 3% per rail (21 mV)     limit
-Share inside a slice, and reached                     0.6% (4.2 mV), 0.53%            run 26
-Share in the top's mesh, and reached                  2.4% (16.8 mV), 1.74% on VDD    run 26
+Share inside a slice, and reached                     0.6% (4.2 mV), 0.58% on VDD     run 32
+                                                      and 0.34% on VSS
+Share in the top's mesh, and reached                  2.4% (16.8 mV), 1.74% on VDD    run 32
                                                       and 1.75% on VSS
 ====================================================  ==============================  =========
 
 Both bump indices count from 0, with ``i`` up to 12 and ``j`` up to 5. Of
-the unit's 452.8 mW, 440.3 mW are drawn inside the eight slices. Release 2.0
-drew 402.3 mW at 800 MHz with 0.45% and 1.57% of drop against shares of 0.5%
-and 2.5% (run 16).
+the unit's 453.4 mW, 440.7 mW are drawn inside the eight slices. Release 3.0
+drew 452.8 mW with 0.53% and 1.75% of drop (run 26), and release 2.0 402.3 mW
+at 800 MHz (run 16).
 
 Scan and test mode
 ------------------
@@ -270,27 +274,29 @@ chains ``2(i & 1)`` and ``2(i & 1) + 1`` of slice ``i >> 1``. A lockup latch
 (DLLx1) sits wherever a chain crosses between the two levels or from ``clk``
 to ``ctl_clk`` flip-flops, so that every chain shifts on one clock without a
 hold race at the crossing. The scan flip-flop has only an inverted output, so
-some chains invert. The first two stages of each reset synchronizer and the
-port gates, ten flip-flops in all, are on no chain.
+some chains invert. The first two stages of each reset synchronizer, the port
+gates and the first stages of their clocked copies, thirteen flip-flops in all,
+are on no chain.
 
 The scan shift check traces and shifts every chain of the routed netlists
-(run 26). Each top chain holds 2,937 to 2,939 flip-flops, 17 lockup latches in
+(run 32). Each top chain holds 3,168 to 3,170 flip-flops, 21 lockup latches in
 all, and the buffers and inverters that the tree and hold repair put on it.
 
-=============  ============  =====================  ==============
-Chains         Flip-flops    Lockup latches         Output
-=============  ============  =====================  ==============
-0, 2, 4, 6     2,937 each    1 each                 inverted
-1, 3, 5, 7     2,938 each    1 each                 as shifted in
-8              2,937         1                      inverted
-9              2,939         2                      inverted
-10, 12, 14     2,937 each    1 each                 inverted
-11, 13, 15     2,939 each    1 each                 inverted
-=============  ============  =====================  ==============
+====================  ============  =====================  ==============
+Chains                Flip-flops    Lockup latches         Output
+====================  ============  =====================  ==============
+0, 6, 8, 14           3,168 each    1 each                 as shifted in
+2, 4, 10              3,168 each    2 each                 as shifted in
+3                     3,170         2                      as shifted in
+15                    3,170         1                      as shifted in
+1, 5, 7, 9, 12, 13    3,169 each    1 each                 inverted
+11                    3,169         2                      inverted
+====================  ============  =====================  ==============
 
 Which chains invert follows the scan flip-flops' inverted outputs along each
 routed chain, so it can change with every new base, as it did from release
-2.0 to 3.0. Take it from the notes of the release that you integrate.
+2.0 to 3.0 and from 3.0 to 3.1. Take it from the notes of the release that
+you integrate.
 
 ECO provisions
 --------------
@@ -313,8 +319,9 @@ Channel spares         32 sites on the centre lines of the three    ``spare_cNN_
                        at most 40 um apart, each one BUFx4, one
                        INVx2 and one TIELOx1
 Revision pairs         4 tie pairs in the band, near the            ``u_axil_regs.u_metal_revision_0`` to ``_3``,
-                       AXI4-Lite block, x = 128.41 to 130.09 um,    each with ``u_high`` and ``u_low``
-                       y = 16.74 to 18.90 um (run 26)
+                       AXI4-Lite block, lower left corners at       each with ``u_high`` and ``u_low``
+                       x = 131.11 to 132.57 um, y = 16.20 to
+                       18.09 um (run 32)
 =====================  ===========================================  =============================================
 
 Each group holds 25 LVT cells: inverters, buffers, NAND, NOR, AND, OR,
@@ -335,6 +342,42 @@ tie of its pair to the other, a few microns of M1 and M2, so that software can
 tell the chips apart. A change of a slice is made in every ``u_slice``
 instance, because the eight are one block.
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with the faults of its function mended, on a new
+base. Both levels passed sign-off in run 32, and two of its project checks
+stay open: the band's utilization after routing and the spread of ``clk``
+with derates at SS (see Insertion delay). It keeps 3.0's outline, pins, pin edges, layer
+use, clocks and port budgets, so it drops into the same place of the chip
+floorplan. The insertion, power, scan and margin tables above are 3.1's.
+
+=================  ==================================================================================
+Item               What changes for the chip
+=================  ==================================================================================
+Function           a DOT right behind an AXPY or XPAY returns its exact sum, and back-to-back raw
+                   DOTs keep the stated spacing (256 cycles at 4,096 elements, 10 at 64 or fewer)
+Resets             the ports close at once as before. A transfer in the cycle in which a reset
+                   input falls may be taken although the ready output falls in that cycle, and none
+                   is taken later (interface specification, section Clocks and resets)
+``ID``             reads ``0x4B525550`` (base revision 5, metal revision 0)
+Masks              every layer of both levels is made again
+Power and drop     453.4 mW in the workload (452.8 mW in 3.0), about 648 mA a rail; the static drop
+                   reached 0.58% in the slice and 1.75% in the top, against 0.6% and 2.4%
+Clock              the mean arrival of ``clk`` is 476.6 ps at SS and 299.7 ps at FF, against 476.7 and
+                   302.8 ps in 3.0, and the latest registers, the return queue's, stand 549.3 ps
+                   late at SS
+Scan               the same sixteen chains, each of 3,168 to 3,170 flip-flops, and another set of
+                   inverting chains (see Scan and test mode)
+Views              new views of both levels, written from the 3.1 layouts
+=================  ==================================================================================
+
+A later metal change of release 3.1 starts from the routed DEFs whose hashes
+``eco/base_3_1.sha256`` holds, which two clean builds gave (runs 31 and 32).
+Build the base at ``THREADS=8``. No metal-change trial has run on this base.
+The trial and the hashes of release 3.0 (``eco/base_3_0.sha256``,
+``tests/cases/eco_trial``) run at commit ``efde72a`` and build 3.0's base.
+
 Release 3.0
 -----------
 
@@ -352,7 +395,7 @@ Port budgets       the same shares of the period as release 2.0 (see Port timing
                    ns is 11% shorter
 Latency            a DOT returns one cycle later, within the bound of 48 cycles (37 in the testbench,
                    36 in release 2.0). The one-beat STORE takes 11 cycles, and the core ports open 4
-                   or 5 and the AXI4-Lite port 4 to 7 ``clk`` cycles after a reset's release, as
+                   or 5 and the AXI4-Lite port 5 to 7 ``clk`` cycles after a reset's release, as
                    before.
 ``ID``             reads ``0x4B525540`` (base revision 4, metal revision 0)
 Masks              every layer of both levels is made again. The outline (531.36 x 263.52 um), the
@@ -476,27 +519,27 @@ supplies are on M9. The four stream handshakes (``ld_valid``, ``ld_ready``,
 between slice columns 1 and 2, because they reach every bit of both streams.
 
 The margins below are those of ``make read-views`` on the views and layout
-of run 26, with your registers at the mean arrival of the insertion table
-(476.7 ps for ``clk`` at SS and 302.8 ps at FF, 482.9 and 303.7 ps for
+of run 32, with your registers at the mean arrival of the insertion table
+(476.6 ps for ``clk`` at SS and 299.7 ps at FF, 479.2 and 297.3 ps for
 ``ctl_clk``).
 
 =======================================  ========  ===============  ===============
 Ports                                    Budget    Setup margin     Hold margin
                                          ps        SS ps            FF ps
 =======================================  ========  ===============  ===============
-``ld_data``, ``ld_valid``                604.4     +41.6            +44.3
-``st_ready``                             604.4     +59.8            +50.9
-``st_data``, ``st_valid``                555.5     +170.8           +14.0
-``ld_ready``                             555.5     +170.1           +88.8
-``cmd_data``, ``cmd_valid``              444.4     +359.9           +53.4
-``cmd_ready``                            444.4     +260.3           +110.2
-``ret_ready``                            444.4     +148.4           +65.2
-``ret_data``, ``ret_valid``              444.4     +255.6           +71.8
-``s_axil_`` inputs                       999.9     +560.2           +113.1
-``s_axil_`` outputs                      999.9     +624.1           +149.5
-``ctl_clk_en``                           444.4     +200.4           +152.6
-``scan_in``                              444.4     +156.4           +98.2
-``scan_out``                             444.4     +132.7           +94.1
+``ld_data``, ``ld_valid``                604.4     +59.0            +42.9
+``st_ready``                             604.4     +26.3            +59.4
+``st_data``, ``st_valid``                555.5     +167.7           +16.1
+``ld_ready``                             555.5     +121.1           +123.9
+``cmd_data``, ``cmd_valid``              444.4     +333.8           +65.0
+``cmd_ready``                            444.4     +406.3           +49.4
+``ret_ready``                            444.4     +90.3            +57.9
+``ret_data``, ``ret_valid``              444.4     +90.5            +29.1
+``s_axil_`` inputs                       999.9     +476.7           +124.2
+``s_axil_`` outputs                      999.9     +644.4           +152.4
+``ctl_clk_en``                           444.4     +208.4           +151.9
+``scan_in``                              444.4     +96.1            +99.4
+``scan_out``                             444.4     +96.2            +100.7
 =======================================  ========  ===============  ===============
 
 The reading shows the following, which you must allow for.

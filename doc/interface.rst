@@ -46,9 +46,9 @@ in which a reset input falls, the unit may still take the transfer that a
 valid source offers, although the ready output falls during that cycle.
 Likewise a beat that a valid output offers in that cycle may count as sent
 with ``ready`` high, although the valid output falls. No transfer takes place
-in a later cycle. The domain leaves
-reset four to seven ``clk`` cycles after its reset input rises. For the control
-domain this happens on a rising edge of ``ctl_clk``.
+in a later cycle. The core domain leaves reset four or five ``clk`` cycles
+after its reset input rises, and the control domain five to seven, on a rising
+edge of ``ctl_clk``.
 
 While only ``rst_n`` is low:
 
@@ -336,7 +336,7 @@ Release 1.1 and earlier answer OKAY to every access.
 ======  ===============  ======  ==========  ================================================
 Offset  Name             Access  Reset       Content
 ======  ===============  ======  ==========  ================================================
-0x000   ``ID``           RO      0x4B525540  identification, see below
+0x000   ``ID``           RO      0x4B525550  identification, see below
 0x004   ``CONTROL``      RW      0           bit 0 PAUSE: while 1, ``cmd_ready`` is low
 0x008   ``STATUS``       RO      --          bit 0 CORE_RESET, bit 1 BUSY, bit 2 PAUSED
 0x00C   ``FLAGS``        RW1C    0           sticky flags, see below
@@ -353,7 +353,7 @@ Bits that the tables do not list read as 0, and writes to them are ignored.
 Bits   Field           Value     Content
 =====  ==============  ========  ==========================================
 31:8   UNIT            0x4B5255  unit code, ``KRU`` in ASCII
-7:4    BASE_REVISION   4         revision of the base layers
+7:4    BASE_REVISION   5         revision of the base layers
 3:0    METAL_REVISION  0         revision of the metal layers on that base
 =====  ==============  ========  ==========================================
 
@@ -361,8 +361,9 @@ A release that changes any base layer (the cells and their placement) raises
 BASE_REVISION by one and sets METAL_REVISION to 0. A release that changes only
 metal layers keeps BASE_REVISION and raises METAL_REVISION by one. Each bit of
 METAL_REVISION is set by metal alone, so its value is the one that the metal
-masks of the released chip give. Release 3.0, the 900 MHz grade on a new
-base, reads ``0x4B525540``. Earlier releases read the values below.
+masks of the released chip give. Release 3.1, with the faults of release 3.0
+mended on a new base, reads ``0x4B525550``. Earlier releases read the values
+below.
 
 =======  ==============  ===============================================
 Release  ``ID``          Layout
@@ -372,6 +373,7 @@ Release  ``ID``          Layout
 1.2      ``0x4B525521``  metal revision 1 on the base of release 1.1
 2.0      ``0x4B525530``  base revision 3, with the responses of release 1.2
 3.0      ``0x4B525540``  base revision 4, the 900 MHz grade
+3.1      ``0x4B525550``  base revision 5, the faults of 3.0 mended
 =======  ==============  ===============================================
 
 ``STATUS.CORE_RESET`` is 1 while the core domain is in reset. ``STATUS.BUSY`` is
@@ -432,9 +434,11 @@ read from the SRAM to the cycle in which its first return beat is on
 ``ret_ready`` high. Release 3.0 registers each slice's sum in the top before
 the first adder, so its results leave one cycle later than those of release
 2.0, within the same bound. Each slice sends a DOT's sum to the top in ten
-cycles, so short DOTs follow each other at most once every ten cycles. DOTs of 64 elements
-or fewer run ten cycles apart, and DOTs of 65 to 128 elements twelve cycles
-apart.
+cycles, so short DOTs follow each other at most once every ten cycles. DOTs of
+1 to 64 elements run ten cycles apart, and DOTs of 65 to 128 elements twelve
+cycles apart. DOTs of length 0 run ten cycles apart, a DOT of length 0 comes
+twelve cycles after a longer DOT, and a DOT of 1 to 64 elements eleven cycles
+after a DOT of length 0.
 
 At the ports the read of the last element is not seen, so a testbench measures
 an upper bound of the latency over a run of DOTs that begins while no command
@@ -548,10 +552,10 @@ DOT of 1 element or more        DOT of 129 elements or      4
 DOT of 1 element or more        DOT of 65 to 128 elements   8
 DOT of 1 element or more        DOT of 1 to 64 elements     10 after a DOT of 64 elements or fewer,
                                                             else 12
-DOT of 1 element or more        DOT of length 0             12
+DOT of 1 element or more        DOT of length 0             15
 DOT of length 0                 DOT of 65 elements or more  4
 DOT of length 0                 DOT of 1 to 64 elements     8
-DOT of length 0                 DOT of length 0             9
+DOT of length 0                 DOT of length 0             10
 AXPY, XPAY or DOT               STORE                       4, or 8 when the STORE's first read fills
                                                             the second store buffer
 STORE                           STORE or LOAD               4
@@ -564,8 +568,11 @@ LOAD, length a multiple of 64   AXPY or XPAY                2 to 5
 LOAD, other length              AXPY or XPAY                6 to 9
 ==============================  ==========================  ==========================================
 
-A LOAD, STORE, AXPY or XPAY of length 0 is taken and dropped, and never
-starts. A DOT of length 0 takes one frame.
+The distances are those of two operations on an idle slice, and an
+operation before the two can lengthen them. A LOAD, STORE, AXPY or XPAY of
+length 0 is taken and dropped, and never starts. A DOT of length 0 takes one
+frame and reads nothing, and its distance is counted to that frame's first
+cycle.
 
 A slice masks its own elements by the length, since its element ``i`` of
 lane ``l`` is element ``16i + 2s + l`` of the vector.

@@ -645,7 +645,7 @@ Event                      Core domain                                 Control d
 =========================  ==========================================  ==========================================
 Assertion, ports closed    at once                                     at once
 Assertion, logic in reset  4 or 5                                      4 to 7, on a ``ctl_clk`` edge
-Release, logic and ports   4 or 5, on the same edge                    4 to 7, on the same ``ctl_clk`` edge
+Release, logic and ports   4 or 5, on the same edge                    5 to 7, on the same ``ctl_clk`` edge
 =========================  ==========================================  ==========================================
 
 A reset must be held low for at least four ``clk`` cycles. The first stage can
@@ -736,13 +736,14 @@ func    ``set_case_analysis 0`` on ``scan_en`` and    the functional mode times 
 shift   ``set_case_analysis 1`` on ``test_mode``      test mode holds every clock gate and the  none removed
         (both levels)                                 divider open, and ``scan_en`` stays a     from a path
                                                       timed input
-both    ``set_max_delay 1111 -ignore_clock_latency    asynchronous reset inputs, asserted at    @@EXC_SIGNOFF@@ in each mode
+both    ``set_max_delay 1111 -ignore_clock_latency    asynchronous reset inputs, asserted at    11 in each mode
         -from {rst_n ctl_rst_n} -to`` the             once and released through the
         synchronizers' first stages, the port gates,  synchronizers, get a one-cycle bound
         their clocked copies and the gated outputs
         (top)
 both    ``set_false_path -hold -from {rst_n           the same, with no hold check, because     as above
-        ctl_rst_n} -to`` the same ends (top)          assertion is asynchronous
+        ctl_rst_n}`` (top)                            assertion is asynchronous; every path
+                                                      from the pins ends where the bound does
 layout  ``set_false_path -setup -from scan_en``       the scan enable's setup belongs to the    layout stages
         (both levels)                                 shift mode's 10 ns, and its hold is       only
                                                       repaired
@@ -763,9 +764,13 @@ at ``rst_n`` or ``ctl_rst_n`` and ends at a pin that the command names: the
 data pins of the two synchronizers' first stages, the clear pins of the port
 gates, and, through the clear arcs, the data pins of the second port gates and
 of the clocked copies and the gated ready and valid outputs. The sign-off run
-records @@EXC_SIGNOFF@@ endpoints for each of the two reset exceptions in each mode (run
-@@RUN@@). ``make exceptions`` follows the paths through the clear arcs and finds
-@@EXC_MAKE@@ endpoints in each mode, all of them ends that the command names. No
+records 11 endpoints for each of the two reset exceptions in each mode (run
+32), 44 in all: the nine clear pins of the port gates and of the copies' first
+stages, and the data pins of the two synchronizers' first stages. ``make
+exceptions`` follows the paths through the clear arcs and finds 28 endpoints
+in each mode for the bound, all of them ends that the command names: the
+eleven gated outputs, the nine clear pins, the data pins of the two first
+stages, of the three second port gates and of the three copies. No
 register of the logic lies behind the port gates, which ``make
 check-reset-gates`` also shows on the synthesized netlist.
 
@@ -876,7 +881,11 @@ flip-flops, and the top's own cells come to 6,365.6 um2 at the floorplan,
 taller band would make the die 8.64 um taller and move every north pin in the
 chip floorplan, so the band keeps release 2.0's outline instead, and the
 floorplan check holds it to the placement density of 65% at every stage
-(61.4% after placement and @@BAND@@ routed, run @@RUN@@). The synthesis of release
+(61.4% after placement in run 28, and 79.6% routed in run 32, which the check
+fails and ``signoff/pending`` lists). A top placed at a density of 0.82 left
+7,713 routing violations and missed setup by 262 ps (run 33), so the band
+cannot take its cells at a higher density, and a release that closes this item
+grows the band and the die. The synthesis of release
 3.1 counts 11,293 registers, the 582 landing and capture registers of release
 3.0 among them.
 
@@ -969,7 +978,8 @@ Test
 ----
 
 Every functional flip-flop is a scan flip-flop, except the first two stages of
-each reset synchronizer and the port gates. The RTL ties the scan ports of both
+each reset synchronizer, and the port gates and the first stages of their
+clocked copies, which have an asynchronous clear. The RTL ties the scan ports of both
 levels, and the chains are stitched after global placement. Each slice has four
 chains and the top sixteen. Top chain ``i`` runs through a sixteenth of the
 top's flip-flops and then through chains ``2(i & 1)`` and ``2(i & 1) + 1`` of
@@ -1641,7 +1651,7 @@ Latency                                               Release 2.0    Release 3.0
 ====================================================  =============  =============
 One-beat STORE, command to ``st_valid``               11 cycles      11 cycles
 Core ports open after a reset's release               4 or 5 cycles  4 or 5 cycles
-AXI4-Lite port opens after a reset's release          4 to 7 cycles  4 to 7 cycles
+AXI4-Lite port opens after a reset's release          5 to 7 cycles  5 to 7 cycles
 Dot product, bound measured by the testbench          36 of 48       37 of 48
 Dot product, as built (see Dot-product latency)       31             32
 ====================================================  =============  =============
@@ -1679,6 +1689,47 @@ slices leave above their keep-out lie under the channels' soft blockage like
 the rest of the channels, so only repair may put buffers there, and the spare
 check holds each such buffer within 30 um of a spare buffer as everywhere
 else.
+
+Release 3.1 faults mended
+-------------------------
+
+Release 3.1 keeps the grade, ports, pins, outlines and layer use of release
+3.0 and mends four faults of its function. ``ID`` reads ``0x4B525550``
+(``BASE_REVISION`` 5, ``METAL_REVISION`` 0), because every cell of the top
+and the slice's control move.
+
+=====================================  ===================================================  ===========================
+Fault of release 3.0                   Mend                                                 Section
+=====================================  ===================================================  ===========================
+A DOT right behind an AXPY or XPAY     the lane counts its DOT and FMA completions of a     Superaccumulator,
+completes with the update's last       cycle in two bits, so the slice's work count and     Lane
+FMA element, and the one-bit count     the gated clocks that it holds follow every element
+lost one: wrong sums, then a hang
+Raw DOTs wait for return room, 284     64 return slots, with a clock gate on each slot's    Return queue
+cycles apart at 4,096 elements and     data
+32 at 16
+A raw DOT of length 0 right behind     a DOT of length 0 starts once the collection wait    Collection
+another raw DOT loses the earlier      has run out
+DOT's flag beat (found with the 64
+slots)
+A reset assertion reaches the          each port block takes its transfers by a clocked     Resets, Timing exceptions
+logic through the gated ready and      copy of its port gate, and the setup bound of the
+valid outputs part way through a       resets ends at the synchronizers, port gates,
+cycle                                  copies and gated outputs
+=====================================  ===================================================  ===========================
+
+Two checks that release 3.0 had eased are whole again: the floorplan check
+holds the slice's starting utilization to 50% to 54%, and the shift mode is
+timed flat across both levels at SS, FF and TT. Three cases that the locked
+testbench plays outside the design description (``make check-cases``) show
+each of the first three faults, and ``make check-reset-gates`` the fourth.
+
+The layout keeps 3.0's outlines. The top's own cells grow from 4,479 to 6,366
+um2 at the floorplan, and the band starts at 55.9% (see Floorplan). In the
+first layouts of 3.1 the store band's count of beats still to leave missed
+setup behind ``st_ready`` (run 28), which now only selects between two counts
+formed ahead, and the return queue's gated slots spread along the band set
+both the latest and the earliest ``clk`` registers (runs 29 to 31).
 
 Flow settings
 -------------
