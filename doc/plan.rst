@@ -856,8 +856,8 @@ Finisher, segment tracking, four stages, raw delay and output                  1
 Return queue, 64 slots of 68 bits, DOT forms, pointers and port register       4,972
 Flags, three counters and the busy level                                       105
 AXI4-Lite block                                                                78
-Reset synchronizers, port gates, their clocked copies and clock divider        14
-Total                                                                          10,711
+Reset synchronizers, port gates, their clocked copies and clock divider        17
+Total                                                                          10,714
 =============================================================================  =============
 
 The first synthesis of ``kru_top`` counts 26,909 cells, of which 7,023 are
@@ -886,8 +886,8 @@ fails and ``signoff/pending`` lists). A top placed at a density of 0.82 left
 7,713 routing violations and missed setup by 262 ps (run 33), so the band
 cannot take its cells at a higher density, and a release that closes this item
 grows the band and the die. The synthesis of release
-3.1 counts 11,293 registers, the 582 landing and capture registers of release
-3.0 among them.
+3.1 counts 11,296 registers (run 32), the 582 landing and capture registers
+of release 3.0 among them.
 
 The core is inset 2.16 um from the die, and the band spans its full width.
 The column pitch is the slice width plus a channel of about 10 um, and the row
@@ -1724,8 +1724,8 @@ timed flat across both levels at SS, FF and TT. Three cases that the locked
 testbench plays outside the design description (``make check-cases``) show
 each of the first three faults, and ``make check-reset-gates`` the fourth.
 
-The layout keeps 3.0's outlines. The top's own cells grow from 4,479 to 6,366
-um2 at the floorplan, and the band starts at 55.9% (see Floorplan). In the
+The layout keeps 3.0's outlines. The top's own cells come to 6,366 um2 at the
+floorplan, and the band starts at 55.9% (see Floorplan). In the
 first layouts of 3.1 the store band's count of beats still to leave missed
 setup behind ``st_ready`` (run 28), which now only selects between two counts
 formed ahead, and the return queue's gated slots spread along the band set
@@ -1809,8 +1809,8 @@ the die follow the new count (see Floorplan), which stays within the top's
 sign-off limit of 28,000 cells. The unit is therefore 8 x 25,460 + 26,909 =
 230,589 cells and 64 macros at synthesis.
 
-Release 3.1 synthesizes the slice to 27,101 cells and the top to 33,792, of
-which 11,293 are flip-flops. The 64-slot return queue adds 3,692 flip-flops
+Release 3.1 synthesizes the slice to 27,093 cells and the top to 34,145, of
+which 11,296 are flip-flops (run 32). The 64-slot return queue adds 3,692 flip-flops
 and about 6,500 cells to the top, with a clock gate on each slot's data, where
 enable multiplexers would have added about 4,000 more. The specification plans
 28,000 cells for the top and lets synthesis reach 1.5 times that, 42,000
