@@ -31,6 +31,7 @@ module kru_cmd (
 
   // Return reservation
   input  wire [6:0]  return_free,
+  input  wire        return_form_room,
   output wire        reserve,
   output wire        reserve_legal,
   output wire        reserve_raw,
@@ -156,11 +157,12 @@ module kru_cmd (
   wire        clear = (touched & blocked) == 4'd0;
 
   // Check the return room
+  // A legal DOT also needs a form record, which an illegal one does not take.
   wire [6:0]  return_need = head_raw ? 7'd10 : 7'd1;
   wire        return_room = return_free >= return_need;
 
   // Issue in order
-  wire        issue = head_valid & head_legal & op_free & clear & (~head_dot | return_room);
+  wire        issue = head_valid & head_legal & op_free & clear & (~head_dot | (return_room & return_form_room));
   wire        discard = head_valid & ~head_legal & (~head_dot | return_room);
   wire        pop = issue | discard;
 

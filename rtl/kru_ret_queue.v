@@ -14,6 +14,7 @@ module kru_ret_queue (
 
   // Reservation in command order
   output wire [6:0]  free,
+  output wire        form_room,
   input  wire        reserve,
   input  wire        reserve_legal,
   input  wire        reserve_raw,
@@ -42,84 +43,120 @@ module kru_ret_queue (
   localparam [63:0] CANONICAL_NAN = 64'h7FF8000000000000;
   localparam [63:0] ERROR_FLAGS = 64'h0000000000000011;
 
+  // Size the queue
+  // In a run of raw DOTs of 64 elements, ten cycles apart, a DOT starts in
+  // the slices ten cycles after the one before it, and its first beat leaves
+  // 26 cycles after its start. The DOT must issue two cycles before its
+  // start, when the three DOTs before it still hold 28 slots, so it starts
+  // on time with 38 slots. Longer DOTs are further apart and hold fewer.
+  // A legal DOT also holds a form record from its reservation until its last
+  // beat is written, 34 cycles after its start for 64 elements. A DOT that
+  // issues on time therefore finds at most three records held, by the three
+  // DOTs before it, and four records keep the spacing. A DOT that finds no
+  // free record waits, as for slots.
+  localparam integer SLOTS = 40;
+  localparam integer FORMS = 4;
+
   // Reserve slots in command order
   // Every DOT reserves its slots when it issues. The finisher fills the
   // slots of a legal DOT later, while the slots of an illegal DOT are marked
   // ready at once with its error beats, so the beats of both leave in DOT
   // order.
-  reg  [6:0]  reserve_pointer;
-  reg  [6:0]  read_pointer;
-  wire [6:0]  used = reserve_pointer - read_pointer;
-  wire [5:0]  reserve_count = reserve_raw ? 6'd10 : 6'd1;
+  reg  [5:0]  reserve_pointer;
+  reg  [5:0]  read_pointer;
+  reg  [6:0]  used;
+  wire [3:0]  reserve_count = reserve_raw ? 4'd10 : 4'd1;
+  wire [6:0]  reserve_sum = {1'b0, reserve_pointer} + {3'd0, reserve_count};
+  wire [6:0]  reserve_wrap = reserve_sum - SLOTS;
+  wire [5:0]  reserve_next = (reserve_sum >= SLOTS) ? reserve_wrap[5:0] : reserve_sum[5:0];
 
-  // Offer 64 slots
-  // A raw DOT in a run of raw DOTs of one length issues while up to 47 slots
-  // are still held by those before it, 30 at 4,096 elements. With 64 slots, a
-  // power of two, each finds its ten at once and the pointers wrap on their own.
-  assign free = 7'd64 - used;
+  // Count the slots in use, with a reservation and a departure in one cycle
+  wire        leave;
+  wire [6:0]  reserve_add = reserve ? {3'd0, reserve_count} : 7'd0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      reserve_pointer <= 7'd0;
-    end else if (reserve) begin
-      reserve_pointer <= reserve_pointer + {1'b0, reserve_count};
+      reserve_pointer <= 6'd0;
+      used <= 7'd0;
+    end else begin
+      if (reserve) begin
+        reserve_pointer <= reserve_next;
+      end
+      used <= used + reserve_add - {6'd0, leave};
     end
   end
+
+  assign free = SLOTS - used;
+
+  // Mark the slots of a reservation
+  // The run of one or ten slots is shifted to the reserve pointer in twice
+  // the queue's width, and the upper half wraps onto the lower.
+  wire [9:0]         run_first = reserve_raw ? 10'h3FF : 10'h001;
+  wire [9:0]         run_end = reserve_raw ? 10'h200 : 10'h001;
+  wire [2*SLOTS-1:0] run_wide = {{(2 * SLOTS - 10){1'b0}}, run_first} << reserve_pointer;
+  wire [2*SLOTS-1:0] end_wide = {{(2 * SLOTS - 10){1'b0}}, run_end} << reserve_pointer;
+  wire [SLOTS-1:0]   reserve_mask = run_wide[SLOTS-1:0] | run_wide[2*SLOTS-1:SLOTS];
+  wire [SLOTS-1:0]   end_mask = end_wide[SLOTS-1:0] | end_wide[2*SLOTS-1:SLOTS];
 
   // Record the form of each legal DOT
-  reg         form_raw [0:63];
-  reg         form_overflow [0:63];
-  reg  [5:0]  form_base [0:63];
-  reg  [6:0]  form_tail;
-  reg  [6:0]  merge_head;
-  reg  [6:0]  finish_head;
+  reg         form_raw [0:FORMS-1];
+  reg         form_overflow [0:FORMS-1];
+  reg  [5:0]  form_base [0:FORMS-1];
+  reg  [2:0]  form_tail;
+  reg  [2:0]  merge_head;
+  reg  [2:0]  finish_head;
+  wire [2:0]  forms_held = form_tail - finish_head;
+  wire        form_add = reserve & reserve_legal;
+
+  assign form_room = forms_held != FORMS;
 
   always @(posedge clk) begin
-    if (reserve & reserve_legal) begin
-      form_raw[form_tail[5:0]] <= reserve_raw;
-      form_overflow[form_tail[5:0]] <= reserve_overflow;
-      form_base[form_tail[5:0]] <= reserve_pointer[5:0];
+    if (form_add) begin
+      form_raw[form_tail[1:0]] <= reserve_raw;
+      form_overflow[form_tail[1:0]] <= reserve_overflow;
+      form_base[form_tail[1:0]] <= reserve_pointer;
     end
   end
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      form_tail <= 7'd0;
-      merge_head <= 7'd0;
+      form_tail <= 3'd0;
+      merge_head <= 3'd0;
     end else begin
-      if (reserve & reserve_legal) begin
-        form_tail <= form_tail + 7'd1;
+      if (form_add) begin
+        form_tail <= form_tail + 3'd1;
       end
       if (sum_valid & sum_last) begin
-        merge_head <= merge_head + 7'd1;
+        merge_head <= merge_head + 3'd1;
       end
     end
   end
 
   // Hold the form from the first sum beat to the last
-  assign dot_raw = form_raw[merge_head[5:0]];
-  assign dot_overflow = form_overflow[merge_head[5:0]];
+  assign dot_raw = form_raw[merge_head[1:0]];
+  assign dot_overflow = form_overflow[merge_head[1:0]];
 
   // Place the finisher beats in their slots
   reg  [5:0]  finish_next;
   reg         finish_first;
-  wire [5:0]  finish_slot = finish_first ? form_base[finish_head[5:0]] : finish_next;
+  wire [5:0]  finish_slot = finish_first ? form_base[finish_head[1:0]] : finish_next;
+  wire [5:0]  finish_step = (finish_slot == SLOTS - 1) ? 6'd0 : finish_slot + 6'd1;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      finish_head <= 7'd0;
+      finish_head <= 3'd0;
       finish_first <= 1'b1;
     end else if (finish_valid) begin
       finish_first <= finish_last;
       if (finish_last) begin
-        finish_head <= finish_head + 7'd1;
+        finish_head <= finish_head + 3'd1;
       end
     end
   end
 
   always @(posedge clk) begin
     if (finish_valid) begin
-      finish_next <= finish_slot + 6'd1;
+      finish_next <= finish_step;
     end
   end
 
@@ -137,28 +174,28 @@ module kru_ret_queue (
   assign dot_returned = sent & port_last;
 
   // Keep the state of each slot
-  wire [63:0] slot_data [0:63];
-  wire [1:0]  slot_kind [0:63];
-  wire        slot_last [0:63];
-  wire [63:0] slot_ready;
+  wire [63:0] slot_data [0:SLOTS-1];
+  wire [1:0]  slot_kind [0:SLOTS-1];
+  wire        slot_last [0:SLOTS-1];
+  wire [SLOTS-1:0] slot_ready;
 
-  wire [5:0]  head = read_pointer[5:0];
+  wire [5:0]  head = read_pointer;
   wire        head_ready = slot_ready[head];
-  wire        leave = advance & head_ready;
+  assign leave = advance & head_ready;
+  wire [5:0]  head_next = (head == SLOTS - 1) ? 6'd0 : head + 6'd1;
 
   genvar slot;
+  genvar part;
 
   generate
-    for (slot = 0; slot < 64; slot = slot + 1) begin : g_slot
+    for (slot = 0; slot < SLOTS; slot = slot + 1) begin : g_slot
       localparam [5:0] INDEX = slot;
 
-      reg  [63:0] data;
       reg  [1:0]  kind;
       reg         last;
       reg         ready;
 
-      wire [5:0]  offset = INDEX - reserve_pointer[5:0];
-      wire        reserved = reserve & (offset < reserve_count);
+      wire        reserved = reserve & reserve_mask[slot];
       wire        filled = finish_valid & (finish_slot == INDEX);
       wire        emptied = leave & (head == INDEX);
 
@@ -176,12 +213,12 @@ module kru_ret_queue (
 
       always @(posedge clk) begin
         if (reserved) begin
-          last <= offset == (reserve_count - 6'd1);
+          last <= end_mask[slot];
           if (reserve_legal) begin
             kind <= KIND_RESULT;
           end else if (~reserve_raw) begin
             kind <= KIND_NAN;
-          end else if (offset == 6'd9) begin
+          end else if (end_mask[slot]) begin
             kind <= KIND_FLAGS;
           end else begin
             kind <= KIND_ZERO;
@@ -189,23 +226,28 @@ module kru_ret_queue (
         end
       end
 
-      // Gate the data clock of each slot
-      // A slot's 64 data bits change only when the finisher fills it, so a clock gate takes the place of an enable
-      // multiplexer on every bit, which would add about 4,000 cells to the top.
-      wire        data_clk;
+      // Gate the data clock of each quarter of a slot
+      // A slot's 64 data bits change only when the finisher fills it, so clock gates take the place of an
+      // enable multiplexer on every bit. Each gate clocks 16 bits, which lie together beside their read
+      // multiplexers, so that every gated clock stays short and sits level with the ungated leaves.
+      for (part = 0; part < 4; part = part + 1) begin : g_part
+        wire        data_clk;
+        reg  [15:0] data;
 
-      kru_clock_gate u_data_gate (
-        .clk         (clk),
-        .enable      (filled),
-        .test_enable (test_enable),
-        .gated_clk   (data_clk)
-      );
+        kru_clock_gate u_data_gate (
+          .clk         (clk),
+          .enable      (filled),
+          .test_enable (test_enable),
+          .gated_clk   (data_clk)
+        );
 
-      always @(posedge data_clk) begin
-        data <= finish_data;
+        always @(posedge data_clk) begin
+          data <= finish_data[16*part +: 16];
+        end
+
+        assign slot_data[slot][16*part +: 16] = data;
       end
 
-      assign slot_data[slot] = data;
       assign slot_kind[slot] = kind;
       assign slot_last[slot] = last;
       assign slot_ready[slot] = ready;
@@ -226,11 +268,11 @@ module kru_ret_queue (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      read_pointer <= 7'd0;
+      read_pointer <= 6'd0;
       port_valid <= 1'b0;
     end else begin
       if (leave) begin
-        read_pointer <= read_pointer + 7'd1;
+        read_pointer <= head_next;
       end
       if (advance) begin
         port_valid <= head_ready;

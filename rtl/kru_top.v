@@ -135,6 +135,7 @@ module kru_top (
   wire         store_add;
   wire [8:0]   store_beats;
   wire [6:0]   return_free;
+  wire         return_form_room;
   wire         reserve;
   wire         reserve_legal;
   wire         reserve_raw;
@@ -167,6 +168,7 @@ module kru_top (
     .store_add        (store_add),
     .store_beats      (store_beats),
     .return_free      (return_free),
+    .return_form_room (return_form_room),
     .reserve          (reserve),
     .reserve_legal    (reserve_legal),
     .reserve_raw      (reserve_raw),
@@ -520,6 +522,7 @@ module kru_top (
     .ret_valid        (ret_valid),
     .ret_ready        (ret_ready),
     .free             (return_free),
+    .form_room        (return_form_room),
     .reserve          (reserve),
     .reserve_legal    (reserve_legal),
     .reserve_raw      (reserve_raw),

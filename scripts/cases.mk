@@ -36,6 +36,7 @@ check-cases: $(CASES_DIR)/obj/bench
 # An entry is PATCH:CASE or PATCH:CASE,CASE. An empty patch, /dev/null for one, leaves the copy as the RTL is.
 CASES_FAULTS ?= tests/cases/math_count_single.patch:dot_after_update \
                 tests/cases/ret_queue_16.patch:raw_workload,raw_short_dots \
+                tests/cases/ret_queue_36.patch:raw_short_dots \
                 tests/cases/dot_zero_wait.patch:raw_short_dots
 
 check-cases-bad:
