@@ -44,16 +44,16 @@ module kru_ret_queue (
   localparam [63:0] ERROR_FLAGS = 64'h0000000000000011;
 
   // Size the queue
-  // In a run of raw DOTs of 64 elements, ten cycles apart, a DOT starts in
-  // the slices ten cycles after the one before it, and its first beat leaves
-  // 26 cycles after its start. The DOT must issue two cycles before its
-  // start, when the three DOTs before it still hold 28 slots, so it starts
-  // on time with 38 slots. Longer DOTs are further apart and hold fewer.
-  // A legal DOT also holds a form record from its reservation until its last
-  // beat is written, 34 cycles after its start for 64 elements. A DOT that
-  // issues on time therefore finds at most three records held, by the three
-  // DOTs before it, and four records keep the spacing. A DOT that finds no
-  // free record waits, as for slots.
+  // A DOT waits in the slices' waiting slot until the collection register
+  // frees for it, so it needs its slots and its form record only three
+  // cycles before its first read. In a run of raw DOTs of 64 elements, ten
+  // cycles apart, the three DOTs ahead then hold 28 slots and three records,
+  // and 40 slots and four records keep every DOT of the run on time. A DOT
+  // of more than 128 elements right behind DOTs of 64 elements has no
+  // collection wait to cover its issue, finds the four DOTs ahead holding up
+  // to 34 slots and four records, and starts up to four cycles late. A DOT
+  // that finds no free slot or record waits. A record is held until the
+  // DOT's last beat is written, 34 cycles after its first read.
   localparam integer SLOTS = 40;
   localparam integer FORMS = 4;
 
