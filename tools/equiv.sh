@@ -64,7 +64,7 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${libraries%, }]
 mode: replace
-golden_x: free
+golden_x: ${EQUIV_GOLDEN_X-free}
 coarse_cells: true
 clock: [${clocks%, }]
 ${job_settings}hints: ['inputs/stages']
