@@ -451,7 +451,7 @@ equiv-top: synth-top
 	    -o $(TOP_DIR)/equiv/reference.v $(RTL_FILES)
 	@$(STAGE) equiv-top $(STAMPS) "$(TOP_DIR)/equiv/reference.v $(TOP_DIR)/synth/netlist.v tools/equiv.sh" \
 	    "$(TOP_DIR)/equiv/job/report.json" \
-	    $(EQUIV_RUN) $(TOP_DIR)/equiv/job kru_top $(TOP_DIR)/synth/netlist.v $(TOP_DIR)/equiv/reference.v \
+	    $(EQUIV_TOP_RUN) $(TOP_DIR)/equiv/job kru_top $(TOP_DIR)/synth/netlist.v $(TOP_DIR)/equiv/reference.v \
 	    $(TOP_DIR)/synth/stages $(THREADS) $(SLOW_LIBS) $(MACRO_LIB)
 	@tail -n 5 $(STAMPS)/equiv-top.log
 
@@ -463,7 +463,7 @@ equiv-top-bad: equiv-top
 	    wrong = wrong.replace(".L(\\u_axil_regs.u_metal_revision_0.high )", ".L(\\u_axil_regs.u_metal_revision_0.low )"); \
 	    open(sys.argv[2], "w").write(wrong); print(f"equiv-top-bad: moved {count - 1} readers of revision bit 0 to its tie-high")' \
 	    $(TOP_DIR)/synth/netlist.v $(TOP_DIR)/equiv_bad/netlist.v
-	@if $(EQUIV_RUN) $(TOP_DIR)/equiv_bad/job kru_top $(TOP_DIR)/equiv_bad/netlist.v $(TOP_DIR)/equiv/reference.v \
+	@if $(EQUIV_TOP_RUN) $(TOP_DIR)/equiv_bad/job kru_top $(TOP_DIR)/equiv_bad/netlist.v $(TOP_DIR)/equiv/reference.v \
 	        $(TOP_DIR)/synth/stages $(THREADS) $(SLOW_LIBS) $(MACRO_LIB) > $(TOP_DIR)/equiv_bad/run.log 2>&1; then \
 	    tail -n 2 $(TOP_DIR)/equiv_bad/run.log; echo "equiv-top-bad: FAIL the proof passed a netlist with a wrong revision bit"; exit 1; fi
 	@tail -n 1 $(TOP_DIR)/equiv_bad/run.log
