@@ -643,8 +643,8 @@ yet, the last column says so.
    * - R80
      - Release 3.0: back-to-back raw DOTs. Each reserves 10 of the return queue's 16 slots at issue, so the second issues only when four beats of the first have left: two DOTs of 4,096 elements return 284 cycles apart (14.4 elements per cycle) and raw DOTs of 16 elements 32 apart, against 256 and 10.
      - serious
-     - The return queue has 64 slots, with a clock gate on each slot's data, and every record of DOTs in flight grows with it.
-     - ``make check-cases``, cases ``raw_workload`` (256-cycle spacing) and ``raw_short_dots`` (latency at the 10-cycle spacing); ``make check-cases-bad`` fails both on the 16-slot queue.
+     - The return queue holds each slot from its DOT's issue until its beat leaves, and has 40 slots: a DOT waits in the slices' waiting slot until the collection register frees, so it needs its slots only three cycles before its first read, when a run of raw DOTs of 64 elements holds 28 (release 3.2; release 3.1 had 64).
+     - ``make check-cases``, cases ``raw_workload`` (256-cycle spacing) and ``raw_short_dots`` (latency at the 10-cycle spacing); ``make check-cases-bad`` fails both on 16 slots and ``raw_short_dots`` on 36.
    * - R81
      - Release 3.1 before its release run: with raw DOTs back to back, a raw DOT of length 0 right after another raw DOT puts its nine segments on the merge with no idle cycle after those of the DOT before it, the finisher loses the earlier DOT's flag beat, and the unit hangs.
      - serious
@@ -678,13 +678,43 @@ yet, the last column says so.
    * - R87
      - Release 3.1: the band keeps release 2.0's height and outline, and the 64-slot return queue and its repair fill it to 79.6% after routing, over the placement density of 65% to which the floorplan check holds it.
      - minor
-     - None in this release. A top placed at a density of 0.82 left 7,713 routing violations and missed setup by 262 ps (run 33), so the band, and the die with it, would have to grow.
-     - Project check ``floorplan kru_top``; listed in ``signoff/pending``.
+     - Release 3.2: the queue has 40 slots and four form records, as many as a run of DOTs of one length needs when each issues three cycles before its first read (R80, R89), against 64 of each. The band starts at 46.9% and holds 63.4% after routing.
+     - Project check ``floorplan kru_top`` (run 42).
    * - R88
      - Release 3.1: the return queue's 64 gated slot trees hold the latest ``clk`` registers, and the spread with derates reaches 119.2 ps at SS, over the project's limit of 100 ps, while the skew without derates is 49.9 ps.
      - minor
-     - None in this release. A bound of 30 um on each leaf cluster was tried with the denser placement (run 33), which did not reach routing with timing.
-     - Project check ``clock-insertion SS``; listed in ``signoff/pending``.
+     - Release 3.2: each slot's data is clocked in four groups of 16 bits, each behind a gate of its own, whose flip-flops lie together beside their read multiplexers, and the queue has 40 slots. The spread with derates is 88.8 ps at SS.
+     - Project check ``clock-insertion SS`` (run 42).
+   * - R89
+     - Release 3.2: the queue keeps four form records (form, overflow mark, first slot) of legal DOTs from issue to the last written beat. A DOT that issued with all four held would overwrite the oldest record before the finisher had placed its beats.
+     - serious
+     - A legal DOT issues only while a record is free, as it does only while its slots are free. A DOT that issues on time finds at most three held.
+     - The twelve bench runs: with the wait taken out, six of them hang (trial on the RTL of release 3.2); every run and case returns each DOT in the same cycle as with 64 records.
+   * - R90
+     - Release 3.2: with 40 slots the queue's pointers no longer wrap on their own, and a raw DOT's ten slots can run from slot 39 over to slot 0.
+     - serious
+     - The reserve and read pointers and the finisher's next slot wrap at 40, and the reservation's run of slots is shifted in twice the queue's width with the upper half laid onto the lower. The used slots are counted, with a reservation and a departure in one cycle.
+     - Cases ``raw_short_dots`` and ``raw_workload`` and the bench runs, whose raw DOTs cross the end of the queue many times; ``make check-cases-bad`` (16 and 36 slots).
+   * - R91
+     - Release 3.2: a DOT of more than 128 elements reads four cycles after a DOT of 64 elements, with no collection wait to cover its issue. Behind four DOTs of 64 elements it finds up to 34 of the 40 slots and all four records held, and starts up to four cycles later than the slice's table gives (reproduced in simulation; release 3.1 started it on time).
+     - minor
+     - None in this release. 44 slots and five records start it on time, but four trial layouts with them filled the band to 64.3% to 67.1% and spread ``clk`` over 93.1 to 118.4 ps (runs 37 to 40). The interface specification, section Performance, gives the cost.
+     - Simulation trial of 96 DOTs in runs of 0 to 256 elements against a queue of 64 slots and eight records: with 40 and four the fifth DOT and those behind it return later, with 44 and five none; listed in the README.
+   * - R92
+     - Release 3.1 and 3.2: an FP64 DOT, three illegal raw DOTs and an FP64 DOT of 64 elements, back to back. The 30 error beats are ready at once and leave after the first result, so the last DOT's beat leaves 58 cycles after its last read, over the bound of 48.
+     - minor
+     - None in this release. The bound holds for runs without illegal DOTs.
+     - Simulation trial on release 3.1 and 3.2 (latency 58 in both); listed in the README.
+   * - R93
+     - Release 3.2: a raw DOT of 64 elements, an AXPY of other vectors and a raw DOT of 64 elements. By the slice's table the second DOT could start nine cycles after the first, with no idle cycle between their segments, and the finisher would lose the first DOT's flag beat.
+     - serious
+     - Not a fault: the collection wait holds the second DOT, and every beat returns.
+     - Simulation trial of 48 such triples (DOTs of 1 to 128 elements, AXPY and XPAY of 1 to 128): every beat returned with the expected value.
+   * - R94
+     - Release 3.2: the queue's 6-bit pointers read past slot 39 only in states that no run from reset reaches, where the RTL gives x. CI's proof of the top took that x as an adversary and gave no answer within its hour.
+     - minor
+     - The top's proof takes an x of the RTL as a value that synthesis may choose; the slice and unit proofs keep x as an adversary.
+     - ``make equiv-top`` passes in seconds and ``make equiv-top-bad`` fails on the wrong revision bit.
 
 Mutants that no port shows
 --------------------------

@@ -428,6 +428,12 @@ beats of two DOTs of the same form leave exactly 256 cycles apart. A raw DOT's
 first beat leaves eight cycles earlier than an FP64 result would, because it
 passes the rounding stages.
 
+A DOT also issues only when the return queue has room for its beats and a
+record of its form is free. With ``ret_ready`` high this delays no DOT of a
+run of DOTs of one length, but a DOT of more than 128 elements right behind
+four or more DOTs of 64 elements starts up to four cycles later than the slice
+partition section gives.
+
 The latency of a DOT is counted from the cycle in which its last element is
 read from the SRAM to the cycle in which its first return beat is on
 ``ret_data`` with ``ret_valid`` high, and it is at most 48 ``clk`` cycles with

@@ -344,19 +344,43 @@ flag.
 Return queue
 ~~~~~~~~~~~~
 
-The return queue has 64 slots of 64 bits. Each DOT reserves its 1 or 10 slots
-in command order when it issues, and holds them until its last beat leaves, 53
-cycles after the issue of a DOT of up to 128 elements. Back-to-back raw DOTs of
-64 elements or fewer issue every 10 cycles, so the DOTs before one raw DOT
-still hold up to 45 slots when it issues, and it needs 55. Raw DOTs of 129 to
-192 elements need 57, and runs of 4,096 elements 40. With 64 slots, a power of
-two, no raw DOT in a run of one length waits for room, and the pointers wrap on
-their own. Each slot's data register takes a gated clock that the finisher's
-fill opens, in place of an enable multiplexer on each of the 4,096 bits. The slots of an illegal DOT are ready at once with its
-error beats, and the finisher fills the slots of a legal DOT later. The head
-slot leaves through the ``ret_`` port register once it is ready, so the beats
-leave in DOT order. A beat reaches ``ret_data`` two cycles after it leaves the
-finisher.
+The return queue has 40 slots of 64 bits. Each DOT reserves its 1 or 10 slots
+in command order when it issues, and holds each slot until its beat leaves. A
+DOT waits in the slices' waiting slot until the collection register frees for
+it, so it needs its slots only three cycles before its first read, and it
+loses nothing if it issues no earlier than that. Its first beat leaves 26
+cycles after its first read. In a run of raw DOTs of 64 elements, which read
+ten cycles apart, the three DOTs ahead of a DOT then still hold 28 slots, so
+38 slots let every DOT of the run start on time. A DOT that finds no room
+waits in the command queue. The queue counts its used slots with a
+reservation and a departure in the same cycle.
+
+Each legal DOT also takes one of four form records, which keep its form, its
+overflow mark and its first slot from its issue until the finisher writes its
+last beat, 34 cycles after its first read. A DOT of a run finds at most three
+records held, and a legal DOT that finds none free waits as for slots.
+Without that wait, six of the twelve bench runs hang.
+
+A DOT of more than 128 elements reads four cycles after a DOT of 64 elements,
+with no collection wait to cover its issue. Behind four DOTs of 64 elements it
+finds up to 34 slots and four records held, and it starts up to four cycles
+later than the slice's table gives. 44 slots and five records start it on
+time, but four trial layouts with them held the top's cells at 64.3% to 67.1%
+of the band after routing, against the placement density of 65%, and spread
+``clk`` over 93.1 to 118.4 ps with derates at SS (runs 37 to 40). The queue
+keeps 40 slots and four records, and the interface specification, section
+Performance, gives the cost.
+
+Each slot's data is clocked in four groups of 16 bits, each behind a clock
+gate that the finisher's fill opens, in place of an enable multiplexer on
+each of the 2,560 bits. A group's flip-flops lie together beside their read
+multiplexers, so each gated clock is short and its flip-flops stand level
+with the ungated leaves. The slots of an illegal DOT are ready at once with
+its error beats, and the finisher fills the slots of a legal DOT later. The
+head slot leaves through the ``ret_`` port register once it is ready, so the
+beats leave in DOT order. A beat reaches ``ret_data`` two cycles after it
+leaves the finisher. While ``ret_ready`` is low the return path holds 41
+beats, the port register's and the 40 slots'.
 
 Dot-product latency
 -------------------
@@ -853,11 +877,11 @@ Store skid buffer, three entries and port register of 512 bits, control        2
 Command unit, port register, four-entry queue, operation register, keep chain  365
 Merge tree, four column and two half adders and the center                     516
 Finisher, segment tracking, four stages, raw delay and output                  1,032
-Return queue, 64 slots of 68 bits, DOT forms, pointers and port register       4,972
+Return queue, 40 slots of 68 bits, four DOT forms, pointers and port register  2,853
 Flags, three counters and the busy level                                       105
 AXI4-Lite block                                                                78
 Reset synchronizers, port gates, their clocked copies and clock divider        17
-Total                                                                          10,714
+Total                                                                          8,595
 =============================================================================  =============
 
 The first synthesis of ``kru_top`` counts 26,909 cells, of which 7,023 are
@@ -875,19 +899,14 @@ Band, rounded up to 2.16 um steps                                   21.6 um, 11,
 Band utilization at the start                                       40%
 ==================================================================  ==========================
 
-Release 3.1 keeps this band. Its return queue of 64 slots adds 3,692
-flip-flops, and the top's own cells come to 6,365.6 um2 at the floorplan,
-55.9% of the band, where the rule above would ask for a band of 30.24 um. A
-taller band would make the die 8.64 um taller and move every north pin in the
-chip floorplan, so the band keeps release 2.0's outline instead, and the
-floorplan check holds it to the placement density of 65% at every stage
-(61.4% after placement in run 28, and 79.6% routed in run 32, which the check
-fails and ``signoff/pending`` lists). A top placed at a density of 0.82 left
-7,713 routing violations and missed setup by 262 ps (run 33), so the band
-cannot take its cells at a higher density, and a release that closes this item
-grows the band and the die. The synthesis of release
-3.1 counts 11,296 registers (run 32), the 582 landing and capture registers
-of release 3.0 among them.
+Releases 3.1 and 3.2 keep this band and release 2.0's outline, because a
+taller band would make the die taller and move every north pin in the chip
+floorplan. The floorplan check holds the band to the placement density of 65%
+at every stage. Release 3.2 synthesizes the top to 9,177 flip-flops, the 582
+landing and capture registers of release 3.0 and the 2,853 of the return
+queue among them, and its own cells come to 5,319.8 um2 at the floorplan,
+46.9% of the band, 51.8% after placement and 63.4% after routing (run 42).
+Release 3.1's queue of 64 slots had filled the band to 79.6%.
 
 The core is inset 2.16 um from the die, and the band spans its full width.
 The column pitch is the slice width plus a channel of about 10 um, and the row
@@ -989,8 +1008,8 @@ close their chain behind one. Clock gates are the wrapper ``kru_clock_gate``
 around the ASAP7 ICG cell, whose test-enable pin takes ``scan_en`` or
 ``test_mode``, so that ``test_mode`` high holds every gate open, as the
 interface specification, section Test, requires. The gates serve each lane,
-the accumulator, the merge tree and finisher, each of the return queue's 64
-data slots, the AXI4-Lite block and the control clock. The chains shift at 100 MHz, with the
+the accumulator, the merge tree and finisher, each 16 data bits of each of the
+return queue's 40 slots, the AXI4-Lite block and the control clock. The chains shift at 100 MHz, with the
 scan ports' budgets at 40% of the 10 ns period. The spare flip-flops (see ECO
 provisions) are on no chain until a metal change uses them, and the checks of
 the chains count the unused ones apart.
@@ -1705,9 +1724,9 @@ A DOT right behind an AXPY or XPAY     the lane counts its DOT and FMA completio
 completes with the update's last       cycle in two bits, so the slice's work count and     Lane
 FMA element, and the one-bit count     the gated clocks that it holds follow every element
 lost one: wrong sums, then a hang
-Raw DOTs wait for return room, 284     64 return slots, with a clock gate on each slot's    Return queue
-cycles apart at 4,096 elements and     data
-32 at 16
+Raw DOTs wait for return room, 284     return slots held from issue to departure, 64 in     Return queue
+cycles apart at 4,096 elements and     3.1 and 40 with four form records and a clock gate
+32 at 16                               on each 16 data bits in 3.2
 A raw DOT of length 0 right behind     a DOT of length 0 starts once the collection wait    Collection
 another raw DOT loses the earlier      has run out
 DOT's flag beat (found with the 64
@@ -1724,12 +1743,11 @@ timed flat across both levels at SS, FF and TT. Three cases that the locked
 testbench plays outside the design description (``make check-cases``) show
 each of the first three faults, and ``make check-reset-gates`` the fourth.
 
-The layout keeps 3.0's outlines. The top's own cells come to 6,366 um2 at the
-floorplan, and the band starts at 55.9% (see Floorplan). In the
-first layouts of 3.1 the store band's count of beats still to leave missed
-setup behind ``st_ready`` (run 28), which now only selects between two counts
-formed ahead, and the return queue's gated slots spread along the band set
-both the latest and the earliest ``clk`` registers (runs 29 to 31).
+The layout keeps 3.0's outlines. In the first layouts of 3.1 the store
+band's count of beats still to leave missed setup behind ``st_ready`` (run
+28), which now only selects between two counts formed ahead. Release 3.2
+changes the return queue alone (see Return queue and Floorplan), and ``ID``
+reads ``0x4B525560`` (``BASE_REVISION`` 6), because the top's cells move.
 
 Flow settings
 -------------
@@ -1750,9 +1768,9 @@ Core margin                        1.08 um slice,          four and eight rows, 
 Hold margin in repair              10 ps                   room for the difference between the flow's extraction
                                                            and sign-off's, and for the levels timed flat
 Clock tree skew and slew bounds    30 ps; 55 ps top,       the slew limit of 60 ps at the clock pins at TT, less
-                                   50 ps slice             a margin for leaves whose sinks spread along the band,
-                                                           as the return queue's gated slots do (61.0 ps at a
-                                                           60 ps aim, run 29); 30 ps of skew in each level leaves
+                                   50 ps slice             a margin for leaves whose sinks spread along the band
+                                                           (61.0 ps at a 60 ps aim on a gated slot of release
+                                                           3.1, run 29); 30 ps of skew in each level leaves
                                                            the two levels within the 100 ps limit with derates
                                                            counted twice; the slice's sharper edge evens out its
                                                            middle level
@@ -1809,10 +1827,10 @@ the die follow the new count (see Floorplan), which stays within the top's
 sign-off limit of 28,000 cells. The unit is therefore 8 x 25,460 + 26,909 =
 230,589 cells and 64 macros at synthesis.
 
-Release 3.1 synthesizes the slice to 27,093 cells and the top to 34,145, of
-which 11,296 are flip-flops (run 32). The 64-slot return queue adds 3,692 flip-flops
-and about 6,500 cells to the top, with a clock gate on each slot's data, where
-enable multiplexers would have added about 4,000 more. The specification plans
+Release 3.2 synthesizes the slice to 27,093 cells and the top to 28,889, of
+which 9,177 are flip-flops (run 42). The return queue of 40 slots holds 2,853
+flip-flops, with a clock gate on each 16 data bits of a slot, where enable
+multiplexers would add a cell to each of the 2,560 data bits. The specification plans
 28,000 cells for the top and lets synthesis reach 1.5 times that, 42,000
 logic cells with buffers and ties aside.
 
