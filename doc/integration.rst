@@ -91,23 +91,22 @@ and latest late arrivals with the 5% derates, against the caps of 600 ps for
 ``clk`` and 700 ps for ``ctl_clk``. Mean and skew are those of the arrivals
 without derates, and the skew limit is 100 ps. The project also holds the
 spread of the latest late arrival against the earliest early one under 100
-ps, which ``clk`` misses at SS in release 3.1.
+ps.
 
 ===============  ========  ========  =========  ========  ======================
 Clock, corner    Min ps    Max ps    Mean ps    Skew ps   Spread with derates ps
 ===============  ========  ========  =========  ========  ======================
-``clk``, SS      430.1     549.3     476.6      49.9      119.2
-``ctl_clk``, SS  444.6     517.6     479.2      7.4       73.0
-``clk``, FF      264.3     354.2     299.7      48.0      89.9
-``ctl_clk``, FF  275.9     322.2     297.3      6.7       46.2
+``clk``, SS      381.8     470.6     421.4      27.4      88.8
+``ctl_clk``, SS  390.1     453.0     420.0      5.2       62.9
+``clk``, FF      231.0     302.9     265.4      34.7      71.9
+``ctl_clk``, FF  236.8     273.7     254.6      2.6       36.9
 ===============  ========  ========  =========  ========  ======================
 
-The figures come from run 32 (``make signoff`` from a clean checkout of
-release 3.1), which times the flat design on the sign-off run's parasitics of
-both levels. The 64 macro clock pins lie at 434.6 to 520.7 ps at SS. The
-latest registers are the return queue's, behind the clock gates of its 64
-slots. Release 3.0's table (run 26, mean 476.7 ps at SS) is in that release's
-commit.
+The figures come from run 42 (``make signoff`` from a clean checkout of
+release 3.2), which times the flat design on the sign-off run's parasitics of
+both levels. The 64 macro clock pins lie at 387.2 to 462.6 ps at SS. The
+earliest registers are the return queue's and the latest the slices'. Release
+3.1's table (run 32, mean 476.6 ps at SS) is in that release's commit.
 
 The flat insertion check measures SS and FF only, so the typical corner has no
 row. Balance the registers that talk to the unit to the mean of the same
@@ -131,7 +130,7 @@ its clock enable. It changes the ``s_axil_`` inputs and samples the
 high, as the interface specification, section Clocks and resets, requires.
 Your paths to and from these ports are then two-cycle paths of ``clk``, and
 their budgets are of the 2.222 ns period. They count from the mean arrival of
-``ctl_clk``, which lies 2.6 ps after that of ``clk`` at SS (run 32).
+``ctl_clk``, which lies 1.4 ps before that of ``clk`` at SS (run 42).
 
 A reset of either domain alone never moves the phase of ``ctl_clk``. While
 both resets are low, ``ctl_clk`` follows ``clk`` and ``ctl_clk_en`` is high in
@@ -240,24 +239,24 @@ unit uses every metal layer up to M9, so route nothing over it.
 ====================================================  ==============================  =========
 Item                                                  Value                           Source
 ====================================================  ==============================  =========
-Power in the sustained workload, whole unit           453.4 mW                        run 32
-Power of one slice, macros included                   55.1 mW, of which 43.0 mW       run 32
+Power in the sustained workload, whole unit           453.1 mW                        run 42
+Power of one slice, macros included                   55.1 mW, of which 43.0 mW       run 42
                                                       in the macros
 Current in each rail                                  648 mA
 VDD bumps, centres in the unit's frame                78, at (20 + 40i, 20 + 40j) um
 VSS bumps, centres in the unit's frame                78, at (40 + 40i, 40 + 40j) um
 Current per bump                                      about 8.3 mA
 Static drop, bumps to any cell or macro               at most 3% per rail (21 mV)     limit
-Share inside a slice, and reached                     0.6% (4.2 mV), 0.58% on VDD     run 32
+Share inside a slice, and reached                     0.6% (4.2 mV), 0.58% on VDD     run 42
                                                       and 0.34% on VSS
-Share in the top's mesh, and reached                  2.4% (16.8 mV), 1.74% on VDD    run 32
+Share in the top's mesh, and reached                  2.4% (16.8 mV), 1.74% on VDD    run 42
                                                       and 1.75% on VSS
 ====================================================  ==============================  =========
 
 Both bump indices count from 0, with ``i`` up to 12 and ``j`` up to 5. Of
-the unit's 453.4 mW, 440.7 mW are drawn inside the eight slices. Release 3.0
-drew 452.8 mW with 0.53% and 1.75% of drop (run 26), and release 2.0 402.3 mW
-at 800 MHz (run 16).
+the unit's 453.1 mW, 440.7 mW are drawn inside the eight slices. Release 3.1
+drew 453.4 mW (run 32), release 3.0 452.8 mW with 0.53% and 1.75% of drop (run
+26), and release 2.0 402.3 mW at 800 MHz (run 16).
 
 Scan and test mode
 ------------------
@@ -279,23 +278,23 @@ gates and the first stages of their clocked copies, thirteen flip-flops in all,
 are on no chain.
 
 The scan shift check traces and shifts every chain of the routed netlists
-(run 32). Each top chain holds 3,168 to 3,170 flip-flops, 21 lockup latches in
+(run 42). Each top chain holds 3,035 to 3,037 flip-flops, 18 lockup latches in
 all, and the buffers and inverters that the tree and hold repair put on it.
 
 ====================  ============  =====================  ==============
 Chains                Flip-flops    Lockup latches         Output
 ====================  ============  =====================  ==============
-0, 6, 8, 14           3,168 each    1 each                 as shifted in
-2, 4, 10              3,168 each    2 each                 as shifted in
-3                     3,170         2                      as shifted in
-15                    3,170         1                      as shifted in
-1, 5, 7, 9, 12, 13    3,169 each    1 each                 inverted
-11                    3,169         2                      inverted
+0, 2, 4, 6            3,035 each    1 each                 inverted
+1, 3, 5, 7, 11, 13,   3,037 each    1 each                 inverted
+15
+9                     3,037         2                      inverted
+8                     3,036         2                      as shifted in
+10, 12, 14            3,036 each    1 each                 as shifted in
 ====================  ============  =====================  ==============
 
 Which chains invert follows the scan flip-flops' inverted outputs along each
 routed chain, so it can change with every new base, as it did from release
-2.0 to 3.0 and from 3.0 to 3.1. Take it from the notes of the release that
+2.0 to 3.0, from 3.0 to 3.1 and from 3.1 to 3.2. Take it from the notes of the release that
 you integrate.
 
 ECO provisions
@@ -320,8 +319,8 @@ Channel spares         32 sites on the centre lines of the three    ``spare_cNN_
                        INVx2 and one TIELOx1
 Revision pairs         4 tie pairs in the band, near the            ``u_axil_regs.u_metal_revision_0`` to ``_3``,
                        AXI4-Lite block, lower left corners at       each with ``u_high`` and ``u_low``
-                       x = 131.11 to 132.57 um, y = 16.20 to
-                       18.09 um (run 32)
+                       x = 115.45 to 116.96 um, y = 17.82 to
+                       21.33 um (run 42)
 =====================  ===========================================  =============================================
 
 Each group holds 25 LVT cells: inverters, buffers, NAND, NOR, AND, OR,
@@ -342,15 +341,44 @@ tie of its pair to the other, a few microns of M1 and M2, so that software can
 tell the chips apart. A change of a slice is made in every ``u_slice``
 instance, because the eight are one block.
 
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1 with a smaller return queue, on a new base of the
+top. Both levels passed sign-off and all 27 project checks in run 42. It keeps
+3.1's outline, pins, pin edges, layer use, clocks and port budgets, so it
+drops into the same place of the chip floorplan. The insertion, power, scan
+and margin tables above are 3.2's.
+
+=================  ==================================================================================
+Item               What changes for the chip
+=================  ==================================================================================
+Function           none at the ports, but a DOT of more than 128 elements right behind four or more
+                   DOTs of 64 elements starts up to four cycles later than in 3.1 (interface
+                   specification, section Performance)
+``ID``             reads ``0x4B525560`` (base revision 6, metal revision 0)
+Masks              every layer of the top is made again; the slice is that of 3.1
+Clock              the mean arrival of ``clk`` is 421.4 ps at SS and 265.4 ps at FF, against 476.6 and
+                   299.7 ps in 3.1, so balance your registers to the new mean
+Power and drop     453.1 mW in the workload, and 0.58% and 1.75% of drop, as in 3.1
+Scan               the same sixteen chains, each of 3,035 to 3,037 flip-flops, with other inverting
+                   chains (see Scan and test mode)
+Views              new views of the top, written from the 3.2 layout
+=================  ==================================================================================
+
+A later metal change of release 3.2 starts from the routed DEFs whose hashes
+``eco/base_3_2.sha256`` holds, which two clean builds gave (runs 41 and 42).
+Build the base at ``THREADS=8``. No metal-change trial has run on this base.
+
 Release 3.1
 -----------
 
 Release 3.1 is release 3.0 with the faults of its function mended, on a new
 base. Both levels passed sign-off in run 32, and two of its project checks
-stay open: the band's utilization after routing and the spread of ``clk``
-with derates at SS (see Insertion delay). It keeps 3.0's outline, pins, pin edges, layer
-use, clocks and port budgets, so it drops into the same place of the chip
-floorplan. The insertion, power, scan and margin tables above are 3.1's.
+stayed open: the band's utilization after routing and the spread of ``clk``
+with derates at SS, which release 3.2 closes. It keeps 3.0's outline, pins,
+pin edges, layer use, clocks and port budgets, so it drops into the same
+place of the chip floorplan.
 
 =================  ==================================================================================
 Item               What changes for the chip
@@ -519,27 +547,27 @@ supplies are on M9. The four stream handshakes (``ld_valid``, ``ld_ready``,
 between slice columns 1 and 2, because they reach every bit of both streams.
 
 The margins below are those of ``make read-views`` on the views and layout
-of run 32, with your registers at the mean arrival of the insertion table
-(476.6 ps for ``clk`` at SS and 299.7 ps at FF, 479.2 and 297.3 ps for
+of run 42, with your registers at the mean arrival of the insertion table
+(421.4 ps for ``clk`` at SS and 265.4 ps at FF, 420.0 and 254.6 ps for
 ``ctl_clk``).
 
 =======================================  ========  ===============  ===============
 Ports                                    Budget    Setup margin     Hold margin
                                          ps        SS ps            FF ps
 =======================================  ========  ===============  ===============
-``ld_data``, ``ld_valid``                604.4     +59.0            +42.9
-``st_ready``                             604.4     +26.3            +59.4
-``st_data``, ``st_valid``                555.5     +167.7           +16.1
-``ld_ready``                             555.5     +121.1           +123.9
-``cmd_data``, ``cmd_valid``              444.4     +333.8           +65.0
-``cmd_ready``                            444.4     +406.3           +49.4
-``ret_ready``                            444.4     +90.3            +57.9
-``ret_data``, ``ret_valid``              444.4     +90.5            +29.1
-``s_axil_`` inputs                       999.9     +476.7           +124.2
-``s_axil_`` outputs                      999.9     +644.4           +152.4
-``ctl_clk_en``                           444.4     +208.4           +151.9
-``scan_in``                              444.4     +96.1            +99.4
-``scan_out``                             444.4     +96.2            +100.7
+``ld_data``, ``ld_valid``                604.4     +106.1           +44.6
+``st_ready``                             604.4     +80.3            +64.1
+``st_data``, ``st_valid``                555.5     +160.9           +12.4
+``ld_ready``                             555.5     +163.2           +111.5
+``cmd_data``, ``cmd_valid``              444.4     +366.2           +50.3
+``cmd_ready``                            444.4     +367.9           +62.3
+``ret_ready``                            444.4     +121.9           +58.7
+``ret_data``, ``ret_valid``              444.4     +149.9           +61.2
+``s_axil_`` inputs                       999.9     +524.0           +124.1
+``s_axil_`` outputs                      999.9     +649.5           +154.0
+``ctl_clk_en``                           444.4     +221.9           +142.0
+``scan_in``                              444.4     +142.7           +66.8
+``scan_out``                             444.4     +92.1            +111.2
 =======================================  ========  ===============  ===============
 
 The reading shows the following, which you must allow for.
