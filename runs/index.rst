@@ -91,4 +91,22 @@ Run   Commit   Level     Stage reached       Setup ns   TNS ns    Hold ns      O
 32    7b8d4fb  both      project checks,     +0.021     0.000     +0.007 FF    --        --     --                  :doc:`27_release_3_1`
                          2 of 27 FAIL
 33    7b8d4fb  top       routed trial        -0.262     -118.011  -0.120 FF    0         7,713  140,024 die         :doc:`27_release_3_1`
+34    5e37c35  slice     make signoff, PASS  +0.077     0.000     +0.011 FF    0         0      13,853 die          :doc:`34_release_3_2`
+34    5e37c35  top       make signoff, PASS  +0.013     0.000     +0.007 FF    0         0      140,024 die         :doc:`34_release_3_2`
+34    5e37c35  both      project checks,     +0.021     0.000     +0.007 FF    --        --     --                  :doc:`34_release_3_2`
+                         2 of 27 FAIL
+35    trial    top       routed trial        +0.018     0.000     +0.010 FF    0         0      140,024 die         :doc:`34_release_3_2`
+36    91e511d  top       sign-off, FAIL      +0.077     0.000     +0.009 FF    0         0      140,024 die         :doc:`34_release_3_2`
+37    trial    top       routed trial        +0.035     0.000     +0.009 FF    0         0      140,024 die         :doc:`34_release_3_2`
+38    trial    top       routed trial        +0.078     0.000     +0.010 FF    0         0      140,024 die         :doc:`34_release_3_2`
+39    trial    top       routed trial        +0.009     0.000     +0.009 FF    0         0      140,024 die         :doc:`34_release_3_2`
+40    trial    top       routed trial        +0.065     0.000     +0.009 FF    0         0      140,024 die         :doc:`34_release_3_2`
+41    da6df17  slice     make signoff, PASS  +0.077     0.000     +0.011 FF    0         0      13,853 die          :doc:`34_release_3_2`
+41    da6df17  top       make signoff, PASS  +0.077     0.000     +0.009 FF    0         0      140,024 die         :doc:`34_release_3_2`
+41    da6df17  both      project checks,     +0.069     0.000     +0.011 FF    --        --     --                  :doc:`34_release_3_2`
+                         27 of 27 PASS
+42    5de4bf8  slice     make signoff, PASS  +0.077     0.000     +0.011 FF    0         0      13,853 die          :doc:`34_release_3_2`
+42    5de4bf8  top       make signoff, PASS  +0.077     0.000     +0.009 FF    0         0      140,024 die         :doc:`34_release_3_2`
+42    5de4bf8  both      project checks,     +0.069     0.000     +0.011 FF    --        --     --                  :doc:`34_release_3_2`
+                         27 of 27 PASS
 ====  =======  ========  ==================  =========  ========  ===========  ========  =====  ==================  ===========================
