@@ -336,7 +336,7 @@ Release 1.1 and earlier answer OKAY to every access.
 ======  ===============  ======  ==========  ================================================
 Offset  Name             Access  Reset       Content
 ======  ===============  ======  ==========  ================================================
-0x000   ``ID``           RO      0x4B525550  identification, see below
+0x000   ``ID``           RO      0x4B525560  identification, see below
 0x004   ``CONTROL``      RW      0           bit 0 PAUSE: while 1, ``cmd_ready`` is low
 0x008   ``STATUS``       RO      --          bit 0 CORE_RESET, bit 1 BUSY, bit 2 PAUSED
 0x00C   ``FLAGS``        RW1C    0           sticky flags, see below
@@ -353,7 +353,7 @@ Bits that the tables do not list read as 0, and writes to them are ignored.
 Bits   Field           Value     Content
 =====  ==============  ========  ==========================================
 31:8   UNIT            0x4B5255  unit code, ``KRU`` in ASCII
-7:4    BASE_REVISION   5         revision of the base layers
+7:4    BASE_REVISION   6         revision of the base layers
 3:0    METAL_REVISION  0         revision of the metal layers on that base
 =====  ==============  ========  ==========================================
 
@@ -361,9 +361,8 @@ A release that changes any base layer (the cells and their placement) raises
 BASE_REVISION by one and sets METAL_REVISION to 0. A release that changes only
 metal layers keeps BASE_REVISION and raises METAL_REVISION by one. Each bit of
 METAL_REVISION is set by metal alone, so its value is the one that the metal
-masks of the released chip give. Release 3.1, with the faults of release 3.0
-mended on a new base, reads ``0x4B525550``. Earlier releases read the values
-below.
+masks of the released chip give. Release 3.2, with the return queue mended on
+a new base, reads ``0x4B525560``. Earlier releases read the values below.
 
 =======  ==============  ===============================================
 Release  ``ID``          Layout
