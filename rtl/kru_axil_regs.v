@@ -40,7 +40,7 @@ module kru_axil_regs (
 );
 
   localparam [23:0] UNIT_CODE = 24'h4B5255;
-  localparam [3:0]  BASE_REVISION = 4'd6;
+  localparam [3:0]  BASE_REVISION = 4'd7;
   localparam [3:0]  METAL_REVISION = 4'd0;
   localparam [9:0]  WORD_ID = 10'd0;
   localparam [9:0]  WORD_CONTROL = 10'd1;

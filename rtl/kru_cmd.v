@@ -157,13 +157,16 @@ module kru_cmd (
   wire        clear = (touched & blocked) == 4'd0;
 
   // Check the return room
-  // A legal DOT also needs a form record, which an illegal one does not take.
+  // An illegal DOT runs in the slices as a DOT of length 0 with keep set, so
+  // that its error beats leave no sooner than a DOT of length 0 in its place
+  // would, and the chain is left as it was.
   wire [6:0]  return_need = head_raw ? 7'd10 : 7'd1;
   wire        return_room = return_free >= return_need;
+  wire        head_runs = head_legal | head_dot;
 
   // Issue in order
-  wire        issue = head_valid & head_legal & op_free & clear & (~head_dot | (return_room & return_form_room));
-  wire        discard = head_valid & ~head_legal & (~head_dot | return_room);
+  wire        issue = head_valid & head_runs & op_free & clear & (~head_dot | (return_room & return_form_room));
+  wire        discard = head_valid & ~head_runs;
   wire        pop = issue | discard;
 
   // Count the terms of the keep chain
@@ -176,16 +179,16 @@ module kru_cmd (
     if (!rst_n) begin
       chain_terms <= 22'd0;
       chain_over <= 1'b0;
-    end else if (issue & head_dot) begin
+    end else if (issue & head_dot & head_legal) begin
       chain_terms <= chain_sum[21:0];
       chain_over <= chain_over_next;
     end
   end
 
-  assign chain_overflow = issue & head_dot & chain_over_next & ~(head_keep & chain_over);
+  assign chain_overflow = issue & head_dot & head_legal & chain_over_next & ~(head_keep & chain_over);
 
   // Reserve the return beats
-  assign reserve = pop & head_dot;
+  assign reserve = issue & head_dot;
   assign reserve_legal = head_legal;
   assign reserve_raw = head_raw;
   assign reserve_overflow = chain_over_next;
@@ -210,8 +213,8 @@ module kru_cmd (
       op_code <= head_code;
       op_dst <= head_dst;
       op_src <= head_src;
-      op_keep <= head_keep;
-      op_length <= head_length;
+      op_keep <= head_keep | ~head_legal;
+      op_length <= head_legal ? head_length : 13'd0;
       op_scalar <= head_scalar;
     end
   end

@@ -25,6 +25,7 @@ module kru_ret_queue (
   input  wire        sum_last,
   output wire        dot_raw,
   output wire        dot_overflow,
+  output wire        dot_legal,
 
   // Finisher side
   input  wire        finish_valid,
@@ -46,22 +47,21 @@ module kru_ret_queue (
   // Size the queue
   // A DOT waits in the slices' waiting slot until the collection register
   // frees for it, so it needs its slots and its form record only three
-  // cycles before its first read. In a run of raw DOTs of 64 elements, ten
-  // cycles apart, the three DOTs ahead then hold 28 slots and three records,
-  // and 40 slots and four records keep every DOT of the run on time. A DOT
-  // of more than 128 elements right behind DOTs of 64 elements has no
-  // collection wait to cover its issue, finds the four DOTs ahead holding up
-  // to 34 slots and four records, and starts up to four cycles late. A DOT
-  // that finds no free slot or record waits. A record is held until the
-  // DOT's last beat is written, 34 cycles after its first read.
-  localparam integer SLOTS = 40;
-  localparam integer FORMS = 4;
+  // cycles before its first read. A DOT of more than 128 elements right
+  // behind raw DOTs of 64 elements, ten cycles apart, issues four cycles after
+  // the first read of the last of them and finds the four DOTs ahead holding
+  // up to 34 slots, so 44 slots start it on time. Its record must also be
+  // free then, and a record is held until the DOT's last beat is written, 34
+  // cycles after its first read, so the four DOTs ahead still hold theirs and
+  // five records are needed. A DOT that finds no free slot or record waits.
+  localparam integer SLOTS = 44;
+  localparam integer FORMS = 5;
 
   // Reserve slots in command order
-  // Every DOT reserves its slots when it issues. The finisher fills the
-  // slots of a legal DOT later, while the slots of an illegal DOT are marked
-  // ready at once with its error beats, so the beats of both leave in DOT
-  // order.
+  // Every DOT reserves its slots when it issues, and the finisher fills them
+  // later. An illegal DOT runs in the slices as a DOT of length 0, and its
+  // slots take the error beats when the finisher fills them, so its beats
+  // leave no sooner than those of a DOT of length 0 in its place.
   reg  [5:0]  reserve_pointer;
   reg  [5:0]  read_pointer;
   reg  [6:0]  used;
@@ -98,23 +98,29 @@ module kru_ret_queue (
   wire [SLOTS-1:0]   reserve_mask = run_wide[SLOTS-1:0] | run_wide[2*SLOTS-1:SLOTS];
   wire [SLOTS-1:0]   end_mask = end_wide[SLOTS-1:0] | end_wide[2*SLOTS-1:SLOTS];
 
-  // Record the form of each legal DOT
+  // Record the form of each DOT
   reg         form_raw [0:FORMS-1];
   reg         form_overflow [0:FORMS-1];
+  reg         form_legal [0:FORMS-1];
   reg  [5:0]  form_base [0:FORMS-1];
   reg  [2:0]  form_tail;
   reg  [2:0]  merge_head;
   reg  [2:0]  finish_head;
-  wire [2:0]  forms_held = form_tail - finish_head;
-  wire        form_add = reserve & reserve_legal;
+  reg  [2:0]  forms_held;
+  wire        form_done = finish_valid & finish_last;
+  wire        merge_done = sum_valid & sum_last;
+  wire [2:0]  form_tail_next = (form_tail == FORMS - 1) ? 3'd0 : form_tail + 3'd1;
+  wire [2:0]  merge_head_next = (merge_head == FORMS - 1) ? 3'd0 : merge_head + 3'd1;
+  wire [2:0]  finish_head_next = (finish_head == FORMS - 1) ? 3'd0 : finish_head + 3'd1;
 
   assign form_room = forms_held != FORMS;
 
   always @(posedge clk) begin
-    if (form_add) begin
-      form_raw[form_tail[1:0]] <= reserve_raw;
-      form_overflow[form_tail[1:0]] <= reserve_overflow;
-      form_base[form_tail[1:0]] <= reserve_pointer;
+    if (reserve) begin
+      form_raw[form_tail] <= reserve_raw;
+      form_overflow[form_tail] <= reserve_overflow;
+      form_legal[form_tail] <= reserve_legal;
+      form_base[form_tail] <= reserve_pointer;
     end
   end
 
@@ -122,35 +128,38 @@ module kru_ret_queue (
     if (!rst_n) begin
       form_tail <= 3'd0;
       merge_head <= 3'd0;
+      finish_head <= 3'd0;
+      forms_held <= 3'd0;
     end else begin
-      if (form_add) begin
-        form_tail <= form_tail + 3'd1;
+      if (reserve) begin
+        form_tail <= form_tail_next;
       end
-      if (sum_valid & sum_last) begin
-        merge_head <= merge_head + 3'd1;
+      if (merge_done) begin
+        merge_head <= merge_head_next;
       end
+      if (form_done) begin
+        finish_head <= finish_head_next;
+      end
+      forms_held <= forms_held + {2'd0, reserve} - {2'd0, form_done};
     end
   end
 
   // Hold the form from the first sum beat to the last
-  assign dot_raw = form_raw[merge_head[1:0]];
-  assign dot_overflow = form_overflow[merge_head[1:0]];
+  assign dot_raw = form_raw[merge_head];
+  assign dot_overflow = form_overflow[merge_head];
+  assign dot_legal = form_legal[merge_head];
 
   // Place the finisher beats in their slots
   reg  [5:0]  finish_next;
   reg         finish_first;
-  wire [5:0]  finish_slot = finish_first ? form_base[finish_head[1:0]] : finish_next;
+  wire [5:0]  finish_slot = finish_first ? form_base[finish_head] : finish_next;
   wire [5:0]  finish_step = (finish_slot == SLOTS - 1) ? 6'd0 : finish_slot + 6'd1;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      finish_head <= 3'd0;
       finish_first <= 1'b1;
     end else if (finish_valid) begin
       finish_first <= finish_last;
-      if (finish_last) begin
-        finish_head <= finish_head + 3'd1;
-      end
     end
   end
 
@@ -160,7 +169,7 @@ module kru_ret_queue (
     end
   end
 
-  assign outstanding = form_tail != finish_head;
+  assign outstanding = forms_held != 3'd0;
 
   // Register the return port
   reg         port_valid;
@@ -203,7 +212,7 @@ module kru_ret_queue (
         if (!rst_n) begin
           ready <= 1'b0;
         end else if (reserved) begin
-          ready <= ~reserve_legal;
+          ready <= 1'b0;
         end else if (filled) begin
           ready <= 1'b1;
         end else if (emptied) begin

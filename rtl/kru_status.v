@@ -9,6 +9,7 @@ module kru_status (
   input  wire        chain_overflow,
   input  wire        sum_valid,
   input  wire        sum_last,
+  input  wire        sum_legal,
   input  wire [2:0]  sum_flags,
   input  wire [31:0] slice_fma_flags,
   input  wire        dot_returned,
@@ -22,7 +23,7 @@ module kru_status (
 );
 
   // Classify the result of each legal DOT
-  wire       result_done = sum_valid & sum_last;
+  wire       result_done = sum_valid & sum_last & sum_legal;
   wire       result_nan = result_done & (sum_flags[0] | (sum_flags[1] & sum_flags[2]));
   wire       result_infinity = result_done & ~result_nan & (sum_flags[1] | sum_flags[2]);
 

@@ -477,6 +477,7 @@ module kru_top (
   wire [2:0]   sum_flags;
   wire         dot_raw;
   wire         dot_overflow;
+  wire         dot_legal;
   wire         finish_valid;
   wire [63:0]  finish_data;
   wire         finish_last;
@@ -531,6 +532,7 @@ module kru_top (
     .sum_last         (sum_last),
     .dot_raw          (dot_raw),
     .dot_overflow     (dot_overflow),
+    .dot_legal        (dot_legal),
     .finish_valid     (finish_valid),
     .finish_data      (finish_data),
     .finish_last      (finish_last),
@@ -557,6 +559,7 @@ module kru_top (
     .chain_overflow   (chain_overflow),
     .sum_valid        (sum_valid),
     .sum_last         (sum_last),
+    .sum_legal        (dot_legal),
     .sum_flags        (sum_flags),
     .slice_fma_flags  (slice_fma_flags),
     .dot_returned     (dot_returned),
