@@ -37,10 +37,6 @@ module kru_ret_queue (
   output wire        busy
 );
 
-  localparam [1:0]  KIND_RESULT = 2'd0;
-  localparam [1:0]  KIND_ZERO = 2'd1;
-  localparam [1:0]  KIND_FLAGS = 2'd2;
-  localparam [1:0]  KIND_NAN = 2'd3;
   localparam [63:0] CANONICAL_NAN = 64'h7FF8000000000000;
   localparam [63:0] ERROR_FLAGS = 64'h0000000000000011;
 
@@ -57,52 +53,28 @@ module kru_ret_queue (
   localparam integer SLOTS = 44;
   localparam integer FORMS = 5;
 
-  // Reserve slots in command order
+  // Count the reserved slots in command order
   // Every DOT reserves its slots when it issues, and the finisher fills them
-  // later. An illegal DOT runs in the slices as a DOT of length 0, and its
-  // slots take the error beats when the finisher fills them, so its beats
-  // leave no sooner than those of a DOT of length 0 in its place.
-  reg  [5:0]  reserve_pointer;
-  reg  [5:0]  read_pointer;
+  // later, one beat a cycle in ring order, since DOTs finish in the order in
+  // which they reserve. A slot is free again when its beat leaves.
   reg  [6:0]  used;
-  wire [3:0]  reserve_count = reserve_raw ? 4'd10 : 4'd1;
-  wire [6:0]  reserve_sum = {1'b0, reserve_pointer} + {3'd0, reserve_count};
-  wire [6:0]  reserve_wrap = reserve_sum - SLOTS;
-  wire [5:0]  reserve_next = (reserve_sum >= SLOTS) ? reserve_wrap[5:0] : reserve_sum[5:0];
-
-  // Count the slots in use, with a reservation and a departure in one cycle
   wire        leave;
-  wire [6:0]  reserve_add = reserve ? {3'd0, reserve_count} : 7'd0;
+  wire [6:0]  reserve_add = !reserve ? 7'd0 : (reserve_raw ? 7'd10 : 7'd1);
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      reserve_pointer <= 6'd0;
       used <= 7'd0;
     end else begin
-      if (reserve) begin
-        reserve_pointer <= reserve_next;
-      end
       used <= used + reserve_add - {6'd0, leave};
     end
   end
 
   assign free = SLOTS - used;
 
-  // Mark the slots of a reservation
-  // The run of one or ten slots is shifted to the reserve pointer in twice
-  // the queue's width, and the upper half wraps onto the lower.
-  wire [9:0]         run_first = reserve_raw ? 10'h3FF : 10'h001;
-  wire [9:0]         run_end = reserve_raw ? 10'h200 : 10'h001;
-  wire [2*SLOTS-1:0] run_wide = {{(2 * SLOTS - 10){1'b0}}, run_first} << reserve_pointer;
-  wire [2*SLOTS-1:0] end_wide = {{(2 * SLOTS - 10){1'b0}}, run_end} << reserve_pointer;
-  wire [SLOTS-1:0]   reserve_mask = run_wide[SLOTS-1:0] | run_wide[2*SLOTS-1:SLOTS];
-  wire [SLOTS-1:0]   end_mask = end_wide[SLOTS-1:0] | end_wide[2*SLOTS-1:SLOTS];
-
   // Record the form of each DOT
   reg         form_raw [0:FORMS-1];
   reg         form_overflow [0:FORMS-1];
   reg         form_legal [0:FORMS-1];
-  reg  [5:0]  form_base [0:FORMS-1];
   reg  [2:0]  form_tail;
   reg  [2:0]  merge_head;
   reg  [2:0]  finish_head;
@@ -120,7 +92,6 @@ module kru_ret_queue (
       form_raw[form_tail] <= reserve_raw;
       form_overflow[form_tail] <= reserve_overflow;
       form_legal[form_tail] <= reserve_legal;
-      form_base[form_tail] <= reserve_pointer;
     end
   end
 
@@ -144,32 +115,51 @@ module kru_ret_queue (
     end
   end
 
+  assign outstanding = forms_held != 3'd0;
+
   // Hold the form from the first sum beat to the last
   assign dot_raw = form_raw[merge_head];
   assign dot_overflow = form_overflow[merge_head];
   assign dot_legal = form_legal[merge_head];
 
-  // Place the finisher beats in their slots
-  reg  [5:0]  finish_next;
-  reg         finish_first;
-  wire [5:0]  finish_slot = finish_first ? form_base[finish_head] : finish_next;
-  wire [5:0]  finish_step = (finish_slot == SLOTS - 1) ? 6'd0 : finish_slot + 6'd1;
+  // Replace the beats of an illegal DOT by its error beats
+  // An illegal DOT runs in the slices as a DOT of length 0, so the finisher
+  // sends its beats no sooner than those of a DOT of length 0 in its place.
+  wire        finish_legal = form_legal[finish_head];
+  wire        finish_raw = form_raw[finish_head];
+  reg  [63:0] fill_data;
+
+  always @(*) begin
+    if (finish_legal) begin
+      fill_data = finish_data;
+    end else if (!finish_raw) begin
+      fill_data = CANONICAL_NAN;
+    end else if (finish_last) begin
+      fill_data = ERROR_FLAGS;
+    end else begin
+      fill_data = 64'd0;
+    end
+  end
+
+  // Fill the slots in ring order
+  reg  [5:0]  fill_pointer;
+  reg  [5:0]  read_pointer;
+  reg  [5:0]  ready_count;
+  wire [5:0]  fill_next = (fill_pointer == SLOTS - 1) ? 6'd0 : fill_pointer + 6'd1;
+  wire [5:0]  read_next = (read_pointer == SLOTS - 1) ? 6'd0 : read_pointer + 6'd1;
+  wire        head_ready = ready_count != 6'd0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      finish_first <= 1'b1;
-    end else if (finish_valid) begin
-      finish_first <= finish_last;
+      fill_pointer <= 6'd0;
+      ready_count <= 6'd0;
+    end else begin
+      if (finish_valid) begin
+        fill_pointer <= fill_next;
+      end
+      ready_count <= ready_count + {5'd0, finish_valid} - {5'd0, leave};
     end
   end
-
-  always @(posedge clk) begin
-    if (finish_valid) begin
-      finish_next <= finish_step;
-    end
-  end
-
-  assign outstanding = forms_held != 3'd0;
 
   // Register the return port
   reg         port_valid;
@@ -178,20 +168,14 @@ module kru_ret_queue (
   wire        sent = port_valid & port_clocked & ret_ready;
   wire        advance = ~port_valid | sent;
 
+  assign leave = advance & head_ready;
   assign ret_valid = port_valid & port_open;
   assign ret_data = port_data;
   assign dot_returned = sent & port_last;
 
-  // Keep the state of each slot
+  // Keep the beat of each slot
   wire [63:0] slot_data [0:SLOTS-1];
-  wire [1:0]  slot_kind [0:SLOTS-1];
   wire        slot_last [0:SLOTS-1];
-  wire [SLOTS-1:0] slot_ready;
-
-  wire [5:0]  head = read_pointer;
-  wire        head_ready = slot_ready[head];
-  assign leave = advance & head_ready;
-  wire [5:0]  head_next = (head == SLOTS - 1) ? 6'd0 : head + 6'd1;
 
   genvar slot;
   genvar part;
@@ -200,45 +184,12 @@ module kru_ret_queue (
     for (slot = 0; slot < SLOTS; slot = slot + 1) begin : g_slot
       localparam [5:0] INDEX = slot;
 
-      reg  [1:0]  kind;
-      reg         last;
-      reg         ready;
-
-      wire        reserved = reserve & reserve_mask[slot];
-      wire        filled = finish_valid & (finish_slot == INDEX);
-      wire        emptied = leave & (head == INDEX);
-
-      always @(posedge clk) begin
-        if (!rst_n) begin
-          ready <= 1'b0;
-        end else if (reserved) begin
-          ready <= 1'b0;
-        end else if (filled) begin
-          ready <= 1'b1;
-        end else if (emptied) begin
-          ready <= 1'b0;
-        end
-      end
-
-      always @(posedge clk) begin
-        if (reserved) begin
-          last <= end_mask[slot];
-          if (reserve_legal) begin
-            kind <= KIND_RESULT;
-          end else if (~reserve_raw) begin
-            kind <= KIND_NAN;
-          end else if (end_mask[slot]) begin
-            kind <= KIND_FLAGS;
-          end else begin
-            kind <= KIND_ZERO;
-          end
-        end
-      end
+      wire        filled = finish_valid & (fill_pointer == INDEX);
 
       // Gate the data clock of each quarter of a slot
-      // A slot's 64 data bits change only when the finisher fills it, so clock gates take the place of an
-      // enable multiplexer on every bit. Each gate clocks 16 bits, which lie together beside their read
-      // multiplexers, so that every gated clock stays short and sits level with the ungated leaves.
+      // A slot changes only when the finisher fills it, so clock gates take the place of an enable multiplexer on
+      // every bit. Each gate clocks 16 bits, which lie together beside their read multiplexers, so that every gated
+      // clock stays short and sits level with the ungated leaves. The first quarter also holds the beat's last flag.
       for (part = 0; part < 4; part = part + 1) begin : g_part
         wire        data_clk;
         reg  [15:0] data;
@@ -251,37 +202,32 @@ module kru_ret_queue (
         );
 
         always @(posedge data_clk) begin
-          data <= finish_data[16*part +: 16];
+          data <= fill_data[16*part +: 16];
         end
 
         assign slot_data[slot][16*part +: 16] = data;
-      end
 
-      assign slot_kind[slot] = kind;
-      assign slot_last[slot] = last;
-      assign slot_ready[slot] = ready;
+        if (part == 0) begin : g_last
+          reg last;
+
+          always @(posedge data_clk) begin
+            last <= finish_last;
+          end
+
+          assign slot_last[slot] = last;
+        end
+      end
     end
   endgenerate
 
-  // Pick the head beat
-  reg  [63:0] head_data;
-
-  always @(*) begin
-    case (slot_kind[head])
-      KIND_ZERO: head_data = 64'd0;
-      KIND_FLAGS: head_data = ERROR_FLAGS;
-      KIND_NAN: head_data = CANONICAL_NAN;
-      default: head_data = slot_data[head];
-    endcase
-  end
-
+  // Load the head beat into the port register
   always @(posedge clk) begin
     if (!rst_n) begin
       read_pointer <= 6'd0;
       port_valid <= 1'b0;
     end else begin
       if (leave) begin
-        read_pointer <= head_next;
+        read_pointer <= read_next;
       end
       if (advance) begin
         port_valid <= head_ready;
@@ -291,8 +237,8 @@ module kru_ret_queue (
 
   always @(posedge clk) begin
     if (leave) begin
-      port_data <= head_data;
-      port_last <= slot_last[head];
+      port_data <= slot_data[read_pointer];
+      port_last <= slot_last[read_pointer];
     end
   end
 
