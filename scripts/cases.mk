@@ -9,17 +9,19 @@ CASES_PERIOD_NS = 1.111
 CASES_TIME_LIMIT ?= 300
 CASES_RUNS ?= hazards:dot_after_update workload:raw_workload short_dots:raw_short_dots
 CASES_PLAY = sh scripts/play_cases.sh
+CASES_PROBE = tests/probe/kru_case_probe.sv
 
 # Testbench build: RTL prefix, object folder and log
+# The probe binds itself into the testbench and prints the records that the case checks read.
 define cases_build
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(CASES_THREADS) \
     --Mdir $(2) --top-module kru_top_tb -o bench -Itb \
-    $(BENCH_MODELS) $(addprefix $(1),$(DESIGN_RTL)) $(BENCH_FILES) > $(3) 2>&1
+    $(BENCH_MODELS) $(addprefix $(1),$(DESIGN_RTL)) $(BENCH_FILES) $(CASES_PROBE) > $(3) 2>&1
 endef
 
 .PHONY: check-cases check-cases-bad
 
-$(CASES_DIR)/obj/bench: $(DESIGN_RTL) $(BENCH_FILES) $(BENCH_MODELS) scripts/cases.mk
+$(CASES_DIR)/obj/bench: $(DESIGN_RTL) $(BENCH_FILES) $(BENCH_MODELS) $(CASES_PROBE) scripts/cases.mk
 	@echo "check-cases: building the testbench on rtl/ in $(CASES_DIR)/obj"
 	@rm -rf $(CASES_DIR)/obj && mkdir -p $(CASES_DIR)
 	@start=$$(date +%s); \
