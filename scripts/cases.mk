@@ -8,7 +8,14 @@ CASES_THREADS ?= 3
 CASES_PERIOD_NS = 1.111
 CASES_TIME_LIMIT ?= 300
 CASES_RUNS ?= hazards:dot_after_update workload:raw_workload short_dots:raw_short_dots
-CASES_PLAY = sh scripts/play_cases.sh
+
+# Checks of the runs' logs as CASE:CHECK
+# The probe beside the testbench records the commands, the return beats and the reads of one lane bank. The run of
+# raw_workload calibrates its reads on the one-beat STOREs that the workload test plays on an idle unit.
+CASES_CHECKS ?= raw_workload:calibration
+CASES_CALIBRATION ?= raw_workload
+CASES_PLAY = env CASES_CHECKS="$(CASES_CHECKS)" CASES_CALIBRATION=$(CASES_CALIBRATION) \
+             CASES_CHECKER="$(PYTHON) scripts/check_case_runs.py" sh scripts/play_cases.sh
 CASES_PROBE = tests/probe/kru_case_probe.sv
 
 # Testbench build: RTL prefix, object folder and log
@@ -29,13 +36,18 @@ $(CASES_DIR)/obj/bench: $(DESIGN_RTL) $(BENCH_FILES) $(BENCH_MODELS) $(CASES_PRO
 	    { tail -n 20 $(CASES_DIR)/build.log; echo "check-cases: FAIL the testbench did not build"; exit 1; }; \
 	echo "check-cases: built in $$(( $$(date +%s) - start )) s"
 
-# Every case run must end with BENCH PASS
+# Every case run must end with BENCH PASS and pass its checks
+# Each check must then stop unjudged on damaged copies of the logs that it passed.
 check-cases: $(CASES_DIR)/obj/bench
 	@$(CASES_PLAY) check-cases $(CASES_DIR)/obj/bench $(CASES_DIR)/runs $(CASES_PERIOD_NS) $(CASES_TIME_LIMIT) none \
-	    $(CASES_RUNS) && echo "check-cases: PASS" || { echo "check-cases: FAIL"; exit 1; }
+	    $(CASES_RUNS) && \
+	$(PYTHON) scripts/check_damaged_logs.py --log-dir $(CASES_DIR)/runs --calibration $(CASES_CALIBRATION) \
+	    $(CASES_CHECKS) && echo "check-cases: PASS" || { echo "check-cases: FAIL"; exit 1; }
 
 # Each fault patch, applied to a copy of the RTL, must fail the cases named with it
-# An entry is PATCH:CASE or PATCH:CASE,CASE. An empty patch, /dev/null for one, leaves the copy as the RTL is.
+# An entry is PATCH:NAME or PATCH:NAME,NAME. A NAME is CASE, failed by its bench run or, where that passes, by one
+# of its checks, or CASE.CHECK, failed by that check. An empty patch, /dev/null for one, leaves the copy as the RTL
+# is.
 CASES_FAULTS ?= tests/cases/math_count_single.patch:dot_after_update \
                 tests/cases/ret_queue_16.patch:raw_workload,raw_short_dots \
                 tests/cases/ret_queue_36.patch:raw_short_dots \
