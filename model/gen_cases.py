@@ -839,6 +839,29 @@ def raw_short_dots():
     return case
 
 
+def long_after_short():
+    case = Case("long_after_short", 113)
+    case.load_narrow(X, 64)
+    case.load_narrow(R, 64)
+    case.load_narrow(P, FULL)
+    case.load_narrow(Q, FULL)
+
+    # Runs as the leading length, the count of leading DOTs and the length of the last DOT, each in one form
+    # The testbench starts every run of DOTs on an idle unit, and a STORE of length 0 ends the run before it. The
+    # check compares the last DOT's first-beat gap behind several leading DOTs with its gap behind one.
+    counts = (1, 4, 5, 6)
+    runs = [(leading, count, last, raw) for raw in (False, True) for leading in (64, 16, 1) for last in (FULL, 129)
+            for count in counts]
+    runs += [(0, count, last, raw) for raw in (True, False) for last in (100, 129, FULL) for count in counts]
+    for number, (leading, count, last, raw) in enumerate(runs):
+        if number > 0:
+            case.store(X, 0)
+        for _ in range(count):
+            case.dot(X, R, leading, raw=raw)
+        case.dot(P, Q, last, raw=raw)
+    return case
+
+
 class RandomMix:
     """Random legal and illegal commands, with lengths biased to the edges."""
 
@@ -960,7 +983,7 @@ def random_mix_2():
 
 
 BUILDERS = [workload, lengths, partial_load, hazards, specials, illegal, short_dots, keep_overflow, keep_flags,
-            random_mix_1, random_mix_2, dot_after_update, raw_workload, raw_short_dots]
+            random_mix_1, random_mix_2, dot_after_update, raw_workload, raw_short_dots, long_after_short]
 
 
 def main():
