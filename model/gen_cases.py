@@ -862,6 +862,29 @@ def long_after_short():
     return case
 
 
+def illegal_between():
+    case = Case("illegal_between", 114)
+    separator = 1024
+    case.load_narrow(X, 64)
+    case.load_narrow(R, 64)
+    case.load_narrow(Q, 64)
+    case.load_narrow(P, separator)
+
+    # Put three illegal DOTs, or three DOTs of length 0 in their place, between two legal DOTs
+    # Each run stands behind a STORE long enough for the run before it to return every beat, so that every run
+    # starts from the same state. The first pair of runs comes again at the end to show that it does.
+    runs = [(legal_raw, illegal_raw, last, length) for legal_raw in (False, True) for illegal_raw in (True, False)
+            for last in (64, 1) for length in (4097, 0)]
+    runs += runs[:2]
+    for legal_raw, illegal_raw, last, length in runs:
+        case.store(P, separator)
+        case.dot(X, R, 64, raw=legal_raw)
+        for _ in range(3):
+            case.dot(X, R, length, raw=illegal_raw)
+        case.dot(P, Q, last, raw=legal_raw)
+    return case
+
+
 class RandomMix:
     """Random legal and illegal commands, with lengths biased to the edges."""
 
@@ -983,7 +1006,8 @@ def random_mix_2():
 
 
 BUILDERS = [workload, lengths, partial_load, hazards, specials, illegal, short_dots, keep_overflow, keep_flags,
-            random_mix_1, random_mix_2, dot_after_update, raw_workload, raw_short_dots, long_after_short]
+            random_mix_1, random_mix_2, dot_after_update, raw_workload, raw_short_dots, long_after_short,
+            illegal_between]
 
 
 def main():

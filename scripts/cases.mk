@@ -7,12 +7,16 @@ CASES_DIR = $(BUILD_DIR)/cases
 CASES_THREADS ?= 3
 CASES_PERIOD_NS = 1.111
 CASES_TIME_LIMIT ?= 300
-CASES_RUNS ?= hazards:dot_after_update workload:raw_workload short_dots:raw_short_dots short_dots:long_after_short
+CASES_RUNS ?= hazards:dot_after_update workload:raw_workload short_dots:raw_short_dots short_dots:long_after_short \
+              illegal:illegal_between
 
 # Checks of the runs' logs as CASE:CHECK
 # The probe beside the testbench records the commands, the return beats and the reads of one lane bank. The run of
-# raw_workload calibrates its reads on the one-beat STOREs that the workload test plays on an idle unit.
-CASES_CHECKS ?= raw_workload:calibration long_after_short:fp64_gaps long_after_short:raw_gaps
+# raw_workload calibrates its reads on the one-beat STOREs that the workload test plays on an idle unit. The
+# illegal test measures no latency, since the testbench bounds the last read of a DOT behind illegal DOTs as if
+# they read nothing, so the latency check takes it from the probe.
+CASES_CHECKS ?= raw_workload:calibration long_after_short:fp64_gaps long_after_short:raw_gaps \
+                illegal_between:latency illegal_between:illegal_gaps
 CASES_CALIBRATION ?= raw_workload
 CASES_PLAY = env CASES_CHECKS="$(CASES_CHECKS)" CASES_CALIBRATION=$(CASES_CALIBRATION) \
              CASES_CHECKER="$(PYTHON) scripts/check_case_runs.py" sh scripts/play_cases.sh
@@ -51,9 +55,10 @@ check-cases: $(CASES_DIR)/obj/bench
 CASES_FAULTS ?= tests/cases/math_count_single.patch:dot_after_update \
                 tests/cases/ret_queue_16.patch:raw_workload,raw_short_dots,long_after_short \
                 tests/cases/ret_queue_36.patch:raw_short_dots,long_after_short.raw_gaps \
-                tests/cases/dot_zero_wait.patch:raw_short_dots,long_after_short \
+                tests/cases/dot_zero_wait.patch:raw_short_dots,long_after_short,illegal_between \
                 tests/cases/ret_queue_forms_4.patch:long_after_short.fp64_gaps \
-                tests/cases/ret_queue_40.patch:long_after_short.raw_gaps
+                tests/cases/ret_queue_40.patch:long_after_short.raw_gaps \
+                tests/cases/illegal_dot_discard.patch:illegal_between.latency,illegal_between.illegal_gaps
 
 check-cases-bad:
 	@[ -n "$(strip $(CASES_FAULTS))" ] || { echo "check-cases-bad: FAIL no fault in CASES_FAULTS"; exit 1; }; \
