@@ -64,6 +64,11 @@ CTS_BLOCK_TOLERANCE ?= 3
 BLOCK_CLOCK_ENV = CTS_BLOCK_LEAF_BUFFERS="$(CTS_BLOCK_LEAF_BUFFERS)" CTS_BLOCK_DELAY_BUFFERS="$(CTS_BLOCK_DELAY_BUFFERS)" \
                   CTS_BLOCK_MARGIN=$(CTS_BLOCK_MARGIN) CTS_BLOCK_TOLERANCE=$(CTS_BLOCK_TOLERANCE)
 HOLD_MARGIN ?= 10
+# Repair the top's hold to 8 ps over its uncertainty
+# At 10 ps the top's hold buffers, 13,102 of them, held the band at 65.3% after routing (run 45), over the placement
+# density. Sign-off's hold came 1.7 ps under the flow's in run 42 and flat timing 1.1 ps over the top's, so 8 ps still
+# leaves both above zero. The slice keeps 10 ps and the layout of release 3.2.
+TOP_HOLD_MARGIN ?= 8
 FILL_CELLS ?= FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 # Settings shared by every layout stage
@@ -244,7 +249,7 @@ cts-top: spares-top
 	@$(STAGE) cts-top $(STAMPS) "$(TOP_DIR)/3_3_spares.odb $(TOP_DIR)/3_3_spares.tsv $(SLICE_DIR)/views constraints/kru_top.sdc \
 	    flow/load.tcl flow/clock_tree.tcl flow/block_clocks.tcl flow/report.tcl flow/spare_audit.tcl $(PNR_HOOK_FILES)" \
 	    "$(TOP_DIR)/4_cts.odb $(TOP_DIR)/4_cts.def" \
-	    env $(TOP_ENV) $(CTS_ENV) INPUT_DB=$(CURDIR)/$(TOP_DIR)/3_3_spares.odb $(BLOCK_CLOCK_ENV) $(PNR_RUN) flow/clock_tree.tcl
+	    env $(TOP_ENV) $(CTS_ENV) HOLD_MARGIN=$(TOP_HOLD_MARGIN) INPUT_DB=$(CURDIR)/$(TOP_DIR)/3_3_spares.odb $(BLOCK_CLOCK_ENV) $(PNR_RUN) flow/clock_tree.tcl
 	@grep -E "^figure:" $(STAMPS)/cts-top.log
 
 # After routing, OpenROAD's extractor gives the parasitics of the top and of the slice, and the slices' clock pins
@@ -257,7 +262,7 @@ route-top: cts-top
 	    flow/block_clocks.tcl flow/trim_block_clocks.tcl flow/trim_flat.tcl flow/report.tcl flow/spare_audit.tcl \
 	    $(PNR_HOOK_FILES)" \
 	    "$(TOP_DIR)/final/final.odb $(TOP_DIR)/final/final.def $(TOP_DIR)/final/final.v $(TOP_DIR)/final/final.spef" \
-	    env $(TOP_ENV) $(REPAIR_ENV) CLOCK_TREE_BUILT=1 FILL_CELLS="$(FILL_CELLS)" $(BLOCK_CLOCK_ENV) $(TRIM_ENV) sh -c \
+	    env $(TOP_ENV) $(REPAIR_ENV) HOLD_MARGIN=$(TOP_HOLD_MARGIN) CLOCK_TREE_BUILT=1 FILL_CELLS="$(FILL_CELLS)" $(BLOCK_CLOCK_ENV) $(TRIM_ENV) sh -c \
 	    'env INPUT_DB=$(CURDIR)/$(TOP_DIR)/4_cts.odb $(PNR_RUN) flow/route.tcl && \
 	     env EXTRACT_DEF=$(CURDIR)/$(TOP_DIR)/final/final.def EXTRACT_SPEF=$(CURDIR)/$(TOP_DIR)/final/final.spef \
 	         $(OPENROAD) -exit -no_init flow/extract.tcl && \

@@ -336,7 +336,7 @@ Release 1.1 and earlier answer OKAY to every access.
 ======  ===============  ======  ==========  ================================================
 Offset  Name             Access  Reset       Content
 ======  ===============  ======  ==========  ================================================
-0x000   ``ID``           RO      0x4B525560  identification, see below
+0x000   ``ID``           RO      0x4B525570  identification, see below
 0x004   ``CONTROL``      RW      0           bit 0 PAUSE: while 1, ``cmd_ready`` is low
 0x008   ``STATUS``       RO      --          bit 0 CORE_RESET, bit 1 BUSY, bit 2 PAUSED
 0x00C   ``FLAGS``        RW1C    0           sticky flags, see below
@@ -353,7 +353,7 @@ Bits that the tables do not list read as 0, and writes to them are ignored.
 Bits   Field           Value     Content
 =====  ==============  ========  ==========================================
 31:8   UNIT            0x4B5255  unit code, ``KRU`` in ASCII
-7:4    BASE_REVISION   6         revision of the base layers
+7:4    BASE_REVISION   7         revision of the base layers
 3:0    METAL_REVISION  0         revision of the metal layers on that base
 =====  ==============  ========  ==========================================
 
@@ -361,8 +361,9 @@ A release that changes any base layer (the cells and their placement) raises
 BASE_REVISION by one and sets METAL_REVISION to 0. A release that changes only
 metal layers keeps BASE_REVISION and raises METAL_REVISION by one. Each bit of
 METAL_REVISION is set by metal alone, so its value is the one that the metal
-masks of the released chip give. Release 3.2, with the return queue mended on
-a new base, reads ``0x4B525560``. Earlier releases read the values below.
+masks of the released chip give. Release 3.3, with the start of long DOTs and
+the spacing of illegal DOTs mended on a new base, reads ``0x4B525570``.
+Earlier releases read the values below.
 
 =======  ==============  ===============================================
 Release  ``ID``          Layout
@@ -373,6 +374,7 @@ Release  ``ID``          Layout
 2.0      ``0x4B525530``  base revision 3, with the responses of release 1.2
 3.0      ``0x4B525540``  base revision 4, the 900 MHz grade
 3.1      ``0x4B525550``  base revision 5, the faults of 3.0 mended
+3.2      ``0x4B525560``  base revision 6, the return queue mended
 =======  ==============  ===============================================
 
 ``STATUS.CORE_RESET`` is 1 while the core domain is in reset. ``STATUS.BUSY`` is
@@ -427,32 +429,45 @@ beats of two DOTs of the same form leave exactly 256 cycles apart. A raw DOT's
 first beat leaves eight cycles earlier than an FP64 result would, because it
 passes the rounding stages.
 
-A DOT also issues only when the return queue has room for its beats and a
-record of its form is free. With ``ret_ready`` high this delays no DOT of a
-run of DOTs of one length, but a DOT of more than 128 elements right behind
-four or more DOTs of 64 elements starts up to four cycles later than the slice
-partition section gives.
-
 The latency of a DOT is counted from the cycle in which its last element is
 read from the SRAM to the cycle in which its first return beat is on
 ``ret_data`` with ``ret_valid`` high, and it is at most 48 ``clk`` cycles with
 ``ret_ready`` high. Release 3.0 registers each slice's sum in the top before
 the first adder, so its results leave one cycle later than those of release
 2.0, within the same bound. Each slice sends a DOT's sum to the top in ten
-cycles, so short DOTs follow each other at most once every ten cycles. DOTs of
-1 to 64 elements run ten cycles apart, and DOTs of 65 to 128 elements twelve
-cycles apart. DOTs of length 0 run ten cycles apart, a DOT of length 0 comes
-twelve cycles after a longer DOT, and a DOT of 1 to 64 elements eleven cycles
-after a DOT of length 0.
+cycles, so short DOTs follow each other at most once every ten cycles.
+
+An illegal DOT runs in the slices as a DOT of length 0, so its beats leave no
+sooner than those of a DOT of length 0 in its place would, and the DOT after
+it waits for it as for a DOT of length 0. A DOT's last element read is the
+SRAM read stage (see the STORE stages below) of the second word of its last
+frame. A DOT of length 0 takes one frame and reads nothing, and the cycle in
+which a DOT of one element would read its last element in that frame takes
+the place of its last element read. With ``ret_ready`` high, the last element
+reads of two DOTs in a row are at least the cycles below apart.
+
+========================  ========================  ==========================
+DOT before                DOT after                 Cycles between last reads
+========================  ========================  ==========================
+1 to 64 elements          1 to 64 elements          10
+65 elements or more       1 to 64 elements          12
+1 element or more         65 to 128 elements        12
+1 element or more         ``L`` over 128 elements   ``4*ceil(L/64)``
+1 element or more         length 0, or illegal      15
+length 0, or illegal      length 0, or illegal      10
+length 0, or illegal      1 to 128 elements         8
+length 0, or illegal      ``L`` over 128 elements   ``4*ceil(L/64)``
+========================  ========================  ==========================
 
 At the ports the read of the last element is not seen, so a testbench measures
 an upper bound of the latency over a run of DOTs that begins while no command
-is in flight and contains no other command. For the DOT of length ``L``
-accepted in cycle ``t_acc``, the last element read takes place no earlier than
-``t_acc + 4*ceil(L/64) - 2``, and no earlier than the spacing of back-to-back
-DOTs of length ``L`` after the last element read of the DOT before it in the
-run: 10 cycles up to 64 elements, 12 for 65 to 128, and ``4*ceil(L/64)`` above. The bound
-is counted from the later of these two cycles.
+is in flight and contains no other command. Every illegal DOT of the run is
+taken as a DOT of length 0. For the DOT of length ``L`` accepted in cycle
+``t_acc``, the last element read takes place no earlier than
+``t_acc + 4*ceil(L/64) - 2``, with ``ceil(L/64)`` taken as 1 for a DOT of
+length 0, and no earlier than the cycles of the table above after the last
+element read of the DOT before it in the run. The bound is counted from the
+later of these two cycles.
 
 A STORE shows the SRAM read latency at the ports. On an idle unit (no command
 in flight, the store stream empty, ``st_ready`` high and ``CONTROL.PAUSE``

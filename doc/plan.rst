@@ -332,8 +332,10 @@ blocked while any slice raises ``wr_pending`` for it, or while the operation
 register holds a write to it, because the slices raise ``wr_pending`` only in
 the cycle after they take the operation. The operation register holds its
 operation until every slice has ``op_ready`` high, and that cycle is the
-``op_valid`` pulse. An illegal command leaves the queue without issuing, after
-reserving its return slots if it is a DOT.
+``op_valid`` pulse. An illegal command leaves the queue without issuing,
+except an illegal DOT, which issues as a DOT of length 0 with ``keep`` set,
+so that its beats and the DOT behind it keep the spacing of a DOT of length 0
+and the running sum stays as it was.
 
 The load beats of a LOAD are owed to the load buffer when the command is
 accepted, and the store beats of a STORE are counted when it issues. The
@@ -344,43 +346,47 @@ flag.
 Return queue
 ~~~~~~~~~~~~
 
-The return queue has 40 slots of 64 bits. Each DOT reserves its 1 or 10 slots
+The return queue has 44 slots of 64 bits. Each DOT reserves its 1 or 10 slots
 in command order when it issues, and holds each slot until its beat leaves. A
 DOT waits in the slices' waiting slot until the collection register frees for
 it, so it needs its slots only three cycles before its first read, and it
 loses nothing if it issues no earlier than that. Its first beat leaves 26
-cycles after its first read. In a run of raw DOTs of 64 elements, which read
-ten cycles apart, the three DOTs ahead of a DOT then still hold 28 slots, so
-38 slots let every DOT of the run start on time. A DOT that finds no room
-waits in the command queue. The queue counts its used slots with a
-reservation and a departure in the same cycle.
+cycles after its first read (raw). Every DOT that has issued writes all of
+its beats whatever ``ret_ready`` does, so the slots of every issued DOT must
+fit at once. A DOT of more than 128 elements reads four cycles after a DOT of
+64 elements or fewer, with no collection wait to cover its issue, and behind
+raw DOTs ten cycles apart it finds the four DOTs ahead holding up to 34
+slots. It needs 10 more, so 44 slots start it on time behind any number of
+DOTs, where 43 lose a frame. A DOT that finds no room waits in the command
+queue.
 
-Each legal DOT also takes one of four form records, which keep its form, its
-overflow mark and its first slot from its issue until the finisher writes its
-last beat, 34 cycles after its first read. A DOT of a run finds at most three
-records held, and a legal DOT that finds none free waits as for slots.
-Without that wait, six of the twelve bench runs hang.
+Each DOT also takes one of five form records, which keep its form, its
+overflow mark and whether it is legal from its issue until the finisher
+writes its last beat, 34 cycles after the first read of its last frame. The
+same long DOT finds the four DOTs ahead still holding their records, so it
+needs the fifth. A DOT that finds no record free waits as for slots.
 
-A DOT of more than 128 elements reads four cycles after a DOT of 64 elements,
-with no collection wait to cover its issue. Behind four DOTs of 64 elements it
-finds up to 34 slots and four records held, and it starts up to four cycles
-later than the slice's table gives. 44 slots and five records start it on
-time, but four trial layouts with them held the top's cells at 64.3% to 67.1%
-of the band after routing, against the placement density of 65%, and spread
-``clk`` over 93.1 to 118.4 ps with derates at SS (runs 37 to 40). The queue
-keeps 40 slots and four records, and the interface specification, section
-Performance, gives the cost.
+An illegal DOT runs in the slices as a DOT of length 0 with ``keep`` set, so
+its sum passes the merge and the finisher where that of a DOT of length 0 in
+its place would, and the DOT behind it reads after it. The queue then writes
+the error beats in place of the finisher's beats, chosen from the record's
+legal and raw bits, and the record keeps its sum out of ``FLAGS.DOT_NAN`` and
+``FLAGS.DOT_INF``. Behind three illegal DOTs a legal DOT thus returns within
+the latency bound (31 cycles from its last read in the case
+``illegal_between``), where in release 3.2 it waited behind thirty error
+beats that had left at once (52 cycles).
 
+DOTs finish in the order in which they reserve, so the finisher fills the
+slots in ring order, one beat a cycle. A fill pointer, a read pointer and a
+count of filled beats replace any per-slot state but the beat's last flag.
 Each slot's data is clocked in four groups of 16 bits, each behind a clock
-gate that the finisher's fill opens, in place of an enable multiplexer on
-each of the 2,560 bits. A group's flip-flops lie together beside their read
+gate that the fill opens, in place of an enable multiplexer on each of the
+2,816 bits. A group's flip-flops lie together beside their read
 multiplexers, so each gated clock is short and its flip-flops stand level
-with the ungated leaves. The slots of an illegal DOT are ready at once with
-its error beats, and the finisher fills the slots of a legal DOT later. The
-head slot leaves through the ``ret_`` port register once it is ready, so the
-beats leave in DOT order. A beat reaches ``ret_data`` two cycles after it
-leaves the finisher. While ``ret_ready`` is low the return path holds 41
-beats, the port register's and the 40 slots'.
+with the ungated leaves. The head slot leaves through the ``ret_`` port
+register once it is filled, so the beats leave in DOT order. A beat reaches
+``ret_data`` two cycles after it leaves the finisher. While ``ret_ready`` is
+low the return path holds 45 beats, the port register's and the 44 slots'.
 
 Dot-product latency
 -------------------
@@ -1765,8 +1771,10 @@ Keep-out round each macro          2.0 um                  room for the five or 
                                                            macro input takes, outside the macro's pin edge
 Core margin                        1.08 um slice,          four and eight rows, on the grid of rows and M4 tracks
                                    2.16 um top
-Hold margin in repair              10 ps                   room for the difference between the flow's extraction
-                                                           and sign-off's, and for the levels timed flat
+Hold margin in repair              10 ps slice, 8 ps top   room for the difference between the flow's extraction
+                                                           and sign-off's (1.7 ps in run 42), and for the levels
+                                                           timed flat; at 10 ps the top's hold buffers held the
+                                                           band at 65.3% after routing (run 45)
 Clock tree skew and slew bounds    30 ps; 55 ps top,       the slew limit of 60 ps at the clock pins at TT, less
                                    50 ps slice             a margin for leaves whose sinks spread along the band
                                                            (61.0 ps at a 60 ps aim on a gated slot of release
