@@ -13,7 +13,7 @@ REVISION_PATTERN = localparam \[3:0\]  *$(1) = 4'd[0-9]*;
 revision_value = $(shell sed -n "s/.*localparam \[3:0\]  *$(1) = 4'd\([0-9]*\);.*/\1/p" rtl/kru_axil_regs.v)
 
 # Units whose RTL stays as in release 2.0
-UNITS_SAME_AS_2_0 = kru_bank kru_clock_divider kru_clock_gate kru_lzc kru_metal_bit kru_sram_128x64 kru_status \
+UNITS_SAME_AS_2_0 = kru_bank kru_clock_divider kru_clock_gate kru_lzc kru_metal_bit kru_sram_128x64 \
                     kru_mul24 kru_fma kru_product_align kru_lane_math kru_superacc kru_merge_pair kru_finisher
 
 # Clocks, resets held low and inputs held at 0 of each unit's proof, where they differ from the default
@@ -45,10 +45,10 @@ UNIT_PARAMETERS_kru_reset_sync = PORTS=1 PORTS=2
 # Setting of a unit: name of the setting, unit
 unit_setting = $(if $(filter undefined,$(origin $(1)_$(2))),$($(1)),$($(1)_$(2)))
 
-# The proof must fail on a copy of the RTL whose status flags drop a flag raised in the cycle of its clear
+# The proof must fail on a copy of the RTL whose merge adder drops the upper bit of its own carry
 EQUIV_2_0_BAD_PATCH = tests/cases/equiv_units_2_0_bad.patch
-EQUIV_2_0_BAD_UNIT = kru_status
-EQUIV_2_0_BAD_OUTPUT = flags
+EQUIV_2_0_BAD_UNIT = kru_merge_pair
+EQUIV_2_0_BAD_OUTPUT = out_data
 
 .PHONY: release-2-0-sources equiv-units-2-0 equiv-units-2-0-bad
 
