@@ -127,8 +127,8 @@ eco-trial:
 	    ECO_DIR=tests/cases/eco_trial
 	@echo "eco-trial: PASS"
 
-# Routed DEFs of both levels against the committed hashes of the release 3.2 base
-BASE_REFERENCE = eco/base_3_2.sha256
+# Routed DEFs of both levels against the committed hashes of the release 3.3 base
+BASE_REFERENCE = eco/base_3_3.sha256
 .PHONY: check-base
 check-base: route-top route-slice
 	@cd $(BUILD_DIR) && sha256sum -c $(CURDIR)/$(BASE_REFERENCE) && \
