@@ -109,4 +109,20 @@ Run   Commit   Level     Stage reached       Setup ns   TNS ns    Hold ns      O
 42    5de4bf8  top       make signoff, PASS  +0.077     0.000     +0.009 FF    0         0      140,024 die         :doc:`34_release_3_2`
 42    5de4bf8  both      project checks,     +0.069     0.000     +0.011 FF    --        --     --                  :doc:`34_release_3_2`
                          27 of 27 PASS
+43    trial    top       routed trial        +0.042     0.000     +0.010 FF    --        --      140,024 die         :doc:`43_release_3_3`
+44    trial    top       routed trial        +0.055     0.000     +0.006 FF    --        --      140,024 die         :doc:`43_release_3_3`
+45    trial    top       routed trial        +0.018     0.000     +0.010 FF    --        --      140,024 die         :doc:`43_release_3_3`
+46    trial    top       routed trial        +0.071     0.000     +0.005 FF    --        --      140,024 die         :doc:`43_release_3_3`
+47    trial    top       routed trial        +0.052     0.000     +0.007 FF    --        --      140,024 die         :doc:`43_release_3_3`
+48    trial    top       routed trial        +0.028     0.000     +0.009 FF    0         0      140,024 die         :doc:`43_release_3_3`
+49    trial    top       routed trial        +0.028     0.000     +0.009 FF    0         0      140,024 die         :doc:`43_release_3_3`
+50    trial    top       routed trial        +0.028     0.000     +0.008 FF    0         0      140,024 die         :doc:`43_release_3_3`
+51    d4c3dca  slice     make signoff, PASS  +0.077     0.000     +0.011 FF    0         0      13,853 die          :doc:`43_release_3_3`
+51    d4c3dca  top       make signoff, PASS  +0.030     0.000     +0.008 FF    0         0      140,024 die         :doc:`43_release_3_3`
+51    d4c3dca  both      project checks,     +0.031     0.000     +0.008 FF    --        --     --                  :doc:`43_release_3_3`
+                         26 of 27 PASS
+52    f6e1559  slice     make signoff, PASS  +0.077     0.000     +0.011 FF    0         0      13,853 die          :doc:`43_release_3_3`
+52    f6e1559  top       make signoff, PASS  +0.030     0.000     +0.008 FF    0         0      140,024 die         :doc:`43_release_3_3`
+52    f6e1559  both      project checks,     +0.031     0.000     +0.008 FF    --        --     --                  :doc:`43_release_3_3`
+                         27 of 27 PASS
 ====  =======  ========  ==================  =========  ========  ===========  ========  =====  ==================  ===========================

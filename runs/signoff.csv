@@ -52,19 +52,19 @@ kru_top_900,bench_dot_latency_cycles,37
 kru_top_900,bench_elements_per_cycle,16
 kru_top_900,bench_sram_read_cycles,1
 kru_top_900,bench_tile_elements,4096
-kru_top_900,cell_area_um2,7523.02
+kru_top_900,cell_area_um2,7620.7
 kru_top_900,core_area_um2,136609
 kru_top_900,die_area_um2,140024
 kru_top_900,excepted_endpoints,44
 kru_top_900,exceptions,5
-kru_top_900,hold_slack_ns,0.009458
+kru_top_900,hold_slack_ns,0.008311
 kru_top_900,max_delays_ns,1.111
 kru_top_900,period_ns,1.111
-kru_top_900,power_mw,453.113
-kru_top_900,setup_slack_ns,0.07697
-kru_top_900,synth_cells,28889
-kru_top_900,timed_endpoints,49498
-kru_top_900,wire_length_um,571632
+kru_top_900,power_mw,452.891
+kru_top_900,setup_slack_ns,0.02997
+kru_top_900,synth_cells,28792
+kru_top_900,timed_endpoints,50160
+kru_top_900,wire_length_um,564373
 kru_top_eco,bench_dot_latency_cycles,36
 kru_top_eco,bench_elements_per_cycle,16
 kru_top_eco,bench_sram_read_cycles,1
