@@ -678,8 +678,8 @@ yet, the last column says so.
    * - R87
      - Release 3.1: the band keeps release 2.0's height and outline, and the 64-slot return queue and its repair fill it to 79.6% after routing, over the placement density of 65% to which the floorplan check holds it.
      - minor
-     - Release 3.2: the queue has 40 slots and four form records, as many as a run of DOTs of one length needs when each issues three cycles before its first read (R80, R89), against 64 of each. The band starts at 46.9% and holds 63.4% after routing.
-     - Project check ``floorplan kru_top`` (run 42).
+     - Release 3.2: the queue has 40 slots and four form records, as many as a run of DOTs of one length needs when each issues three cycles before its first read (R80, R89), against 64 of each. The band starts at 46.9% and holds 63.4% after routing. Release 3.3 has 44 slots without per-slot kind and ready bits and repairs the top's hold to 8 ps over its uncertainty, and holds 64.4% (R91).
+     - Project check ``floorplan kru_top`` (runs 42 and 52).
    * - R88
      - Release 3.1: the return queue's 64 gated slot trees hold the latest ``clk`` registers, and the spread with derates reaches 119.2 ps at SS, over the project's limit of 100 ps, while the skew without derates is 49.9 ps.
      - minor
@@ -688,33 +688,58 @@ yet, the last column says so.
    * - R89
      - Release 3.2: the queue keeps four form records (form, overflow mark, first slot) of legal DOTs from issue to the last written beat. A DOT that issued with all four held would overwrite the oldest record before the finisher had placed its beats.
      - serious
-     - A legal DOT issues only while a record is free, as it does only while its slots are free. A DOT that issues on time finds at most three held.
-     - The twelve bench runs: with the wait taken out, six of them hang (trial on the RTL of release 3.2); every run and case returns each DOT in the same cycle as with 64 records.
+     - A DOT issues only while a record is free, as it does only while its slots are free. From release 3.3 every DOT, legal or not, takes one of five records, and a DOT that issues on time finds at most four held.
+     - The twelve bench runs: with the wait taken out, six of them hang (trial on the RTL of release 3.2); case ``long_after_short``, which fails with four records (``make check-cases-bad``).
    * - R90
      - Release 3.2: with 40 slots the queue's pointers no longer wrap on their own, and a raw DOT's ten slots can run from slot 39 over to slot 0.
      - serious
-     - The reserve and read pointers and the finisher's next slot wrap at 40, and the reservation's run of slots is shifted in twice the queue's width with the upper half laid onto the lower. The used slots are counted, with a reservation and a departure in one cycle.
+     - The pointers wrap at the queue's size, and the used slots are counted, with a reservation and a departure in one cycle. From release 3.3 the finisher fills the 44 slots in ring order behind a fill pointer, and a count of filled beats replaces the per-slot ready bits.
      - Cases ``raw_short_dots`` and ``raw_workload`` and the bench runs, whose raw DOTs cross the end of the queue many times; ``make check-cases-bad`` (16 and 36 slots).
    * - R91
      - Release 3.2: a DOT of more than 128 elements reads four cycles after a DOT of 64 elements, with no collection wait to cover its issue. Behind four DOTs of 64 elements it finds up to 34 of the 40 slots and all four records held, and starts up to four cycles later than the slice's table gives (reproduced in simulation; release 3.1 started it on time).
      - minor
-     - None in this release. 44 slots and five records start it on time, but four trial layouts with them filled the band to 64.3% to 67.1% and spread ``clk`` over 93.1 to 118.4 ps (runs 37 to 40). The interface specification, section Performance, gives the cost.
-     - Simulation trial of 96 DOTs in runs of 0 to 256 elements against a queue of 64 slots and eight records: with 40 and four the fifth DOT and those behind it return later, with 44 and five none; listed in the README.
+     - Release 3.3: 44 slots and five records, the slots of every issued DOT fitting at once (R95), and a queue without per-slot kind and ready bits, so that the band holds 64.4% after routing (runs 50 and 52).
+     - Case ``long_after_short``: the gap of a DOT of 129 or 4,096 behind one to six DOTs of 1, 16 and 64 elements, and of raw DOTs of 100, 129 and 4,096 behind raw DOTs of length 0, equals the gap behind one DOT; it fails with four records and with 40 slots (``make check-cases-bad``).
    * - R92
      - Release 3.1 and 3.2: an FP64 DOT, three illegal raw DOTs and an FP64 DOT of 64 elements, back to back. The 30 error beats are ready at once and leave after the first result, so the last DOT's beat leaves 58 cycles after its last read, over the bound of 48.
      - minor
-     - None in this release. The bound holds for runs without illegal DOTs.
-     - Simulation trial on release 3.1 and 3.2 (latency 58 in both); listed in the README.
+     - Release 3.3: an illegal DOT issues to the slices as a DOT of length 0 with ``keep`` set, so the running sum stays, and its slots take the error beats when the finisher fills them. The record's legal bit keeps it out of ``FLAGS.DOT_NAN`` and ``FLAGS.DOT_INF``, and it does not count in the chain.
+     - Case ``illegal_between``: the true latency from the last SRAM read, taken by a probe of one lane bank, is 31 cycles at most (52 on the fault patch of release 3.2's queue), and the gaps equal those of the same runs with DOTs of length 0 (``make check-cases``, ``make check-cases-bad``).
    * - R93
      - Release 3.2: a raw DOT of 64 elements, an AXPY of other vectors and a raw DOT of 64 elements. By the slice's table the second DOT could start nine cycles after the first, with no idle cycle between their segments, and the finisher would lose the first DOT's flag beat.
      - serious
      - Not a fault: the collection wait holds the second DOT, and every beat returns.
      - Simulation trial of 48 such triples (DOTs of 1 to 128 elements, AXPY and XPAY of 1 to 128): every beat returned with the expected value.
    * - R94
-     - Release 3.2: the queue's 6-bit pointers read past slot 39 only in states that no run from reset reaches, where the RTL gives x. CI's proof of the top took that x as an adversary and gave no answer within its hour.
+     - Release 3.2 and 3.3: the queue's 6-bit read pointer reads past the last slot (39, and 43 from release 3.3) only in states that no run from reset reaches, where the RTL gives x. CI's proof of the top took that x as an adversary and gave no answer within its hour.
      - minor
      - The top's proof takes an x of the RTL as a value that synthesis may choose; the slice and unit proofs keep x as an adversary.
      - ``make equiv-top`` passes in seconds and ``make equiv-top-bad`` fails on the wrong revision bit.
+   * - R95
+     - Release 3.3: a DOT of 4,096 elements takes its ten raw slots only once its beats near, behind four raw DOTs of 64 elements holding 34 of 40 slots, and ``ret_ready`` falls after its issue. Every DOT that has issued writes all of its beats, so 44 beats meet 40 slots and four are lost.
+     - serious
+     - Slots are taken at issue, and the queue holds the slots of every issued DOT at once: 34 held and 10 needed give 44.
+     - Case ``long_after_short`` (gaps); the bench runs ``random``, whose ``ret_ready`` falls for up to 70 cycles behind raw DOTs.
+   * - R96
+     - Release 3.3 specification: DOTs of 128 and 64 elements in turn. The table of last reads gave 10 cycles for a DOT of 1 to 64 elements behind any DOT, where the slice starts it 12 after a DOT of more than 64, so the recipe's bound drifted 2 cycles a pair and passed 48 at the twelfth DOT with a true latency of 32.
+     - serious
+     - The row is split: 10 behind a DOT of 1 to 64 elements, 12 behind one of 65 or more.
+     - Worked case of the review; the locked testbench keeps 10 for every DOT up to 64 elements after any DOT (listed in the README).
+   * - R97
+     - Release 3.3 specification: the rows with a DOT of length 0 did not follow from the slice table when its frame stands for its last read (13, 10 and ``4*ceil(L/64) + 2`` by the table, against 12, 11 and ``+ 3``).
+     - minor
+     - A DOT of length 0 takes the cycle in which a one-element DOT would read in its frame, and its rows are then the slice table's distances: 15, 10, 8 and ``4*ceil(L/64)``.
+     - Worked case of the review; case ``illegal_between`` checks the true latency and the gaps.
+   * - R98
+     - Release 3.3 plan and specification: the plan put an illegal DOT's sum ten cycles after the DOT before it (12 behind a DOT of one element or more), and the recipe's first clause read an illegal DOT's length literally (8,191 gives ``t_acc + 510``).
+     - minor
+     - The plan says that the sum passes where a DOT of length 0 in its place would, and the recipe takes every illegal DOT of a run as a DOT of length 0, with one frame for a DOT of length 0.
+     - Review of the documents.
+   * - R99
+     - Release 3.3: an illegal DOT now waits for earlier writes of the vectors that its fields name, and for a free record, as a DOT of length 0 does.
+     - minor
+     - None needed: only its timing changes, as that of a DOT of length 0 in its place, which the specification gives.
+     - Bench run ``illegal`` and case ``illegal_between``.
 
 Mutants that no port shows
 --------------------------
@@ -753,6 +778,15 @@ netlist. The design is unchanged by them.
        the RTL.
      - The scan shift check on the routed netlists, in which lane 1's
        flip-flops would stop shifting.
+   * - The clock of one return-queue data gate inverted at its cell (top,
+       release 3.3's draw: slot 37, the fourth 16 bits)
+     - The gate then opens on the falling edge, and its flip-flops take the
+       slot's data half a cycle early. The fill data and the fill enable are
+       registered on the rising edge and hold for the whole cycle, so the
+       slot holds the same beat, and only the timing of that half cycle
+       changes, which RTL simulation does not model.
+     - Equivalence of the netlists with the RTL, and sign-off's timing of the
+       gated clocks.
    * - ``result_taken`` of the AXI4-Lite block with ``s_axil_rvalid`` held at 1
      - It differs only while ``rvalid`` is high and the port gate is closed,
        in the two or three cycles between ``ctl_rst_n`` falling and the

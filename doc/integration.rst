@@ -96,17 +96,18 @@ ps.
 ===============  ========  ========  =========  ========  ======================
 Clock, corner    Min ps    Max ps    Mean ps    Skew ps   Spread with derates ps
 ===============  ========  ========  =========  ========  ======================
-``clk``, SS      381.8     470.6     421.4      27.4      88.8
-``ctl_clk``, SS  390.1     453.0     420.0      5.2       62.9
-``clk``, FF      231.0     302.9     265.4      34.7      71.9
-``ctl_clk``, FF  236.8     273.7     254.6      2.6       36.9
+``clk``, SS      368.4     455.0     408.1      25.3      86.6
+``ctl_clk``, SS  375.3     440.2     406.0      7.2       64.9
+``clk``, FF      239.5     311.2     273.1      33.2      71.7
+``ctl_clk``, FF  243.2     283.6     262.5      4.9       40.4
 ===============  ========  ========  =========  ========  ======================
 
-The figures come from run 42 (``make signoff`` from a clean checkout of
-release 3.2), which times the flat design on the sign-off run's parasitics of
-both levels. The 64 macro clock pins lie at 387.2 to 462.6 ps at SS. The
-earliest registers are the return queue's and the latest the slices'. Release
-3.1's table (run 32, mean 476.6 ps at SS) is in that release's commit.
+The figures come from run 52 (``make signoff`` from a clean checkout of
+release 3.3), which times the flat design on the sign-off run's parasitics of
+both levels. The 64 macro clock pins lie at 372.9 to 447.0 ps at SS. The
+latest registers are the slices' operand registers, and at FF the earliest
+are the return queue's. Release 3.2's table (run 42, mean 421.4 ps at SS) is
+in that release's commit.
 
 The flat insertion check measures SS and FF only, so the typical corner has no
 row. Balance the registers that talk to the unit to the mean of the same
@@ -130,7 +131,7 @@ its clock enable. It changes the ``s_axil_`` inputs and samples the
 high, as the interface specification, section Clocks and resets, requires.
 Your paths to and from these ports are then two-cycle paths of ``clk``, and
 their budgets are of the 2.222 ns period. They count from the mean arrival of
-``ctl_clk``, which lies 1.4 ps before that of ``clk`` at SS (run 42).
+``ctl_clk``, which lies 2.1 ps before that of ``clk`` at SS (run 52).
 
 A reset of either domain alone never moves the phase of ``ctl_clk``. While
 both resets are low, ``ctl_clk`` follows ``clk`` and ``ctl_clk_en`` is high in
@@ -239,24 +240,25 @@ unit uses every metal layer up to M9, so route nothing over it.
 ====================================================  ==============================  =========
 Item                                                  Value                           Source
 ====================================================  ==============================  =========
-Power in the sustained workload, whole unit           453.1 mW                        run 42
-Power of one slice, macros included                   55.1 mW, of which 43.0 mW       run 42
+Power in the sustained workload, whole unit           452.9 mW                        run 52
+Power of one slice, macros included                   55.1 mW, of which 43.0 mW       run 52
                                                       in the macros
-Current in each rail                                  648 mA
+Current in each rail                                  647 mA
 VDD bumps, centres in the unit's frame                78, at (20 + 40i, 20 + 40j) um
 VSS bumps, centres in the unit's frame                78, at (40 + 40i, 40 + 40j) um
 Current per bump                                      about 8.3 mA
 Static drop, bumps to any cell or macro               at most 3% per rail (21 mV)     limit
-Share inside a slice, and reached                     0.6% (4.2 mV), 0.58% on VDD     run 42
+Share inside a slice, and reached                     0.6% (4.2 mV), 0.58% on VDD     run 52
                                                       and 0.34% on VSS
-Share in the top's mesh, and reached                  2.4% (16.8 mV), 1.74% on VDD    run 42
+Share in the top's mesh, and reached                  2.4% (16.8 mV), 1.74% on VDD    run 52
                                                       and 1.75% on VSS
 ====================================================  ==============================  =========
 
 Both bump indices count from 0, with ``i`` up to 12 and ``j`` up to 5. Of
-the unit's 453.1 mW, 440.7 mW are drawn inside the eight slices. Release 3.1
-drew 453.4 mW (run 32), release 3.0 452.8 mW with 0.53% and 1.75% of drop (run
-26), and release 2.0 402.3 mW at 800 MHz (run 16).
+the unit's 452.9 mW, 440.7 mW are drawn inside the eight slices. Release 3.2
+drew 453.1 mW (run 42), release 3.1 453.4 mW (run 32), release 3.0 452.8 mW
+with 0.53% and 1.75% of drop (run 26), and release 2.0 402.3 mW at 800 MHz
+(run 16).
 
 Scan and test mode
 ------------------
@@ -278,23 +280,22 @@ gates and the first stages of their clocked copies, thirteen flip-flops in all,
 are on no chain.
 
 The scan shift check traces and shifts every chain of the routed netlists
-(run 42). Each top chain holds 3,035 to 3,037 flip-flops, 18 lockup latches in
+(run 52). Each top chain holds 3,043 to 3,045 flip-flops, 18 lockup latches in
 all, and the buffers and inverters that the tree and hold repair put on it.
 
 ====================  ============  =====================  ==============
 Chains                Flip-flops    Lockup latches         Output
 ====================  ============  =====================  ==============
-0, 2, 4, 6            3,035 each    1 each                 inverted
-1, 3, 5, 7, 11, 13,   3,037 each    1 each                 inverted
-15
-9                     3,037         2                      inverted
-8                     3,036         2                      as shifted in
-10, 12, 14            3,036 each    1 each                 as shifted in
+0, 4, 12              3,043 each    1 each                 inverted
+8                     3,043         2                      inverted
+1, 5, 11, 13, 15      3,045 each    1 each                 inverted
+9                     3,045         2                      inverted
+2, 3, 6, 7, 10, 14    3,044 each    1 each                 as shifted in
 ====================  ============  =====================  ==============
 
 Which chains invert follows the scan flip-flops' inverted outputs along each
 routed chain, so it can change with every new base, as it did from release
-2.0 to 3.0, from 3.0 to 3.1 and from 3.1 to 3.2. Take it from the notes of the release that
+2.0 to 3.0 and with each release since. Take it from the notes of the release that
 you integrate.
 
 ECO provisions
@@ -319,8 +320,8 @@ Channel spares         32 sites on the centre lines of the three    ``spare_cNN_
                        INVx2 and one TIELOx1
 Revision pairs         4 tie pairs in the band, near the            ``u_axil_regs.u_metal_revision_0`` to ``_3``,
                        AXI4-Lite block, lower left corners at       each with ``u_high`` and ``u_low``
-                       x = 115.45 to 116.96 um, y = 17.82 to
-                       21.33 um (run 42)
+                       x = 117.61 to 122.53 um, y = 17.28 to
+                       18.09 um (run 52)
 =====================  ===========================================  =============================================
 
 Each group holds 25 LVT cells: inverters, buffers, NAND, NOR, AND, OR,
@@ -341,34 +342,47 @@ tie of its pair to the other, a few microns of M1 and M2, so that software can
 tell the chips apart. A change of a slice is made in every ``u_slice``
 instance, because the eight are one block.
 
-Release 3.2
+Release 3.3
 -----------
 
-Release 3.2 is release 3.1 with a smaller return queue, on a new base of the
-top. Both levels passed sign-off and all 27 project checks in run 42. It keeps
-3.1's outline, pins, pin edges, layer use, clocks and port budgets, so it
-drops into the same place of the chip floorplan. The insertion, power, scan
-and margin tables above are 3.2's.
+Release 3.3 is release 3.2 with the start of long DOTs and the spacing of
+illegal DOTs mended, on a new base of the top. Both levels passed sign-off
+and all 27 project checks in run 52. It keeps 3.2's outline, pins, pin
+edges, layer use, clocks and port budgets, so it drops into the same place of
+the chip floorplan. The insertion, power, scan and margin tables above are
+3.3's.
 
 =================  ==================================================================================
 Item               What changes for the chip
 =================  ==================================================================================
-Function           none at the ports, but a DOT of more than 128 elements right behind four or more
-                   DOTs of 64 elements starts up to four cycles later than in 3.1 (interface
+Function           a DOT of more than 128 elements behind short DOTs starts at the slice table's
+                   distance again, and an illegal DOT returns its error beats where a DOT of length 0
+                   in its place would, so the DOT behind it keeps the latency bound (interface
                    specification, section Performance)
-``ID``             reads ``0x4B525560`` (base revision 6, metal revision 0)
-Masks              every layer of the top is made again; the slice is that of 3.1
-Clock              the mean arrival of ``clk`` is 421.4 ps at SS and 265.4 ps at FF, against 476.6 and
-                   299.7 ps in 3.1, so balance your registers to the new mean
-Power and drop     453.1 mW in the workload, and 0.58% and 1.75% of drop, as in 3.1
-Scan               the same sixteen chains, each of 3,035 to 3,037 flip-flops, with other inverting
+``ID``             reads ``0x4B525570`` (base revision 7, metal revision 0)
+Masks              every layer of the top is made again; the slice is that of 3.1 and 3.2
+Clock              the mean arrival of ``clk`` is 408.1 ps at SS and 273.1 ps at FF, against 421.4 and
+                   265.4 ps in 3.2, so balance your registers to the new mean
+Power and drop     452.9 mW in the workload, and 0.58% and 1.75% of drop, as in 3.2
+Scan               the same sixteen chains, each of 3,043 to 3,045 flip-flops, with other inverting
                    chains (see Scan and test mode)
-Views              new views of the top, written from the 3.2 layout
+Views              new views of the top, written from the 3.3 layout
 =================  ==================================================================================
 
-A later metal change of release 3.2 starts from the routed DEFs whose hashes
-``eco/base_3_2.sha256`` holds, which two clean builds gave (runs 41 and 42).
-Build the base at ``THREADS=8``. No metal-change trial has run on this base.
+A later metal change of release 3.3 starts from the routed DEFs whose hashes
+``eco/base_3_3.sha256`` holds, which two clean builds gave (runs 51 and 52).
+Build the base at ``THREADS=8``; runs 48 and 49 gave the same routed DEFs at
+six and eight threads. No metal-change trial has run on this base.
+
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1 with a smaller return queue of 40 slots and four
+form records, on a new base of the top, signed off in run 42 with ``ID``
+``0x4B525560``. Its long DOTs behind four or more short DOTs started up to
+four cycles late, and a legal DOT behind illegal DOTs could return after the
+latency bound, which release 3.3 mends. Its base hashes are
+``eco/base_3_2.sha256``, at commit ``5de4bf8``.
 
 Release 3.1
 -----------
@@ -547,27 +561,27 @@ supplies are on M9. The four stream handshakes (``ld_valid``, ``ld_ready``,
 between slice columns 1 and 2, because they reach every bit of both streams.
 
 The margins below are those of ``make read-views`` on the views and layout
-of run 42, with your registers at the mean arrival of the insertion table
-(421.4 ps for ``clk`` at SS and 265.4 ps at FF, 420.0 and 254.6 ps for
+of run 52, with your registers at the mean arrival of the insertion table
+(408.1 ps for ``clk`` at SS and 273.1 ps at FF, 406.0 and 262.5 ps for
 ``ctl_clk``).
 
 =======================================  ========  ===============  ===============
 Ports                                    Budget    Setup margin     Hold margin
                                          ps        SS ps            FF ps
 =======================================  ========  ===============  ===============
-``ld_data``, ``ld_valid``                604.4     +106.1           +44.6
-``st_ready``                             604.4     +80.3            +64.1
-``st_data``, ``st_valid``                555.5     +160.9           +12.4
-``ld_ready``                             555.5     +163.2           +111.5
-``cmd_data``, ``cmd_valid``              444.4     +366.2           +50.3
-``cmd_ready``                            444.4     +367.9           +62.3
-``ret_ready``                            444.4     +121.9           +58.7
-``ret_data``, ``ret_valid``              444.4     +149.9           +61.2
-``s_axil_`` inputs                       999.9     +524.0           +124.1
-``s_axil_`` outputs                      999.9     +649.5           +154.0
-``ctl_clk_en``                           444.4     +221.9           +142.0
-``scan_in``                              444.4     +142.7           +66.8
-``scan_out``                             444.4     +92.1            +111.2
+``ld_data``, ``ld_valid``                604.4     +74.1            +38.8
+``st_ready``                             604.4     +52.5            +51.0
+``st_data``, ``st_valid``                555.5     +197.9           +17.8
+``ld_ready``                             555.5     +181.2           +103.2
+``cmd_data``, ``cmd_valid``              444.4     +358.6           +49.2
+``cmd_ready``                            444.4     +339.7           +73.2
+``ret_ready``                            444.4     +114.4           +65.6
+``ret_data``, ``ret_valid``              444.4     +139.2           +65.8
+``s_axil_`` inputs                       999.9     +539.8           +122.2
+``s_axil_`` outputs                      999.9     +599.9           +155.5
+``ctl_clk_en``                           444.4     +198.8           +152.8
+``scan_in``                              444.4     +155.9           +78.5
+``scan_out``                             444.4     +68.1            +107.5
 =======================================  ========  ===============  ===============
 
 The reading shows the following, which you must allow for.

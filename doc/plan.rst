@@ -432,6 +432,11 @@ Reserve                            16
 Worst bound in the testbench       37
 =================================  ==================
 
+The interface specification, section Performance, takes the last read at the
+SRAM read stage, the cycle after ``L``, so the same DOT counts 31 cycles
+there. The case ``illegal_between`` measures that count with a probe of one
+lane bank's reads beside the testbench (31 at most in run 52).
+
 Testbench measurements
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -883,11 +888,11 @@ Store skid buffer, three entries and port register of 512 bits, control        2
 Command unit, port register, four-entry queue, operation register, keep chain  365
 Merge tree, four column and two half adders and the center                     516
 Finisher, segment tracking, four stages, raw delay and output                  1,032
-Return queue, 40 slots of 68 bits, four DOT forms, pointers and port register  2,853
+Return queue, 44 slots of 65 bits, five DOT forms, pointers and port register  2,978
 Flags, three counters and the busy level                                       105
 AXI4-Lite block                                                                78
 Reset synchronizers, port gates, their clocked copies and clock divider        17
-Total                                                                          8,595
+Total                                                                          8,720
 =============================================================================  =============
 
 The first synthesis of ``kru_top`` counts 26,909 cells, of which 7,023 are
@@ -905,14 +910,15 @@ Band, rounded up to 2.16 um steps                                   21.6 um, 11,
 Band utilization at the start                                       40%
 ==================================================================  ==========================
 
-Releases 3.1 and 3.2 keep this band and release 2.0's outline, because a
+Releases 3.1 to 3.3 keep this band and release 2.0's outline, because a
 taller band would make the die taller and move every north pin in the chip
 floorplan. The floorplan check holds the band to the placement density of 65%
-at every stage. Release 3.2 synthesizes the top to 9,177 flip-flops, the 582
-landing and capture registers of release 3.0 and the 2,853 of the return
-queue among them, and its own cells come to 5,319.8 um2 at the floorplan,
-46.9% of the band, 51.8% after placement and 63.4% after routing (run 42).
-Release 3.1's queue of 64 slots had filled the band to 79.6%.
+at every stage. Release 3.3 synthesizes the top to 9,307 flip-flops, the 582
+landing and capture registers of release 3.0 and the 2,978 of the return
+queue among them, and its own cells come to 5,336.2 um2 at the floorplan,
+46.9% of the band, 52.7% after placement and 64.4% after routing (run 52).
+Release 3.1's queue of 64 slots had filled the band to 79.6%, and release
+3.2's of 40 slots to 63.4%.
 
 The core is inset 2.16 um from the die, and the band spans its full width.
 The column pitch is the slice width plus a channel of about 10 um, and the row
@@ -1015,7 +1021,7 @@ around the ASAP7 ICG cell, whose test-enable pin takes ``scan_en`` or
 ``test_mode``, so that ``test_mode`` high holds every gate open, as the
 interface specification, section Test, requires. The gates serve each lane,
 the accumulator, the merge tree and finisher, each 16 data bits of each of the
-return queue's 40 slots, the AXI4-Lite block and the control clock. The chains shift at 100 MHz, with the
+return queue's 44 slots, the AXI4-Lite block and the control clock. The chains shift at 100 MHz, with the
 scan ports' budgets at 40% of the 10 ns period. The spare flip-flops (see ECO
 provisions) are on no chain until a metal change uses them, and the checks of
 the chains count the unused ones apart.
@@ -1731,8 +1737,8 @@ completes with the update's last       cycle in two bits, so the slice's work co
 FMA element, and the one-bit count     the gated clocks that it holds follow every element
 lost one: wrong sums, then a hang
 Raw DOTs wait for return room, 284     return slots held from issue to departure, 64 in     Return queue
-cycles apart at 4,096 elements and     3.1 and 40 with four form records and a clock gate
-32 at 16                               on each 16 data bits in 3.2
+cycles apart at 4,096 elements and     3.1, 40 with four form records and a clock gate
+32 at 16                               on each 16 data bits in 3.2, 44 and five in 3.3
 A raw DOT of length 0 right behind     a DOT of length 0 starts once the collection wait    Collection
 another raw DOT loses the earlier      has run out
 DOT's flag beat (found with the 64
@@ -1754,6 +1760,13 @@ band's count of beats still to leave missed setup behind ``st_ready`` (run
 28), which now only selects between two counts formed ahead. Release 3.2
 changes the return queue alone (see Return queue and Floorplan), and ``ID``
 reads ``0x4B525560`` (``BASE_REVISION`` 6), because the top's cells move.
+Release 3.3 changes the command unit and the return queue (see Command unit
+and Return queue) and the top's hold margin (see Flow settings), and ``ID``
+reads ``0x4B525570`` (``BASE_REVISION`` 7). Two more cases,
+``long_after_short`` and ``illegal_between``, show its two faults: the first
+by the gaps of first beats, the second by the true latency, which a probe of
+one lane bank's SRAM reads beside the testbench gives, and by the gaps
+against DOTs of length 0.
 
 Flow settings
 -------------
@@ -1835,10 +1848,10 @@ the die follow the new count (see Floorplan), which stays within the top's
 sign-off limit of 28,000 cells. The unit is therefore 8 x 25,460 + 26,909 =
 230,589 cells and 64 macros at synthesis.
 
-Release 3.2 synthesizes the slice to 27,093 cells and the top to 28,889, of
-which 9,177 are flip-flops (run 42). The return queue of 40 slots holds 2,853
+Release 3.3 synthesizes the slice to 27,093 cells and the top to 28,792, of
+which 9,307 are flip-flops (run 52). The return queue of 44 slots holds 2,978
 flip-flops, with a clock gate on each 16 data bits of a slot, where enable
-multiplexers would add a cell to each of the 2,560 data bits. The specification plans
+multiplexers would add a cell to each of the 2,816 data bits. The specification plans
 28,000 cells for the top and lets synthesis reach 1.5 times that, 42,000
 logic cells with buffers and ties aside.
 
