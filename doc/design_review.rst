@@ -719,7 +719,7 @@ yet, the last column says so.
      - Release 3.3: a DOT of 4,096 elements takes its ten raw slots only once its beats near, behind four raw DOTs of 64 elements holding 34 of 40 slots, and ``ret_ready`` falls after its issue. Every DOT that has issued writes all of its beats, so 44 beats meet 40 slots and four are lost.
      - serious
      - Slots are taken at issue, and the queue holds the slots of every issued DOT at once: 34 held and 10 needed give 44.
-     - Case ``long_after_short`` (gaps); the bench runs ``random``, whose ``ret_ready`` falls for up to 70 cycles behind raw DOTs.
+     - Case ``long_after_short`` (gaps); the bench runs ``random``, whose ``ret_ready`` falls for up to 70 cycles (no case fills all 44 slots).
    * - R96
      - Release 3.3 specification: DOTs of 128 and 64 elements in turn. The table of last reads gave 10 cycles for a DOT of 1 to 64 elements behind any DOT, where the slice starts it 12 after a DOT of more than 64, so the recipe's bound drifted 2 cycles a pair and passed 48 at the twelfth DOT with a true latency of 32.
      - serious
